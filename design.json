@@ -1,0 +1,42 @@
+{
+  "top": "stereo_tracker",
+  "files": [
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cdc_handshake.sv",
+    "rtl/pix_ingress.sv",
+    "rtl/row_align.sv",
+    "rtl/line_buffer.sv",
+    "rtl/census_7x7.sv",
+    "rtl/fast_corner.sv",
+    "rtl/corner_nms.sv",
+    "rtl/candidate_queue.sv",
+    "rtl/census_ring.sv",
+    "rtl/cost_compare.sv",
+    "rtl/disparity_lane.sv",
+    "rtl/disparity_engine.sv",
+    "rtl/feature_tracker.sv",
+    "rtl/triangulate.sv",
+    "rtl/result_egress.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/stereo_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_ahb", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ahb_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/stereo_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/stereo_tracker_func.sdc"]},
+  "goal": {"figure": "frame_rate_fps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

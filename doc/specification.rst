@@ -1,0 +1,542 @@
+Stereo tracker specification
+============================
+
+The stereo tracker takes two rectified 8-bit camera streams, finds corners in
+the left image, matches each corner against the right image by census Hamming
+cost over 128 disparities, checks the match right to left, triangulates it to
+a 16-bit fixed-point 3D point and keeps the best feature of each grid cell from
+frame to frame with a track ID. It is one flat block, ``stereo_tracker``, on
+ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Two copies
+sit in the SoC, one per tracking-camera pair.
+
+What the block shows at its ports and registers is in the interface
+specification (``doc/interface.rst``). This document describes the units, the
+arithmetic that the reference model (``model/``) reproduces bit for bit, the
+memories, clocks, floorplan and budgets.
+
+Image and frame
+---------------
+
+An image is 1,024 columns wide. The height is ``FRAME_ROWS`` rows (800 by
+default, 16 to 800), so that a frame is ``FRAME_ROWS`` x 256 beats per eye.
+Pixel coordinates are (x, y) with x the column from the left and y the row
+from the top. Rows of a frame are numbered from 0. A pixel outside the image
+does not exist. Where a formula below reads one, its contribution is stated.
+
+Corners are taken only where the 5x5 census window of the search lies inside
+the image: rows 5 to ``FRAME_ROWS`` - 6 and columns 5 to 1018. No candidate
+therefore waits on a row that never comes.
+
+Arithmetic
+----------
+
+Census
+~~~~~~
+
+The census of pixel p at (x, y) has 32 bits. Its sample points are the 24
+points of the square ring at distance 3 and the 8 points of the ring at
+distance 1, taken in raster order (dy from -3 to 3, and within a row dx from
+-3 to 3). Bit i is set when the i-th sample point exists and its value is
+strictly less than p. The order of the offsets (dx, dy) is:
+
+=====  =========================================================================
+Bits   Offsets
+=====  =========================================================================
+0-6    (-3,-3) (-2,-3) (-1,-3) (0,-3) (1,-3) (2,-3) (3,-3)
+7-8    (-3,-2) (3,-2)
+9-13   (-3,-1) (-1,-1) (0,-1) (1,-1) (3,-1)
+14-17  (-3,0) (-1,0) (1,0) (3,0)
+18-22  (-3,1) (-1,1) (0,1) (1,1) (3,1)
+23-24  (-3,2) (3,2)
+25-31  (-3,3) (-2,3) (-1,3) (0,3) (1,3) (2,3) (3,3)
+=====  =========================================================================
+
+Census values are computed for rows 3 to ``FRAME_ROWS`` - 4 and all 1,024
+columns. In the cost below, the census at a column outside 0 to 1,023 is zero.
+
+FAST score
+~~~~~~~~~~
+
+The segment test uses threshold t (``FAST_THRESHOLD``) and the 16 points
+c0 to c15 of the radius-3 circle, in this order of (dx, dy):
+
+(0,-3) (1,-3) (2,-2) (3,-1) (3,0) (3,1) (2,2) (1,3) (0,3) (-1,3) (-2,2)
+(-3,1) (-3,0) (-3,-1) (-2,-2) (-1,-3)
+
+A point is brighter when ci > p + t and darker when ci < p - t, in full
+integer arithmetic. The pixel is a corner when at least 9 cyclically
+contiguous points are all brighter, or all darker. The score of a corner is
+min(255, E >> 2), where E is the sum over all 16 points of
+max(0, \|ci - p\| - t). Since every corner has at least nine points with an
+excess of at least 1, every corner scores at least 2. A pixel that is not a
+corner, or whose 7x7 window leaves the image (x < 3, x > 1020, y < 3,
+y > ``FRAME_ROWS`` - 4), scores 0.
+
+Non-maximum suppression
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel (x, y) is a candidate when it lies in the candidate region, its score s
+is above zero, s is strictly greater than the scores at (x-1, y-1), (x, y-1),
+(x+1, y-1) and (x-1, y), and s is at least the scores at (x+1, y), (x-1, y+1),
+(x, y+1) and (x+1, y+1). Of two equal neighbours the first in raster order is
+kept. Candidates are produced in raster order.
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+Candidates enter a 128-entry queue in raster order. A candidate is dropped
+when the queue is full or when 16,384 candidates of the frame have already
+entered it. Dropped candidates are counted per frame and in ``DROP_COUNT``.
+
+Matching cost
+~~~~~~~~~~~~~
+
+Let L(x, y) and R(x, y) be the left and right census. For a candidate at
+(x, y) the left-to-right cost of disparity d (0 to 127) is
+
+    C(d) = sum over i, j in -2..2 of popcount(L(x+i, y+j) xor R(x+i-d, y+j))
+
+which lies between 0 and 800 (10 bits). The search takes d_lr, the d of the
+lowest cost. On equal cost the smaller disparity wins. The hardware applies
+this rule twice, in the lane minimum within a step and in the running best
+cost across steps, and both give the same d_lr.
+
+The right-to-left search starts from the right pixel x_r = x - d_lr:
+
+    C'(e) = sum over i, j in -2..2 of popcount(R(x_r+i, y+j) xor L(x_r+i+e, y+j))
+
+for e from 0 to 127, and takes d_rl, the e of the lowest cost, with the same
+tie rule. The match is consistent when \|d_lr - d_rl\| <= 1.
+
+Sub-pixel fit
+~~~~~~~~~~~~~
+
+With c0 = C(d_lr - 1), c1 = C(d_lr) and c2 = C(d_lr + 1), n = c0 - c2 and
+m = c0 - 2 c1 + c2, the quarter-pixel offset q is 0 when d_lr is 0 or 127 or
+m is 0. Otherwise, since \|n\| <= m, q = sign(n) x k where k is 2 when
+4 \|n\| >= 3 m, 1 when 4 \|n\| >= m, and 0 otherwise (round half away from
+zero of 2n/m). The disparity in quarter pixels is dq = 4 d_lr + q (9 bits).
+
+A stereo result is valid when the match is consistent and dq is at least 1.
+
+Descriptor
+~~~~~~~~~~
+
+The descriptor of a candidate is the 64-bit value {L(x, y), L(x+1, y)}, with
+L(x, y) in bits 63 to 32. The distance between two descriptors is the
+popcount of their exclusive or (0 to 64).
+
+Grid and tracking
+~~~~~~~~~~~~~~~~~
+
+The image is divided into 32 x 16 cells of 32 columns by 50 rows. Cell
+k = 32 gy + gx, with gx = x / 32 and gy = y / 50. A band is one row of cells.
+
+For each valid stereo result the tracker keeps, in cell k of the current
+frame, the result with the highest score. On an equal score the earlier
+result stays.
+
+A band closes when a result of a later band arrives or the frame ends. The
+cells of the band are then taken in order of gx. For each kept feature the
+tracker searches the previous frame's kept features in the nine cells
+(gx + a, gy + b) for b and a in -1, 0, 1 (b in the outer loop), skipping cells
+outside the grid. The nearest descriptor wins, and on an equal distance the
+first in that order. If the nearest distance is at most ``MATCH_DISTANCE``
+the feature takes that feature's track ID. Otherwise it takes the next new
+ID, from a 16-bit counter that starts at 0 after a core reset and wraps. Two
+features may take the same ID from one previous feature. The tracker then
+emits the feature's record and stores its ID for the next frame.
+
+Triangulation
+~~~~~~~~~~~~~
+
+Calibration gives the baseline B (``BASELINE``, in 1/16 mm), the focal length
+f (``FOCAL``, in pixels) and the principal point (``CENTER_X``,
+``CENTER_Y``, in pixels). For a feature with quarter-pixel disparity dq:
+
+    r = floor(B x 4096 / dq)                      (unsigned, 28 bits)
+
+    X = sat16((x - CENTER_X) x r >>> 12)
+
+    Y = sat16((y - CENTER_Y) x r >>> 12)
+
+    Z = sat16(f x r >>> 12)
+
+where >>> is an arithmetic shift (rounding toward minus infinity) and sat16
+saturates to -32,768 and 32,767. X, Y and Z are in units of 1/4 mm, so r x 2^-12
+is the true B/d in units of 1/4 mm per pixel. The range is +-8.19 m.
+
+Data flow and units
+-------------------
+
+Pixels enter from the west, stereo matching sits in the middle under the
+thermal sensor keep-out, and tracked features leave to the east. Every unit
+runs on ``clk_core`` but the register file.
+
+=================== ============================ ================================================
+Unit                Memories                     Work
+=================== ============================ ================================================
+pix_ingress (x2)                                 AXI4-Stream slave, port register, ready gating
+row_align                                        frame start of both eyes, beat pairing, row and
+                                                 column counters, framing errors, ring stall
+line_buffer (x2)    3 x 256x64 per eye           six previous rows, two rows per word
+census_7x7 (x2)                                  four census values per beat
+census_ring (x2)    6 x 256x128 per eye          one census row per macro, registered read data
+fast_corner                                      four segment tests and scores per beat
+corner_nms          1 x 256x64                   two stored score rows, 3x3 suppression
+candidate_queue                                  128 entries, frame cap, drops, frame-end token
+disparity_engine                                 ring reads, row rotation, windows, lane minimum,
+                                                 running best cost, sub-pixel fit, consistency
+disparity_lane (x4)                              25 Hamming units and a 25-input adder tree
+cost_compare                                     10-bit compare and select
+feature_tracker     4 x 256x128                  best feature per cell, descriptor match, IDs
+triangulate                                      reciprocal of the disparity and three products
+result_egress                                    128-bit record stream with a skid buffer
+ahb_regs                                         AHB-Lite slave, calibration, status, counters
+=================== ============================ ================================================
+
+Every macro, clock gate and synchronizer is instantiated only through the
+wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_2ff``,
+``reset_sync`` and ``cdc_handshake``.
+
+Front end
+~~~~~~~~~
+
+Each ``pix_ingress`` registers its stream at the block edge and passes beats
+to ``row_align``. ``row_align`` pairs the eyes beat by beat, so both eyes
+enter every row together, and passes at most one beat pair every two cycles,
+because the line buffers are single-port and each beat costs a read and a
+write of the same word. That is 20 times the camera rate (1,024 x 800 x 120 /
+4 = 24.6 million beats per second per eye).
+
+Outside a frame, an eye whose next beat carries ``tuser`` waits, and an eye
+whose next beat does not is discarded beat by beat. A frame starts when both
+eyes present ``tuser`` and the previous frame has fully left the tracker. The
+frame then takes exactly ``FRAME_ROWS`` x 256 beat pairs. ``tlast`` and
+``tuser`` inside a frame are checked but do not change its framing. The
+calibration working copy is taken at each frame start, so a frame is
+processed with one set of values.
+
+After the last beat of each row ``row_align`` issues one flush beat, which
+lets the census, corner and suppression pipelines finish the row's last
+column group without pixels from the next row.
+
+``line_buffer`` keeps the six previous pixel rows in three 256x64 macros, two
+rows per word (4 pixels x 8 bits x 2 rows). Row y lives in macro (y / 2) mod 3,
+in the low half when y is even. Each beat reads word c of all three macros and
+writes the new pixels over row y - 6 in the macro that held it, keeping the
+other half. It passes on a 7-row by 4-column block per beat.
+
+``census_7x7`` and ``fast_corner`` keep three blocks (7 x 12 pixels) and,
+when beat c of pixel row p arrives, produce the census and scores of row p - 3
+for columns 4c - 4 to 4c - 1. Census words go to ``census_ring`` (row r in
+macro r mod 6, word c holding columns 4c to 4c + 3, column 4c in bits 31 to
+0). ``corner_nms`` keeps two score rows in one 256x64 macro and emits the
+candidates of score row p - 4, at most two per beat.
+
+Candidate timing and the ring stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate of row y is found while pixel row y + 4 arrives. Its window needs
+census rows y - 2 to y + 2, and census row y + 2 is complete at the end of
+pixel row y + 5 (with its flush beat). Census row y + 4, written during pixel
+row y + 7, overwrites census row y - 2 in the same macro. Every candidate
+therefore waits through one more row, and must be finished before pixel row
+y + 7 starts. The queue holds two whole rows and part of a third. At 128
+entries it keeps every candidate up to about 40 per row in every row, twice
+the average of a frame at its cap (16,384 over 800 rows).
+
+``row_align`` holds the first beat of pixel row p while the queue head or the
+candidate in the engine has a row of p - 7 or less. The queue never stalls
+ingress: a candidate that finds the queue full is dropped, since a full queue
+would otherwise wait on rows that cannot arrive.
+
+Disparity engine
+~~~~~~~~~~~~~~~~
+
+A search step reads one 128-bit word (four census values) from each of the
+five window rows, 640 bits, through a 6-to-5 row rotation and an eye select,
+and shifts the search window, which holds three words of each row, by four
+columns. Lane j of step s evaluates disparity 4s + j. The 800-bit reference
+window is broadcast to all four lanes. Each lane holds 25 Hamming units of
+32 bits and a 25-input adder tree giving a 10-bit cost. The lane minimum takes
+the lowest cost of the step, and the running best-cost loop keeps the lowest
+cost over the search with its disparity and its two neighbours' costs. Both
+use ``cost_compare`` instances, ``u_lane_min_0``, ``u_lane_min_1``,
+``u_lane_min_2`` and ``u_best_cost``, which hold the tie rule. The best-cost
+loop is a one-cycle 10-bit compare and select.
+
+A candidate runs a left-to-right search followed by a right-to-left search
+from the right pixel at the best disparity. In the right-to-left search the
+left-ring words enter the window column-reversed, so the lanes keep their
+slices. The right-to-left reference needs two words from each right-ring
+macro, whose ports any left-to-right search fully uses, so candidates are
+searched one after the other. A candidate is dequeued when its census rows
+are complete, the left ring is free and the tracker has room for its result,
+so back-pressure on the result stream holds candidates in the queue and never
+inside the latency window.
+
+=============================================================== ======
+Step at four lanes                                              Cycles
+=============================================================== ======
+Dequeue, left reference fetch (two reads per macro), right        5
+prefetch
+Left-to-right search                                             32
+Pipeline drain to the final best cost                             8
+Right reference fetch and left prefetch                           4
+Right-to-left search                                             32
+Pipeline drain                                                    8
+Sub-pixel fit and consistency check                               4
+Total, against the limit of 112                                  93
+=============================================================== ======
+
+A candidate keeps the lanes busy for 64 cycles (256 / lanes) and is dequeued
+about every 82 cycles. A full frame with 16,384 candidates takes about
+16,384 x 82 + 204,800 x 2 = 1.75 million cycles, so the block sustains about
+570 frames per second against the required 120. A 64-cycle dequeue interval
+would need the right-to-left reference of one candidate while the next
+candidate's left-to-right search holds every right-ring port, which no
+schedule of single-port rings meets within the latency without about 4,000
+more flops of window history.
+
+``LANES`` is 4. Two lanes are accepted by the requirements and three are not
+built, because a step of three columns meets the four-column ring words at a
+new offset every step.
+
+Back end
+~~~~~~~~
+
+``feature_tracker`` keeps two frames of 512 entries of 128 bits in four
+256x128 macros. Frame n uses macros 2 (n mod 2) and 2 (n mod 2) + 1, cell k
+at macro k / 256 of that pair and address k mod 256. An open entry holds the
+valid bit, score, descriptor, disparity and the position within the cell; a
+closed entry holds the valid bit, descriptor and track ID. After a core reset
+both halves are cleared, and after each frame's trailer the half of the next
+frame is cleared (256 cycles). Band close reads up to nine previous entries a
+cell through the two macros of the other half.
+
+``triangulate`` computes each feature's point as the record passes from the
+tracker to egress, with a sequential divider and one shared multiplier. The
+tracker emits at most 32 features a band close, and a band takes at least
+25,600 cycles of input, so neither is on a critical path. ``result_egress``
+registers the stream at the block edge with a two-entry skid buffer.
+
+Memories
+--------
+
+====================== ======== =========== ====================================================
+Use                    Macro    Count       Word
+====================== ======== =========== ====================================================
+Line buffer, per eye   256x64   3           pixels 4c to 4c+3 of two rows, even row in bits 31-0
+Census ring, per eye   256x128  6           census of columns 4c to 4c+3, column 4c in bits 31-0
+Corner scores          256x64   1           scores of columns 4c to 4c+3 of the two last rows
+Feature table          256x128  4           one cell of one frame
+====================== ======== =========== ====================================================
+
+The macros are ``fakeram_256x64`` (16.72 x 42 um) and ``fakeram_256x128``
+(16.72 x 84 um) of the ASAP7 platform, 7 x 702 um2 and 16 x 1,404 um2 =
+27,390 um2. They are single-port with a one-cycle read and read-before-write.
+Their views are typical-only, so every figure that rests on them is an
+estimate.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.0 ns) clocks about 12,000 flops and all 23 macros.
+``clk_ahb`` (2.5 ns) clocks the register file, about 600 flops, and is
+asynchronous to ``clk_core``. In scan shift both run at 10 ns.
+
+Each unit's registers sit behind a ``clock_gate`` (an ICG cell with its test
+enable on ``scan_en``) enabled while the unit has work. The core tree targets
+30 ps of skew among flops and at most 300 ps of insertion delay at the slow
+corner, with its trunk on M5 and M6. The macros need 50 ps of hold on every
+input (55 ps with the 10% derate of a typical-only view), so their clock pins
+are connected ahead of the launching flops' leaves by about 36 ps at the fast
+corner, and hold is met by arrival. That lead costs about 65 ps at the slow
+corner on the flop-to-macro paths, which are budgeted for it.
+
+Each reset is synchronized in its own domain by ``reset_sync`` and acts
+synchronously, because ASAP7 scan flops have no asynchronous reset. A reset of
+one domain alone leaves the other running. Calibration moves from ``clk_ahb``
+to ``clk_core``, and status snapshots move back, through ``cdc_handshake``, a
+four-phase request and acknowledge through ``sync_2ff`` that qualifies held
+data and captures only on a rising request. Both channels cycle continuously,
+so a reset of either side is followed by a fresh transfer within about 20
+cycles. Each crossing path is bounded by 1.0 ns.
+
+Scan
+----
+
+Flops are swapped to SDFH scan flops after floorplanning and stitched by
+location after global placement into eight chains. Chains 0 to 6 run on
+``clk_core``, balanced within 5% of each other, and chain 7 holds the
+``clk_ahb`` flops. No chain ends on a synchronizer's first stage. SDFH has
+only QN, so chains invert. In ``shift`` both clocks run at 10 ns and
+``scan_en`` is held at 1. In ``func`` it is held at 0.
+
+Floorplan
+---------
+
+About 12,600 scan flops take 4,600 um2 and the other cells about 0.11 um2
+each, so the standard cells and taps come to about 9,200 um2 after scan, tree
+and repair. With the macros' 27,390 um2, 46% utilization gives a core of about
+79,500 um2, or 334 x 238 um at 1.4:1. The outline is fixed at RTL freeze from
+the scan netlist's area.
+
+=============== ======================== ====================================================
+Zone            Position (x, y, um)      Contents
+=============== ======================== ====================================================
+Front end       x 0 to 115               ingress at the west edge, then per eye two columns of
+                                         at most two 256x64 macros facing a shared channel with
+                                         the census logic, left eye in the north half below the
+                                         register zone, right eye in the south half
+Registers       x 30 to 115, y > 212     ``ahb_regs``, AHB-Lite pins, ``clk_ahb``
+Census rings    x 120 to 255             left rings along the north edge, right rings along the
+                                         south edge, each as three mirrored pairs facing a
+                                         channel of at least 10 um
+Lane band       x 120 to 265, y 88-150   rotation, windows, two lanes west and two east of the
+                                         keep-out
+Back end        x 265 to 334             feature table pairs in the north-east and south-east
+                                         corners, tracker and triangulation between them, egress
+                                         at the east edge
+=============== ======================== ====================================================
+
+The keep-out is a 24 um square centred at 60% of the width and 45% of the
+height, about (200, 107), with a 2 um halo. The 28 um square holds no cells
+and no wires or supply shapes on M1 to M4. Macros use R0, MX, MY or R180,
+chosen so that each macro's read-data pins lie nearest the logic that takes
+them, and sit flush with a core edge where they touch one.
+
+Power grid
+----------
+
+Signals use M2 to M7. The grid keeps the stock M1 and M2 rails and M5 and M6
+straps and adds M7, M8 and M9 straps that carry only supply. The static drop
+limit is 2% per rail at the typical corner with 2.0 mW per 256x128 and
+1.2 mW per 256x64 macro (40.4 mW of macros). With about 40 mW of logic the
+block averages about 1.1 W/mm2, but the lane band holds half the cells on a
+tenth of the core and draws about 2.5 W/mm2, so the M7 to M9 straps are twice
+as dense there. The grid is fed at points on M9 on a 40 um pitch, which stand
+for the SoC grid's via stacks, and is designed for 1.5% so that 0.5% is left
+for the final power.
+
+Timing
+------
+
+Logic starts on LVT, with SLVT only where repair needs it (at most 35% of
+cells). Every timing figure comes from the slow and fast corners with 5% OCV,
+10% on the typical-only macros, and the required uncertainty. The long paths
+are the ring read (macro, register beside its pins, rotation, register next to
+the lanes), the window-to-lane fan-out, the Hamming and adder tree, and the
+running best-cost loop. Each is registered at both ends. Placed timing at the
+slow corner, with scan flops, clock gates, OCV and uncertainty, must be within
+5% of the period before routing starts.
+
+Late changes
+------------
+
+A0 carries about 2% of its instances as spare groups of gates (NAND2, NOR2,
+INV, AOI21, OAI21, AOI22, XNOR2, BUF) and two SDFH flops each, on a 30 um
+grid, so no instance is more than 25 um from a group. They are inserted after
+global placement, before the clock tree and scan stitching, so that the spare
+flops hang on free-running clock leaves of both clocks and on the chains.
+Spare inputs are tied through tie cells. The A1 stepping changes only V1 and
+above, and each change uses at most 30 spare gates.
+
+Unit interfaces
+---------------
+
+Inside the core every unit uses the synchronized, active-high ``core_reset``
+and every handshake is a valid and ready pair, a transfer taking place in a
+cycle where both are high. Widths are in bits.
+
+Front end to engine
+~~~~~~~~~~~~~~~~~~~
+
+==================================== ===== ======================================================
+Signal                               Width Meaning
+==================================== ===== ======================================================
+``ring_l_write``, ``ring_r_write``   1     census word write, one eye each
+``ring_write_index``                 3     macro, census row mod 6
+``ring_write_address``               8     word c
+``ring_l_write_data``, ``_r_``       128   census of columns 4c to 4c + 3
+``census_row_done``                  1     at least one census row of the frame is complete
+``census_row_last``                  10    the last complete census row of the frame
+``cand_valid``, ``cand_ready``       1     queue head
+``cand_row``, ``cand_column``        10    candidate position
+``cand_score``                       8     FAST score
+``cand_end``                         1     frame-end token, after the frame's last candidate
+``cand_frame_candidates``            15    with the token: candidates that entered the queue
+``cand_frame_drops``                 16    with the token: candidates dropped (saturating)
+``engine_row_valid``, ``_row``       1, 10 the row of the candidate in the engine
+==================================== ===== ======================================================
+
+The queue presents the frame-end token once the frame's last candidate has
+left it and no candidate of the frame can still arrive. The engine takes a
+candidate when ``census_row_done`` is set and ``cand_row`` + 2 <=
+``census_row_last``, and takes the token once every result of the frame has
+been passed on.
+
+Census ring read port
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``census_ring`` has six read ports, one per macro: ``read_enable[5:0]``,
+``read_address`` (6 x 8) and ``read_data`` (6 x 128), the data arriving two
+cycles after the address (the macro's cycle and a register beside its pins).
+A write and a read of one macro in one cycle never happen by construction
+(the ring stall). The write takes precedence, and an assertion reports the
+case.
+
+Engine to tracker
+~~~~~~~~~~~~~~~~~
+
+==================================== ===== ======================================================
+Signal                               Width Meaning
+==================================== ===== ======================================================
+``stereo_valid``, ``stereo_ready``   1     one result or frame-end token
+``stereo_end``                       1     frame-end token, with the frame's counts
+``stereo_row``, ``stereo_column``    10    candidate position
+``stereo_score``                     8     FAST score
+``stereo_match``                     1     the result is valid (consistent, dq >= 1)
+``stereo_disparity``                 9     dq, quarter pixels
+``stereo_descriptor``                64    {L(x, y), L(x+1, y)}
+``stereo_frame_candidates``          15    with the token
+``stereo_frame_drops``               16    with the token
+``tracker_free``                     3     free entries in the tracker's four-entry input queue
+==================================== ===== ======================================================
+
+The engine dequeues only while ``tracker_free`` is larger than the number of
+its results still in flight, so ``stereo_ready`` is high whenever a result is
+presented.
+
+Records
+~~~~~~~
+
+``feature_tracker`` passes 128-bit records (``record_valid``,
+``record_ready``, ``record_data``, ``record_last``) to ``triangulate``, with
+the point fields zero, and ``triangulate`` passes them on to
+``result_egress`` with the point filled in. The record format is in the
+interface specification.
+
+Calibration and status
+~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration bundle (``cal_fast_threshold`` 8, ``cal_match_distance`` 7,
+``cal_frame_rows`` 10, ``cal_focal`` 16, ``cal_baseline`` 16,
+``cal_center_x`` 10, ``cal_center_y`` 10) crosses to the core through
+``cdc_handshake``, which also gives ``cal_valid`` once a copy has arrived
+after a core reset. ``row_align`` takes the working copy at each frame start.
+The status snapshot (the counters of the register map) crosses back the same
+way.
+
+``cost_compare``
+~~~~~~~~~~~~~~~~
+
+``cost_compare`` compares a cost ``low_cost`` at the smaller disparity with a
+cost ``high_cost`` at the larger one and sets ``take_high`` when the larger
+disparity wins. ``take_high`` is the inverse of the carry out of
+``high_cost`` + not ``low_cost`` + ``tie_carry``, so that ``tie_carry`` = 1
+takes the larger disparity only at a strictly lower cost and ``tie_carry`` = 0
+also at an equal one. Each instance takes ``tie_carry`` from
+a tie cell, and the module keeps its own hierarchy in synthesis, so that the
+tie rule is one net of each instance.
