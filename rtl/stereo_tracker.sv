@@ -151,12 +151,256 @@ module stereo_tracker (
   logic [207:0] status_snapshot;
 
   // front end
-  // FRONT END INSTANCES
+  logic         beat_l_valid;
+  logic [31:0]  beat_l_data;
+  logic         beat_l_last;
+  logic         beat_l_user;
+  logic         beat_l_take;
+  logic         beat_r_valid;
+  logic [31:0]  beat_r_data;
+  logic         beat_r_last;
+  logic         beat_r_user;
+  logic         beat_r_take;
+  logic [7:0]   frame_fast_threshold;
+  logic         slot_valid;
+  logic         slot_flush;
+  logic [7:0]   slot_column;
+  logic [2:0]   slot_phase;
+  logic [31:0]  slot_left_pixels;
+  logic [31:0]  slot_right_pixels;
+  logic         census_write;
+  logic         score_active;
+  logic [7:0]   score_block;
+  logic         score_parity;
+  logic         score_region;
+  logic [1:0]   score_row_low;
+  logic         score_frame_end;
+  logic [9:0]   row_floor;
+  logic         pair_l_valid;
+  logic         pair_l_second;
+  logic [111:0] pair_l_pixels;
+  logic         pair_r_valid;
+  logic         pair_r_second;
+  logic [111:0] pair_r_pixels;
+  logic         window_valid;
+  logic         window_second;
+  logic [503:0] window;
+  logic         fast_valid;
+  logic         fast_second;
+  logic [15:0]  fast_scores;
+  logic         corner_valid;
+  logic [9:0]   corner_column;
+  logic [7:0]   corner_score;
+  logic [1:0]   corner_row_low;
+  logic         corner_frame_end;
+
+  pix_ingress u_pix_ingress_l (
+    .clk       (clk_core),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .cal_valid (cal_valid),
+    .tdata     (pix_l_tdata),
+    .tvalid    (pix_l_tvalid),
+    .tlast     (pix_l_tlast),
+    .tuser     (pix_l_tuser),
+    .tready    (pix_l_tready),
+    .beat_valid(beat_l_valid),
+    .beat_data (beat_l_data),
+    .beat_last (beat_l_last),
+    .beat_user (beat_l_user),
+    .beat_take (beat_l_take)
+  );
+
+  pix_ingress u_pix_ingress_r (
+    .clk       (clk_core),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .cal_valid (cal_valid),
+    .tdata     (pix_r_tdata),
+    .tvalid    (pix_r_tvalid),
+    .tlast     (pix_r_tlast),
+    .tuser     (pix_r_tuser),
+    .tready    (pix_r_tready),
+    .beat_valid(beat_r_valid),
+    .beat_data (beat_r_data),
+    .beat_last (beat_r_last),
+    .beat_user (beat_r_user),
+    .beat_take (beat_r_take)
+  );
+
+  row_align u_row_align (
+    .clk                 (clk_core),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .left_valid          (beat_l_valid),
+    .left_data           (beat_l_data),
+    .left_last           (beat_l_last),
+    .left_user           (beat_l_user),
+    .left_take           (beat_l_take),
+    .right_valid         (beat_r_valid),
+    .right_data          (beat_r_data),
+    .right_last          (beat_r_last),
+    .right_user          (beat_r_user),
+    .right_take          (beat_r_take),
+    .cal_valid           (cal_valid),
+    .cal_fast_threshold  (cal_fast_threshold),
+    .cal_match_distance  (cal_match_distance),
+    .cal_frame_rows      (cal_frame_rows),
+    .cal_focal           (cal_focal),
+    .cal_baseline        (cal_baseline),
+    .cal_center_x        (cal_center_x),
+    .cal_center_y        (cal_center_y),
+    .frame_fast_threshold(frame_fast_threshold),
+    .frame_match_distance(frame_match_distance),
+    .frame_focal         (frame_focal),
+    .frame_baseline      (frame_baseline),
+    .frame_center_x      (frame_center_x),
+    .frame_center_y      (frame_center_y),
+    .slot_valid          (slot_valid),
+    .slot_flush          (slot_flush),
+    .slot_column         (slot_column),
+    .slot_phase          (slot_phase),
+    .slot_left_pixels    (slot_left_pixels),
+    .slot_right_pixels   (slot_right_pixels),
+    .census_write        (census_write),
+    .ring_write_index    (ring_write_index),
+    .ring_write_address  (ring_write_address),
+    .census_row_done     (census_row_done),
+    .census_row_last     (census_row_last),
+    .score_active        (score_active),
+    .score_block         (score_block),
+    .score_parity        (score_parity),
+    .score_region        (score_region),
+    .score_row_low       (score_row_low),
+    .score_frame_end     (score_frame_end),
+    .row_floor           (row_floor),
+    .cand_valid          (cand_valid),
+    .cand_end            (cand_end),
+    .cand_row            (cand_row),
+    .engine_row_valid    (engine_row_valid),
+    .engine_row          (engine_row),
+    .trailer_sent        (trailer_sent),
+    .framing_errors      (framing_errors)
+  );
+
+  line_buffer u_line_buffer_l (
+    .clk        (clk_core),
+    .reset      (core_reset),
+    .scan_en    (scan_en),
+    .slot_valid (slot_valid),
+    .slot_flush (slot_flush),
+    .slot_column(slot_column),
+    .slot_phase (slot_phase),
+    .slot_pixels(slot_left_pixels),
+    .pair_valid (pair_l_valid),
+    .pair_second(pair_l_second),
+    .pair_pixels(pair_l_pixels)
+  );
+
+  line_buffer u_line_buffer_r (
+    .clk        (clk_core),
+    .reset      (core_reset),
+    .scan_en    (scan_en),
+    .slot_valid (slot_valid),
+    .slot_flush (slot_flush),
+    .slot_column(slot_column),
+    .slot_phase (slot_phase),
+    .slot_pixels(slot_right_pixels),
+    .pair_valid (pair_r_valid),
+    .pair_second(pair_r_second),
+    .pair_pixels(pair_r_pixels)
+  );
+
+  census_7x7 u_census_7x7_l (
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .pair_valid     (pair_l_valid),
+    .pair_second    (pair_l_second),
+    .pair_pixels    (pair_l_pixels),
+    .row_write      (census_write),
+    .window_valid   (window_valid),
+    .window_second  (window_second),
+    .window         (window),
+    .ring_write     (ring_l_write),
+    .ring_write_data(ring_l_write_data)
+  );
+
+  // the right window feeds no corner detector
+  census_7x7 u_census_7x7_r (
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .pair_valid     (pair_r_valid),
+    .pair_second    (pair_r_second),
+    .pair_pixels    (pair_r_pixels),
+    .row_write      (census_write),
+    .window_valid   (),
+    .window_second  (),
+    .window         (),
+    .ring_write     (ring_r_write),
+    .ring_write_data(ring_r_write_data)
+  );
+
+  fast_corner u_fast_corner (
+    .clk          (clk_core),
+    .reset        (core_reset),
+    .scan_en      (scan_en),
+    .threshold    (frame_fast_threshold),
+    .window_valid (window_valid),
+    .window_second(window_second),
+    .window       (window),
+    .score_valid  (fast_valid),
+    .score_second (fast_second),
+    .score        (fast_scores)
+  );
+
+  corner_nms u_corner_nms (
+    .clk           (clk_core),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .score_valid   (fast_valid),
+    .score_second  (fast_second),
+    .score         (fast_scores),
+    .block_active  (score_active),
+    .block         (score_block),
+    .row_parity    (score_parity),
+    .row_region    (score_region),
+    .row_low       (score_row_low),
+    .frame_last    (score_frame_end),
+    .corner_valid  (corner_valid),
+    .corner_column (corner_column),
+    .corner_score  (corner_score),
+    .corner_row_low(corner_row_low),
+    .frame_end     (corner_frame_end)
+  );
+
+  candidate_queue u_candidate_queue (
+    .clk                  (clk_core),
+    .reset                (core_reset),
+    .scan_en              (scan_en),
+    .corner_valid         (corner_valid),
+    .corner_column        (corner_column),
+    .corner_score         (corner_score),
+    .corner_row_low       (corner_row_low),
+    .frame_end            (corner_frame_end),
+    .row_floor            (row_floor),
+    .cand_valid           (cand_valid),
+    .cand_ready           (cand_ready),
+    .cand_row             (cand_row),
+    .cand_column          (cand_column),
+    .cand_score           (cand_score),
+    .cand_end             (cand_end),
+    .cand_frame_candidates(cand_frame_candidates),
+    .cand_frame_drops     (cand_frame_drops),
+    .drop_count           (drop_count)
+  );
 
   // census rings
   census_ring u_census_ring_l (
     .clk         (clk_core),
     .reset       (core_reset),
+    .scan_en     (scan_en),
     .write       (ring_l_write),
     .write_index (ring_write_index),
     .write_address(ring_write_address),
@@ -169,6 +413,7 @@ module stereo_tracker (
   census_ring u_census_ring_r (
     .clk         (clk_core),
     .reset       (core_reset),
+    .scan_en     (scan_en),
     .write       (ring_r_write),
     .write_index (ring_write_index),
     .write_address(ring_write_address),
@@ -240,9 +485,7 @@ module stereo_tracker (
     .record_valid           (track_record_valid),
     .record_ready           (track_record_ready),
     .record_data            (track_record_data),
-    .record_last            (track_record_last),
-    .frame_count            (frame_count),
-    .feature_count          (feature_count)
+    .record_last            (track_record_last)
   );
 
   triangulate u_triangulate (
@@ -274,7 +517,9 @@ module stereo_tracker (
     .res_tdata (res_tdata),
     .res_tvalid(res_tvalid),
     .res_tlast (res_tlast),
-    .res_tready(res_tready)
+    .res_tready(res_tready),
+    .frame_count   (frame_count),
+    .feature_count (feature_count)
   );
 
   // register file

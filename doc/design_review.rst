@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each row is a fault shown with a concrete case, the fix now in the
+specification, and the test or run that covers it. A row whose test or run
+has not passed yet is marked open in the last column.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With the AHB-Lite inputs registered at the edge, a read's address
+       reaches the decode only after its address phase, so the data phase
+       returns the previous read's data and no wait state can be inserted in
+       time.
+     - Address-phase inputs feed the decode directly (1.33 ns remain after the
+       1.1 ns input delay and 75 ps of uncertainty). ``hrdata``,
+       ``hreadyout`` and ``hresp`` stay registered. A read right after a write
+       to the same register returns the written value.
+     - Bench: a write and a read of one register back to back, and reads of
+       two registers in consecutive cycles.
+   * - R2
+     - serious
+     - Candidates of row y wait until pixel row y + 5 is complete, so the
+       queue holds two whole rows. At 64 entries, 41 candidates per row lose
+       about 22% while the engine idles two thirds of the time.
+     - A 128-entry queue, keeping about 40 candidates in every row.
+     - Bench: about 40 candidates a row lose none, and a denser row drops
+       exactly what the model predicts.
+   * - R3
+     - serious
+     - At three lanes a three-column step meets the four-column ring words at
+       a new offset every step, disparity 128 is evaluated, and a search
+       takes 43 steps (latency 115, lane cycles 86).
+     - ``LANES`` is 2 or 4. Lane j of step s evaluates LANES x s + j. The
+       locked bench limits are written for four lanes.
+     - The first synthesis count in the run records, with the choice of
+       ``LANES``, and the bench at that choice.
+   * - R4
+     - serious
+     - An empty last band leaves no record to carry ``res_tlast``, so the
+       frame runs into the next one, and a frame with no features sends
+       nothing.
+     - Every frame ends with a trailer record that carries ``res_tlast``.
+     - Bench: a frame with an empty last band and a frame with no corners.
+   * - R5
+     - serious
+     - ``rst_core_n`` falls with ``pix_l_tvalid`` and ``pix_l_tready`` high.
+       The synchronized reset asserts at edge k while the ready register still
+       holds 1, so a beat completes at edge k + 1 and is lost.
+     - Each ready output is gated by its domain's synchronized reset after its
+       register. During its reset the AHB-Lite slave drives ``hreadyout`` high
+       and performs no transfer.
+     - Bench: each reset alone in mid-traffic, and a transfer in the first
+       cycle after each reset ends.
+   * - R6
+     - serious
+     - A toggle handshake returns to 0 on a register-side reset, and the core
+       takes that edge as a transfer of reset values. The outcome depends on
+       how many writes came before. Status fails the same way on a core
+       reset.
+     - A four-phase handshake that captures only on a rising request, cycling
+       continuously, so that after a reset of either side the core receives a
+       whole bundle and firmware reads the values that the core uses.
+     - Bench: each reset alone after an odd and after an even number of
+       calibration writes, then a read-back and a frame that uses the
+       calibration.
+   * - R7
+     - serious
+     - The engine dequeues while the result stream is held off, and the
+       candidate's latency grows with the stall.
+     - A candidate is dequeued only when the tracker has room for its result.
+     - Bench: ``res_tready`` held low for a long period in mid-frame, with the
+       latency figure unchanged.
+   * - R8
+     - serious
+     - A corner in row 795 needs census row 797, which needs pixel row 800.
+       It stays at the head of the queue and the next frame deadlocks.
+     - Corners are taken only where the 5x5 census window lies inside the
+       image.
+     - Bench: strong corners on every border row and column, two frames in a
+       row.
+   * - R9
+     - serious
+     - The lane band holds half the cells on a tenth of the core and draws
+       about 2.5 W/mm2. A grid designed for 1.5% at the average reads about
+       3.4% there.
+     - M7 to M9 straps twice as dense over the lane band, and the grid
+       designed with the workload's power of each instance.
+     - The static drop of the first full sign-off run, with the drop map of
+       the lane band in the run records (open).
+   * - R10
+     - serious
+     - The left eye's four 256x64 macros are 168 um tall in a half of 117 um,
+       and a second column would cover the first column's M4 pins.
+     - Two columns of at most two macros per eye, facing a shared channel with
+       the census logic, below the register zone.
+     - The floorplan check in CI (macro legality and orientation) and the
+       first placement picture.
+   * - R11
+     - serious
+     - Chains stitched by location join flops on different clock leaves. 800
+       hold buffers for 2,900 scan flops scale to about 3,500 here against a
+       budget of 2,000, and the macro clock lead of 36 ps at the fast corner
+       costs about 65 ps at the slow one.
+     - About 4,000 hold buffers budgeted, chains reordered by leaf if the
+       count runs over, and 65 ps budgeted on the flop-to-macro paths.
+     - The hold-buffer count and macro hold slack of the first full pass, in
+       the run records (open).
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - L1
+     - lesser
+     - The ring may rotate while the candidate in the engine still reads the
+       oldest row, so later words of its search are already overwritten.
+     - The ring stall counts the candidate in the engine as well as the queue.
+     - Bench: the last candidate of a row dequeued just before the row
+       boundary at full ingress rate.
+   * - L2
+     - lesser
+     - In the right-to-left search the window moves the other way, so each
+       lane's slice would run in reverse order.
+     - Left-ring words enter the window column-reversed in that search.
+     - Bench against the model, both search directions, through every
+       record's disparity and consistency.
+   * - L3
+     - lesser
+     - The requirement says a candidate takes 256/lanes cycles, and the plan
+       dequeues one every 82 cycles at four lanes.
+     - Not changed. A 64-cycle interval with single-port rings and the
+       112-cycle latency needs about 4,000 more flops of window history. The
+       requirement is read as lane occupancy, locked at 64 lane cycles, and
+       the frame rate is locked from the measured interval.
+     - Bench figures ``lane_cycles``, ``candidate_cycles`` and
+       ``candidate_latency``.
+   * - L4
+     - lesser
+     - If a core reset ends between the right eye's start of frame and the
+       left eye's, the right eye waits a whole frame for its partner.
+     - A frame starts only when both eyes have started it, and an eye that
+       starts a frame alone has that frame discarded.
+     - Bench: a core reset released between the two eyes' start of frame.
+   * - L5
+     - lesser
+     - Chain 7 holds about 600 ``clk_ahb`` flops against about 1,740 on each
+       core chain, so balance across all eight chains is impossible.
+     - Chains are balanced within each clock.
+     - Scan shift simulation through every chain (open).
+   * - L6
+     - lesser
+     - Late change 2 needs new flops on both clocks. A spare flop behind a
+       unit's clock gate samples only while that unit runs, and the tree
+       cannot change in A1.
+     - Spare flops hang on free-running leaves of both clocks.
+     - The spare-cell script in CI (clock leaf, chain and distance of every
+       spare flop).
+   * - L7
+     - lesser
+     - With only R0 and MY, the south rings' read-data pins sit 51 to 88 um
+       below the lane band.
+     - MX and R180 are allowed, chosen so read-data pins lie nearest their
+       logic.
+     - The floorplan check in CI.
+   * - L8
+     - lesser
+     - At 0.11 um2 per non-flop cell the core at 46% is about 79,500 um2, not
+       77,000.
+     - The outline is about 334 x 238 um, fixed at RTL freeze.
+     - The utilization check on the placed design.
+   * - L9
+     - lesser
+     - A 35 um spare grid gives 63 to 70 groups, and groups moved off macros
+       lose the 0.3 um left to the 25 um limit.
+     - A 30 um grid, about 88 groups.
+     - The spare-cell script in CI.
