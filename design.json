@@ -26,17 +26,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ahb", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ahb",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ahb_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ahb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stereo_tracker_tb",
+    "files": [
+      "tb/stereo_tracker_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 16,
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload",
+      "+test=registers +case=tests/cases/framing",
+      "+test=density +case=tests/cases/dense_rows",
+      "+test=density +case=tests/cases/dropped",
+      "+test=backpressure +case=tests/cases/random_dots +gaps=20",
+      "+test=reset_core +case=tests/cases/workload +stall=30",
+      "+test=reset_ahb +case=tests/cases/calibration +stall=30",
+      "+test=plain +case=tests/cases/empty_band +gaps=10 +stall=10",
+      "+test=plain +case=tests/cases/borders +gaps=10 +stall=10",
+      "+test=plain +case=tests/cases/ties",
+      "+test=gaps +case=tests/cases/random_dots +gaps=30 +stall=30 +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/stereo_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/stereo_tracker_func.sdc"]},
-  "goal": {"figure": "frame_rate_fps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/stereo_tracker_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_rate_fps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,6 +2,8 @@ module cdc_handshake #(
   parameter int WIDTH = 32,
   parameter int SETTLE_CYCLES = 15
 ) (
+  input  logic             scan_en,
+
   input  logic             src_clk,
   input  logic             src_reset,
   input  logic [WIDTH-1:0] src_data,
@@ -34,9 +36,9 @@ module cdc_handshake #(
 
   assign load = ~request & ~loaded & ~acknowledge_sync & (settle_count == '0);
 
-  // A reset can cut a request short while the destination may still catch it. The first load
-  // after a reset therefore waits until such a request and its acknowledge have drained, which
-  // 15 cycles cover for a destination clock up to 2.5 times slower than the source clock.
+  // a reset can cut a request short while the destination may still catch it, so the first load
+  // after a reset waits until such a request and its acknowledge have drained. 15 cycles cover a
+  // destination clock up to 2.5 times slower than the source, with crossing paths of at most 1 ns.
   always_ff @(posedge src_clk) begin
     if (src_reset) begin
       request <= 1'b0;
@@ -51,10 +53,17 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge src_clk) begin
-    if (load) begin
-      hold <= src_data;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk        (src_clk),
+    .enable     (load),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= src_data;
   end
 
   // destination side
@@ -64,18 +73,25 @@ module cdc_handshake #(
     .q  (request_sync)
   );
 
-  // The acknowledge has no reset and always follows the request, so that a destination reset
-  // can neither fake an acknowledge nor lose one. The source reset clears it within a few cycles.
+  // the acknowledge has no reset and always follows the request, so that a destination reset can
+  // neither fake an acknowledge nor lose one. the source reset clears it within a few cycles.
   always_ff @(posedge dst_clk) begin
     acknowledge <= request_sync;
   end
 
   assign capture = request_sync & ~acknowledge & ~dst_reset;
 
-  always_ff @(posedge dst_clk) begin
-    if (capture) begin
-      dst_data <= hold;
-    end
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk        (dst_clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    dst_data <= hold;
   end
 
   always_ff @(posedge dst_clk) begin

@@ -553,6 +553,7 @@ module stereo_tracker (
   cdc_handshake #(
     .WIDTH(77)
   ) u_calibration_cdc (
+    .scan_en    (scan_en),
     .src_clk    (clk_ahb),
     .src_reset  (ahb_reset),
     .src_data   ({reg_fast_threshold, reg_match_distance, reg_frame_rows, reg_focal, reg_baseline, reg_center_x, reg_center_y}),
@@ -566,6 +567,7 @@ module stereo_tracker (
   cdc_handshake #(
     .WIDTH(208)
   ) u_status_cdc (
+    .scan_en    (scan_en),
     .src_clk    (clk_core),
     .src_reset  (core_reset),
     .src_data   ({framing_errors, feature_count, engine_busy, lane_busy, latency_max, drop_count, candidate_count, frame_count}),

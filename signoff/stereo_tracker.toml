@@ -35,3 +35,14 @@ reason = "request and acknowledge of the four-phase handshakes"
 scheme = "qualified"
 from = ["u_calibration_cdc.*", "u_status_cdc.*"]
 reason = "calibration and status bundles, held while the request is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis; functional mode holds scan_en at 0"
+
+[power]
+workload = "test=workload,case=tests/cases/workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
