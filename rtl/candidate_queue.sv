@@ -32,6 +32,7 @@ module candidate_queue (
   // admission and hand-over
   logic accept;
   logic drop;
+  logic dropped;
   logic dequeue;
   logic token_taken;
   logic load_entry;
@@ -115,6 +116,7 @@ module candidate_queue (
       cand_end <= 1'b0;
       cand_frame_candidates <= 15'd0;
       cand_frame_drops <= 16'd0;
+      dropped <= 1'b0;
       drop_count <= 32'd0;
     end else begin
       if (accept) begin
@@ -148,7 +150,9 @@ module candidate_queue (
         cand_frame_drops <= cand_frame_drops + 16'd1;
       end
 
-      if (drop) begin
+      // the total follows one cycle behind, off the path from the corner stream
+      dropped <= drop;
+      if (dropped) begin
         drop_count <= drop_count + 32'd1;
       end
     end

@@ -52,15 +52,23 @@ module result_egress (
     end
   end
 
-  // records counted at the port
+  // records counted at the port, one cycle late so that res_tready drives only flops
+  logic sent;
+  logic sent_last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      sent <= 1'b0;
+      sent_last <= 1'b0;
       frame_count <= 32'd0;
       feature_count <= 32'd0;
-    end else if (port_valid & res_tready) begin
-      if (port_last) begin
+    end else begin
+      sent <= port_valid & res_tready;
+      sent_last <= port_last;
+      if (sent & sent_last) begin
         frame_count <= frame_count + 32'd1;
-      end else begin
+      end
+      if (sent & ~sent_last) begin
         feature_count <= feature_count + 32'd1;
       end
     end
