@@ -39,7 +39,7 @@ Port                  Width Dir Clock     Meaning
 ``ahb_hresp``         1     out clk_ahb   1 for ERROR
 ``scan_en``           1     in            scan shift enable, 0 in functional mode
 ``scan_in``           8     in            chain inputs
-``scan_out``          8     out           chain outputs, inverted data (SDFH has only QN)
+``scan_out``          8     out           chain outputs, inverted after an odd number of flops
 ===================== ===== === ========= ====================================================
 
 Every stream input and output is registered at the block edge. The AHB-Lite

@@ -1,0 +1,521 @@
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+
+import numpy
+import odb
+
+SUPPLY = ("POWER", "GROUND")
+SLVT_SUFFIX = "_SL"
+SLVT_LIMIT_PCT = 35.0
+SPARE_GROUP = re.compile(r"spare_\d+_\d+_")
+# about 2% of the cells, taken as 1.5 to 2.5%
+SPARE_SHARE_PCT = (1.5, 2.5)
+SPARE_GATES = ("NAND2", "NOR2", "INV", "AOI21", "OAI21", "AOI22", "XNOR2", "BUF")
+SPARE_FLOPS = 2
+SPARE_REACH_UM = 25.0
+CORE_CLOCK = "clk_core"
+REGISTER_CLOCK = "clk_ahb"
+CLOCKS = (CORE_CLOCK, REGISTER_CLOCK)
+CHAINS = 8
+CORNERS = ("slow", "fast")
+# clk_ahb has no figures of its own and is held to the core tree's
+TREE_LIMITS_PS = {CORE_CLOCK: (300.0, 30.0), REGISTER_CLOCK: (300.0, 30.0)}
+# macro clock pins lead the flops so that macro hold is met by arrival, and the
+# flop-to-macro paths carry 65 ps of that lead at the slow corner
+MACRO_LEAD_BUDGET_PS = 65.0
+
+
+class Missing(Exception):
+    pass
+
+
+def sample(names, count=3):
+    names = sorted(names)
+    more = f" and {len(names) - count} more" if len(names) > count else ""
+    return ", ".join(names[:count]) + more
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def signal_terms(master, direction=None):
+    return [term for term in master.getMTerms()
+            if term.getSigType() not in SUPPLY and direction in (None, term.getIoType())]
+
+
+def master_kind(master, kinds={}):
+    if master.getName() not in kinds:
+        inputs = signal_terms(master, "INPUT")
+        outputs = signal_terms(master, "OUTPUT")
+        standard = master.getType().startswith("CORE")
+        gate = master.findMTerm("GCLK") is not None
+        clocked = not master.isBlock() and not gate and any(term.getSigType() == "CLOCK" for term in inputs)
+        function = re.match(r"([A-Z0-9]+?)x", master.getName())
+        kinds[master.getName()] = {
+            "logic": standard and bool(inputs or outputs),
+            "gate": gate,
+            "register": clocked,
+            "scan": clocked and master.findMTerm("SI") is not None,
+            "buffer": standard and len(inputs) == 1 and len(outputs) == 1 and inputs[0].getSigType() != "CLOCK",
+            "function": function.group(1) if function else master.getName(),
+        }
+    return kinds[master.getName()]
+
+
+def output_net(inst, name=None):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and name in (None, iterm.getMTerm().getName()):
+            return iterm.getNet()
+    return None
+
+
+def clock_pin(inst):
+    return next((iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getSigType() == "CLOCK"), None)
+
+
+def port_index(name, prefix):
+    match = re.fullmatch(prefix + r"(?:\[(\d+)\]|_?(\d+))", name)
+    return int(match.group(1) or match.group(2)) if match else None
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def nearest_box(points, boxes, chunk=4096):
+    boxes = numpy.array([(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes], dtype=float)
+    nearest = numpy.empty(len(points))
+    for start in range(0, len(points), chunk):
+        x = points[start:start + chunk, 0:1]
+        y = points[start:start + chunk, 1:2]
+        dx = numpy.maximum(numpy.maximum(boxes[:, 0] - x, x - boxes[:, 2]), 0)
+        dy = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0)
+        nearest[start:start + chunk] = numpy.hypot(dx, dy).min(axis=1)
+    return nearest
+
+
+def group_box(insts):
+    boxes = [inst.getBBox() for inst in insts]
+    return odb.Rect(min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+                    max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
+
+
+class Design:
+    def __init__(self, arguments):
+        self.arguments = arguments
+        self.loaded = None
+        self.roots = {}
+        self.chained = None
+        self.latencies = None
+
+    def block(self):
+        if self.loaded is None:
+            path = self.arguments.odb
+            if not os.path.isfile(path):
+                self.loaded = Missing(f"{path} not found")
+            else:
+                database = odb.dbDatabase.create()
+                odb.read_db(database, path)
+                chip = database.getChip()
+                found = chip.getBlock() if chip is not None else None
+                self.loaded = found if found is not None else Missing(f"{path} holds no block")
+        if isinstance(self.loaded, Missing):
+            raise self.loaded
+        return self.loaded
+
+    # taps, fill and decap have no signal pin and are left out, as in the sign-off cell count
+    def cells(self):
+        return [inst for inst in self.block().getInsts() if master_kind(inst.getMaster())["logic"]]
+
+    def groups(self):
+        found = collections.defaultdict(list)
+        for inst in self.block().getInsts():
+            match = SPARE_GROUP.match(inst.getName())
+            if match:
+                found[match.group(0).rstrip("_")].append(inst)
+        if not found:
+            raise Missing(f"no instance matches {SPARE_GROUP.pattern}")
+        return found
+
+    def spare_flops(self):
+        flops = [inst for insts in self.groups().values() for inst in insts if master_kind(inst.getMaster())["register"]]
+        if not flops:
+            raise Missing("the spare groups hold no flop")
+        return flops
+
+    # the clock port behind a net, through buffers and clock gates, and the gates passed
+    def clock_root(self, net):
+        path, gates, root = [], [], None
+        while net is not None and len(path) < 1000:
+            if net.getId() in self.roots:
+                root, later = self.roots[net.getId()]
+                gates += later
+                break
+            path.append((net.getId(), len(gates)))
+            ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if ports and not drivers:
+                root = ports[0].getName()
+                break
+            if len(drivers) != 1:
+                break
+            inst = drivers[0].getInst()
+            if master_kind(inst.getMaster())["gate"]:
+                gates.append(clean(inst.getName()))
+                net = clock_pin(inst).getNet() if clock_pin(inst) else None
+            elif master_kind(inst.getMaster())["buffer"]:
+                net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+            else:
+                break
+        for net_id, depth in path:
+            self.roots[net_id] = (root, gates[depth:])
+        return root, gates
+
+    def chain_members(self):
+        if self.chained is None:
+            self.chained = trace_chains(self.block())
+        return self.chained
+
+    def clock_latencies(self):
+        if self.latencies is None:
+            try:
+                self.latencies = measure_clocks(self)
+            except Exception as error:
+                self.latencies = error
+        if isinstance(self.latencies, Exception):
+            raise self.latencies
+        return self.latencies
+
+
+# scan chains
+
+def chain_sinks(net, seen):
+    if net is None or net.getId() in seen:
+        return []
+    seen.add(net.getId())
+    found = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT" and port_index(bterm.getName(), "scan_out") is not None]
+    for iterm in net.getITerms():
+        kind = master_kind(iterm.getInst().getMaster())
+        if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI" and kind["scan"]:
+            found.append(iterm.getInst())
+        elif iterm.isInputSignal() and kind["buffer"]:
+            found += chain_sinks(output_net(iterm.getInst()), seen)
+    return found
+
+
+def trace_chains(block):
+    members = {}
+    for bterm in block.getBTerms():
+        index = port_index(bterm.getName(), "scan_in")
+        if index is None or bterm.getNet() is None:
+            continue
+        net, chain = bterm.getNet(), []
+        while True:
+            found = chain_sinks(net, set())
+            if len(found) != 1 or found[0] in chain:
+                break
+            if isinstance(found[0], odb.dbBTerm):
+                if port_index(found[0].getName(), "scan_out") == index:
+                    members.update((inst.getId(), index) for inst in chain)
+                break
+            chain.append(found[0])
+            net = next((output_net(found[0], name) for name in ("SO", "QN", "Q") if found[0].getMaster().findMTerm(name)), None)
+    return members
+
+
+# clock tree timing
+
+def flow_setting(names):
+    flow_home = os.environ.get("FLOW_HOME", "")
+    if not os.path.isfile(os.path.join(flow_home, "Makefile")):
+        raise Missing("FLOW_HOME does not hold the flow's Makefile")
+    command = ["make", "--no-print-directory", "-f", os.path.join(flow_home, "Makefile"),
+               f"DESIGN_CONFIG={os.path.abspath('flow/config.mk')}"] + [f"print-{name}" for name in names]
+    done = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=flow_home)
+    values = dict(re.findall(r"^(\w+):\s*(.*?)\s*$", done.stdout, re.M))
+    if done.returncode or not all(values.get(name) for name in names):
+        raise Missing(f"the flow's make gave no {' or '.join(names)}: {(done.stderr or done.stdout).strip()[-200:]}")
+    return values
+
+
+def tree_built(design):
+    block = design.block()
+    for clock in CLOCKS:
+        bterm = block.findBTerm(clock)
+        if bterm is None or bterm.getNet() is None:
+            raise Missing(f"the database has no connected {clock} port")
+        direct = [iterm for iterm in bterm.getNet().getITerms()
+                  if iterm.getSigType() == "CLOCK" and (master_kind(iterm.getInst().getMaster())["register"] or iterm.getInst().getMaster().isBlock())]
+        if direct:
+            raise Missing(f"{clock} reaches {len(direct)} register and macro clock pins straight from its port, so the database has no clock tree")
+
+
+# a line per register clock pin, scene and side: instance, scene, side, clock and arrival in seconds
+LATENCY_TCL = r"""
+sta::worst_slack_cmd max
+set lines {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]} {
+        lappend lines "[get_full_name [$pin instance]]\t$scene\t$side\t$clock\t[$path arrival]"
+      }
+    }
+    $paths finish
+  }
+}
+join $lines \n
+"""
+
+
+def measure_clocks(design):
+    tree_built(design)
+    for path in (design.arguments.sdc, design.arguments.spef):
+        if path and not os.path.isfile(path):
+            raise Missing(f"{path} not found")
+    settings = flow_setting(["PLATFORM_DIR", "SLOW_LIB_FILES", "FAST_LIB_FILES"])
+    os.environ["PLATFORM_DIR"] = settings["PLATFORM_DIR"]
+
+    # the session segfaults if its Tech is collected, so both stay named
+    from openroad import Design as Session, Tech
+    tech = Tech()
+    session = Session(tech)
+    commands = [f"source {settings['PLATFORM_DIR']}/liberty_suppressions.tcl",
+                "suppress_message STA 1111", "suppress_message STA 1140",
+                f"define_corners {' '.join(CORNERS)}"]
+    commands += [f"read_liberty -corner {corner} {path}" for corner in CORNERS for path in settings[f"{corner.upper()}_LIB_FILES"].split()]
+    commands += [f"read_db {design.arguments.odb}", "source flow/set_rc.tcl"]
+    commands.append(f"read_spef {design.arguments.spef}" if design.arguments.spef else "estimate_parasitics -placement")
+
+    # the tree is measured without the 5% derates, which belong to the sign-off slack
+    commands += ["set ::clock_tree_built 1", f"read_sdc {design.arguments.sdc}",
+                 "set_propagated_clock [all_clocks]", "unset_timing_derate"]
+    for command in commands:
+        session.evalTclString(command)
+
+    # late arrivals at the slow corner, early ones at the fast corner
+    arrivals = {}
+    wanted = {("slow", "max"): max, ("fast", "min"): min}
+    for line in session.evalTclString(LATENCY_TCL).splitlines():
+        name, scene, side, clock, arrival = line.split("\t")
+        if (scene, side) in wanted:
+            key = (clean(name), clock)
+            value = float(arrival) * 1e12
+            arrivals.setdefault(key, {})
+            previous = arrivals[key].get(scene)
+            arrivals[key][scene] = value if previous is None else wanted[(scene, side)](previous, value)
+    if not arrivals:
+        raise Missing("OpenSTA gave no propagated clock arrival at any register")
+
+    insts = {clean(inst.getName()): inst for inst in design.block().getInsts()}
+    found = {"parasitics": "SPEF" if design.arguments.spef else "placement estimate"}
+    for (name, clock), corners in arrivals.items():
+        inst = insts.get(name)
+        if inst is None or len(corners) != len(CORNERS):
+            raise Missing(f"no arrival at both corners for {name}")
+        kind = "macros" if inst.getMaster().isBlock() else "flops"
+        found.setdefault((clock, kind), []).append((corners["slow"], corners["fast"], name))
+    return found
+
+
+# vt mix
+
+def check_slvt(design):
+    cells = design.cells()
+    if not cells:
+        raise Missing("the database has no standard cell")
+    slvt = [inst for inst in cells if inst.getMaster().getName().endswith(SLVT_SUFFIX)]
+    share = 100 * len(slvt) / len(cells)
+    text = f"{len(slvt)} of {len(cells)} cells SLVT, {share:.2f}% (limit {SLVT_LIMIT_PCT:g}%)"
+    return share <= SLVT_LIMIT_PCT, text + "; taps, fill and decap not counted, spares, ties and the tree counted"
+
+
+# spare cells
+
+def check_spare_share(design):
+    groups = design.groups()
+    kinds = collections.Counter()
+    for insts in groups.values():
+        for inst in insts:
+            kind = master_kind(inst.getMaster())
+            kinds["flops" if kind["register"] else "ties" if inst.getMaster().getType().startswith("CORE_TIE") else "gates"] += 1
+    cells = len(design.cells())
+    share = 100 * sum(kinds.values()) / cells
+    low, high = SPARE_SHARE_PCT
+    text = f"{len(groups)} groups of {sum(kinds.values())} cells ({kinds['gates']} gates, {kinds['flops']} flops, {kinds['ties']} ties)"
+    return low <= share <= high, text + f", {share:.2f}% of {cells} cells (target about 2%, {low:g} to {high:g})"
+
+
+def check_spare_groups(design):
+    groups = design.groups()
+    faults = []
+    for name, insts in sorted(groups.items()):
+        flops = sum(master_kind(inst.getMaster())["scan"] for inst in insts)
+        functions = {master_kind(inst.getMaster())["function"] for inst in insts}
+        missing = [gate for gate in SPARE_GATES if gate not in functions]
+        if flops != SPARE_FLOPS or missing:
+            faults.append(f"{name} has {flops} scan flops" + (f" and no {'/'.join(missing)}" if missing else ""))
+    text = f"{len(groups) - len(faults)} of {len(groups)} groups hold {SPARE_FLOPS} scan flops and {', '.join(SPARE_GATES)}"
+    return not faults, text + (f"; {sample(faults)}" if faults else "")
+
+
+def check_spare_distance(design):
+    boxes = [group_box(insts) for insts in design.groups().values()]
+    cells = [inst for inst in design.cells() if inst.isPlaced()]
+    points = numpy.array([centre(inst.getBBox()) for inst in cells], dtype=float)
+    nearest = nearest_box(points, boxes) / design.block().getDbUnitsPerMicron()
+    far = [clean(cells[index].getName()) for index in numpy.flatnonzero(nearest > SPARE_REACH_UM)]
+    worst = int(nearest.argmax())
+    text = f"{len(far)} of {len(cells)} cells farther than {SPARE_REACH_UM:g} um from a group, farthest {clean(cells[worst].getName())} at {nearest[worst]:.2f} um"
+    text += " (cell centre to the group's bounding box)"
+    return not far, text + (f"; {sample(far)}" if far else "")
+
+
+def check_spare_clocks(design):
+    block = design.block()
+    reach = SPARE_REACH_UM * block.getDbUnitsPerMicron()
+    spares = {inst.getId() for insts in design.groups().values() for inst in insts}
+    registers = [(centre(inst.getBBox()), design.clock_root(clock_pin(inst).getNet())[0]) for inst in block.getInsts()
+                 if master_kind(inst.getMaster())["register"] and inst.getId() not in spares and clock_pin(inst) is not None]
+    if not registers:
+        raise Missing("the database has no register outside the spare groups")
+    places = numpy.array([place for place, _ in registers], dtype=float)
+    clocks = numpy.array([root or "" for _, root in registers])
+
+    # groups near the register file are those whose nearest register is on its clock
+    counts, faults, boxes = collections.Counter(), [], {}
+    for name, insts in sorted(design.groups().items()):
+        roots = {design.clock_root(clock_pin(inst).getNet())[0] for inst in insts
+                 if master_kind(inst.getMaster())["register"] and clock_pin(inst) is not None}
+        x, y = centre(group_box(insts))
+        want = clocks[numpy.hypot(places[:, 0] - x, places[:, 1] - y).argmin()]
+        if len(roots) != 1 or None in roots:
+            faults.append(f"{name} flops on {'/'.join(sorted(str(root) for root in roots)) or 'no clock'}")
+            continue
+        root = roots.pop()
+        counts[root] += 1
+        boxes.setdefault(root, []).append(group_box(insts))
+        if root != want:
+            faults.append(f"{name} on {root}, nearest register on {want or 'no clock'}")
+    if not counts[CORE_CLOCK] or not counts[REGISTER_CLOCK]:
+        faults.append(f"no group on {CORE_CLOCK if not counts[CORE_CLOCK] else REGISTER_CLOCK}")
+
+    # reach of the register clock's spares, for the record
+    own = places[clocks == REGISTER_CLOCK]
+    covered = 0
+    if len(own) and boxes.get(REGISTER_CLOCK):
+        covered = int((nearest_box(own, boxes[REGISTER_CLOCK]) <= reach).sum())
+    text = f"{counts[CORE_CLOCK]} groups on {CORE_CLOCK}, {counts[REGISTER_CLOCK]} on {REGISTER_CLOCK}, each on the clock of its nearest register"
+    text += f"; {covered} of {len(own)} {REGISTER_CLOCK} registers within {SPARE_REACH_UM:g} um of a {REGISTER_CLOCK} group"
+    return not faults, text + (f"; {sample(faults)}" if faults else "")
+
+
+def check_spare_free_running(design):
+    flops = design.spare_flops()
+    faults, leaves = [], {}
+    for inst in flops:
+        pin = clock_pin(inst)
+        root, gates = design.clock_root(pin.getNet()) if pin is not None else (None, [])
+        if root not in CLOCKS:
+            faults.append(f"{clean(inst.getName())} traces to no clock port")
+        elif gates:
+            faults.append(f"{clean(inst.getName())} behind {gates[0]}")
+        else:
+            leaves[pin.getNet().getId()] = pin.getNet()
+    spares = {inst.getId() for inst in flops}
+    shared = sum(any(iterm.getInst().getId() not in spares and master_kind(iterm.getInst().getMaster())["register"]
+                     for iterm in net.getITerms()) for net in leaves.values())
+    text = f"{len(flops) - len(faults)} of {len(flops)} spare flops reach their clock port through buffers only"
+    text += f", on {len(leaves)} leaf nets, {shared} of them shared with other registers"
+    return not faults, text + (f"; {sample(faults)}" if faults else "")
+
+
+def check_spare_chains(design):
+    flops = design.spare_flops()
+    members = design.chain_members()
+    if not members:
+        raise Missing("no chain runs from scan_in to scan_out")
+    chains = collections.Counter(members[inst.getId()] for inst in flops if inst.getId() in members)
+    loose = [clean(inst.getName()) for inst in flops if inst.getId() not in members]
+    text = f"{len(flops) - len(loose)} of {len(flops)} spare flops on whole chains, " + " ".join(f"{chains[index]}" for index in range(CHAINS))
+    return not loose, text + " by chain" + (f"; off the chains: {sample(loose)}" if loose else "")
+
+
+# clock tree
+
+def check_tree(design, clock):
+    latencies = design.clock_latencies()
+    flops = latencies.get((clock, "flops"))
+    if not flops:
+        raise Missing(f"no flop is clocked from {clock}")
+    slow = [item[0] for item in flops]
+    insertion, skew = max(slow), max(slow) - min(slow)
+    limit_insertion, limit_skew = TREE_LIMITS_PS[clock]
+    text = f"{len(flops)} flops at the slow corner, insertion {min(slow):.1f} to {insertion:.1f} ps (limit {limit_insertion:g})"
+    text += f", skew {skew:.1f} ps (limit {limit_skew:g}), {latencies['parasitics']}"
+    return insertion <= limit_insertion and skew <= limit_skew, text
+
+
+def check_macro_lead(design):
+    latencies = design.clock_latencies()
+    macros = latencies.get((CORE_CLOCK, "macros"))
+    flops = latencies.get((CORE_CLOCK, "flops"))
+    if not macros or not flops:
+        raise Missing(f"no macro or no flop is clocked from {CORE_CLOCK}")
+    means = [sum(item[index] for item in flops) / len(flops) for index in (0, 1)]
+    slow = [means[0] - item[0] for item in macros]
+    fast = [means[1] - item[1] for item in macros]
+    lagging = [item[2] for item in macros if means[1] - item[1] <= 0]
+    text = f"{len(macros)} macros lead the {CORE_CLOCK} flop mean by {min(fast):.1f} to {max(fast):.1f} ps at the fast corner (target about 36)"
+    text += f" and {min(slow):.1f} to {max(slow):.1f} ps at the slow corner (budget {MACRO_LEAD_BUDGET_PS:g})"
+    good = not lagging and max(slow) <= MACRO_LEAD_BUDGET_PS
+    return good, text + (f"; not leading: {sample(lagging)}" if lagging else "")
+
+
+CHECKS = [
+    ("slvt share", check_slvt),
+    ("spare share", check_spare_share),
+    ("spare groups", check_spare_groups),
+    ("spare distance", check_spare_distance),
+    ("spare clocks", check_spare_clocks),
+    ("spare free-running", check_spare_free_running),
+    ("spare chains", check_spare_chains),
+    (f"clock tree {CORE_CLOCK}", lambda design: check_tree(design, CORE_CLOCK)),
+    (f"clock tree {REGISTER_CLOCK}", lambda design: check_tree(design, REGISTER_CLOCK)),
+    ("macro clock lead", check_macro_lead),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_layout.py")
+    parser.add_argument("--odb", default="build/flow/results/6_final.odb")
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--sdc", default="constraints/stereo_tracker_func.sdc")
+    design = Design(parser.parse_args(sys.argv[1:]))
+
+    passed = failed = 0
+    for name, check in CHECKS:
+        try:
+            good, text = check(design)
+        except Missing as error:
+            good, text = False, f"cannot check, {error}"
+        except Exception as error:
+            good, text = False, f"cannot check, {type(error).__name__}: {error}"
+        print(f"{'PASS' if good else 'FAIL'} {name}: {text}", flush=True)
+        passed += good
+        failed += not good
+    print(f"{passed} passed, {failed} failed", flush=True)
+
+    # sys.exit inside openroad -python reports 1 whatever the code, so leave directly
+    os._exit(1 if failed else 0)
+
+
+main()

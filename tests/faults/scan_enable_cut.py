@@ -1,0 +1,35 @@
+# deliberate test bug: the scan enable of the 500th flop of chain 5 disconnected, so the chain still traces whole but does not shift
+import sys
+
+import odb
+
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/3_place.odb"
+database = odb.dbDatabase.create()
+odb.read_db(database, path)
+block = database.getChip().getBlock()
+
+
+def next_scan_input(net):
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        if iterm.getMTerm().getName() == "SI":
+            return iterm
+        signals = [other for other in iterm.getInst().getITerms() if other.getSigType() not in ("POWER", "GROUND")]
+        if len(signals) == 2:
+            output = next(other for other in signals if other.isOutputSignal())
+            if output.getNet() is not None and (found := next_scan_input(output.getNet())):
+                return found
+    return None
+
+
+scan_input = next_scan_input(block.findBTerm("scan_in[5]").getNet())
+for _ in range(499):
+    flop = scan_input.getInst()
+    scan_output = next(iterm for iterm in flop.getITerms() if iterm.getMTerm().getName() in ("SO", "QN", "Q"))
+    scan_input = next_scan_input(scan_output.getNet())
+flop = scan_input.getInst()
+flop.findITerm("SE").disconnect()
+print(f"scan enable of {flop.getName()} disconnected")
+
+odb.write_db(database, path)
