@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 16,
+    "seconds": 22,
     "plusargs": [
       "+test=workload +case=tests/cases/workload",
       "+test=registers +case=tests/cases/framing",
@@ -69,7 +69,8 @@
       "+test=reset_ahb +case=tests/cases/calibration +stall=30",
       "+test=plain +case=tests/cases/empty_band +gaps=10 +stall=10",
       "+test=plain +case=tests/cases/borders +gaps=10 +stall=10",
-      "+test=plain +case=tests/cases/ties",
+      "+test=plain +case=tests/cases/ties +then=tests/cases/texture",
+      "+test=plain +case=tests/cases/tall",
       "+test=gaps +case=tests/cases/random_dots +gaps=30 +stall=30 +seed=2"
     ]
   },

@@ -464,8 +464,101 @@ def case_ties():
                 registers_for(rows), left_beats, right_beats, check=check)
 
 
+def case_tall():
+    """Cells 256 to 511 (bands 8 to 15) live in the second macro of each
+    feature table pair. The features sit in bands 7 and 8 and move down
+    between the frames, so band closes read previous entries from both macros
+    of the pair. Three corners in band 9 come last in each frame, so that
+    their results and the frame-end token fill the tracker's input queue
+    while band 8 closes."""
+    rows = 460
+    scene = Scene(rows, seed=1111)
+    layer = scene.layer(-8, 1160, 18)
+    scene.scatter(layer, 6, 8, 1012, 20, 340, spacing=10)
+    scene.scatter(layer, 28, 8, 1012, 352, 400, spacing=10)
+    scene.scatter(layer, 22, 8, 1012, 400, 441, spacing=10)
+    row_dots(scene, layer, rows - 9, [150, 520, 870])
+
+    # leaves the candidate region in the second frame, so that the two frame-end tokens differ
+    row_dots(scene, layer, 150, [model.COLUMNS - 8])
+
+    frames = [scene.render((0, 0)), scene.render((3, 3))]
+    left, right = frames_to_streams(frames)
+
+    def check(results):
+        for result in results:
+            bands = [f.y // model.CELL_HEIGHT for f in result.features]
+            assert bands.count(7) >= 12 and bands.count(8) >= 12 and bands.count(9) == 3, bands
+            assert sum(not 350 <= c.y < 460 for c in result.candidates) <= 10
+            assert [c.y // model.CELL_HEIGHT for c in result.candidates[-4:]] == [8, 9, 9, 9]
+        assert results[0].entered != results[1].entered
+        previous = {f.track_id: f.y // model.CELL_HEIGHT for f in results[0].features}
+        moves = {(previous[f.track_id], f.y // model.CELL_HEIGHT) for f in results[1].features if not f.new}
+        assert {(7, 7), (7, 8), (8, 8), (9, 9)} <= moves, moves
+
+    return Case("tall", "features in bands 7 to 9 carried across both macros of each table pair",
+                registers_for(rows), left, right, check=check)
+
+
+def circle_differences(image):
+    rows = image.shape[0]
+    pixels = image.astype(np.int32)
+    padded = np.zeros((rows + 6, model.COLUMNS + 6), dtype=np.int32)
+    padded[3:rows + 3, 3:model.COLUMNS + 3] = pixels
+    return np.stack([padded[3 + dy:3 + dy + rows, 3 + dx:3 + dx + model.COLUMNS] - pixels
+                     for dx, dy in model.CIRCLE_OFFSETS])
+
+
+def longest_arc(points):
+    doubled = np.concatenate([points, points])
+    run = np.zeros(points.shape[1:], dtype=int)
+    longest = np.zeros(points.shape[1:], dtype=int)
+    for point in doubled:
+        run = np.where(point, run + 1, 0)
+        longest = np.maximum(longest, run)
+    return np.minimum(longest, 16)
+
+
+def case_texture():
+    """The levels are 88 + k t and 89 + k t, so differences fall on multiples
+    of the threshold and one either side, and circle points often lie exactly
+    at p - t - 1, p - t, p + t and p + t + 1. Two rare levels give differences
+    above 64."""
+    rows = 20
+    threshold = model.Calibration().fast_threshold
+    levels = [88 + threshold * step + offset for step in range(4) for offset in (0, 1)] + [60, 180]
+    weights = np.array([1.0] * 8 + [0.03, 0.03])
+    rng = np.random.default_rng(1214)
+    scene = Scene(rows, seed=1215)
+    layer = scene.layer(-8, 1160, 7)
+    choice = rng.choice(len(levels), size=layer.texture.shape, p=weights / weights.sum())
+    layer.texture = np.array(levels, dtype=np.float64)[choice]
+    frames = [scene.render((0, 0)), scene.render((2, 1))]
+    left, right = frames_to_streams(frames)
+
+    def check(results):
+        for result in results:
+            assert result.dropped == 0
+            image = result.left_image
+            inside = (slice(5, rows - 5), slice(5, model.COLUMNS - 5))
+            differences = circle_differences(image)[(slice(None),) + inside]
+            for edge in (-threshold - 1, -threshold, threshold, threshold + 1):
+                assert np.count_nonzero(differences == edge) > 5000, edge
+            arcs = np.maximum(longest_arc(differences > threshold), longest_arc(differences < -threshold))
+            assert all(np.count_nonzero(arcs == length) > 40 for length in (8, 9, 10))
+
+            # a threshold one off either way changes the candidates
+            found = [(c.x, c.y) for c in result.candidates]
+            for other in (threshold - 1, threshold + 1):
+                assert [(c.x, c.y) for c in model.find_candidates(model.fast_scores(image, other))] != found
+        assert any(not f.new for f in results[1].features)
+
+    return Case("texture", "circle points on both sides of the threshold, arcs of 8, 9 and 10 points",
+                registers_for(rows), left, right, check=check)
+
+
 CASES = [case_random_dots, case_dense_rows, case_workload, case_dropped, case_borders,
-         case_empty_band, case_calibration, case_framing, case_ties]
+         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture]
 
 
 # expected results and files

@@ -879,6 +879,9 @@ module stereo_tracker_tb;
         fail($sformatf("case file %s/%s is missing", case_folder, names[index]));
         finish_run();
       end
+    beat_total = '{0, 0};
+    record_total = 0;
+    register_writes = 0;
     for (int index = 0; index < MAX_BEATS; index++) begin
       left_beats[index] = '1;
       right_beats[index] = '1;
@@ -1634,6 +1637,16 @@ module stereo_tracker_tb;
         "gaps":         test_gaps();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
+
+      // a second case in the same run, after a reset of both domains
+      if (error_count == 0 && $value$plusargs("then=%s", case_folder)) begin
+        source_on = '{1'b0, 1'b0};
+        wait_core(100);
+        #(0.3 * core_period_ns);
+        load_case();
+        if (error_count == 0)
+          test_plain();
+      end
       wait_core(200);
     end
     finish_run();
