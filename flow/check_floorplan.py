@@ -266,6 +266,26 @@ def check_keepout_supply(design):
     return True, f"no shape of {', '.join(sorted(net.getName() for net in nets))} on {', '.join(KEEPOUT_LAYERS)} enters the 28 um square"
 
 
+
+def check_supply_pins(design):
+    loose = collections.Counter()
+    pins = 0
+    for inst in design.block().getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in SUPPLY:
+                continue
+            pins += 1
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose[inst.getMaster().getName()] += 1
+    if not pins:
+        raise Missing("no instance has a supply pin")
+    if loose:
+        return False, f"{sum(loose.values())} of {pins} supply pins not on a supply net of their kind: " + ", ".join(f"{count} on {name}" for name, count in loose.most_common(5))
+    return True, f"all {pins} supply pins on supply nets of their kind"
+
+
 # pins
 
 def pin_fault(bterm, die, edge, half):
@@ -499,8 +519,9 @@ def check_scan_synchronizers(design):
     first = [inst for inst in scan.clocked if is_first_stage(inst.getName(), wrappers)]
     if not first:
         raise Missing(f"no flop is the first stage of {sample(wrappers)}")
-    ends = [f"chain {index} {side} on {clean(inst.getName())}" for index, chain in sorted(scan.chains.items()) if chain
-            for side, inst in (("starts", chain[0]), ("ends", chain[-1])) if is_first_stage(inst.getName(), wrappers)]
+    # only the last flop drives scan_out; a first stage at a chain's start takes scan_in on SI alone
+    ends = [f"chain {index} ends on {clean(chain[-1].getName())}" for index, chain in sorted(scan.chains.items())
+            if chain and is_first_stage(chain[-1].getName(), wrappers)]
     members = {inst.getId() for chain in scan.chains.values() for inst in chain}
     chained = sum(inst.getId() in members for inst in first)
     text = f"{len(first)} synchronizer first stages, {chained} of them on chains"
@@ -536,6 +557,7 @@ CHECKS = [
     ("keep-out rows", check_keepout_rows),
     ("keep-out obstructions", check_keepout_obstructions),
     ("keep-out supply", check_keepout_supply),
+    ("supply pins", check_supply_pins),
     ("pin sides", check_pins),
     ("macro placement", check_macro_placement),
     ("macro orientation", check_macro_orientation),
