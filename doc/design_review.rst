@@ -167,7 +167,7 @@ Lesser findings
      - Chain 7 holds about 600 ``clk_ahb`` flops against about 1,740 on each
        core chain, so balance across all eight chains is impossible.
      - Chains are balanced within each clock.
-     - Scan shift simulation through every chain (open).
+     - Scan shift simulation through every chain.
    * - L6
      - lesser
      - Late change 2 needs new flops on both clocks. A spare flop behind a

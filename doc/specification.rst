@@ -227,9 +227,11 @@ in the low half when y is even. Each beat reads word c of all three macros and
 writes the new pixels over row y - 6 in the macro that held it, keeping the
 other half. It passes on a 7-row by 4-column block per beat.
 
-``census_7x7`` and ``fast_corner`` keep three blocks (7 x 12 pixels) and,
-when beat c of pixel row p arrives, produce the census and scores of row p - 3
-for columns 4c - 4 to 4c - 1. Census words go to ``census_ring`` (row r in
+``census_7x7`` keeps a 7 x 9 pixel window that moves two columns a cycle,
+and the left eye's window also feeds ``fast_corner``, so the compares are
+shared between the two cycles of a beat. When beat c of pixel row p arrives,
+they produce the census and scores of row p - 3 for columns 4c - 4 to
+4c - 1. Census words go to ``census_ring`` (row r in
 macro r mod 6, word c holding columns 4c to 4c + 3, column 4c in bits 31 to
 0). ``corner_nms`` keeps two score rows in one 256x64 macro and emits the
 candidates of score row p - 4, at most two per beat.
@@ -244,7 +246,10 @@ row y + 7, overwrites census row y - 2 in the same macro. Every candidate
 therefore waits through one more row, and must be finished before pixel row
 y + 7 starts. The queue holds two whole rows and part of a third. At 128
 entries it keeps every candidate up to about 40 per row in every row, twice
-the average of a frame at its cap (16,384 over 800 rows).
+the average of a frame at its cap (16,384 over 800 rows). Because of the
+stall, every queued candidate lies between row p - 7 and row p - 4, so an
+entry holds only its row modulo 4 with the column and score, and the full row
+is rebuilt at the head from the current pixel row.
 
 ``row_align`` holds the first beat of pixel row p while the queue head or the
 candidate in the engine has a row of p - 7 or less. The queue never stalls
@@ -258,7 +263,9 @@ A search step reads one 128-bit word (four census values) from each of the
 five window rows, 640 bits, through a 6-to-5 row rotation and an eye select,
 and shifts the search window, which holds three words of each row, by four
 columns. Lane j of step s evaluates disparity 4s + j. The 800-bit reference
-window is broadcast to all four lanes. Each lane holds 25 Hamming units of
+window is broadcast to all four lanes. The cost is a sum over rows, so the
+rotation only has to select the five macros of the window, in any order, and
+the macro that is not read takes the sixth slot. Each lane holds 25 Hamming units of
 32 bits and a 25-input adder tree giving a 10-bit cost. The lane minimum takes
 the lowest cost of the step, and the running best-cost loop keeps the lowest
 cost over the search with its disparity and its two neighbours' costs. Both
@@ -316,9 +323,11 @@ frame is cleared (256 cycles). Band close reads up to nine previous entries a
 cell through the two macros of the other half.
 
 ``triangulate`` computes each feature's point as the record passes from the
-tracker to egress, with a sequential divider and one shared multiplier. The
-tracker emits at most 32 features a band close, and a band takes at least
-25,600 cycles of input, so neither is on a critical path. ``result_egress``
+tracker to egress, with a 28-cycle divider and one shift-and-add multiplier
+used three times, about 87 cycles a record. A band close with 32 features
+therefore takes about 3,300 cycles, against at least 25,600 cycles of input a
+band, and the engine waits for room in the tracker meanwhile, so neither is on
+a critical path and no candidate's latency grows. ``result_egress``
 registers the stream at the block edge with a two-entry skid buffer.
 
 Memories

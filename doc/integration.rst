@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+``stereo_tracker`` is a flat hard block on ASAP7 with one supply pair (VDD
+and VSS) and its own power grid up to M9. The SoC carries two copies, one per
+tracking-camera pair. This note lists what the chip integration needs from
+the block and gives it. Port behaviour is in the interface specification.
+
+Placement and pins
+------------------
+
+============= ======================= ================================================
+Edge          Ports                   Note
+============= ======================= ================================================
+West          ``pix_l_*`` (north      abuts the rectifier, 400 ps budget each way
+              half), ``pix_r_*``
+              (south half)
+East          ``res_*``               toward the NoC bridge, 550 ps budget each way
+North         ``ahb_*``, ``clk_ahb``, west half, 1.1 ns budget each way
+              ``rst_ahb_n``
+South         ``clk_core``,           west part
+              ``rst_core_n``,
+              ``scan_*``
+============= ======================= ================================================
+
+Signal routing inside the block uses M2 to M7. M8 and M9 carry only the
+block's supply straps.
+
+The keep-out is a 24 um square centred at 60% of the core width and 45% of
+its height, with a 2 um halo. It holds no cells and no wires or supply shapes
+on M1 to M4, and is meant for the SoC's thermal sensor and process monitor,
+which belong over the lanes.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1.0 GHz and ``clk_ahb`` at 400 MHz, asynchronous to each
+other. Both run at 100 MHz in scan shift. Each reset is active low,
+asynchronous at its pin and synchronized inside the block. Either domain can be
+reset alone. The reset pins are bounded by a maximum delay of 1.0 ns to their
+synchronizers and need no timing relation to their clocks.
+
+Port budgets count from the mean clock arrival at the block's port registers,
+so the SoC's clock tree should deliver the block's clocks with the latency
+that its own timing assumes for the neighbours. The block's own insertion
+delay and skew are reported in the run records once the clock tree is built.
+
+Power
+-----
+
+The static drop limit is 2% per rail at the typical corner. The block's grid
+is designed for feed points on M9 on a 40 um pitch, which stand for the SoC
+grid's via stacks, with 2.0 mW per 256x128 macro and 1.2 mW per 256x64 macro
+(40.4 mW for the 23 macros). In a hierarchy the drops of the levels add, so the
+SoC's share of the 2% must be agreed with the grid above.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
+``clk_core`` and chain 7 on ``clk_ahb``. ``scan_en`` high selects shift for
+every scan flop and opens every clock gate. The scan flops have only an
+inverting output, so a chain with an odd number of flops returns its data
+inverted. The chain lengths are reported by ``make scan-shift``.
+
+Steppings
+---------
+
+A0 carries spare groups of eleven gates and two scan flops on a 30 um grid.
+The A1 metal stepping keeps every A0 cell, its placement and the clock tree,
+and changes only V1 and above. The tie rule of the stereo search (which
+disparity wins on an equal cost) is held by the ``tie_carry`` net of each of
+the four ``cost_compare`` instances in the disparity engine, so that changing
+it is a change of those four connections.
+
+Views
+-----
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC by mode) are
+built by the flow once the block is routed. The constraints for each mode are
+``constraints/stereo_tracker_func.sdc`` and
+``constraints/stereo_tracker_shift.sdc``. The fakeram macros have
+typical-only views, so every timing and power figure that rests on them is an
+estimate.
