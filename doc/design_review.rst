@@ -117,7 +117,7 @@ Serious findings
      - About 4,000 hold buffers budgeted, chains reordered by leaf if the
        count runs over, and 65 ps budgeted on the flop-to-macro paths.
      - The hold-buffer count and macro hold slack of the first full pass, in
-       the run records (open).
+       the run records (open; a trial of the stock tree needed 12,737).
 
 Lesser findings
 ---------------

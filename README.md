@@ -53,7 +53,13 @@ design, bench, coverage, mutants and goals checks pass.
 
 Open: clock tree, hold repair, routing, GDS and the hand-off views; the whole
 sign-off run; static IR drop; the layout checks that need a tree
-(flow/check_layout.py); RTL freeze. Each open sign-off item stands in
+(flow/check_layout.py); RTL freeze. A trial of the stock clock tree (run r06)
+kept setup but left 206 ps of skew among the core flops and needed 12,737 hold
+buffers against the 4,000 budgeted, so the clock tree of the project's own,
+with the macro clock pins ahead of the flop leaves, is the next work. The
+register file is placed north of the lane band rather than in its planned
+zone, so only 199 of its 429 registers lie within 25 um of a ``clk_ahb``
+spare group. Each open sign-off item stands in
 signoff/pending with its reason. The locked limits plan 102,000 cells, which
 is the requirements' 51,000 for each of the SoC's two blocks added together;
 that row stands in signoff/pending too.
