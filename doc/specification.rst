@@ -140,12 +140,24 @@ A band closes when a result of a later band arrives or the frame ends. The
 cells of the band are then taken in order of gx. For each kept feature the
 tracker searches the previous frame's kept features in the nine cells
 (gx + a, gy + b) for b and a in -1, 0, 1 (b in the outer loop), skipping cells
-outside the grid. The nearest descriptor wins, and on an equal distance the
-first in that order. If the nearest distance is at most ``MATCH_DISTANCE``
-the feature takes that feature's track ID. Otherwise it takes the next new
-ID, from a 16-bit counter that starts at 0 after a core reset and wraps. Two
-features may take the same ID from one previous feature. The tracker then
-emits the feature's record and stores its ID for the next frame.
+outside the grid and previous features that are already used. The nearest
+descriptor wins, and on an equal distance the first in that order. If the
+nearest distance is at most ``MATCH_DISTANCE`` the feature takes that
+feature's track ID, and the previous feature is used from then on. Otherwise
+it takes the next new ID, from a 16-bit counter that starts at 0 after a core
+reset and wraps. The tracker then emits the feature's record and stores its
+ID for the next frame. The record's distance is that of the nearest previous
+feature that was not used, or 255 when there was none.
+
+Features are therefore matched in the order of their records, band by band
+and in order of gx within a band. Of two features that find the same previous
+feature nearest, the first in that order takes its ID, even when the second is
+nearer, and the second falls back to its nearest unused previous feature or a
+new ID. A previous cell is a neighbour of current cells in up to three bands,
+so a previous feature stays used until the end of the frame. Each track ID is
+thus carried by at most one feature of a frame. A new ID can only equal a
+carried one after the counter has wrapped onto a track that has lived through
+65,536 new IDs.
 
 Triangulation
 ~~~~~~~~~~~~~
@@ -321,6 +333,15 @@ closed entry holds the valid bit, descriptor and track ID. After a core reset
 both halves are cleared, and after each frame's trailer the half of the next
 frame is cleared (256 cycles). Band close reads up to nine previous entries a
 cell through the two macros of the other half.
+
+A previous entry is marked used by clearing it. In the cycle after a feature's
+closed entry is written with a carried ID, the tracker writes zero over the
+previous entry that gave the ID, so later searches of the frame find it
+invalid. The write goes to the other half, whose macros are idle in that
+cycle, and that half is the one cleared after the frame's trailer, so the
+marks never reach a later frame. The extra cycle per carried ID lengthens a
+cell's close from 16 to 17 cycles, well inside the time that triangulation
+takes per record.
 
 ``triangulate`` computes each feature's point as the record passes from the
 tracker to egress, with a 28-cycle divider and one shift-and-add multiplier

@@ -494,7 +494,7 @@ def case_tall():
         assert results[0].entered != results[1].entered
         previous = {f.track_id: f.y // model.CELL_HEIGHT for f in results[0].features}
         moves = {(previous[f.track_id], f.y // model.CELL_HEIGHT) for f in results[1].features if not f.new}
-        assert {(7, 7), (7, 8), (8, 8), (9, 9)} <= moves, moves
+        assert {(7, 7), (8, 8), (9, 9)} <= moves and moves & {(7, 8), (8, 7)}, moves
 
     return Case("tall", "features in bands 7 to 9 carried across both macros of each table pair",
                 registers_for(rows), left, right, check=check)
@@ -557,8 +557,99 @@ def case_texture():
                 registers_for(rows), left, right, check=check)
 
 
+TRACK_DISPARITY = 20
+CENSUS_CENTRE_BIT = model.CENSUS_OFFSETS.index((-1, 0))
+
+
+def descriptor_patch(scene, x, y, bits):
+    """A bright dot at (x, y) gives an all-ones upper descriptor word. The
+    pixels around (x + 1, y) are set so that its census, the lower word,
+    equals bits. Every level stays inside the background's range, so the dot
+    is the only corner."""
+    assert not bits >> CENSUS_CENTRE_BIT & 1
+    scene[y, x] = 200
+    scene[y, x + 1] = 108
+    for bit, (dx, dy) in enumerate(model.CENSUS_OFFSETS):
+        if bit != CENSUS_CENTRE_BIT:
+            scene[y + dy, x + 1 + dx] = 104 if bits >> bit & 1 else 112
+
+
+def flip_bits(rng, bits, count, taken):
+    choices = [bit for bit in range(32) if bit != CENSUS_CENTRE_BIT and bit not in taken]
+    flipped = rng.choice(choices, size=count, replace=False)
+    taken.update(int(bit) for bit in flipped)
+    return bits ^ sum(1 << int(bit) for bit in flipped)
+
+
+def nearest_ids_without_marks(previous, features, match_distance):
+    """Track IDs under the rule without used marks, in which one previous
+    feature can give its ID to several features of a frame."""
+    cells = {feature.cell: feature for feature in previous}
+    ids = []
+    for feature in features:
+        found = [(model.descriptor_distance(feature.descriptor, cells[other].descriptor), cells[other].track_id)
+                 for other in model.neighbour_cells(feature.cell) if other in cells]
+        nearest = min(found, default=None, key=lambda item: item[0])
+        ids.append(nearest[1] if nearest and nearest[0] <= match_distance else None)
+    return ids
+
+
+def case_tracks():
+    """Frame 0 has P in cell (10, 0), Q in cell (12, 0) and R in cell
+    (20, 1). Frame 1 has A in cell (10, 0) at distance 6 from P, B in cell
+    (11, 0) at distance 8 from P and 10 from Q, C in cell (20, 0) at distance
+    8 from R and D in cell (20, 1) at distance 6 from R. Frame 2 repeats
+    frame 1, so that it reads the table half that frame 1 wrote."""
+    rows = 80
+    rng = np.random.default_rng(1313)
+    background = rng.integers(100, 117, (rows, model.COLUMNS + TRACK_DISPARITY))
+
+    p_bits = int(rng.integers(0, 1 << 32)) & ~(1 << CENSUS_CENTRE_BIT)
+    r_bits = int(rng.integers(0, 1 << 32)) & ~(1 << CENSUS_CENTRE_BIT)
+    taken = set()
+    a_bits = flip_bits(rng, p_bits, 6, taken)
+    b_bits = flip_bits(rng, p_bits, 8, taken)
+    q_bits = flip_bits(rng, b_bits, 10, taken)
+    taken = set()
+    c_bits = flip_bits(rng, r_bits, 8, taken)
+    d_bits = flip_bits(rng, r_bits, 6, taken)
+
+    first = background.copy()
+    second = background.copy()
+    for x, y, bits in ((330, 25, p_bits), (392, 25, q_bits), (650, 58, r_bits)):
+        descriptor_patch(first, x, y, bits)
+    for x, y, bits in ((336, 30, a_bits), (365, 20, b_bits), (645, 44, c_bits), (655, 62, d_bits)):
+        descriptor_patch(second, x, y, bits)
+
+    def eyes(scene):
+        left = scene[:, :model.COLUMNS].astype(np.uint8)
+        right = scene[:, TRACK_DISPARITY:TRACK_DISPARITY + model.COLUMNS].astype(np.uint8)
+        return np.ascontiguousarray(left), np.ascontiguousarray(right)
+
+    frames = [eyes(first), eyes(second), eyes(second)]
+    left, right = frames_to_streams(frames)
+
+    def check(results):
+        match_distance = results[0].calibration.match_distance
+        for result in results:
+            assert all(s.valid and s.d_lr == TRACK_DISPARITY for s in result.stereo)
+        features = [result.features for result in results]
+        assert [(f.cell, f.track_id, f.new) for f in features[0]] == [(10, 0, True), (12, 1, True), (52, 2, True)]
+        assert [(f.cell, f.track_id, f.new, f.distance) for f in features[1]] == [
+            (10, 0, False, 6), (11, 1, False, 10), (20, 2, False, 8), (52, 3, True, 255)]
+        assert [(f.track_id, f.new, f.distance) for f in features[2]] == [
+            (0, False, 0), (1, False, 0), (2, False, 0), (3, False, 0)]
+
+        # the rule without marks gives P's ID to A and B, and R's ID to C and D
+        assert nearest_ids_without_marks(features[0], features[1], match_distance) == [0, 0, 2, 2]
+
+    return Case("tracks", "a previous feature nearest to two features, in one band and across bands",
+                registers_for(rows), left, right, check=check)
+
+
 CASES = [case_random_dots, case_dense_rows, case_workload, case_dropped, case_borders,
-         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture]
+         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture,
+         case_tracks]
 
 
 # expected results and files

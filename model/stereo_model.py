@@ -564,21 +564,23 @@ class StereoTracker:
                 cells[cell] = Feature(cell=cell, x=result.x, y=result.y, score=result.score,
                                       dq=result.dq, descriptor=result.descriptor)
 
-        # band close, cells in grid order
+        # band close, cells in grid order, each previous feature carried once
         features = []
+        used = set()
         for cell in sorted(cells):
             feature = cells[cell]
             nearest = None
             for other in neighbour_cells(cell):
                 previous = self.previous_cells.get(other)
-                if previous is None:
+                if previous is None or other in used:
                     continue
                 distance = descriptor_distance(feature.descriptor, previous.descriptor)
                 if nearest is None or distance < nearest[0]:
-                    nearest = (distance, previous.track_id)
+                    nearest = (distance, other)
             if nearest is not None and nearest[0] <= calibration.match_distance:
-                feature.track_id = nearest[1]
+                feature.track_id = self.previous_cells[nearest[1]].track_id
                 feature.new = False
+                used.add(nearest[1])
             else:
                 feature.track_id = self.next_track_id
                 feature.new = True

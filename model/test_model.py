@@ -339,6 +339,43 @@ def test_best_per_cell():
     assert [(f.x, f.y) for f in result.features] == [(50, 20)]
 
 
+def assert_ids_once_per_frame(records):
+    ids = []
+    for record in records:
+        fields = model.decode_record(record)
+        if fields["kind"] == "trailer":
+            assert len(ids) == len(set(ids)), (fields["frame"], sorted(ids))
+            ids = []
+        else:
+            ids.append(fields["id"])
+
+
+def test_track_id_carried_once():
+    rows = 80
+    previous = [(330, 25), (650, 58)]
+    current = [(336, 30), (365, 20), (645, 44), (655, 62)]
+    rng = np.random.default_rng(8)
+    scene = rng.integers(100, 117, (rows, model.COLUMNS + 10)).astype(np.uint8)
+    first = scene.copy()
+    second = scene.copy()
+    for x, y in previous:
+        first[y, x] = 230
+    for (x, y), (u, v) in zip(current, [previous[0], previous[0], previous[1], previous[1]]):
+        second[y - 3:y + 4, x - 3:x + 5] = first[v - 3:v + 4, u - 3:u + 5]
+
+    tracker = model.StereoTracker()
+    tracker.write_register(0x018, rows)
+    frames = [tracker.process_frame(image[:, :model.COLUMNS], image[:, 10:model.COLUMNS + 10])
+              for image in (first, second)]
+
+    # copies of the first dot in cells (10, 0) and (11, 0), of the second in cells (20, 0) and (20, 1)
+    assert [f.cell for f in frames[1].features] == [10, 11, 20, 52]
+    assert [(f.track_id, f.new, f.distance) for f in frames[1].features] == [
+        (0, False, 0), (2, True, 255), (1, False, 0), (3, True, 255)]
+    for frame in frames:
+        assert_ids_once_per_frame(frame.records)
+
+
 def test_cases_match_model():
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
     folders = sorted(folder for folder in cases.iterdir() if folder.is_dir())
@@ -347,6 +384,7 @@ def test_cases_match_model():
         tracker, frames = model.run_case(folder)
         records = [record for frame in frames for record in frame.records]
         assert records == model.read_hex(folder / "records.hex"), folder.name
+        assert_ids_once_per_frame(records)
         counts = model.read_hex(folder / "counts.hex")
         assert counts[1:4] == [len(records), len(frames), sum(f.entered for f in frames)]
         assert counts[4:8] == [sum(f.dropped for f in frames), sum(len(f.features) for f in frames),

@@ -34,6 +34,7 @@ module feature_tracker (
     CELL_LOAD,
     SEARCH,
     EMIT,
+    USE,
     TRAILER
   } state_t;
 
@@ -125,6 +126,7 @@ module feature_tracker (
   logic        best_found;
   logic [6:0]  best_distance;
   logic [15:0] best_id;
+  logic [3:0]  best_step;
 
   // record
   logic        matched;
@@ -284,6 +286,13 @@ module feature_tracker (
         table_enable[access_macro] = record_ready;
         table_write = 1'b1;
       end
+      USE: begin
+        access_macro = {~current_half, neighbour_band[3]};
+        table_enable[access_macro] = 1'b1;
+        table_write = 1'b1;
+        table_address = {neighbour_band[2:0], neighbour_column[4:0]};
+        table_write_data = 128'd0;
+      end
       default: begin
       end
     endcase
@@ -413,16 +422,30 @@ module feature_tracker (
         EMIT: begin
           if (record_ready) begin
             frame_features <= frame_features + 10'd1;
-            if (~matched) begin
-              next_id <= next_id + 16'd1;
-            end
-            if (last_cell) begin
-              band_open <= 1'b0;
-              state <= IDLE;
+            if (matched) begin
+              step <= best_step;
+              state <= USE;
             end else begin
-              cell_column <= cell_column + 5'd1;
-              state <= CELL_READ;
+              next_id <= next_id + 16'd1;
+              if (last_cell) begin
+                band_open <= 1'b0;
+                state <= IDLE;
+              end else begin
+                cell_column <= cell_column + 5'd1;
+                state <= CELL_READ;
+              end
             end
+          end
+        end
+
+        // the previous entry whose ID was carried is cleared for the rest of the frame
+        USE: begin
+          if (last_cell) begin
+            band_open <= 1'b0;
+            state <= IDLE;
+          end else begin
+            cell_column <= cell_column + 5'd1;
+            state <= CELL_READ;
           end
         end
 
@@ -482,7 +505,7 @@ module feature_tracker (
     distance <= 7'(partial_count[0]) + 7'(partial_count[1]) + 7'(partial_count[2]) + 7'(partial_count[3]);
   end
 
-  // the earlier neighbour keeps an equal distance
+  // the earlier neighbour keeps an equal distance, and a distance arrives four steps after its read
   always_ff @(posedge gated_clk) begin
     if (reset | (state == CELL_LOAD)) begin
       best_found <= 1'b0;
@@ -490,6 +513,7 @@ module feature_tracker (
       best_found <= 1'b1;
       best_distance <= distance;
       best_id <= distance_id;
+      best_step <= step - 4'd4;
     end
   end
 

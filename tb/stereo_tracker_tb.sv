@@ -332,6 +332,9 @@ module stereo_tracker_tb;
   longint trailers_sent = 0;
   longint features_sent = 0;
 
+  // track IDs seen in the frame at the port, whatever the expected records say
+  bit frame_ids [logic [15:0]];
+
   function automatic void history_push(int which, longint value);
     if (history_size[which] >= MAX_EVENTS) begin
       fail("event history full");
@@ -357,6 +360,7 @@ module stereo_tracker_tb;
       core_reset_start_ns = $realtime;
       trailers_sent = 0;
       features_sent = 0;
+      frame_ids.delete();
       history_push(0, 0);
       history_push(1, 0);
       forget_counters();
@@ -478,9 +482,13 @@ module stereo_tracker_tb;
     if (data[127:126] == 2'b10) begin
       trailers_sent++;
       history_push(0, trailers_sent);
+      frame_ids.delete();
     end else begin
       features_sent++;
       history_push(1, features_sent);
+      if (frame_ids.exists(data[125:110]))
+        fail($sformatf("record %0d repeats track ID %0d within frame %0d", record_index, data[125:110], data[71:56]));
+      frame_ids[data[125:110]] = 1'b1;
     end
     if (record_index >= record_total) begin
       fail($sformatf("record %0d arrived beyond the %0d expected: %032h", record_index, record_total, data));
