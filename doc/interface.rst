@@ -60,15 +60,31 @@ eye whose next beat carries ``tuser`` is held, and any other beat is accepted
 and discarded. A frame starts when both eyes present ``tuser``, the
 calibration has arrived from the register file, and the previous frame's
 trailer has been passed to the result stream. An eye that starts a frame while
-the other is in the middle of one waits for the other's next frame start. The
-frame then takes exactly ``FRAME_ROWS`` x 256 beats from each eye, whatever
-``tlast`` and ``tuser`` say.
+the other is in the middle of one waits for the other's next frame start.
+Inside a frame the beats of the two eyes are taken in pairs, and the frame
+ends after ``FRAME_ROWS`` x 256 pairs.
 
-A framing error is counted for each cycle in which an accepted beat of either
-eye is discarded outside a frame, carries ``tuser`` after the first beat of a
-frame, or has ``tlast`` set on a beat other than the 256th of its row or
-clear on the 256th. Framing errors count in ``FRAMING_ERRORS`` and set
-``STATUS.FRAMING_ERROR``.
+A frame is abandoned at the first pair in which either beat carries ``tuser``
+after the first beat of the frame, has ``tlast`` set on a beat other than the
+256th of its row, or has ``tlast`` clear on the 256th. A beat of that pair
+that carries ``tuser`` after the first beat stays at the port as the first
+beat of the next frame. The other beats of the pair are accepted and
+discarded, and the beats that follow are handled as outside a frame, so the
+rest of a frame abandoned on a wrong ``tlast`` is discarded up to the next
+``tuser``.
+
+An abandoned frame ends with its trailer like any other and counts as a frame
+for the frame number and the track IDs. It keeps the candidates found before
+the cut, as the specification states under Abandoned frames, and those whose
+census rows never arrived are cancelled. A cancelled candidate counts in the
+trailer's candidates, is not a drop and is not searched. The next frame starts
+from the same state as after a complete frame, so its results are those of
+the same frame after any other.
+
+A framing error is counted for each beat of either eye that is accepted and
+discarded outside a frame, and once for each abandoned frame, so two eyes
+that discard in the same cycle add two. Framing errors count in
+``FRAMING_ERRORS`` and set ``STATUS.FRAMING_ERROR``.
 
 Before the first beat of a row the block may hold both eyes while the
 stereo search still needs the census rows that the row would overwrite. It
@@ -214,4 +230,10 @@ Result back-pressure while a band closes  the band close waits, no record is los
                                           that the next row would overwrite
 Two eyes at different frame positions     the eye ahead is held at its frame start, the
                                           other discards beats up to its own
+Both cameras restart in the middle of a   the frame is abandoned and sends its trailer,
+frame (``tuser`` on both eyes)            then the two beats with ``tuser`` start the next
+                                          frame
+A wrong ``tlast`` on one eye              the frame is abandoned and sends its trailer,
+                                          and both eyes discard beats up to their next
+                                          ``tuser``
 ======================================== ==================================================

@@ -88,6 +88,19 @@ Candidates enter a 128-entry queue in raster order. A candidate is dropped
 when the queue is full or when 16,384 candidates of the frame have already
 entered it. Dropped candidates are counted per frame and in ``DROP_COUNT``.
 
+Whether the queue is full can depend on how fast the engine empties it. When
+a candidate of row y arrives, the ring stall has removed every candidate of
+rows up to y - 3, and no candidate of rows y - 1 and y can have been
+dequeued, because census row y + 1 is completed only by the flush of the row
+being taken. A candidate in columns 1,008 and above can arrive after that
+flush and may find one candidate of row y - 1 gone. With E(r) the candidates
+of row r that entered before it, the candidate therefore finds at least
+E(y - 1) + E(y), less one in those columns when E(y - 1) > 0, and at most
+E(y - 2) + E(y - 1) + E(y) entries. It is dropped when the lower figure is 128
+and enters when the upper one is below 128. Otherwise the outcome depends on
+the engine's timing, and the reference model reports the case instead of
+predicting it.
+
 Matching cost
 ~~~~~~~~~~~~~
 
@@ -212,9 +225,9 @@ write of the same word. That is 20 times the camera rate (1,024 x 800 x 120 /
 Outside a frame, an eye whose next beat carries ``tuser`` waits, and an eye
 whose next beat does not is discarded beat by beat. A frame starts when both
 eyes present ``tuser`` and the previous frame has fully left the tracker. The
-frame then takes exactly ``FRAME_ROWS`` x 256 beat pairs. ``tlast`` and
-``tuser`` inside a frame are checked but do not change its framing. The
-calibration working copy is taken at each frame start, so a frame is
+frame then takes ``FRAME_ROWS`` x 256 beat pairs unless a pair with a wrong
+``tuser`` or ``tlast`` abandons it (interface specification, Pixel streams).
+The calibration working copy is taken at each frame start, so a frame is
 processed with one set of values.
 
 After the last beat of each row ``row_align`` issues one flush beat, which
@@ -255,6 +268,35 @@ is rebuilt at the head from the current pixel row.
 candidate in the engine has a row of p - 7 or less. The queue never stalls
 ingress: a candidate that finds the queue full is dropped, since a full queue
 would otherwise wait on rows that cannot arrive.
+
+Abandoned frames
+~~~~~~~~~~~~~~~~
+
+``row_align`` abandons a frame in place of taking the faulty beat pair, and
+then issues a cut flush. The cut flush is a flush beat that writes no census
+word, finds no corner and carries the frame end, so the census and score
+windows are left as at the end of any row. The row counters and the row floor
+keep their values, because the queue rebuilds the rows of its entries from
+them. The frame end then reaches the queue behind every candidate found
+before the cut.
+
+Suppression decides columns 4b - 2 to 4b + 1 of score row p - 4 from block b
+of row p - 3, so a candidate at (x, y) is found once the beat holding pixel
+(x + 6, y + 4) has been taken. A frame abandoned after 256 r + k beat pairs
+(k from 0 to 255) therefore has the candidates of rows up to r - 5 and those
+of row r - 4 with (x + 6) / 4 < k. Its census rows are complete up to r - 4,
+so only candidates of rows up to r - 6 can be searched. They are the first in
+the queue, and the engine searches them as usual. Once the frame end has
+arrived, the queue cancels a head candidate whose census rows are not
+complete, together with every entry behind it, and presents the frame-end
+token. The candidate in the engine has complete rows, because it was
+dequeued, and finishes. Nothing is written to the rings until the next frame
+starts, which waits for the trailer.
+
+The next frame finds no state of the abandoned one that it uses. Its census
+and score rows are written before they are read, as in any frame, the queue
+is empty, the frame counts restart at the token, and the tracker has closed
+its band and sent the trailer.
 
 Disparity engine
 ~~~~~~~~~~~~~~~~
@@ -484,7 +526,10 @@ The queue presents the frame-end token once the frame's last candidate has
 left it and no candidate of the frame can still arrive. The engine takes a
 candidate when ``census_row_done`` is set and ``cand_row`` + 2 <=
 ``census_row_last``, and takes the token once every result of the frame has
-been passed on.
+been passed on. After the frame end the queue cancels a head candidate that
+fails that test, with every entry behind it, which happens only in an
+abandoned frame. ``census_row_done`` and ``census_row_last`` therefore go to
+the queue as well as to the engine.
 
 Census ring read port
 ~~~~~~~~~~~~~~~~~~~~~

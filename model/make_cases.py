@@ -400,24 +400,114 @@ def case_framing():
     def garbage(count):
         return [model.Beat(data=int(rng.integers(0, 1 << 32)), last=k == 2) for k in range(count)]
 
-    def beat(frame, row, column):
-        return frame[row * model.BEATS_PER_ROW + column]
-
-    # faults inside frame 0, one error each
-    beat(left_frames[0], 2, 100).last = True
-    beat(right_frames[0], 4, 255).last = False
-    beat(left_frames[0], 6, 7).last = True
-    beat(right_frames[0], 6, 7).last = True
-    beat(right_frames[0], 9, 30).user = True
-    beat(left_frames[0], 11, 200).user = True
-    beat(left_frames[0], 11, 200).last = True
-    in_frame = 5
+    # tlast missing from the last beat of row 12 on both eyes, one error for the pair
+    cut = 12 * model.BEATS_PER_ROW + 255
+    left_frames[0][cut].last = False
+    right_frames[0][cut].last = False
+    discarded = 2 * (rows * model.BEATS_PER_ROW - cut - 1)
 
     # the left eye starts frame 0 late and the right eye frame 1
     left = garbage(5) + left_frames[0] + left_frames[1] + left_frames[2]
     right = right_frames[0] + garbage(5) + right_frames[1] + right_frames[2]
-    return Case("framing", "beats before tuser, wrong tlast, tuser inside a frame, eyes out of step",
-                registers_for(rows), left, right, expected_framing_errors=5 + 5 + in_frame)
+
+    def check(results):
+        assert [r.taken for r in results] == [cut, rows * model.BEATS_PER_ROW, rows * model.BEATS_PER_ROW]
+        cancelled = [c for c in results[0].candidates if c.entered and c.y > 6]
+        assert {c.y for c in cancelled} == {7, 8} and len(results[0].stereo) > 10
+
+    return Case("framing", "beats before tuser, eyes out of step, a frame abandoned on a late tlast",
+                registers_for(rows), left, right, expected_framing_errors=5 + 1 + discarded + 5, check=check)
+
+
+def case_row_tags():
+    """Row 21 fills the queue behind row 20, row 22 is empty, and the whole of
+    row 29 finds the queue full of row 28, so that the rows after a drop and
+    after an empty row must keep their numbers. Rows 20 and 100 share their
+    row number modulo 4, which is what a queue entry keeps."""
+    rows = 40
+    scene = Scene(rows, seed=1313)
+    layer = scene.layer(-8, 1160, 21)
+    layout = {
+        20: range(8, 980, 14),
+        21: range(15, 987, 14),
+        23: range(12, 1000, 28),
+        28: range(10, 920, 7),
+        29: range(40, 900, 91),
+        31: range(21, 1000, 49),
+    }
+    for row in layout:
+        layout[row] = [x for x in layout[row] if scene.clear(x, row)]
+        row_dots(scene, layer, row, layout[row])
+    scene.scatter(layer, 60, 8, 1012, 5, 14)
+    scene.scatter(layer, 4, 8, 1012, 33, 35)
+    left, right = frames_to_streams([scene.render()])
+
+    def check(results):
+        result = results[0]
+        counts = result.row_counts()
+        expected = {row: len(columns) for row, columns in layout.items()}
+        assert all(counts[row] == count for row, count in expected.items())
+        assert counts[22] == 0 and counts[30] == 0
+        assert not any(counts[16:20]) and not any(counts[24:28])
+        entered = {}
+        for candidate in result.candidates:
+            entered[candidate.y] = entered.get(candidate.y, 0) + candidate.entered
+        assert entered[21] == 128 - 70 and entered[28] == 128 and entered[29] == 0
+        assert expected[20] == expected[21] == 70 and expected[28] == 130 and expected[29] > 5
+        assert result.dropped == 12 + 2 + expected[29]
+        assert {s.y for s in result.stereo} >= {20, 21, 23, 28, 31}
+
+    return Case("row_tags", "rows that overflow the queue, a row dropped whole and empty rows between",
+                registers_for(rows), left, right, check=check)
+
+
+def case_restart():
+    """The left eye ends row 30 of the first frame at beat 99, and the rest of
+    that row is discarded. Both cameras then restart after pixel row 44 of the
+    second frame, which has the ring and line buffer phases of row 404, so
+    that the candidates of row 40 are cancelled. A full frame follows. The
+    frames after a cut give the results of the same frames alone."""
+    rows = 60
+    beats = rows * model.BEATS_PER_ROW
+    scene = Scene(rows, seed=1414)
+    background = scene.layer(-8, 1160, 11)
+    near = scene.layer(300, 700, 47.5)
+    scene.scatter(near, 10, 304, 696, 5, 42, spacing=10, avoid=[(386, 400)])
+    scene.scatter(background, 30, 8, 1012, 5, rows - 5, spacing=10, avoid=[(300, 700)])
+    for row in (5, 6, 9, 24, 25, 36, 37, 38, 39, 40):
+        columns = [x + 45 * (row % 2) for x in (30, 120, 210, 760, 850, 940)]
+        row_dots(scene, background, row, [x for x in columns if scene.clear(x, row)])
+    row_dots(scene, near, 26, [385, 389, 394])
+    frames = [scene.render((0, 0)), scene.render((3, 2)), scene.render((1, 3))]
+    streams = [(model.image_to_beats(left), model.image_to_beats(right)) for left, right in frames]
+
+    first_cut = 30 * model.BEATS_PER_ROW + 99
+    row_after = 31 * model.BEATS_PER_ROW
+    second_cut = 45 * model.BEATS_PER_ROW
+    streams[0][0][first_cut].last = True
+    left = streams[0][0][:row_after] + streams[1][0][:second_cut] + streams[2][0]
+    right = streams[0][1][:row_after] + streams[1][1][:second_cut] + streams[2][1]
+    discarded = 2 * (row_after - first_cut - 1)
+
+    def check(results):
+        assert [r.taken for r in results] == [first_cut, second_cut, beats]
+        assert {c.x for c in results[0].candidates if c.y == 26 and 380 <= c.x <= 400} == {385, 389}
+        assert max(s.y for s in results[0].stereo) == 24
+        assert max(c.y for c in results[1].candidates) == 40 and {39, 40} <= {c.y for c in results[1].candidates}
+        assert max(s.y for s in results[1].stereo) == 39
+        for index, taken in ((1, second_cut), (2, beats)):
+            alone = model.StereoTracker()
+            alone.write_register(0x018, rows)
+            single = alone.process_frame(*frames[index], taken)
+            assert [(s.x, s.y, s.dq, s.valid, s.descriptor) for s in single.stereo] == \
+                [(s.x, s.y, s.dq, s.valid, s.descriptor) for s in results[index].stereo]
+            assert (single.entered, single.dropped) == (results[index].entered, results[index].dropped)
+            assert [(f.x, f.y, f.point) for f in single.features] == \
+                [(f.x, f.y, f.point) for f in results[index].features]
+            assert any(s.y < 12 for s in single.stereo)
+
+    return Case("restart", "a frame cut by an early tlast, then one by a restart after row 44",
+                registers_for(rows), left, right, expected_framing_errors=1 + discarded + 1, check=check)
 
 
 TIE_DISPARITIES = [0, 1, 3, 4, 40, 63, 64, 67, 100, 125]
@@ -558,7 +648,8 @@ def case_texture():
 
 
 CASES = [case_random_dots, case_dense_rows, case_workload, case_dropped, case_borders,
-         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture]
+         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture,
+         case_row_tags, case_restart]
 
 
 # expected results and files
@@ -568,8 +659,8 @@ def estimate_cycles(results):
     a candidate dequeued every 82 cycles."""
     time = START_CYCLES
     for result in results:
-        rows = result.calibration.frame_rows
-        rows_of_candidates = [c.y for c in result.candidates if c.entered]
+        rows = -(-result.taken // model.BEATS_PER_ROW)
+        rows_of_candidates = [s.y for s in result.stereo]
         row_end = {}
         finish = {}
         scheduled = 0
@@ -612,10 +703,11 @@ def build(case, folder, prefer_larger_on_tie=False):
 
     records = [record for result in results for record in result.records]
     entered = sum(result.entered for result in results)
+    searched = sum(len(result.stereo) for result in results)
     dropped = sum(result.dropped for result in results)
     features = sum(len(result.features) for result in results)
     frame_rows = tracker.registers.frame_rows
-    counts = [len(case.left), len(records), len(results), entered, dropped, features,
+    counts = [len(case.left), len(records), len(results), searched, dropped, features,
               tracker.framing_errors, frame_rows]
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -629,7 +721,7 @@ def build(case, folder, prefer_larger_on_tie=False):
     summary = {
         "name": case.name, "purpose": case.purpose, "frame_rows": frame_rows,
         "frames": len(results), "beats": len(case.left), "records": len(records),
-        "entered": entered, "dropped": dropped, "features": features,
+        "entered": entered, "searched": searched, "dropped": dropped, "features": features,
         "framing_errors": tracker.framing_errors, "cycles": estimate_cycles(results),
     }
     return results, summary
@@ -646,8 +738,10 @@ def describe(results, summary):
         carried = sum(not f.new for f in result.features)
         print(f"  frame {result.frame}: candidates per row {rows}")
         print(f"    max over 3 rows {window}, entered {result.entered}, dropped {result.dropped}, "
-              f"valid {valid}, features {len(result.features)} ({carried} carried), "
-              f"records {len(result.records)}")
+              f"searched {len(result.stereo)}, valid {valid}, "
+              f"features {len(result.features)} ({carried} carried), records {len(result.records)}")
+        if result.taken < result.calibration.frame_rows * model.BEATS_PER_ROW:
+            print(f"    abandoned after {result.taken} beat pairs")
         distances = sorted(f.distance for f in result.features if f.distance != model.NO_PREVIOUS_DISTANCE)
         if distances:
             print(f"    descriptor distances {' '.join(str(d) for d in distances)}")
@@ -677,8 +771,8 @@ def write_readme(folder, summaries, prefer_larger_on_tie):
         "records.hex  expected result records in order, 32 digits",
         "regs.hex     register writes before the first frame, an address line of",
         "             3 digits followed by a data line of 8 digits",
-        "counts.hex   beats per eye, records, frames, candidates that entered the",
-        "             queue, candidates dropped, feature records, framing errors and",
+        "counts.hex   beats per eye, records, frames, candidates searched,",
+        "             candidates dropped, feature records, framing errors and",
         "             FRAME_ROWS, 8 digits each",
         "============ ===============================================================",
         "",
@@ -699,9 +793,12 @@ def write_readme(folder, summaries, prefer_larger_on_tie):
         "",
         "In ``borders`` FRAME_ROWS is written as 12, which the register clamps to",
         "16. In ``framing`` the expected framing errors are five discarded beats",
-        "of the left eye before frame 0, five of the right eye before frame 1,",
-        "and five faulty beat positions in frame 0, one of which has a wrong",
-        "``tlast`` on both eyes in the same beat pair.",
+        "of the left eye before frame 0, one for frame 0, which is abandoned where",
+        "both eyes lack ``tlast`` on the last beat of row 12, the 768 beats of",
+        "each eye that remain of frame 0, and five of the right eye before",
+        "frame 1. In ``restart`` the left eye ends row 30 of frame 0 at beat 99,",
+        "and the cameras restart after row 44 of frame 1. Entered candidates",
+        "of an abandoned frame whose census rows never came are not searched.",
     ]
     (folder / "README.rst").write_text("\n".join(lines) + "\n")
 

@@ -14,6 +14,7 @@ DISPARITIES = 128
 LANES = 4
 QUEUE_DEPTH = 128
 FRAME_CANDIDATE_CAP = 16384
+RACE_COLUMN = 1008
 GRID_COLUMNS = 32
 GRID_ROWS = 16
 CELL_WIDTH = 32
@@ -50,10 +51,6 @@ REGISTER_FIELDS = {
 
 
 class QueueTimingError(ValueError):
-    pass
-
-
-class FramingTimingError(ValueError):
     pass
 
 
@@ -136,6 +133,7 @@ class FrameResult:
     records: list
     entered: int
     dropped: int
+    taken: int
 
     def row_counts(self):
         counts = np.zeros(self.calibration.frame_rows, dtype=int)
@@ -217,44 +215,46 @@ def find_candidates(scores):
             for y, x in zip(ys, xs)]
 
 
-def admit_candidates(candidates, frame_rows):
-    """Mark each candidate as entered or dropped, where the drops do not
-    depend on the engine's timing, and raise QueueTimingError otherwise."""
-    counts = np.zeros(frame_rows + 4, dtype=int)
-    for candidate in candidates:
-        counts[candidate.y] += 1
-
-    def count(row):
-        return counts[row] if 0 <= row < frame_rows else 0
-
-    isolated = set()
-    for row in range(frame_rows):
-        if count(row) > QUEUE_DEPTH and all(count(row + k) == 0 for k in (-2, -1, 1, 2)):
-            isolated.add(row)
-
-    for row in range(frame_rows):
-        if count(row) == 0 or row in isolated:
-            continue
-        window = count(row - 2) + count(row - 1) + count(row)
-        if window > QUEUE_DEPTH:
-            raise QueueTimingError(
-                f"rows {row - 2} to {row} hold {window} candidates, so the drops "
-                "depend on the engine's timing")
-
+def admit_candidates(candidates):
+    """Mark each candidate as entered or dropped where that does not depend on
+    the engine's timing, and raise QueueTimingError where it does. A candidate
+    of row y arrives while pixel row y + 4 is taken. The ring stall has then
+    removed every candidate of rows up to y - 3, and none of rows y - 1 and y
+    can have been dequeued yet, except that a candidate in the last columns can
+    meet the first dequeue of row y - 1."""
+    entered_rows = {}
     entered = 0
     dropped = 0
-    index_in_row = 0
-    previous_row = None
     for candidate in candidates:
-        index_in_row = index_in_row + 1 if candidate.y == previous_row else 0
-        previous_row = candidate.y
-        full = candidate.y in isolated and index_in_row >= QUEUE_DEPTH
-        candidate.entered = entered < FRAME_CANDIDATE_CAP and not full
+        own = entered_rows.get(candidate.y, 0)
+        above = entered_rows.get(candidate.y - 1, 0)
+        most = entered_rows.get(candidate.y - 2, 0) + above + own
+        least = own + above
+        if candidate.x >= RACE_COLUMN and above:
+            least -= 1
+
+        if entered >= FRAME_CANDIDATE_CAP or least >= QUEUE_DEPTH:
+            candidate.entered = False
+        elif most < QUEUE_DEPTH:
+            candidate.entered = True
+        else:
+            raise QueueTimingError(
+                f"candidate ({candidate.x}, {candidate.y}) finds {least} to {most} entries "
+                "in the queue, so whether it enters depends on the engine's timing")
+
         if candidate.entered:
             entered += 1
+            entered_rows[candidate.y] = own + 1
         else:
             dropped += 1
     return entered, dropped
+
+
+def found_before_cut(candidate, cut_row, cut_beat):
+    """A candidate at (x, y) is found once the beat holding pixel (x + 6, y + 4)
+    has been taken, or the row's flush has been issued."""
+    pixel_row = candidate.y + 4
+    return pixel_row < cut_row or (pixel_row == cut_row and (candidate.x + 6) // 4 < cut_beat)
 
 
 # disparity engine
@@ -465,57 +465,50 @@ def beats_to_image(beats, rows):
 
 
 def split_frames(left_beats, right_beats, frame_rows):
-    """Return the frames of both eyes and the framing error count. Discards
-    in both eyes at once raise FramingTimingError, because whether they share
-    a cycle depends on timing."""
+    """Return the frames of both eyes, each with the beat pairs taken before it
+    ended or was abandoned, and the framing error count."""
     frame_beats = frame_rows * BEATS_PER_ROW
+    streams = (left_beats, right_beats)
+    position = [0, 0]
     frames = []
     errors = 0
-    left_index = 0
-    right_index = 0
 
     while True:
-        while True:
-            left_discard = left_index < len(left_beats) and not left_beats[left_index].user
-            right_discard = right_index < len(right_beats) and not right_beats[right_index].user
-            if left_discard and right_discard:
-                raise FramingTimingError(
-                    f"both eyes discard beats outside a frame (left beat {left_index}, "
-                    f"right beat {right_index})")
-            if not (left_discard or right_discard):
-                break
-            errors += 1
-            if left_discard:
-                left_index += 1
-            else:
-                right_index += 1
+        # outside a frame every beat without tuser is discarded
+        for eye in (0, 1):
+            while position[eye] < len(streams[eye]) and not streams[eye][position[eye]].user:
+                position[eye] += 1
+                errors += 1
 
-        left_done = left_index >= len(left_beats)
-        right_done = right_index >= len(right_beats)
-        if left_done and right_done:
+        done = [position[eye] >= len(streams[eye]) for eye in (0, 1)]
+        if all(done):
             break
-        if left_done or right_done:
+        if any(done):
             raise ValueError("one eye starts a frame that the other never starts")
-        if (len(left_beats) - left_index < frame_beats
-                or len(right_beats) - right_index < frame_beats):
-            raise ValueError("the last frame is incomplete")
 
-        left_frame = left_beats[left_index:left_index + frame_beats]
-        right_frame = right_beats[right_index:right_index + frame_beats]
-        for position in range(frame_beats):
-            row_end = position % BEATS_PER_ROW == BEATS_PER_ROW - 1
-            fault = False
-            for beat in (left_frame[position], right_frame[position]):
-                if position > 0 and beat.user:
-                    fault = True
-                if beat.last != row_end:
-                    fault = True
-            errors += fault
+        # a tuser after the first beat or a wrong tlast abandons the frame
+        taken = 0
+        kept = [False, False]
+        while taken < frame_beats:
+            if any(position[eye] + taken >= len(streams[eye]) for eye in (0, 1)):
+                raise ValueError("the last frame is incomplete")
+            pair = [streams[eye][position[eye] + taken] for eye in (0, 1)]
+            row_end = taken % BEATS_PER_ROW == BEATS_PER_ROW - 1
+            if any((taken > 0 and beat.user) or beat.last != row_end for beat in pair):
+                errors += 1
+                kept = [taken > 0 and beat.user for beat in pair]
+                break
+            taken += 1
 
-        frames.append((beats_to_image(left_frame, frame_rows),
-                       beats_to_image(right_frame, frame_rows)))
-        left_index += frame_beats
-        right_index += frame_beats
+        images = []
+        for eye in (0, 1):
+            beats = streams[eye][position[eye]:position[eye] + taken]
+            beats = beats + [Beat(data=0)] * (frame_beats - taken)
+            images.append(beats_to_image(beats, frame_rows))
+            position[eye] += taken
+            if taken < frame_beats and not kept[eye]:
+                position[eye] += 1
+        frames.append((images[0], images[1], taken))
 
     return frames, errors
 
@@ -537,21 +530,31 @@ class StereoTracker:
     def write_register(self, address, data):
         self.registers.write(address, data)
 
-    def process_frame(self, left_image, right_image):
+    def process_frame(self, left_image, right_image, taken=None):
         calibration = self.registers.copy()
         rows = calibration.frame_rows
         assert left_image.shape == (rows, COLUMNS) and right_image.shape == (rows, COLUMNS)
+        taken = rows * BEATS_PER_ROW if taken is None else taken
 
         left_census = census(left_image)
         right_census = census(right_image)
         scores = fast_scores(left_image, calibration.fast_threshold)
         candidates = find_candidates(scores)
-        entered, dropped = admit_candidates(candidates, rows)
+
+        # an abandoned frame keeps the candidates found before the cut, and
+        # searches those whose census rows were complete
+        last_census_row = rows - 4
+        if taken < rows * BEATS_PER_ROW:
+            cut_row, cut_beat = divmod(taken, BEATS_PER_ROW)
+            candidates = [c for c in candidates if found_before_cut(c, cut_row, cut_beat)]
+            last_census_row = cut_row - 4
+        entered, dropped = admit_candidates(candidates)
 
         left_padded = pad_census(left_census)
         right_padded = pad_census(right_census)
         stereo = [match(left_padded, right_padded, candidate, self.prefer_larger_on_tie)
-                  for candidate in candidates if candidate.entered]
+                  for candidate in candidates
+                  if candidate.entered and candidate.y + 2 <= last_census_row]
 
         # best feature per cell
         cells = {}
@@ -595,7 +598,7 @@ class StereoTracker:
             left_image=left_image, right_image=right_image,
             left_census=left_census, right_census=right_census, scores=scores,
             candidates=candidates, stereo=stereo, features=features, records=records,
-            entered=entered, dropped=dropped)
+            entered=entered, dropped=dropped, taken=taken)
 
         self.previous_cells = cells
         self.frame_number = (self.frame_number + 1) & 0xFFFF
@@ -604,7 +607,7 @@ class StereoTracker:
     def run(self, left_beats, right_beats):
         frames, errors = split_frames(left_beats, right_beats, self.registers.frame_rows)
         self.framing_errors += errors
-        return [self.process_frame(left, right) for left, right in frames]
+        return [self.process_frame(left, right, taken) for left, right, taken in frames]
 
 
 # case files
@@ -664,8 +667,9 @@ def main():
     tracker, frames = run_case(arguments.case, arguments.prefer_larger_on_tie)
     print(f"frames {len(frames)} framing errors {tracker.framing_errors}")
     result = frames[arguments.frame]
-    print(f"frame {result.frame} candidates {len(result.candidates)} entered {result.entered} "
-          f"dropped {result.dropped} features {len(result.features)}")
+    print(f"frame {result.frame} beat pairs {result.taken} candidates {len(result.candidates)} "
+          f"entered {result.entered} dropped {result.dropped} searched {len(result.stereo)} "
+          f"features {len(result.features)}")
 
     for row in arguments.census_row:
         for name, values in (("left", result.left_census), ("right", result.right_census)):

@@ -168,18 +168,30 @@ def test_queue_prediction():
                 for row, count in counts.items() for i in range(count)]
 
     candidates = make({5: 42, 6: 43, 7: 43, 8: 42})
-    assert model.admit_candidates(candidates, 20) == (170, 0)
+    assert model.admit_candidates(candidates) == (170, 0)
 
     candidates = make({5: 10, 9: 200, 13: 3})
-    assert model.admit_candidates(candidates, 20) == (141, 72)
+    assert model.admit_candidates(candidates) == (141, 72)
     dropped = [c for c in candidates if not c.entered]
     assert all(c.y == 9 for c in dropped) and dropped[0].x == 10 + 2 * 128
 
-    assert model.admit_candidates(make({5: 129, 10: 1}), 20) == (129, 1)
+    assert model.admit_candidates(make({5: 129, 10: 1})) == (129, 1)
 
-    for counts in ({5: 60, 6: 69}, {5: 1, 7: 200}, {5: 129, 7: 1}):
+    # row 5 cannot leave before row 6 ends, so the last of row 6 finds the queue full
+    candidates = make({5: 60, 6: 69})
+    assert model.admit_candidates(candidates) == (128, 1) and not candidates[-1].entered
+
+    # a full queue of row 5 drops the whole of row 6, and row 8 finds it empty
+    candidates = make({5: 130, 6: 10, 8: 5})
+    assert model.admit_candidates(candidates) == (133, 12)
+    assert [c.entered for c in candidates if c.y == 6] == [False] * 10
+
+    # in the last columns the first of row 5 may have left
+    last = make({5: 60, 6: 68}) + [model.Candidate(x=model.RACE_COLUMN, y=6, score=5)]
+    for counts in ({5: 60, 6: 60, 7: 10}, {5: 1, 7: 200}, {5: 129, 7: 1}, last):
+        candidates = make(counts) if isinstance(counts, dict) else counts
         try:
-            model.admit_candidates(make(counts), 20)
+            model.admit_candidates(candidates)
         except model.QueueTimingError:
             continue
         raise AssertionError(f"no timing error for {counts}")
@@ -213,7 +225,7 @@ def test_costs_against_loops():
 def test_frame_cap():
     candidates = [model.Candidate(x=10 + 2 * i, y=row, score=5)
                   for row in range(5, 411) for i in range(42)]
-    assert model.admit_candidates(candidates, 800) == (16384, 406 * 42 - 16384)
+    assert model.admit_candidates(candidates) == (16384, 406 * 42 - 16384)
     assert candidates[16383].entered and not candidates[16384].entered
 
 
@@ -263,6 +275,7 @@ def test_registers():
 
 def test_framing():
     image = flat(100)
+    frame_beats = ROWS * model.BEATS_PER_ROW
 
     def frame():
         return model.image_to_beats(image)
@@ -272,21 +285,55 @@ def test_framing():
 
     left = garbage(3) + frame() + frame()
     right = frame() + garbage(3) + frame()
-    right[10].last = True
-    left[3 + 10].last = True
-    right[255].last = False
-    left[3 + 500].user = True
     frames, errors = model.split_frames(left, right, ROWS)
-    assert len(frames) == 2 and errors == 3 + 3 + 3
+    assert [taken for _, _, taken in frames] == [frame_beats] * 2 and errors == 3 + 3
     assert np.array_equal(frames[1][0], image)
 
-    try:
-        model.split_frames(garbage(2) + frame(), garbage(2) + frame(), ROWS)
-    except model.FramingTimingError:
-        pass
-    else:
-        raise AssertionError("simultaneous discards not reported")
+    # a restart in both eyes keeps both tuser beats, and one early tlast abandons
+    # the frame with its pair
+    left = frame()[:600] + frame() + frame()
+    right = frame()[:600] + frame() + frame()
+    left[600 + 700].last = True
+    frames, errors = model.split_frames(left, right, ROWS)
+    assert [taken for _, _, taken in frames] == [600, 700, frame_beats]
+    assert errors == 1 + 1 + 2 * (frame_beats - 701)
 
+    # tuser in one eye alone
+    left = frame()[:300] + frame()
+    right = frame() + frame()
+    frames, errors = model.split_frames(left, right, ROWS)
+    assert [taken for _, _, taken in frames] == [300, frame_beats]
+    assert errors == 1 + frame_beats - 301
+
+    # a late tlast, then a tlast on the first beat of a frame
+    left = frame() + frame() + frame()
+    right = frame() + frame() + frame()
+    right[2 * model.BEATS_PER_ROW + 255].last = False
+    right[frame_beats].last = True
+    frames, errors = model.split_frames(left, right, ROWS)
+    assert [taken for _, _, taken in frames] == [2 * model.BEATS_PER_ROW + 255, 0, frame_beats]
+    assert errors == 1 + 2 * (frame_beats - 3 * model.BEATS_PER_ROW) + 1 + 2 * (frame_beats - 1)
+
+
+def test_abandoned_frame():
+    rows = 40
+    positions = [(40 + 61 * i, 5 + i) for i in range(15)] + [(401, 16), (402 + 5, 16)]
+    left, right = dot_scene(rows, positions, 20, seed=7)
+    frame_beats = rows * model.BEATS_PER_ROW
+
+    tracker = model.StereoTracker()
+    tracker.write_register(0x018, rows)
+    full = tracker.process_frame(left, right)
+    assert [(c.x, c.y) for c in full.candidates] == sorted(positions, key=lambda p: (p[1], p[0]))
+
+    # cut at beat 102 of row 20: found up to row 15 and in row 16 up to column
+    # 401, searched up to row 14
+    cut = tracker.process_frame(left, right, 20 * model.BEATS_PER_ROW + 102)
+    assert [(c.x, c.y) for c in cut.candidates if c.y >= 15] == [(40 + 61 * 10, 15), (401, 16)]
+    assert cut.entered == 12 and cut.dropped == 0
+    assert [s.y for s in cut.stereo] == list(range(5, 15))
+    assert model.decode_record(cut.records[-1])["candidates"] == 12
+    assert full.taken == frame_beats and cut.taken < frame_beats
 
 def dot_scene(rows, positions, disparity, seed, value=230):
     rng = np.random.default_rng(seed)
@@ -348,7 +395,7 @@ def test_cases_match_model():
         records = [record for frame in frames for record in frame.records]
         assert records == model.read_hex(folder / "records.hex"), folder.name
         counts = model.read_hex(folder / "counts.hex")
-        assert counts[1:4] == [len(records), len(frames), sum(f.entered for f in frames)]
+        assert counts[1:4] == [len(records), len(frames), sum(len(f.stereo) for f in frames)]
         assert counts[4:8] == [sum(f.dropped for f in frames), sum(len(f.features) for f in frames),
                                tracker.framing_errors, tracker.registers.frame_rows]
 

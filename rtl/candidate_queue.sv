@@ -9,6 +9,8 @@ module candidate_queue (
   input  logic [1:0]  corner_row_low,
   input  logic        frame_end,
   input  logic [9:0]  row_floor,
+  input  logic        census_row_done,
+  input  logic [9:0]  census_row_last,
 
   output logic        cand_valid,
   input  logic        cand_ready,
@@ -37,6 +39,8 @@ module candidate_queue (
   logic token_taken;
   logic load_entry;
   logic load_token;
+  logic incomplete;
+  logic cancel;
 
   assign accept = corner_valid & ~count[7] & ~cand_frame_candidates[14];
   assign drop = corner_valid & ~accept;
@@ -45,12 +49,16 @@ module candidate_queue (
   assign load_entry = ~cand_valid & (count != 8'd0);
   assign load_token = ~cand_valid & (count == 8'd0) & closing;
 
+  // after the frame end a candidate whose census rows never came is cancelled with all behind it
+  assign incomplete = ~census_row_done | ({1'b0, cand_row} + 11'd2 > {1'b0, census_row_last});
+  assign cancel = closing & cand_valid & ~cand_end & incomplete;
+
   // clock gates
   logic control_enable;
   logic control_clk;
   logic head_clk;
 
-  assign control_enable = reset | corner_valid | frame_end | (cand_valid & cand_ready) | load_entry | load_token;
+  assign control_enable = reset | corner_valid | frame_end | (cand_valid & cand_ready) | load_entry | load_token | cancel;
 
   clock_gate u_control_gate (
     .clk        (clk),
@@ -122,15 +130,20 @@ module candidate_queue (
       if (accept) begin
         write_pointer <= write_pointer + 7'd1;
       end
-      if (dequeue) begin
-        read_pointer <= read_pointer + 7'd1;
+      if (cancel) begin
+        read_pointer <= write_pointer;
+        count <= 8'd0;
+      end else begin
+        if (dequeue) begin
+          read_pointer <= read_pointer + 7'd1;
+        end
+        count <= count + {7'd0, accept} - {7'd0, dequeue};
       end
-      count <= count + {7'd0, accept} - {7'd0, dequeue};
 
       if (load_entry || load_token) begin
         cand_valid <= 1'b1;
         cand_end <= load_token;
-      end else if (dequeue || token_taken) begin
+      end else if (dequeue || token_taken || cancel) begin
         cand_valid <= 1'b0;
       end
 

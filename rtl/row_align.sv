@@ -82,6 +82,7 @@ module row_align (
 
   logic       in_frame;
   logic       flush_pending;
+  logic       cut;
   logic       trailer_pending;
   logic [9:0] row;
   logic [7:0] column;
@@ -99,6 +100,11 @@ module row_align (
   logic both_valid;
   logic frame_start;
   logic ring_hold;
+  logic row_end;
+  logic first_beat;
+  logic pair_step;
+  logic pair_error;
+  logic abandon;
   logic take_pair;
   logic issue_flush;
   logic issue_slot;
@@ -113,35 +119,33 @@ module row_align (
                   && ((cand_valid && !cand_end && cand_row <= row_floor) || (engine_row_valid && engine_row <= row_floor));
 
   assign issue_flush = in_frame & flush_pending & ~slot_valid;
-  assign take_pair = in_frame & ~flush_pending & ~slot_valid & both_valid & ~ring_hold;
+  assign pair_step = in_frame & ~flush_pending & ~slot_valid & both_valid & ~ring_hold;
+  assign take_pair = pair_step & ~pair_error;
+  assign abandon = pair_step & pair_error;
   assign issue_slot = take_pair | issue_flush;
   assign discard_left = ~in_frame & left_valid & ~left_user;
   assign discard_right = ~in_frame & right_valid & ~right_user;
-  assign left_take = take_pair | discard_left;
-  assign right_take = take_pair | discard_right;
+
+  // an abandoning beat with tuser stays at the port as the first beat of the next frame
+  assign left_take = take_pair | discard_left | (abandon & ~(left_user & ~first_beat));
+  assign right_take = take_pair | discard_right | (abandon & ~(right_user & ~first_beat));
 
   // framing checks
-  logic row_end;
-  logic first_beat;
-  logic pair_error;
-  logic framing_error;
-
   assign row_end = column == 8'd255;
   assign first_beat = row == 10'd0 && column == 8'd0;
   assign pair_error = ((left_user | right_user) & ~first_beat) | (left_last ^ row_end) | (right_last ^ row_end);
-  assign framing_error = (take_pair & pair_error) | discard_left | discard_right;
 
-  // slot tags
+  // slot tags, the flush after a cut writing no census word and finding no corner
   always_comb begin
-    next_tag.census = row >= 10'd6 && (column != 8'd0 || flush_pending);
+    next_tag.census = row >= 10'd6 && (column != 8'd0 || flush_pending) && !cut;
     next_tag.flush = flush_pending;
     next_tag.active = column != 8'd0 || flush_pending;
     next_tag.block = column - 8'd1;
     next_tag.index = phase >= 3'd3 ? phase - 3'd3 : phase + 3'd3;
     next_tag.parity = ~row[0];
-    next_tag.region = row >= 10'd9 && row <= region_last;
+    next_tag.region = row >= 10'd9 && row <= region_last && !cut;
     next_tag.row_low = row[1:0];
-    next_tag.frame_end = flush_pending && row == last_row;
+    next_tag.frame_end = flush_pending && (row == last_row || cut);
   end
 
   // clock gates
@@ -153,7 +157,7 @@ module row_align (
   logic stage_b_clk;
   logic stage_c_clk;
 
-  assign control_enable = reset | trailer_sent | frame_start | issue_slot | discard_left | discard_right
+  assign control_enable = reset | trailer_sent | frame_start | issue_slot | abandon | discard_left | discard_right
                         | slot_valid | (|slot_delay);
 
   clock_gate u_control_gate (
@@ -203,6 +207,7 @@ module row_align (
     if (reset) begin
       in_frame <= 1'b0;
       flush_pending <= 1'b0;
+      cut <= 1'b0;
       trailer_pending <= 1'b0;
       slot_valid <= 1'b0;
       slot_delay <= '0;
@@ -213,9 +218,7 @@ module row_align (
       slot_valid <= issue_slot;
       slot_delay <= {slot_delay[4:1], slot_valid};
 
-      if (framing_error) begin
-        framing_errors <= framing_errors + 8'd1;
-      end
+      framing_errors <= framing_errors + {7'd0, abandon} + {7'd0, discard_left} + {7'd0, discard_right};
 
       if (frame_start) begin
         in_frame <= 1'b1;
@@ -224,13 +227,19 @@ module row_align (
         trailer_pending <= 1'b0;
       end
 
-      if (take_pair && row_end) begin
+      if ((take_pair && row_end) || abandon) begin
         flush_pending <= 1'b1;
       end else if (issue_flush) begin
         flush_pending <= 1'b0;
-        if (row == last_row) begin
+        if (row == last_row || cut) begin
           in_frame <= 1'b0;
         end
+      end
+
+      if (abandon) begin
+        cut <= 1'b1;
+      end else if (issue_flush) begin
+        cut <= 1'b0;
       end
 
       if (frame_start) begin
@@ -242,7 +251,7 @@ module row_align (
     end
   end
 
-  // position
+  // position, which a cut keeps because the queue rebuilds the rows of its entries from it
   always_ff @(posedge control_clk) begin
     if (frame_start) begin
       row <= 10'd0;
@@ -251,7 +260,7 @@ module row_align (
       row_floor <= 10'd1017;
     end else if (take_pair) begin
       column <= column + 8'd1;
-    end else if (issue_flush) begin
+    end else if (issue_flush && !cut) begin
       row <= row + 10'd1;
       phase <= phase == 3'd5 ? 3'd0 : phase + 3'd1;
       row_floor <= row - 10'd6;

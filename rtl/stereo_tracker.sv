@@ -385,6 +385,8 @@ module stereo_tracker (
     .corner_row_low       (corner_row_low),
     .frame_end            (corner_frame_end),
     .row_floor            (row_floor),
+    .census_row_done      (census_row_done),
+    .census_row_last      (census_row_last),
     .cand_valid           (cand_valid),
     .cand_ready           (cand_ready),
     .cand_row             (cand_row),
