@@ -68,7 +68,7 @@
       "+test=reset_core +case=tests/cases/workload +stall=30",
       "+test=reset_ahb +case=tests/cases/calibration +stall=30",
       "+test=plain +case=tests/cases/empty_band +gaps=10 +stall=10",
-      "+test=plain +case=tests/cases/borders +gaps=10 +stall=10",
+      "+test=plain +case=tests/cases/borders +gaps=10 +stall=10 +then=tests/cases/edges",
       "+test=plain +case=tests/cases/ties +then=tests/cases/texture",
       "+test=plain +case=tests/cases/tall",
       "+test=gaps +case=tests/cases/random_dots +gaps=30 +stall=30 +seed=2"

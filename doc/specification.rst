@@ -52,7 +52,8 @@ Bits   Offsets
 =====  =========================================================================
 
 Census values are computed for rows 3 to ``FRAME_ROWS`` - 4 and all 1,024
-columns. In the cost below, the census at a column outside 0 to 1,023 is zero.
+columns. Only columns 3 to 1,020 have all 32 sample points, and no other
+column enters a cost that the search can select (see Matching cost).
 
 FAST score
 ~~~~~~~~~~
@@ -96,26 +97,38 @@ Let L(x, y) and R(x, y) be the left and right census. For a candidate at
 
     C(d) = sum over i, j in -2..2 of popcount(L(x+i, y+j) xor R(x+i-d, y+j))
 
-which lies between 0 and 800 (10 bits). The search takes d_lr, the d of the
-lowest cost. On equal cost the smaller disparity wins. The hardware applies
-this rule twice, in the lane minimum within a step and in the running best
-cost across steps, and both give the same d_lr.
+which lies between 0 and 800 (10 bits). A disparity is outside when its
+window leaves census columns 3 to 1,020, which is when x - d - 2 < 3. The cost
+of an outside disparity is 1,023 (all ones in 10 bits), above any real cost,
+so it never wins. Without this rule a window beyond the image edge, or over
+the partial census of the three edge columns, could cost little against a
+flat region and give a false but consistent match. Since
+candidates lie in columns 5 to 1,018, d = 0 is always inside.
+
+The search takes d_lr, the d of the lowest cost. On equal cost the smaller
+disparity wins. The hardware applies this rule twice, in the lane minimum
+within a step and in the running best cost across steps, and both give the
+same d_lr.
 
 The right-to-left search starts from the right pixel x_r = x - d_lr:
 
     C'(e) = sum over i, j in -2..2 of popcount(R(x_r+i, y+j) xor L(x_r+i+e, y+j))
 
 for e from 0 to 127, and takes d_rl, the e of the lowest cost, with the same
-tie rule. The match is consistent when \|d_lr - d_rl\| <= 1.
+tie rule. Here e is outside when x_r + e + 2 > 1,020, and C'(e) is then
+1,023. Because d_lr <= x - 5, x_r is at least 5, so e = 0 is always inside
+and the window never leaves column 3. The match is consistent when
+\|d_lr - d_rl\| <= 1.
 
 Sub-pixel fit
 ~~~~~~~~~~~~~
 
 With c0 = C(d_lr - 1), c1 = C(d_lr) and c2 = C(d_lr + 1), n = c0 - c2 and
-m = c0 - 2 c1 + c2, the quarter-pixel offset q is 0 when d_lr is 0 or 127 or
-m is 0. Otherwise, since \|n\| <= m, q = sign(n) x k where k is 2 when
-4 \|n\| >= 3 m, 1 when 4 \|n\| >= m, and 0 otherwise (round half away from
-zero of 2n/m). The disparity in quarter pixels is dq = 4 d_lr + q (9 bits).
+m = c0 - 2 c1 + c2, the quarter-pixel offset q is 0 when d_lr is 0 or 127,
+when d_lr + 1 is outside (c2 is then 1,023), or when m is 0. Otherwise, since
+\|n\| <= m, q = sign(n) x k where k is 2 when 4 \|n\| >= 3 m, 1 when
+4 \|n\| >= m, and 0 otherwise (round half away from zero of 2n/m). The
+disparity in quarter pixels is dq = 4 d_lr + q (9 bits).
 
 A stereo result is valid when the match is consistent and dq is at least 1.
 
@@ -272,6 +285,16 @@ cost over the search with its disparity and its two neighbours' costs. Both
 use ``cost_compare`` instances, ``u_lane_min_0``, ``u_lane_min_1``,
 ``u_lane_min_2`` and ``u_best_cost``, which hold the tie rule. The best-cost
 loop is a one-cycle 10-bit compare and select.
+
+Outside disparities are forced to 1,023 in the lane cost register, ahead of
+the lane minimum and outside the best-cost loop. A cycle after the dequeue
+the engine registers the highest inside disparity of the left-to-right search,
+min(127, x - 5), and min(127, 1,018 - x). The right-to-left limit is
+min(127, 1,018 - x + d_lr). The limit of the current search is loaded into a
+counter at its first step and lowered by four at every step, one stage ahead
+of the lane cost, so the outside lanes of a step are decoded from a few bits
+of the counter rather than from a wide compare in the lane path. The fit
+takes q = 0 when its upper neighbour cost is 1,023.
 
 A candidate runs a left-to-right search followed by a right-to-left search
 from the right pixel at the best disparity. In the right-to-left search the

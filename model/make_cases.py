@@ -557,8 +557,120 @@ def case_texture():
                 registers_for(rows), left, right, check=check)
 
 
+EDGE_ROWS = 112
+EDGE_PITCH = 11
+LEFT_EDGE = [(12, 1), (46, 3), (85, 2), (119, 1), (29, 2), (62, 1), (95, 3), (127, 2)]
+FLAT_BORDER = [29, 62, 95]
+RIGHT_EDGE = [(1018, 1), (990, 2), (947, 3), (912, 2), (1004, 2), (975, 1), (930, 2), (905, 2)]
+LIMIT_FITS = [130, 40]
+PATCH_LEVEL = 108
+DOT_LEVEL = 200
+SHADE_LEVEL = 93
+SHADES = [(1, 1), (-1, -1), (2, 0)]
+
+
+def unmasked_match(left_padded, right_padded, candidate):
+    """The search as it was before windows outside the full census were
+    given the outside cost, to show that the case tells the rules apart."""
+    x = candidate.x
+    y = candidate.y
+    costs_lr = model.costs_left_to_right(left_padded, right_padded, x, y)
+    d_lr, _ = model.search(costs_lr)
+    costs_rl = model.costs_right_to_left(left_padded, right_padded, x - d_lr, y)
+    d_rl, _ = model.search(costs_rl)
+    dq = 4 * d_lr + model.subpixel_offset(costs_lr, d_lr)
+    return d_lr, d_rl, dq, abs(d_lr - d_rl) <= 1 and dq >= 1
+
+
+def case_edges():
+    """Rectified images with a black border of three columns, on the west
+    side of the right eye and the east side of the left eye. Each edge corner
+    is a dot on a flat patch, so its window holds 32 census bits, and three
+    darker pixels in the other eye's patch make the true match cost more
+    than 32. A window over zero census (outside the image, or on the flat
+    border) would cost exactly 32 and win. In the rows of three west corners
+    the right eye is flat from its edge to column 9 with a darker column 10,
+    so that the zero census ends exactly one disparity past the last inside
+    one, in lanes 1, 2 and 3 of a step. Two more corners have their true
+    match just past the last inside disparity, so that only the fit tells the
+    rules apart. Every corner has its own rows, so that no other patch
+    competes in its searches, and its own grid cell, so that every result
+    leaves as a record."""
+    rows = EDGE_ROWS
+    rng = np.random.default_rng(1313)
+    scene = Scene(rows, seed=1314)
+    scene.layer(-8, 1160, 2)
+    left, right = (np.asarray(image, dtype=np.float64) for image in scene.render())
+
+    def patch(image, x, y, shaded):
+        image[y - 5:y + 6, x - 5:x + 6] = PATCH_LEVEL
+        image[y, x] = DOT_LEVEL
+        if shaded:
+            for dx, dy in SHADES:
+                image[y + dy, x + dx] = SHADE_LEVEL
+
+    right[:, :3] = 0
+    left[:, model.COLUMNS - 3:] = 0
+
+    bands = [6 + EDGE_PITCH * k for k in range(len(LEFT_EDGE) + len(LIMIT_FITS))]
+    for y, (x, disparity) in zip(bands, LEFT_EDGE):
+        patch(left, x, y, shaded=False)
+        patch(right, x - disparity, y, shaded=True)
+        if x in FLAT_BORDER:
+            right[y - 5:y + 6, :10] = PATCH_LEVEL
+            right[y - 5:y + 6, 10] = SHADE_LEVEL
+    for y, (x, disparity) in zip(bands, RIGHT_EDGE):
+        patch(left, x, y, shaded=True)
+        patch(right, x - disparity, y, shaded=False)
+
+    # true disparity 0.4 pixel above the last one inside the census
+    for y, x in zip(bands[len(LEFT_EDGE):], LIMIT_FITS):
+        texture = 100 + rng.integers(0, 17, (11, 41)).astype(np.float64)
+        texture[5, 20] = DOT_LEVEL
+        layer = Layer(x=x - 20, y=y - 5, disparity=x - 5 + 0.4, texture=texture)
+        paint(left, right, layer, (0, 0))
+
+    frames = [(to_pixels(left), to_pixels(right))]
+    left_beats, right_beats = frames_to_streams(frames)
+
+    def check(results):
+        result = results[0]
+        left_padded = model.pad_census(result.left_census)
+        right_padded = model.pad_census(result.right_census)
+        found = {(s.x, s.y): s for s in result.stereo}
+        expected = ([(x, y) for y, (x, _) in zip(bands, LEFT_EDGE)]
+                    + [(x, y) for y, (x, _) in zip(bands, RIGHT_EDGE)]
+                    + [(x, y) for y, x in zip(bands[len(LEFT_EDGE):], LIMIT_FITS)])
+        assert sorted(found) == sorted(expected), sorted(found)
+        assert len(result.features) == len(expected)
+
+        for y, (x, disparity) in zip(bands, LEFT_EDGE):
+            stereo = found[(x, y)]
+            assert stereo.valid and stereo.d_lr == stereo.d_rl == disparity, (x, stereo.d_lr, stereo.d_rl)
+            d_lr, d_rl, _, valid = unmasked_match(left_padded, right_padded, stereo)
+            false_disparity = x - 4 if x in FLAT_BORDER else x
+            assert valid and d_lr == d_rl == false_disparity, (x, d_lr, d_rl)
+
+        for y, (x, disparity) in zip(bands, RIGHT_EDGE):
+            stereo = found[(x, y)]
+            assert stereo.valid and stereo.d_lr == stereo.d_rl == disparity, (x, stereo.d_lr, stereo.d_rl)
+            d_lr, d_rl, _, valid = unmasked_match(left_padded, right_padded, stereo)
+            outside = model.outside_right_to_left(stereo.x_r)
+            assert not valid and d_lr == disparity and outside[d_rl], (x, d_rl)
+
+        for y, x in zip(bands[len(LEFT_EDGE):], LIMIT_FITS):
+            stereo = found[(x, y)]
+            assert stereo.valid and stereo.d_lr == x - 5 and stereo.q == 0, (x, stereo.d_lr, stereo.q)
+            d_lr, _, dq, valid = unmasked_match(left_padded, right_padded, stereo)
+            assert valid and d_lr == x - 5 and dq != stereo.dq, (x, d_lr, dq)
+
+    return Case("edges", "searches that leave the full census at both image edges, black borders",
+                registers_for(rows), left_beats, right_beats, check=check)
+
+
 CASES = [case_random_dots, case_dense_rows, case_workload, case_dropped, case_borders,
-         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture]
+         case_empty_band, case_calibration, case_framing, case_ties, case_tall, case_texture,
+         case_edges]
 
 
 # expected results and files

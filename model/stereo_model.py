@@ -263,6 +263,11 @@ WINDOW = np.arange(-2, 3)
 DISPARITY = np.arange(DISPARITIES)
 PAD = 136
 
+# a window must stay within the columns of a full 7x7 census
+FIRST_CENSUS_COLUMN = 3
+LAST_CENSUS_COLUMN = COLUMNS - 4
+OUTSIDE_COST = 1023
+
 
 def pad_census(values):
     padded = np.zeros((values.shape[0], COLUMNS + 2 * PAD), dtype=np.uint32)
@@ -282,6 +287,14 @@ def costs_right_to_left(left_padded, right_padded, x_r, y):
     columns = PAD + x_r + WINDOW[None, :] + DISPARITY[:, None]
     left = left_padded[y - 2:y + 3][:, columns]
     return np.bitwise_count(left ^ right[:, None, :]).sum(axis=(0, 2), dtype=np.int64)
+
+
+def outside_left_to_right(x):
+    return x - DISPARITY - 2 < FIRST_CENSUS_COLUMN
+
+
+def outside_right_to_left(x_r):
+    return x_r + DISPARITY + 2 > LAST_CENSUS_COLUMN
 
 
 def take_high(low_cost, high_cost, prefer_larger_on_tie):
@@ -309,6 +322,8 @@ def subpixel_offset(costs, d):
     c0 = int(costs[d - 1])
     c1 = int(costs[d])
     c2 = int(costs[d + 1])
+    if OUTSIDE_COST in (c0, c2):
+        return 0
     n = c0 - c2
     m = c0 - 2 * c1 + c2
     if m == 0:
@@ -327,10 +342,12 @@ def match(left_padded, right_padded, candidate, prefer_larger_on_tie=False):
     y = candidate.y
 
     costs_lr = costs_left_to_right(left_padded, right_padded, x, y)
+    costs_lr[outside_left_to_right(x)] = OUTSIDE_COST
     d_lr, lane_minima_lr = search(costs_lr, prefer_larger_on_tie)
 
     x_r = x - d_lr
     costs_rl = costs_right_to_left(left_padded, right_padded, x_r, y)
+    costs_rl[outside_right_to_left(x_r)] = OUTSIDE_COST
     d_rl, lane_minima_rl = search(costs_rl, prefer_larger_on_tie)
 
     q = subpixel_offset(costs_lr, d_lr)

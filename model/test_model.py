@@ -136,6 +136,8 @@ def test_subpixel_fit():
     assert model.subpixel_offset(costs, 0) == 0
     costs[126:128] = (10, 0)
     assert model.subpixel_offset(costs, 127) == 0
+    costs[39:42] = (30, 0, model.OUTSIDE_COST)
+    assert model.subpixel_offset(costs, 40) == 0
 
 
 def shifted_pair(disparity, rows=ROWS, seed=3):
@@ -185,6 +187,43 @@ def test_queue_prediction():
         raise AssertionError(f"no timing error for {counts}")
 
 
+def test_outside_disparities():
+    assert model.DISPARITY[~model.outside_left_to_right(5)].tolist() == [0]
+    assert model.DISPARITY[~model.outside_left_to_right(20)].tolist() == list(range(16))
+    assert not model.outside_left_to_right(132).any()
+    assert model.outside_left_to_right(131).tolist() == [False] * 127 + [True]
+    assert model.DISPARITY[~model.outside_right_to_left(1018)].tolist() == [0]
+    assert not model.outside_right_to_left(891).any()
+    assert model.outside_right_to_left(892).tolist() == [False] * 127 + [True]
+
+    # a dot on a flat patch, with three darker pixels beside the match in the
+    # other eye, so that a window of zero census costs less than the match
+    rng = np.random.default_rng(4)
+    scene = rng.integers(100, 117, (ROWS, model.COLUMNS + 2)).astype(np.uint8)
+    left = scene[:, :model.COLUMNS].copy()
+    right = scene[:, 2:].copy()
+    for image, x, shaded in ((left, 20, False), (right, 18, True), (left, 1000, True), (right, 998, False)):
+        image[3:14, x - 5:x + 6] = 108
+        image[8, x] = 200
+        for dx, dy in ((1, 1), (-1, -1), (2, 0)):
+            if shaded:
+                image[8 + dy, x + dx] = 93
+    left = model.pad_census(model.census(left))
+    right = model.pad_census(model.census(right))
+
+    raw = model.costs_left_to_right(left, right, 20, 8)
+    assert raw[2] > raw[model.outside_left_to_right(20)].min()
+    result = model.match(left, right, model.Candidate(x=20, y=8, score=1))
+    assert result.d_lr == result.d_rl == 2 and result.valid
+    assert (result.costs_lr == model.OUTSIDE_COST).sum() == 112
+
+    raw = model.costs_right_to_left(left, right, 998, 8)
+    assert raw[2] > raw[model.outside_right_to_left(998)].min()
+    result = model.match(left, right, model.Candidate(x=1000, y=8, score=1))
+    assert result.d_lr == result.d_rl == 2 and result.valid
+    assert (result.costs_rl == model.OUTSIDE_COST).sum() == 107
+
+
 def test_costs_against_loops():
     rng = np.random.default_rng(9)
     left = rng.integers(0, 256, (ROWS, model.COLUMNS)).astype(np.uint8)
@@ -201,11 +240,13 @@ def test_costs_against_loops():
 
     left_padded = model.pad_census(left_census)
     right_padded = model.pad_census(right_census)
-    for x, y in ((5, 5), (1018, 10), (130, 7), (700, 8)):
+    for x, y in ((5, 5), (1018, 10), (130, 7), (700, 8), (900, 9)):
         result = model.match(left_padded, right_padded, model.Candidate(x=x, y=y, score=1))
-        expected = [cost(left_census, right_census, x, y, -d) for d in range(model.DISPARITIES)]
+        expected = [cost(left_census, right_census, x, y, -d) if x - d - 2 >= 3 else 1023
+                    for d in range(model.DISPARITIES)]
         assert list(result.costs_lr) == expected
-        expected = [cost(right_census, left_census, result.x_r, y, e) for e in range(model.DISPARITIES)]
+        expected = [cost(right_census, left_census, result.x_r, y, e) if result.x_r + e + 2 <= 1020 else 1023
+                    for e in range(model.DISPARITIES)]
         assert list(result.costs_rl) == expected
         assert result.descriptor == (int(left_census[y, x]) << 32) | int(left_census[y, x + 1])
 

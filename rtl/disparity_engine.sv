@@ -190,6 +190,8 @@ module disparity_engine (
   logic [9:0]  front_column;
   logic [10:0] front_left_edge;
   logic [7:0]  front_score;
+  logic [6:0]  forward_limit;
+  logic [6:0]  backward_room;
   logic [5:0]  front_unused;
   logic [4:0]  front_slot;
   logic        front_continues;
@@ -218,6 +220,14 @@ module disparity_engine (
       front_score <= cand_score;
       front_unused <= head_unused;
       front_slot <= head_slot;
+    end
+  end
+
+  // search limits inside the full census
+  always_ff @(posedge control_clk) begin
+    if (front_busy && front_cycle == FORWARD_REFERENCE) begin
+      forward_limit <= front_column >= 10'd132 ? 7'd127 : 7'(front_column - 10'd5);
+      backward_room <= front_column < 10'd891 ? 7'd127 : 7'(10'd1018 - front_column);
     end
   end
 
@@ -363,6 +373,7 @@ module disparity_engine (
   logic [4:0][4:0][31:0]  reference;
   logic [3:0][4:0][4:0][31:0] lane_search;
   logic [3:0][9:0]            lane_cost;
+  logic [3:0]                 lane_outside;
 
   for (genvar slot = 0; slot < 5; slot++) begin : g_slot
     assign merged[slot] = (ring_l_read_data[128 * slot +: 128] & {128{ring_direct_l[slot]}})
@@ -403,6 +414,7 @@ module disparity_engine (
     .clk             (datapath_clk),
     .reference_window(reference),
     .search_window   (lane_search[0]),
+    .outside         (lane_outside[0]),
     .cost            (lane_cost[0])
   );
 
@@ -410,6 +422,7 @@ module disparity_engine (
     .clk             (datapath_clk),
     .reference_window(reference),
     .search_window   (lane_search[1]),
+    .outside         (lane_outside[1]),
     .cost            (lane_cost[1])
   );
 
@@ -417,6 +430,7 @@ module disparity_engine (
     .clk             (datapath_clk),
     .reference_window(reference),
     .search_window   (lane_search[2]),
+    .outside         (lane_outside[2]),
     .cost            (lane_cost[2])
   );
 
@@ -424,6 +438,7 @@ module disparity_engine (
     .clk             (datapath_clk),
     .reference_window(reference),
     .search_window   (lane_search[3]),
+    .outside         (lane_outside[3]),
     .cost            (lane_cost[3])
   );
 
@@ -446,6 +461,31 @@ module disparity_engine (
   end
 
   assign winner_tag = step_pipe[5];
+
+  // lanes whose window leaves census columns 3 to 1020, one stage ahead of
+  // the lane cost. limit_room is the highest inside disparity less the first
+  // disparity of the step in step_pipe[1].
+  logic [6:0] fit_disparity;
+  logic [7:0] backward_limit;
+  logic [6:0] search_limit;
+  logic [7:0] limit_room;
+  logic       limit_near;
+
+  assign backward_limit = {1'b0, backward_room} + {1'b0, fit_disparity};
+  assign search_limit = !step_pipe[0].right_to_left ? forward_limit
+                      : backward_limit[7] ? 7'd127
+                      : backward_limit[6:0];
+  assign limit_near = limit_room[7:2] == 6'd0;
+
+  always_ff @(posedge control_clk) begin
+    if (step_pipe[0].valid) begin
+      limit_room <= step_pipe[0].first ? {1'b0, search_limit} : limit_room - 8'd4;
+    end
+    lane_outside[0] <= limit_room[7];
+    lane_outside[1] <= limit_room[7] || (limit_near && limit_room[1:0] == 2'd0);
+    lane_outside[2] <= limit_room[7] || (limit_near && !limit_room[1]);
+    lane_outside[3] <= limit_room[7] || (limit_near && limit_room[1:0] != 2'd3);
+  end
 
   // lane minimum, first level, with the neighbour costs of each pair winner
   logic       take_lane_1;
@@ -556,7 +596,6 @@ module disparity_engine (
   end
 
   // sub-pixel fit of the left-to-right search
-  logic [6:0]  fit_disparity;
   logic [9:0]  fit_minus;
   logic [9:0]  fit_center;
   logic [9:0]  fit_plus;
@@ -593,7 +632,7 @@ module disparity_engine (
   always_ff @(posedge control_clk) begin
     fit_slope <= {1'b0, fit_minus} - {1'b0, fit_plus};
     fit_curvature <= {2'd0, fit_minus} + {2'd0, fit_plus} - {1'b0, fit_center, 1'b0};
-    fit_border <= fit_disparity == 7'd0 || fit_disparity == 7'd127;
+    fit_border <= fit_disparity == 7'd0 || fit_disparity == 7'd127 || &fit_plus;
   end
 
   always_ff @(posedge control_clk) begin

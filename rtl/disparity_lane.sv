@@ -2,6 +2,7 @@ module disparity_lane (
   input  logic         clk,
   input  logic [799:0] reference_window,
   input  logic [799:0] search_window,
+  input  logic         outside,
   output logic [9:0]   cost
 );
 
@@ -52,12 +53,14 @@ module disparity_lane (
     end
   end
 
+  // a window outside the full census takes the highest cost, above any real one
   always_ff @(posedge clk) begin
     cost <= 10'(group_sum[0])
           + 10'(group_sum[1])
           + 10'(group_sum[2])
           + 10'(group_sum[3])
-          + 10'(group_sum[4]);
+          + 10'(group_sum[4])
+          | {10{outside}};
   end
 
 endmodule
