@@ -64,7 +64,7 @@
       "+test=registers +case=tests/cases/framing",
       "+test=density +case=tests/cases/dense_rows",
       "+test=density +case=tests/cases/dropped",
-      "+test=backpressure +case=tests/cases/random_dots +gaps=20",
+      "+test=backpressure +case=tests/cases/random_dots +gaps=20 +then=tests/cases/edges",
       "+test=reset_core +case=tests/cases/workload +stall=30",
       "+test=reset_ahb +case=tests/cases/calibration +stall=30",
       "+test=plain +case=tests/cases/empty_band +gaps=10 +stall=10 +then=tests/cases/restart",
