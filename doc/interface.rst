@@ -119,12 +119,14 @@ Bits       Field      Meaning
 Registers
 ---------
 
-The register file is an AHB-Lite slave with zero wait states. A transfer is
-taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A
-transfer whose ``ahb_hsize`` is not 3'b010 or whose address is not word
-aligned gets a two-cycle ERROR response and changes nothing. Any other
-transfer gets OKAY. A read of an address that holds no register returns zero,
-and a write there or to a read-only register changes nothing.
+The register file is an AHB-Lite slave. A transfer is addressed to it when
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at the edge that
+ends the address phase. A transfer whose ``ahb_hsize`` is not 3'b010 or whose
+address is not word aligned gets a two-cycle ERROR response and changes
+nothing. A transfer addressed during a register reset is refused as section
+Resets describes. Any other transfer gets OKAY with no wait state. A read of
+an address that holds no register returns zero, and a write there or to a
+read-only register changes nothing.
 
 ======= ================= ====== ============= ======================================
 Address Name              Access Reset         Contents
@@ -185,10 +187,22 @@ on answering, with the counters frozen at the last snapshot until the core
 sends a new one.
 
 A register reset (``rst_ahb_n`` alone) returns the registers to their reset
-values and clears ``STATUS``. During it ``ahb_hreadyout`` is high,
-``ahb_hresp`` is OKAY and no transfer is performed. The core keeps its last
-calibration copy during the reset and receives the reset values after it, so
-firmware always reads the values that the core uses.
+values and clears ``STATUS``. The core keeps its last calibration copy during
+the reset and receives the reset values after it, so firmware always reads
+the values that the core uses.
+
+The register reset is asserted in the ``clk_ahb`` cycles from the second edge
+after the pin falls to the second edge after it rises. While no transfer is
+addressed to the block, ``ahb_hreadyout`` stays high and ``ahb_hresp`` OKAY
+through these cycles. A transfer whose address phase falls in one of them is
+refused and changes nothing, whatever its address, direction or size. Its data
+phase holds ``ahb_hreadyout`` low with OKAY through the rest of the reset and
+the first cycle after it, and then ends with the two-cycle ERROR response.
+Because the refused transfer holds ``ahb_hready`` low, it is the only one
+addressed to the block in that reset. A transfer addressed in the last cycle
+before the reset is asserted is performed, and a write there is then
+overwritten with the reset value. A transfer addressed in the first cycle
+after the reset is performed as usual.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -214,4 +228,7 @@ Result back-pressure while a band closes  the band close waits, no record is los
                                           that the next row would overwrite
 Two eyes at different frame positions     the eye ahead is held at its frame start, the
                                           other discards beats up to its own
+A register transfer and a register reset  performed when addressed before the reset is
+                                          asserted, refused with ERROR when addressed while
+                                          it is asserted, performed when addressed after it
 ======================================== ==================================================

@@ -366,7 +366,10 @@ corner on the flop-to-macro paths, which are budgeted for it.
 
 Each reset is synchronized in its own domain by ``reset_sync`` and acts
 synchronously, because ASAP7 scan flops have no asynchronous reset. A reset of
-one domain alone leaves the other running. Calibration moves from ``clk_ahb``
+one domain alone leaves the other running. ``ahb_regs`` marks a transfer
+addressed during its reset in a flop that the reset does not clear, holds the
+data phase until the reset ends and then answers ERROR, as the interface
+specification gives in its section Resets. Calibration moves from ``clk_ahb``
 to ``clk_core``, and status snapshots move back, through ``cdc_handshake``, a
 four-phase request and acknowledge through ``sync_2ff`` that qualifies held
 data and captures only on a rising request. Both channels cycle continuously,

@@ -255,25 +255,36 @@ module ahb_regs (
   end
 
   // response
+  logic        held;
+  logic        held_next;
+  logic        error_start;
   logic [31:0] read_data;
   logic        ready_register;
   logic        error_register;
 
+  // a transfer addressed during reset is held with hreadyout low until the reset ends and then gets ERROR,
+  // so the hold flop takes no reset. while it holds, and in the first ERROR cycle, hready is this slave's
+  // own low hreadyout, so a hold or ERROR seen with hready high belongs to no transfer and is dropped.
+  // that also clears both after power-up.
+  assign held_next = reset & (transfer | (held & ~hready));
+  assign error_start = held & ~reset;
+
+  always_ff @(posedge clk) begin
+    held <= held_next;
+    ready_register <= ~((transfer & bad_transfer & ~reset) | held_next | error_start);
+    error_register <= (transfer & bad_transfer & ~reset) | error_start | (error_register & ~ready_register & ~hready);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_data <= 32'b0;
-      ready_register <= 1'b1;
-      error_register <= 1'b0;
     end else begin
       read_data <= read ? read_value : 32'b0;
-      ready_register <= ~(transfer & bad_transfer);
-      error_register <= (transfer & bad_transfer) | (error_register & ~ready_register);
     end
   end
 
-  // during reset the slave reports ready and OKAY from the first cycle, ahead of its registers
   assign hrdata = read_data;
-  assign hreadyout = ready_register | reset;
-  assign hresp = error_register & ~reset;
+  assign hreadyout = ready_register;
+  assign hresp = error_register;
 
 endmodule

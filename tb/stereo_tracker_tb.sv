@@ -569,6 +569,7 @@ module stereo_tracker_tb;
     bit          error;
     bit          in_reset;
     real         address_ns;
+    real         done_ns;
   } transfer_t;
 
   transfer_t transfers [MAX_TRANSFERS];
@@ -576,9 +577,12 @@ module stereo_tracker_tb;
   bit ahb_busy = 1'b0;
   int other_wait_left = 0;
   bit ahb_expect_error = 1'b0;
+  bit ahb_expect_wait = 1'b0;
+  bit ahb_data_phase = 1'b0;
 
-  // a transfer to another slave stretches its data phase with hready low
-  assign ahb_hready = other_wait_left != 0 ? 1'b0 : ahb_hreadyout;
+  // hready comes from the slave that owns the data phase, another slave stretching its own with hready low,
+  // and is high while no data phase is open
+  assign ahb_hready = other_wait_left != 0 ? 1'b0 : ahb_data_phase ? ahb_hreadyout : 1'b1;
 
   task automatic ahb_begin();
     while (ahb_busy)
@@ -609,6 +613,7 @@ module stereo_tracker_tb;
     transfers[transfer_count].error = 1'b0;
     transfers[transfer_count].in_reset = 1'b0;
     transfers[transfer_count].address_ns = 0.0;
+    transfers[transfer_count].done_ns = 0.0;
     transfer_count++;
   endfunction
 
@@ -668,7 +673,7 @@ module stereo_tracker_tb;
     #(0.3 * ahb_period_ns);
     drive_address(0);
     // hready is formed here from its parts, because the assign settles only after this process yields
-    ready = other_wait_left == 0 && ahb_hreadyout;
+    ready = other_wait_left == 0 && (!ahb_data_phase || ahb_hreadyout);
     response = ahb_hresp;
     read_data = ahb_hrdata;
     in_reset = ahb_in_reset;
@@ -686,24 +691,30 @@ module stereo_tracker_tb;
         end
       end else begin
         stalled = 0;
-        if (data_slot >= 0)
+        if (data_slot >= 0) begin
+          transfers[data_slot].done_ns = edge_ns;
           complete_transfer(data_slot, response, read_data, in_reset);
+        end
         data_slot = -1;
         if (address_slot < transfer_count) begin
           transfers[address_slot].address_ns = edge_ns;
           transfers[address_slot].in_reset = in_reset;
           if (has_data_phase(address_slot))
             data_slot = address_slot;
-          // a repeated transfer gives way at the first edge after the register reset
-          if (!transfers[address_slot].until_release || (in_reset && !ahb_in_reset))
+          // a repeated transfer gives way once one is addressed during the register reset
+          if (!transfers[address_slot].until_release || in_reset)
             address_slot++;
         end
         if (data_slot >= 0) begin
           ahb_hwdata = transfers[data_slot].data;
-          ahb_expect_error = is_transfer(data_slot) && error_expected(data_slot);
+          ahb_data_phase = is_transfer(data_slot);
+          ahb_expect_wait = is_transfer(data_slot) && transfers[data_slot].in_reset;
+          ahb_expect_error = is_transfer(data_slot) && (error_expected(data_slot) || transfers[data_slot].in_reset);
           if (!transfers[data_slot].select)
             other_wait_left = transfers[data_slot].other_waits;
         end else begin
+          ahb_data_phase = 1'b0;
+          ahb_expect_wait = 1'b0;
           ahb_expect_error = 1'b0;
         end
         if (address_slot < transfer_count)
@@ -713,7 +724,7 @@ module stereo_tracker_tb;
         if (address_slot >= transfer_count && data_slot < 0)
           break;
       end
-      ready = other_wait_left == 0 && ahb_hreadyout;
+      ready = other_wait_left == 0 && (!ahb_data_phase || ahb_hreadyout);
       response = ahb_hresp;
       read_data = ahb_hrdata;
       in_reset = ahb_in_reset;
@@ -725,14 +736,20 @@ module stereo_tracker_tb;
       return;
     transfers[slot].error = response;
     transfers[slot].read_data = read_data;
-    if (transfers[slot].in_reset || in_reset)
+    if (transfers[slot].in_reset) begin
+      if (!transfers[slot].error)
+        fail($sformatf("%s of 0x%03h addressed during the register reset gave OKAY", transfers[slot].write ? "write" : "read",
+                       transfers[slot].address));
       return;
+    end
     if (transfers[slot].error != error_expected(slot)) begin
       fail($sformatf("%s of 0x%03h with hsize %0d gave %s", transfers[slot].write ? "write" : "read", transfers[slot].address,
                      transfers[slot].size, transfers[slot].error ? "ERROR" : "OKAY"));
       return;
     end
-    if (transfers[slot].error)
+
+    // a write whose data phase ends in the register reset is overwritten by it
+    if (transfers[slot].error || in_reset)
       return;
     if (transfers[slot].write)
       apply_write(transfers[slot].address, transfers[slot].data);
@@ -843,12 +860,9 @@ module stereo_tracker_tb;
     if (ahb_checks_on || ahb_in_reset) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail("ahb_hreadyout or ahb_hresp is unknown");
-      else if (ahb_in_reset) begin
-        if (!ahb_hreadyout || ahb_hresp)
-          fail("ahb_hreadyout low or ahb_hresp ERROR while the register reset acts");
-      end else begin
-        if (!ahb_hreadyout && !ahb_hresp)
-          fail("wait state without ERROR from a zero-wait-state slave");
+      else begin
+        if (!ahb_hreadyout && !ahb_hresp && !ahb_expect_wait)
+          fail("wait state without ERROR for a transfer not addressed during the register reset");
         if (ahb_hresp && !ahb_expect_error)
           fail("ERROR response to a transfer that should get OKAY");
         if (ahb_hresp && ahb_hreadyout && !(previous_hresp && !previous_hreadyout))
@@ -1354,6 +1368,119 @@ module stereo_tracker_tb;
     write_case_calibration();
   endtask
 
+  // one write or read of this slave per register reset, addressed in each cycle from the last before the reset
+  // to the first after it, behind a transfer to another slave that leaves hready high. a write follows it,
+  // of a bad size after the reads.
+  task automatic ahb_reset_sweep();
+    localparam int PIN_CYCLES = 6;
+    localparam int LEAD_CYCLES = 8;
+    int reset_cycles;
+    int covered [2];
+    bit seen_before [2];
+    bit seen_after [2];
+    reset_cycles = -1;
+    covered = '{0, 0};
+    seen_before = '{1'b0, 1'b0};
+    seen_after = '{1'b0, 1'b0};
+    for (int write = 0; write < 2; write++) begin
+      for (int delay = 0; delay < LEAD_CYCLES + PIN_CYCLES + 6; delay++) begin
+        logic [31:0] value;
+        int position;
+        bit first_after;
+        value = 32'h0000_4000 + 32'(17 * delay + write);
+        ahb_begin();
+        ahb_write(REG_BASELINE, 32'h0000_0BEE);
+        ahb_run();
+        transfer_count = 0;
+        ahb_add(1'b0, TRANS_NONSEQ, 1'b1, 12'h000, 3'b010, 32'd0, 1);
+        if (write)
+          ahb_write(REG_FOCAL, value);
+        else
+          ahb_read(REG_BASELINE);
+        ahb_add(1'b1, TRANS_NONSEQ, 1'b1, REG_CENTER_X, write ? 3'b010 : 3'b000, value & 32'h3FF);
+        fork
+          begin
+            wait_ahb(LEAD_CYCLES);
+            ahb_reset_pin(1'b0);
+            wait_ahb(PIN_CYCLES);
+            ahb_reset_pin(1'b1);
+          end
+          begin
+            wait_ahb(delay);
+            ahb_run();
+          end
+        join
+        ahb_end();
+
+        // the reset's end is recorded at the edge after the synchronized reset falls
+        while (ahb_in_reset)
+          @(posedge clk_ahb);
+        wait_ahb(2);
+        if (reset_cycles < 0)
+          reset_cycles = int'((ahb_reset_end_ns - ahb_reset_start_ns) / ahb_period_ns);
+
+        // position 0 is the cycle in which the synchronized reset asserts, and the cast rounds
+        position = int'((transfers[1].address_ns - ahb_reset_start_ns) / ahb_period_ns);
+        first_after = !transfers[1].in_reset && transfers[1].address_ns == ahb_reset_end_ns;
+        if (transfers[1].in_reset) begin
+          covered[write] |= 1 << position;
+          if (transfers[1].done_ns - ahb_reset_end_ns < 2.0 * ahb_period_ns - 0.01
+              || transfers[1].done_ns - ahb_reset_end_ns > 2.0 * ahb_period_ns + 0.01)
+            fail($sformatf("%s addressed in reset cycle %0d ended %0.3f ns after the reset, not after two ERROR cycles",
+                           write ? "write" : "read", position, transfers[1].done_ns - ahb_reset_end_ns));
+        end else if (position == -1) begin
+          seen_before[write] = 1'b1;
+          if (transfers[1].error || (!write && transfers[1].read_data != 32'h0000_0BEE))
+            fail($sformatf("%s in the last cycle before the register reset gave %s with 0x%08h", write ? "write" : "read",
+                           transfers[1].error ? "ERROR" : "OKAY", transfers[1].read_data));
+        end else if (first_after) begin
+          seen_after[write] = 1'b1;
+          if (transfers[1].error)
+            fail($sformatf("%s in the first cycle after the register reset gave ERROR", write ? "write" : "read"));
+        end
+
+        // the image already holds what each transfer should have left
+        read_registers('{REG_FOCAL, REG_BASELINE, REG_CENTER_X, REG_FAST_THRESHOLD});
+        if (first_after && write && transfers[0].read_data != value)
+          fail($sformatf("write of 0x%08h to FOCAL in the first cycle after the register reset read back 0x%08h", value,
+                         transfers[0].read_data));
+      end
+    end
+    for (int write = 0; write < 2; write++) begin
+      if (covered[write] != (1 << reset_cycles) - 1 || !seen_before[write] || !seen_after[write])
+        fail($sformatf("%s sweep missed cycles: reset cycles 0x%0h of %0d, before %0b, after %0b", write ? "write" : "read",
+                       covered[write], reset_cycles, seen_before[write], seen_after[write]));
+    end
+    $display("register reset of %0d cycles: a write and a read addressed in each, and in the cycles around it", reset_cycles);
+  endtask
+
+  // the sweep fits in the first frame, which keeps the calibration taken at its start
+  task automatic sweep_in_traffic();
+    begin_pass();
+    source_on = '{1'b1, 1'b1};
+    fork
+      wait_pass("register resets in mid-frame");
+      begin
+        while (beats_accepted[0] < frame_beats / 10)
+          @(posedge clk_core);
+        ahb_reset_sweep();
+        write_case_calibration();
+        if (beats_accepted[0] > frame_beats - 1024)
+          fail("the register reset sweep ended too near the second frame start");
+      end
+    join
+    check_counters("register resets in mid-frame");
+    read_back_calibration();
+  endtask
+
+  task automatic test_ahb_reset_transfer();
+    start_run();
+    check_reset_values();
+    write_case_registers();
+    read_back_calibration();
+    sweep_in_traffic();
+  endtask
+
   // tests
   task automatic test_plain();
     start_run();
@@ -1541,6 +1668,10 @@ module stereo_tracker_tb;
       run_pass($sformatf("register reset after %s calibration writes", parity ? "odd" : "even"));
       check_counters("register reset");
     end
+
+    source_on = '{1'b0, 1'b0};
+    core_reset_idle();
+    sweep_in_traffic();
   endtask
 
   // calibration written while the last frame runs applies from the next frame start. A threshold of 255
@@ -1634,6 +1765,7 @@ module stereo_tracker_tb;
         "backpressure": test_backpressure();
         "reset_core":   test_reset_core();
         "reset_ahb":    test_reset_ahb();
+        "ahb_reset_transfer": test_ahb_reset_transfer();
         "gaps":         test_gaps();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
