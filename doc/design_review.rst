@@ -59,9 +59,9 @@ Serious findings
      - ``rst_core_n`` falls with ``pix_l_tvalid`` and ``pix_l_tready`` high.
        The synchronized reset asserts at edge k while the ready register still
        holds 1, so a beat completes at edge k + 1 and is lost.
-     - Each ready output is gated by its domain's synchronized reset after its
-       register. During its reset the AHB-Lite slave drives ``hreadyout`` high
-       and performs no transfer.
+     - Each stream ready output is gated by its domain's synchronized reset
+       after its register. The AHB-Lite slave performs no transfer during its
+       reset and refuses one addressed then (S4).
      - Bench: each reset alone in mid-traffic, and a transfer in the first
        cycle after each reset ends.
    * - R6
@@ -195,3 +195,82 @@ Lesser findings
        lose the 0.3 um left to the 25 um limit.
      - A 30 um grid, about 88 groups.
      - The spare-cell script in CI.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked the cases
+below through the queue, the framing, the tracker, the register port and the
+engine. Each case was then run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - lesser
+     - A queue that marks the first candidate of each row with a flag loses
+       the row when that candidate is dropped, or when a row has no
+       candidates, and every later candidate of the frame is searched one
+       row off.
+     - None needed. An entry holds its row modulo 4, and the head rebuilds
+       the row from the current pixel row, so a drop or an empty row loses
+       nothing. The case passed on the design as it stood.
+     - Bench: the ``row_tags`` case (rows that overflow the queue, a row
+       dropped whole, empty rows between), compared record by record with
+       the model.
+   * - S2
+     - serious
+     - Both cameras restart after pixel row 404, or a row's ``tlast`` is
+       wrong. A frame that always takes ``FRAME_ROWS`` rows of beats
+       swallows the new frame's rows and matches the old frame's candidates
+       against them, and a frame that waits for its missing rows hangs.
+     - A ``tuser`` inside a frame or a wrong ``tlast`` on either eye abandons
+       the frame. Candidates whose census rows never came are cancelled,
+       the tracker closes the band and sends the trailer, and the beat with
+       ``tuser`` starts the next frame.
+     - Bench: the ``restart`` case (an early ``tlast``, a restart after row
+       44, then a full frame) and the ``framing`` case. The design as it
+       stood failed ``restart``.
+   * - S3
+     - serious
+     - A previous feature P is the nearest within the threshold to feature A
+       in its own cell and to B in the next cell. A and B both leave with
+       P's track ID, and a model written from the same rule agrees.
+     - A previous feature gives its ID at most once a frame. The tracker
+       clears its table entry when the ID is carried, and features are
+       matched in record order.
+     - Bench: the ``tracks`` case, and a check in every run that no frame's
+       records repeat an ID. Model: a self-check on every case. The design
+       as it stood failed ``tracks``.
+   * - S4
+     - serious
+     - Only ``rst_ahb_n`` is asserted and another slave leaves HREADY high. A
+       write addressed to the register file during its reset completes OKAY
+       and changes nothing, and a read completes OKAY with reset data, so a
+       port accepts a transfer while its logic is in reset.
+     - A transfer addressed while the synchronized reset is asserted is held
+       with ``hreadyout`` low until the reset ends and then gets the two-cycle
+       ERROR response. With nothing addressed, ``hreadyout`` stays high in
+       reset.
+     - Bench: the ``reset_ahb`` run addresses a write and a read in every
+       cycle of a register reset and in the cycles around it, during a frame.
+       The design as it stood failed it.
+   * - S5
+     - serious
+     - A corner at column 20 on a flat patch is searched at disparities whose
+       window lies west of the right image. The zero census there costs
+       less than the true match, the right-to-left search returns the same
+       disparity, and a false point leaves. Near the east edge the
+       right-to-left search leaves the image and loses true points.
+     - A disparity whose 5x5 window leaves census columns 3 to 1020 gets the
+       cost 1023 in both searches, and the fit gives q = 0 beside one. The
+       lane minimum and the one-cycle best-cost loop are unchanged.
+     - Bench: the ``edges`` case, whose 18 results all differ under the old
+       rule. Model: a self-check of the rule. The design as it stood failed
+       ``edges``.

@@ -111,8 +111,8 @@ Bits       Field Meaning
 88-80      disp  disparity in quarter pixels
 79-72      score FAST score
 71-56      frame frame number, counted from 0 after a core reset
-55-48      dist  nearest descriptor distance, 255 when no previous feature was
-                 in the nine cells
+55-48      dist  distance to the nearest unused previous feature in the nine
+                 cells, 255 when there was none
 47-32      z     Z in 1/4 mm, signed
 31-16      y3    Y in 1/4 mm, signed
 15-0       x3    X in 1/4 mm, signed

@@ -88,3 +88,74 @@ reason = "scan flops are swapped in and chains stitched after synthesis; functio
 workload = "test=workload,case=tests/cases/workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# faults of the project's own checks
+# Each damages a copy of a built database, or patches the RTL, and runs one
+# check of the project's own, which must fail with the line given.
+[[fault]]
+name = "macro_r90"
+build = "openroad -python -no_init -exit tests/faults/macro_r90.py build/flow/results/3_place.odb"
+command = "make check-floorplan"
+says = "FAIL macro orientation"
+needs = ["build/flow/results/3_place.odb", "build/flow/results/2_floorplan.odb"]
+
+[[fault]]
+name = "pin_wrong_edge"
+build = "openroad -python -no_init -exit tests/faults/pin_wrong_edge.py build/flow/results/3_place.odb"
+command = "make check-floorplan"
+says = "FAIL pin sides"
+needs = ["build/flow/results/3_place.odb", "build/flow/results/2_floorplan.odb"]
+
+[[fault]]
+name = "cell_in_keepout"
+build = "openroad -python -no_init -exit tests/faults/cell_in_keepout.py build/flow/results/3_place.odb"
+command = "make check-floorplan"
+says = "FAIL keep-out cells"
+needs = ["build/flow/results/3_place.odb", "build/flow/results/2_floorplan.odb"]
+
+[[fault]]
+name = "chain_cut_placed"
+build = "openroad -python -no_init -exit tests/faults/chain_cut.py build/flow/results/3_place.odb"
+command = "make check-floorplan"
+says = "FAIL scan chains"
+needs = ["build/flow/results/3_place.odb", "build/flow/results/2_floorplan.odb"]
+
+[[fault]]
+name = "chain_cut_final"
+build = "openroad -python -no_init -exit tests/faults/chain_cut.py build/flow/results/6_final.odb"
+command = "make scan-shift SCAN_DATABASE=build/flow/results/6_final.odb"
+says = "FAIL chain 3"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "openroad -python -no_init -exit tests/faults/scan_enable_cut.py build/flow/results/6_final.odb"
+command = "make scan-shift SCAN_DATABASE=build/flow/results/6_final.odb"
+says = "FAIL chain 5"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "openroad -python -no_init -exit tests/faults/spare_group_removed.py build/flow/results/6_final.odb"
+command = "make check-layout"
+says = "FAIL spare distance"
+needs = ["build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
+
+[[fault]]
+name = "spare_flop_gated"
+build = "openroad -python -no_init -exit tests/faults/spare_flop_gated.py build/flow/results/6_final.odb"
+command = "make check-layout"
+says = "FAIL spare free-running"
+needs = ["build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -python -no_init -exit tests/faults/slvt_swap.py build/flow/results/6_final.odb"
+command = "make check-layout"
+says = "FAIL slvt share"
+needs = ["build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
+
+[[fault]]
+patch = "tests/faults/egress_valid_no_reset.patch"
+command = "make reset-x"
+says = "FAIL power-up res_tvalid"
