@@ -1,4 +1,4 @@
-include = "signoff/stereo_tracker.limits.toml"
+include = ["signoff/stereo_tracker.limits.toml", "signoff/stereo_tracker.sources.toml"]
 design = "design.json"
 patience = 4
 

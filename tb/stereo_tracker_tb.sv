@@ -878,9 +878,10 @@ module stereo_tracker_tb;
         if (previous_hresp && !previous_hreadyout && !(ahb_hresp && ahb_hreadyout))
           fail("first ERROR cycle not followed by the second");
       end
+      // the response before the reset first acts is undefined, so it starts no check
+      previous_hreadyout <= ahb_hreadyout;
+      previous_hresp <= ahb_hresp;
     end
-    previous_hreadyout <= ahb_hreadyout;
-    previous_hresp <= ahb_hresp;
   end
 
   // case loading
