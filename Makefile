@@ -2,7 +2,7 @@ BUILD ?= build/flow
 PYTHON_EXE ?= python3
 export NUM_CORES ?= 8
 
-.PHONY: synth floorplan place image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x
+.PHONY: synth floorplan place cts grt route final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -12,6 +12,18 @@ floorplan: synth
 
 place: floorplan
 	flow/stage.py place --build $(BUILD)
+
+cts: place
+	flow/stage.py cts --build $(BUILD)
+
+grt: cts
+	flow/stage.py grt --build $(BUILD)
+
+route: grt
+	flow/stage.py route --build $(BUILD)
+
+final: route
+	flow/stage.py final --build $(BUILD)
 
 image: place
 	IMAGE_DATABASE=$(BUILD)/results/3_place.odb IMAGE_BOXES=$(BUILD)/objects/place_boxes.txt \

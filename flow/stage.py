@@ -41,6 +41,34 @@ STAGES = {
         "result": "3_place.odb",
         "dont_use": "$(FLOW_DONT_USE_CELLS)",
     },
+    "cts": {
+        "previous": "place",
+        "settings": "flow/cts.mk",
+        "targets": ["do-cts"],
+        "result": "4_cts.odb",
+        "dont_use": "$(FLOW_DONT_USE_CELLS)",
+    },
+    "grt": {
+        "previous": "cts",
+        "settings": "flow/global_route.mk",
+        "targets": ["do-grt"],
+        "result": "5_1_grt.odb",
+        "dont_use": "$(FLOW_DONT_USE_CELLS)",
+    },
+    "route": {
+        "previous": "grt",
+        "settings": "flow/route.mk",
+        "targets": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        "result": "5_route.odb",
+        "dont_use": "$(FLOW_DONT_USE_CELLS)",
+    },
+    "final": {
+        "previous": "route",
+        "settings": "flow/final.mk",
+        "targets": ["do-final", "do-gds"],
+        "result": "6_final.gds",
+        "dont_use": "$(FLOW_DONT_USE_CELLS)",
+    },
 }
 ORDER = list(STAGES)
 STAGE_SETTINGS = {(PROJECT / stage["settings"]).resolve() for stage in STAGES.values()}
@@ -98,9 +126,13 @@ def stage_key(stage, build):
     # of design.json only the top and the sources count, not the bench settings
     design = json.loads((PROJECT / "design.json").read_text())
     digest.update(json.dumps([design["top"], design["files"]]).encode())
-    for name in ("VERILOG_FILES", "NUM_CORES"):
-        digest.update(f"{name}={os.environ.get(name, '')}".encode())
+    digest.update(f"VERILOG_FILES={os.environ.get('VERILOG_FILES', '')}".encode())
+    digest.update(f"NUM_CORES={num_cores()}".encode())
     return digest.hexdigest()
+
+
+def num_cores():
+    return os.environ.get("NUM_CORES") or "8"
 
 
 def key_file(stage, build):
@@ -121,7 +153,7 @@ def orfs_command(stage, build, targets):
         f"LOG_DIR={build / 'logs'}",
         f"REPORTS_DIR={build / 'reports'}",
         f"OBJECTS_DIR={build / 'objects'}",
-        f"NUM_CORES={os.environ.get('NUM_CORES', '8')}",
+        f"NUM_CORES={num_cores()}",
         f"DONT_USE_CELLS={STAGES[stage]['dont_use']}",
         *targets,
     ]
