@@ -2,7 +2,7 @@ BUILD ?= build/flow
 PYTHON_EXE ?= python3
 export NUM_CORES ?= 8
 
-.PHONY: synth floorplan place cts grt route final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x
+.PHONY: synth floorplan place cts grt route final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x views sources check-sources own-checks signoff
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -71,3 +71,52 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
+
+# hand-off views, one timing view per corner in a session of its own
+FLOW_HOME ?= /opt/orfs/flow
+VIEWS ?= build/views
+ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
+  RESULTS_DIR=$(abspath $(BUILD))/results LOG_DIR=$(abspath $(BUILD))/logs \
+  REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects
+
+views: final
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_DIRS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/results/6_final.gds $(VIEWS)/stereo_tracker.gds
+	cp $(BUILD)/results/6_final.v $(VIEWS)/stereo_tracker.v
+	cp $(BUILD)/results/6_final.spef $(VIEWS)/stereo_tracker.spef
+	cp $(BUILD)/results/stereo_tracker.lef $(VIEWS)/stereo_tracker.lef
+	cp $(BUILD)/results/stereo_tracker_slow.lib $(BUILD)/results/stereo_tracker_fast.lib $(VIEWS)/
+	cp constraints/*.sdc $(VIEWS)/
+
+# supply feed points of the sign-off configuration, written again when the outline changes
+sources: floorplan
+	openroad -python -no_init -exit flow/power_sources.py --odb $(BUILD)/results/2_floorplan.odb --out signoff/stereo_tracker.sources.toml
+
+check-sources: floorplan
+	openroad -python -no_init -exit flow/power_sources.py --odb $(BUILD)/results/2_floorplan.odb --out $(BUILD)/sources.toml
+	cmp $(BUILD)/sources.toml signoff/stereo_tracker.sources.toml || \
+	  { echo "FAIL power sources: the committed feed points are not those of this grid (make sources)"; exit 1; }
+
+# the whole sign-off: the flow to GDS and the views, the own checks, then the command
+SIGNOFF_OUT ?= build/signoff/stereo_tracker
+OWN_OUT ?= build/own
+
+own-checks:
+	mkdir -p $(OWN_OUT)
+	status=0; \
+	for check in check-floorplan check-layout reset-x; do \
+	  $(MAKE) --no-print-directory $$check > $(OWN_OUT)/$$check.log 2>&1 || status=1; \
+	  tail -n 30 $(OWN_OUT)/$$check.log; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/results/6_final.odb > $(OWN_OUT)/scan-shift.log 2>&1 || status=1; \
+	tail -n 15 $(OWN_OUT)/scan-shift.log; \
+	exit $$status
+
+signoff: check-sources views
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/stereo_tracker.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
