@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/netlist_procs.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -8,15 +10,6 @@ estimate_parasitics -placement
 
 proc tap_output {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
@@ -82,7 +75,7 @@ proc mean_arrival {insts side} {
 proc tap_points {port side} {
   set points {}
   foreach net [free_nets $port] {
-    set driver [net_driver $net]
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
     }

@@ -4,59 +4,10 @@
 # to 6 in equal parts and the clk_ahb flops chain 7. A synchronizer's second stage
 # still follows its first stage, so that no chain ends on a first stage.
 source $::env(FLOW_DIR)/clock_domain.tcl
+source $::env(FLOW_DIR)/netlist_procs.tcl
 
 set block [ord::get_db_block]
 set core_chains 7
-
-proc second_stage {first} {
-  set nets [list [[$first findITerm QN] getNet]]
-  set found {}
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
-          lappend found $inst
-        } elseif {[regexp {^(INV|BUF)} $master]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  if {[llength [lsort -unique $found]] != 1} {
-    error "scan_restitch: the first stage [$first getName] reaches [llength $found] flops"
-  }
-  return [lindex $found 0]
-}
-
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc centre {inst} {
   set box [$inst getBBox]

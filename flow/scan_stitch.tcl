@@ -5,39 +5,11 @@
 # its scan pins. A synchronizer's second stage follows its first stage, so that no
 # chain ends on a first stage. SDFH has only QN, so every flop inverts the chain.
 source $::env(FLOW_DIR)/clock_domain.tcl
+source $::env(FLOW_DIR)/netlist_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_chains 7
-
-# The second stage of a synchronizer is the one flop whose D the first stage's QN
-# reaches, through inverters and buffers only.
-proc second_stage {first} {
-  set nets [list [[$first findITerm QN] getNet]]
-  set found {}
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
-          lappend found $inst
-        } elseif {[regexp {^(INV|BUF)} $master]} {
-          lappend next [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  if {[llength [lsort -unique $found]] != 1} {
-    error "scan_stitch: the first stage [$first getName] reaches [llength $found] flops"
-  }
-  return [lindex $found 0]
-}
 
 set flops {clk_core {} clk_ahb {}}
 set second_stages {}
@@ -101,27 +73,8 @@ for {set index 0} {$index < $core_chains} {incr index} {
 }
 lappend chains [with_second_stages [up_and_back [dict get $flops clk_ahb] $band] $second_stages]
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # The RTL ties scan_out low. The port, or the port buffer in front of it, moves from
 # the tie cell to the last flop of the chain, and a tie cell left without loads goes.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc take_output {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set load $bterm

@@ -3,6 +3,8 @@
 # floorplan's tie repair, each instance's tie_carry loads move to a tie cell and a net of
 # their own, INSTANCE/tie_carry, which later repair must not touch. The loads are read
 # from the synthesized netlist, where each kept cost_compare is a module of its own.
+source $::env(FLOW_DIR)/netlist_procs.tcl
+
 set block [ord::get_db_block]
 
 set tie_pins {}
@@ -24,15 +26,6 @@ close $netlist
 
 if {[dict size $instances] != 4} {
   error "tie_nets: found [dict size $instances] cost_compare instances, expected 4"
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 dict for {module owner} $instances {

@@ -15,27 +15,39 @@ at four disparity lanes with 23 fakeram macros, for 1.0 GHz at the slow corner
 The picture is the placed block of run r04: macros dark, flops blue, other cells
 grey, spare groups red, the thermal-sensor keep-out orange, pins green.
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement
-are complete at full size. Clock tree, routing, GDS and the whole sign-off run
-have not been made, so every layout, timing and decks check of the sign-off
-command is open (signoff/pending). Figures below come from commit 3bbc447 (run r04, the CI run of that commit) unless
-a row names another run.
+**Status: not signed off.** The RTL, the testbench and the flow to GDS are
+complete at full size, with a clock tree of the project's own. The first
+whole pass (`make signoff` from a clean checkout of commit 80c0d80, run r09)
+is recorded in runs/ as far as it has come: through global routing with no
+overflow, with detailed routing running when this was written. No whole
+sign-off verdict exists yet, so every layout, timing and decks check of the
+sign-off command stays open in signoff/pending. Figures below come from run
+r09 (commit 80c0d80) unless a row names another run.
+
+RTL freeze is not declared. The first pass calls for one more RTL change:
+the candidate queue's 128 per-entry clock gates crowd the clock routing
+(run r08), and its 128-to-1 head selection is the worst setup path at global
+routing.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed (ideal clocks, placement parasitics, 5% derates, 30 ps uncertainty) | within 5% of 1.0 ns | WNS +6.7 ps, TNS 0 | r04 |
-| Register clock, placed | 2.5 ns | WNS +496 ps | r04 |
+| Core clock at SS, placed (ideal clocks, placement parasitics, 5% derates, 30 ps uncertainty) | within 5% of 1.0 ns | WNS +23.8 ps, TNS 0 | r09 |
+| Core clock at SS after the tree (placement parasitics) | 1.0 ns | setup +3.6 ps, hold +5.5 ps after repair | r09 |
+| Core clock at SS, global routing (no repair there) | 1.0 ns | setup WNS -74.4 ps, TNS -721 ps; hold -40.2 ps | r09 |
+| Hold buffers | about 4,000 budgeted | 3,778 cells added by hold repair after the tree | r09 |
+| Global routing overflow | none | 0 (888,610 um of wire) | r09 |
 | Candidate latency (dequeue to result) | at most 112 cycles | 93 | bench workload run |
 | Lane cycles per candidate | at most 64 | 64 | bench workload run |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 446 fps (beat 4.39 cycles, candidate 82 cycles) | bench workload run |
-| Standard cells | about 51,000 | 73,558 synthesized; 74,772 placed (taps aside) | r01, r04 |
-| Outline | 1.4:1, 46% utilization | 356.94 x 255.96 um (1.3945); 44% placed, 46% planned with tree and hold cells | r04 |
-| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan) | r04 |
-| SLVT share | at most 35% of cells | 0% (no SLVT cell yet) | r04 |
-| Spare cells | about 2%, every cell within 25 um of a group | 108 groups, 1,512 cells, 2.02%; farthest cell 19.65 um | r04 |
-| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 2,307 to 2,310 flops on chains 0-6 (0.13%), 433 on chain 7; every chain shifts in simulation | r04 |
+| Standard cells | about 51,000 | 73,460 synthesized | r09 |
+| Outline | 1.4:1, 46% utilization | 356.83 x 253.80 um (1.406); 44% placed, 45% after the tree | r09 |
+| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 20 of 20) | r07 |
+| SLVT share | at most 35% of cells | 0.21% after the tree | r08 |
+| Spare cells | about 2%, every cell within 25 um of a group | 108 groups, 1,512 cells, 1.88% after the tree; farthest cell 19.61 um | r08 |
+| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 2,308 to 2,309 flops on chains 0-6 after restitching by leaf, 434 on chain 7; every chain shifts in simulation of the placed netlist | r07, r09 |
+| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 311 ps setup skew, insertion up to 602 ps at global routing | r09 |
 | Static IR drop | 2% per rail | not run | |
 | Setup and hold at every corner and mode, DRC, LVS | sign-off command | not run | |
 
@@ -47,22 +59,22 @@ views, so they are estimates.
 Closed: the specification and interface specification (doc/), the bit-exact
 reference model and its cases (model/, tests/cases/), the full RTL at four
 lanes (rtl/), the self-checking testbench with twelve runs (tb/), constraints for
-the func and shift modes (constraints/), and the flow through placement (flow/)
-with spare groups and eight stitched scan chains. The sign-off command's lock,
-design, bench, coverage, mutants and goals checks pass.
+the func and shift modes (constraints/), the flow to GDS (flow/) with spare
+groups, eight stitched scan chains, a clock tree of the project's own with the
+macro clock pins hung after the tree, and the hand-off views (`make views`).
+The cases of the second review of the plan (doc/design_review.rst, S1 to S5)
+each have a directed test, and the four that failed on the design were fixed.
+The sign-off command's lock, design, bench, coverage, mutants and goals checks
+pass, and so does gate simulation of the synthesized netlist.
 
-Open: clock tree, hold repair, routing, GDS and the hand-off views; the whole
-sign-off run; static IR drop; the layout checks that need a tree
-(flow/check_layout.py); RTL freeze. A trial of the stock clock tree (run r06)
-kept setup but left 206 ps of skew among the core flops and needed 12,737 hold
-buffers against the 4,000 budgeted, so the clock tree of the project's own,
-with the macro clock pins ahead of the flop leaves, is the next work. The
-register file is placed north of the lane band rather than in its planned
-zone, so only 199 of its 429 registers lie within 25 um of a ``clk_ahb``
-spare group. Each open sign-off item stands in
-signoff/pending with its reason. The locked limits plan 102,000 cells, which
-is the requirements' 51,000 for each of the SoC's two blocks added together;
-that row stands in signoff/pending too.
+Open: the whole sign-off run and its verdict; post-route timing repair as an
+ECO stage; the macro clock lead (15 of 23 macros do not lead their flops,
+run r08); clock skew and insertion against the plan's targets; static IR drop;
+the candidate queue's clock gates and head selection; RTL freeze. The register
+file is placed north of the lane band rather than in its planned zone. Each
+open sign-off item stands in signoff/pending with its reason. The locked
+limits plan 102,000 cells, which is the requirements' 51,000 for each of the
+SoC's two blocks added together; that stands in signoff/pending as an own row.
 
 ## Tools
 
@@ -84,10 +96,24 @@ the flow through placement, the early sign-off run on the placed database, the
 floorplan and scan check, and the scan shift simulation through every chain. On
 this machine it takes about 32 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place` (each stage reruns
-only when the content of its inputs changes), `make image`,
-`make check-floorplan`, `make check-layout`, `make scan-shift`, `make reset-x`,
-`make test-model`. `python3 model/make_cases.py` writes the bench cases again.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make final` (each stage reruns only when the
+content of its inputs changes), `make views` (GDS, netlist, SPEF, LEF, slow
+and fast Liberty and SDC in build/views), `make image`, `make check-floorplan`,
+`make check-layout`, `make scan-shift`, `make reset-x`, `make test-model`,
+`make sources` (the supply feed points of the sign-off configuration, written
+again from the grid when the outline changes). `python3 model/make_cases.py`
+writes the bench cases again.
+
+The whole sign-off, outside CI, takes hours:
+
+    make signoff
+
+It checks the committed feed points against the grid, builds the block to
+GDS and the views, runs the project's own checks (floorplan, layout, reset
+four-state and scan shift on the routed netlist) and then
+`signoff run signoff/stereo_tracker.toml` with every check. Its failures are
+the next work.
 
 ## Layout of the repository
 
