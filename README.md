@@ -12,8 +12,9 @@ at four disparity lanes with 23 fakeram macros, for 1.0 GHz at the slow corner
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed block of run r04: macros dark, flops blue, other cells
-grey, spare groups red, the thermal-sensor keep-out orange, pins green.
+The picture is the block of run r09 after the clock tree: macros dark, flops
+blue, other cells grey, spare groups red, the thermal-sensor keep-out orange,
+pins green. The logic gathers in the middle of the core around the lane band.
 
 **Status: not signed off.** The RTL, the testbench and the flow to GDS are
 complete at full size, with a clock tree of the project's own. The first
