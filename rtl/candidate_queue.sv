@@ -75,24 +75,33 @@ module candidate_queue (
   );
 
   // entries keep the low two row bits, because the ring stall holds every queued row within row_floor to row_floor + 3
+  // one clock gate serves a group of 16 entries and the low write pointer bits pick the entry, which keeps the queue to 8 gated branches of the tree
   logic [DEPTH-1:0][19:0] entry;
-  logic [DEPTH-1:0]       entry_clk;
+  logic [19:0]            incoming;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    clock_gate u_entry_gate (
+  assign incoming = {corner_row_low, corner_column, corner_score};
+
+  for (genvar g = 0; g < DEPTH / 16; g++) begin : g_group
+    logic group_clk;
+
+    clock_gate u_group_gate (
       .clk        (clk),
-      .enable     (accept && write_pointer == 7'(i)),
+      .enable     (accept && write_pointer[6:4] == 3'(g)),
       .test_enable(scan_en),
-      .gated_clk  (entry_clk[i])
+      .gated_clk  (group_clk)
     );
 
-    logic [19:0] stored;
+    for (genvar j = 0; j < 16; j++) begin : g_entry
+      logic [19:0] stored;
 
-    always_ff @(posedge entry_clk[i]) begin
-      stored <= {corner_row_low, corner_column, corner_score};
+      always_ff @(posedge group_clk) begin
+        if (write_pointer[3:0] == 4'(j)) begin
+          stored <= incoming;
+        end
+      end
+
+      assign entry[16 * g + j] = stored;
     end
-
-    assign entry[i] = stored;
   end
 
   // head, read through a decoded and-or selection, which maps to half the cells of a binary multiplexer tree
