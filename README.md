@@ -19,16 +19,21 @@ pins green. The logic gathers in the middle of the core around the lane band.
 **Status: not signed off.** The RTL, the testbench and the flow to GDS are
 complete at full size, with a clock tree of the project's own. The first
 whole pass (`make signoff` from a clean checkout of commit 80c0d80, run r09)
-is recorded in runs/ as far as it has come: through global routing with no
-overflow, with detailed routing running when this was written. No whole
-sign-off verdict exists yet, so every layout, timing and decks check of the
-sign-off command stays open in signoff/pending. Figures below come from run
-r09 (commit 80c0d80) unless a row names another run.
+reached detailed routing, which had not finished when the session ended, so
+no routed database, GDS or sign-off verdict exists yet and every layout,
+timing and decks check of the sign-off command stays open in
+signoff/pending. Figures below come from run r09 (commit 80c0d80) unless a
+row names another run.
 
-RTL freeze is not declared. The first pass calls for one more RTL change:
-the candidate queue's 128 per-entry clock gates crowd the clock routing
-(run r08), and its 128-to-1 head selection is the worst setup path at global
-routing.
+**RTL freeze** is declared at commit 7a57221. Run r09 called for one more RTL
+change, which that commit makes: the candidate queue's 128 entries sit behind
+eight group clock gates instead of one gate each, so that clock nets can stay
+on M4 to M7, where the tree is estimated (run r10). At that commit the scan
+netlist (after the SDFH swap, before taps) has 76,939 cells and 39,874 um2 of
+design area, of which the macros take 27,387 um2, and the outline that 46%
+utilization gives at 1.4:1, with the planned tree, hold and spare cells, is
+358.51 x 255.96 um. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
@@ -36,14 +41,14 @@ routing.
 |---|---|---|---|
 | Core clock at SS, placed (ideal clocks, placement parasitics, 5% derates, 30 ps uncertainty) | within 5% of 1.0 ns | WNS +23.8 ps, TNS 0 | r09 |
 | Core clock at SS after the tree (placement parasitics) | 1.0 ns | setup +3.6 ps, hold +5.5 ps after repair | r09 |
-| Core clock at SS, global routing (no repair there) | 1.0 ns | setup WNS -74.4 ps, TNS -721 ps; hold -40.2 ps | r09 |
-| Hold buffers | about 4,000 budgeted | 3,778 cells added by hold repair after the tree | r09 |
-| Global routing overflow | none | 0 (888,610 um of wire) | r09 |
+| Core clock at SS, global routing (no repair there) | 1.0 ns | setup WNS -74.4 ps, TNS -721 ps; hold -40.2 ps (r09). At RTL freeze: setup -25.5 ps, hold -6.6 ps (r10) | r09, r10 |
+| Hold buffers | about 4,000 budgeted | 3,778 cells added by hold repair after the tree (2,554 at RTL freeze) | r09, r10 |
+| Global routing overflow | none | 0 (888,610 um of wire); 0 at RTL freeze with clock nets on M4 to M7 | r09, r10 |
 | Candidate latency (dequeue to result) | at most 112 cycles | 93 | bench workload run |
 | Lane cycles per candidate | at most 64 | 64 | bench workload run |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 446 fps (beat 4.39 cycles, candidate 82 cycles) | bench workload run |
-| Standard cells | about 51,000 | 73,460 synthesized | r09 |
-| Outline | 1.4:1, 46% utilization | 356.83 x 253.80 um (1.406); 44% placed, 45% after the tree | r09 |
+| Standard cells | about 51,000 | 73,460 synthesized (76,939 at RTL freeze) | r09, r10 |
+| Outline | 1.4:1, 46% utilization | 356.83 x 253.80 um (1.406), 44% placed, 45% after the tree (r09); 358.51 x 255.96 um at RTL freeze (r10) | r09, r10 |
 | Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 20 of 20) | r07 |
 | SLVT share | at most 35% of cells | 0.21% after the tree | r08 |
 | Spare cells | about 2%, every cell within 25 um of a group | 108 groups, 1,512 cells, 1.88% after the tree; farthest cell 19.61 um | r08 |
@@ -60,18 +65,24 @@ views, so they are estimates.
 Closed: the specification and interface specification (doc/), the bit-exact
 reference model and its cases (model/, tests/cases/), the full RTL at four
 lanes (rtl/), the self-checking testbench with twelve runs (tb/), constraints for
-the func and shift modes (constraints/), the flow to GDS (flow/) with spare
-groups, eight stitched scan chains, a clock tree of the project's own with the
-macro clock pins hung after the tree, and the hand-off views (`make views`).
+the func and shift modes (constraints/), and the flow through global routing
+(flow/) with spare groups, eight stitched scan chains and a clock tree of the
+project's own with the macro clock pins hung after the tree. The stages after
+it (detailed routing, fill, final report, GDS) and the hand-off views
+(`make views`) are written but have not completed a run.
 The cases of the second review of the plan (doc/design_review.rst, S1 to S5)
 each have a directed test, and the four that failed on the design were fixed.
 The sign-off command's lock, design, bench, coverage, mutants and goals checks
 pass, and so does gate simulation of the synthesized netlist.
 
-Open: the whole sign-off run and its verdict; post-route timing repair as an
+Open: detailed routing, the GDS and the views; the whole sign-off run and its
+verdict. In run r09 detailed routing slowed in the middle of the core, where
+placement packs the lane band and the queue at its 0.60 target density while
+the corners stay nearly empty (the picture above), and its first pass still
+had about 16,700 violations at 80%. Also open: post-route timing repair as an
 ECO stage; the macro clock lead (15 of 23 macros do not lead their flops,
 run r08); clock skew and insertion against the plan's targets; static IR drop;
-the candidate queue's clock gates and head selection; RTL freeze. The register
+a whole pass of the frozen RTL. The register
 file is placed north of the lane band rather than in its planned zone. Each
 open sign-off item stands in signoff/pending with its reason. The locked
 limits plan 102,000 cells, which is the requirements' 51,000 for each of the
