@@ -5,21 +5,23 @@ One row per run that decided something. Slack is at the slow corner in the
 functional mode; before the clock tree it uses ideal clocks and placement
 parasitics, after it propagated clocks. Runs r06 and r08 are trials of a
 clock tree on a copy of a placed database. Run r09 is the first whole pass
-from a clean checkout; its detailed routing did not finish in the session.
+from a clean checkout; its detailed routing was stopped at 80% of its first
+pass, and its DRC figure is the router's count there. Slack at global routing
+is without repair.
 
-=== ======= ==================== ======== ========= ======= ======== === ========== =============================================================
-Run Commit  Stage reached        WNS      TNS       Hold    Overflow DRC Area (um2) Decided
-=== ======= ==================== ======== ========= ======= ======== === ========== =============================================================
-r01 c2807d3 synthesis                                                    37,825     ``LANES`` stays 4
-r02 c2807d3 placement            -324 ps  -9,300 ps                      40,057     port counters off the input path
-r03 a83b6b3 placement            +18 ps   0                              40,173     spares to 2%, supply of repair buffers
-r04 3bbc447 placement            +6.7 ps  0                              40,201     CI green
-r06 3bbc447 clock tree (trial)   +1.2 ps  0         -98 ps               41,068     stock tree unusable: 206 ps skew, 12,737 hold buffers
-r07 66ba543 placement            +23.8 ps 0                              40,149     the second review's fixes cost about 100 cells
-r08 bc184ec global route (trial) +0.05 ps           -136 ps 0            40,874     own tree: 3,304 hold buffers; queue clock gates crowd routing
-r09 80c0d80 global route         -74.4 ps -721 ps   -40 ps  0            40,858     first whole pass; no repair at global route
-r10 c4db21d global route         -25.5 ps -401 ps   -6.6 ps 0            40,469     queue behind 8 group gates, clock nets on M4 to M7
-=== ======= ==================== ======== ========= ======= ======== === ========== =============================================================
+=== ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
+Run Commit  Stage reached        WNS      TNS       Hold    Overflow DRC    Area (um2) Decided
+=== ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
+r01 c2807d3 synthesis                                                       37,825     ``LANES`` stays 4
+r02 c2807d3 placement            -324 ps  -9,300 ps                         40,057     port counters off the input path
+r03 a83b6b3 placement            +18 ps   0                                 40,173     spares to 2%, supply of repair buffers
+r04 3bbc447 placement            +6.7 ps  0                                 40,201     CI green
+r06 3bbc447 clock tree (trial)   +1.2 ps  0         -98 ps                  41,068     stock tree unusable: 206 ps skew, 12,737 hold buffers
+r07 66ba543 placement            +23.8 ps 0                                 40,149     the second review's fixes cost about 100 cells
+r08 bc184ec global route (trial) +0.05 ps           -136 ps 0               40,874     own tree: 3,304 hold buffers; queue clock gates crowd routing
+r09 80c0d80 detailed route (80%) -74.4 ps -721 ps   -40 ps  0        16,745 40,858     first whole pass; no repair at global route
+r10 c4db21d global route         -25.5 ps -401 ps   -6.6 ps 0               40,469     queue behind 8 group gates, clock nets on M4 to M7
+=== ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
 

@@ -35,6 +35,20 @@ launch into it (run r08). The clock-skew report at global routing gave 311 ps
 of setup skew on ``clk_core`` (latencies from 306 ps at a unit's clock gate to
 602 ps at the core reset synchronizer) and 237 ps on ``clk_ahb``.
 
-Detailed routing started at 07:53 with 8 threads and about 23 GB. Its first
-iteration reached 30% with 6,680 violations in 12 minutes and then slowed in
-the crowded middle of the core.
+Detailed routing started with 8 threads. Its first pass reached 30% with
+6,680 violations in 12 minutes, and then slowed in the crowded middle of the
+core, where placement packs the lane band and the queue at the 0.60 target
+density while the corners stay nearly empty. After 60 minutes and 30 GB it
+stood at 80% of the first pass with 16,745 violations. It was stopped there,
+since RTL freeze had moved on to run r10's queue change, and a pass of that
+RTL needed the machine.
+
+.. code-block:: text
+
+   Completing 30% with 6680 violations.
+   elapsed time = 00:11:31, memory = 22984.76 (MB).
+   Completing 80% with 16745 violations.
+   elapsed time = 00:59:38, memory = 30347.14 (MB).
+
+Not reached: the end of detailed routing, fill, the final report, the GDS,
+the views, the project's checks on the routed netlist and the sign-off run.

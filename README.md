@@ -19,8 +19,9 @@ pins green. The logic gathers in the middle of the core around the lane band.
 **Status: not signed off.** The RTL, the testbench and the flow to GDS are
 complete at full size, with a clock tree of the project's own. The first
 whole pass (`make signoff` from a clean checkout of commit 80c0d80, run r09)
-reached detailed routing, which had not finished when the session ended, so
-no routed database, GDS or sign-off verdict exists yet and every layout,
+reached detailed routing, which was stopped at 80% of its first pass with
+16,745 violations after 60 minutes, so no routed database, GDS or sign-off
+verdict exists yet and every layout,
 timing and decks check of the sign-off command stays open in
 signoff/pending. Figures below come from run r09 (commit 80c0d80) unless a
 row names another run.
@@ -79,7 +80,7 @@ Open: detailed routing, the GDS and the views; the whole sign-off run and its
 verdict. In run r09 detailed routing slowed in the middle of the core, where
 placement packs the lane band and the queue at its 0.60 target density while
 the corners stay nearly empty (the picture above), and its first pass still
-had about 16,700 violations at 80%. Also open: post-route timing repair as an
+had 16,745 violations at 80%. Also open: post-route timing repair as an
 ECO stage; the macro clock lead (15 of 23 macros do not lead their flops,
 run r08); clock skew and insertion against the plan's targets; static IR drop;
 a whole pass of the frozen RTL. The register
