@@ -76,8 +76,12 @@ it is a change of those four connections.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC by mode) are
-built by the flow once the block is routed. The constraints for each mode are
+The hand-off views are built by ``make views`` once the block is routed, in
+``build/views``: the GDS, the abstract LEF, a Liberty timing model for the
+slow and one for the fast corner (each written in a session of its own, so
+that neither takes the other's delays), the routed netlist, its SPEF and the
+SDC of each mode. The timing models include the driving cell that the SDC
+sets on the clock ports. The constraints for each mode are
 ``constraints/stereo_tracker_func.sdc`` and
 ``constraints/stereo_tracker_shift.sdc``. The fakeram macros have
 typical-only views, so every timing and power figure that rests on them is an
