@@ -73,8 +73,10 @@ it (detailed routing, fill, final report, GDS) and the hand-off views
 (`make views`) are written but have not completed a run.
 The cases of the second review of the plan (doc/design_review.rst, S1 to S5)
 each have a directed test, and the four that failed on the design were fixed.
-The sign-off command's lock, design, bench, coverage, mutants and goals checks
-pass, and so does gate simulation of the synthesized netlist.
+On the frozen RTL the sign-off command's design, bench, coverage (99.05% of
+lines, 98.61% of branches), mutants (29 of 30, control 17 of 20) and goals
+checks pass, and so does gate simulation of the synthesized netlist (12 runs
+from every start); the early run on its placement passes too.
 
 Open: detailed routing, the GDS and the views; the whole sign-off run and its
 verdict. In run r09 detailed routing slowed in the middle of the core, where
