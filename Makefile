@@ -79,16 +79,24 @@ ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))
   RESULTS_DIR=$(abspath $(BUILD))/results LOG_DIR=$(abspath $(BUILD))/logs \
   REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects
 
+VIEWS_WORK = $(abspath $(BUILD))/views
+# write_timing_model counts a port's driving cell into every arc, the clock ports'
+# too, so the views are written from a copy of the final SDC without them
 views: final
+	rm -rf $(VIEWS_WORK) && mkdir -p $(VIEWS_WORK)
+	ln -s $(abspath $(BUILD))/results/6_final.odb $(abspath $(BUILD))/results/6_final.spef $(VIEWS_WORK)/
+	grep -v '^set_driving_cell' $(BUILD)/results/6_final.sdc > $(VIEWS_WORK)/6_final.sdc
+	! grep -q 'driving_cell' $(VIEWS_WORK)/6_final.sdc
 	for corner in slow fast; do \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_DIRS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_DIRS) RESULTS_DIR=$(VIEWS_WORK) \
+	    CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/results/6_final.gds $(VIEWS)/stereo_tracker.gds
 	cp $(BUILD)/results/6_final.v $(VIEWS)/stereo_tracker.v
 	cp $(BUILD)/results/6_final.spef $(VIEWS)/stereo_tracker.spef
-	cp $(BUILD)/results/stereo_tracker.lef $(VIEWS)/stereo_tracker.lef
-	cp $(BUILD)/results/stereo_tracker_slow.lib $(BUILD)/results/stereo_tracker_fast.lib $(VIEWS)/
+	cp $(VIEWS_WORK)/stereo_tracker.lef $(VIEWS)/stereo_tracker.lef
+	cp $(VIEWS_WORK)/stereo_tracker_slow.lib $(VIEWS_WORK)/stereo_tracker_fast.lib $(VIEWS)/
 	cp constraints/*.sdc $(VIEWS)/
 
 # supply feed points of the sign-off configuration, written again when the outline changes
