@@ -70,12 +70,13 @@ reason = "outside reset pins, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_calibration_cdc.*", "u_status_cdc.*"]
+from = ["u_calibration_cdc.request", "u_calibration_cdc.acknowledge",
+        "u_status_cdc.request", "u_status_cdc.acknowledge"]
 reason = "request and acknowledge of the four-phase handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_calibration_cdc.*", "u_status_cdc.*"]
+from = ["u_calibration_cdc.hold", "u_status_cdc.hold"]
 reason = "calibration and status bundles, held while the request is high"
 
 [[inserted]]
@@ -84,8 +85,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; functional mode holds scan_en at 0"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+         "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+         "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+         "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register file's fields are at most 16 bits wide, and htrans[0] (sequential or not) changes nothing for a slave without wait states"
+
 [power]
-workload = "test=workload,case=tests/cases/workload"
+workload = "test=workload,case=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
