@@ -1,0 +1,291 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+# one extraction serves both corners, as the rules hold a single model
+proc extract_routed {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {label} {
+  set violations 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      set worst [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]
+      puts [format "eco: %-6s %-4s %-5s WNS %8.1f ps  TNS %10.1f ps" $label $corner $check $worst $total]
+      if {$worst < 0} {
+        incr violations
+      }
+    }
+  }
+  return $violations
+}
+
+proc worst_slack {min_max} {
+  set worst 1.0
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $min_max])}]
+  }
+  return [expr {$worst * 1e12}]
+}
+
+# pins of every signal net with the master, place and orientation of their instances
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# signal nets whose pins span a box within reach of one of the given cells
+proc nets_near {names reach} {
+  set bin [expr {8 * $reach}]
+  set marked [dict create]
+  foreach name $names {
+    set box [[$::block findInst $name] getBBox]
+    set cell [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $cell x_min y_min x_max y_max
+    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+      for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+        dict lappend marked $x,$y $cell
+      }
+    }
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set near 0
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin && !$near} {incr y} {
+        foreach cell [expr {[dict exists $marked $x,$y] ? [dict get $marked $x,$y] : {}}] {
+          lassign $cell x_min y_min x_max y_max
+          if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc net_guides {} {
+  set guides [dict create]
+  foreach net [$::block getNets] {
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $boxes
+  }
+  return $guides
+}
+
+proc restore_guides {net boxes} {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach box $boxes {
+    lassign $box layer via_layer x_min y_min x_max y_max congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# routed timing
+extract_routed 5_4_eco_routed
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+if {[report_slack routed] == 0} {
+  puts "eco: no setup or hold violation after routing, 5_route.odb is a copy of 5_3_fillcell.odb"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+set setup_routed [worst_slack max]
+set hold_routed [worst_slack min]
+
+# The guides kept in the database do not always reach every pin (RSZ-0074 in repair),
+# so the block is routed globally afresh for the estimates. The margins add what these
+# miss against the extraction. Untouched nets get their old guides back before
+# detailed routing, as their wires stay.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+remove_fillers
+set pins_before [net_pins]
+set places_before [instance_places]
+set guides_before [net_guides]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+estimate_parasitics -global_routing
+report_slack estimated
+set setup_margin [expr {max(0.0, [worst_slack max] - $setup_routed)}]
+set hold_offset [expr {max(0.0, [worst_slack min] - $hold_routed)}]
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $hold_offset}]
+puts [format "eco: setup margin %.1f ps, hold margin %.1f ps" $setup_margin $hold_margin]
+
+# repair
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_MAX_PASSES) -verbose
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -max_passes $::env(ECO_MAX_PASSES) -verbose
+  if {[worst_slack min] >= $hold_offset} {
+    break
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+detailed_placement
+check_placement
+
+global_route -end_incremental
+
+# A wire that stays beside a new, moved or resized cell can lose its pins in detailed
+# routing ("pin not visited", DRT-0206). Every net that spans such a cell is routed
+# again with those whose pins changed or moved.
+set changed {}
+dict for {name place} [instance_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend changed $name
+  }
+}
+set reroute [dict create]
+foreach name [nets_near $changed [[ord::get_db_tech] getDbUnitsPerMicron]] {
+  dict set reroute $name 1
+}
+dict for {name terms} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    dict set reroute $name 1
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $reroute $name]} {
+    destroy_wire $net
+    incr unrouted
+  } else {
+    restore_guides $net [dict get $guides_before $name]
+  }
+}
+puts "eco: [llength $changed] cells new, moved or resized"
+puts "eco: $unrouted nets to route again"
+
+# detailed routing with the settings of the route stage
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [concat -output_drc $drc_report -verbose 1 $route_args]
+set_thread_count $::env(NUM_CORES)
+
+# Routing can still stop on a net that was not touched, with a pin that lost its access
+# point (DRT-1231) or its connection (DRT-0206). Such nets are unrouted as well and
+# routing runs again.
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+
+  # the router prints the broken nets outside the logger, so they are read back from the log
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set route_log [read $log]
+  close $log
+  set broken {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $pin]
+    lappend broken [expr {$iterm eq "NULL" ? [$block findNet $pin] : [$iterm getNet]}]
+  }
+  foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $route_log] {
+    lappend broken [$block findNet $name]
+  }
+  if {$message ni {DRT-1231 DRT-0206} || $broken eq "" || "NULL" in $broken
+      || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco: detailed routing failed on attempt $attempt: $message"
+  }
+  foreach net [lsort -unique $broken] {
+    puts "eco: $message on net [$net getName], routed again"
+    destroy_wire $net
+  }
+}
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# repaired timing
+extract_routed 5_4_eco
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_slack repaired
+if {![file exists $drc_report]} {
+  error "eco: no DRC report from detailed routing"
+}
+set markers [open $drc_report]
+set drc_count [regexp -all -line {^\s*violation type:} [read $markers]]
+close $markers
+puts "eco: $drc_count DRC violations after routing"
+report_design_area
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
