@@ -2,7 +2,7 @@ BUILD ?= build/flow
 PYTHON_EXE ?= python3
 export NUM_CORES ?= 8
 
-.PHONY: synth floorplan place cts grt route final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x views sources check-sources own-checks signoff
+.PHONY: synth floorplan place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x views sources check-sources own-checks signoff
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -22,7 +22,10 @@ grt: cts
 route: grt
 	flow/stage.py route --build $(BUILD)
 
-final: route
+eco: route
+	flow/stage.py eco --build $(BUILD)
+
+final: eco
 	flow/stage.py final --build $(BUILD)
 
 image: place

@@ -58,12 +58,20 @@ STAGES = {
     "route": {
         "previous": "grt",
         "settings": "flow/route.mk",
-        "targets": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        "targets": ["do-5_2_route", "do-5_3_fillcell"],
+        "result": "5_3_fillcell.odb",
+        "dont_use": "$(FLOW_DONT_USE_CELLS)",
+    },
+    "eco": {
+        "previous": "route",
+        "settings": "flow/eco.mk",
+        "script": "flow/eco.tcl",
+        "targets": ["run", f"RUN_SCRIPT={PROJECT / 'flow' / 'eco.tcl'}", "RUN_LOG_NAME_STEM=5_4_eco"],
         "result": "5_route.odb",
         "dont_use": "$(FLOW_DONT_USE_CELLS)",
     },
     "final": {
-        "previous": "route",
+        "previous": "eco",
         "settings": "flow/final.mk",
         "targets": ["do-final", "do-gds"],
         "result": "6_final.gds",
@@ -96,8 +104,9 @@ def named_files(path, seen):
 
 def stage_inputs(stage):
     seen = set()
-    for name in SHARED_INPUTS + [STAGES[stage]["settings"]]:
-        named_files(PROJECT / name, seen)
+    for name in SHARED_INPUTS + [STAGES[stage]["settings"]] + [STAGES[stage].get("script")]:
+        if name:
+            named_files(PROJECT / name, seen)
     if stage == "synth":
         # synthesis takes its clock period from its own settings, not from the SDC
         seen = {path for path in seen if not path.is_relative_to(PROJECT / "constraints")}
@@ -145,8 +154,10 @@ def stored_key(stage, build):
 
 
 def orfs_command(stage, build, targets):
+    # a stage that runs a script of its own reads its settings beside the design's
+    extra = ["-f", str(PROJECT / STAGES[stage]["settings"])] if "script" in STAGES[stage] else []
     return [
-        "make", "--no-print-directory", "-f", str(FLOW_HOME / "Makefile"),
+        "make", "--no-print-directory", "-f", str(FLOW_HOME / "Makefile"), *extra,
         f"DESIGN_CONFIG={PROJECT / 'flow' / 'config.mk'}",
         f"WORK_HOME={build}",
         f"RESULTS_DIR={build / 'results'}",
