@@ -104,33 +104,6 @@ proc nets_near {names reach} {
   return $nets
 }
 
-proc net_guides {} {
-  set guides [dict create]
-  foreach net [$::block getNets] {
-    set boxes {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $boxes
-  }
-  return $guides
-}
-
-proc restore_guides {net boxes} {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach box $boxes {
-    lassign $box layer via_layer x_min y_min x_max y_max congested jumper connected
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
-}
-
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -153,8 +126,7 @@ set hold_routed [worst_slack min]
 
 # The guides kept in the database do not always reach every pin (RSZ-0074 in repair),
 # so the block is routed globally afresh for the estimates. The margins add what these
-# miss against the extraction. Untouched nets get their old guides back before
-# detailed routing, as their wires stay.
+# miss against the extraction.
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -162,7 +134,6 @@ set_placement_padding -global \
 remove_fillers
 set pins_before [net_pins]
 set places_before [instance_places]
-set guides_before [net_guides]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 estimate_parasitics -global_routing
 report_slack estimated
@@ -205,21 +176,11 @@ dict for {name terms} [net_pins] {
     dict set reroute $name 1
   }
 }
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $reroute $name]} {
-    destroy_wire $net
-    incr unrouted
-  } else {
-    restore_guides $net [dict get $guides_before $name]
-  }
+foreach name [dict keys $reroute] {
+  destroy_wire [$block findNet $name]
 }
 puts "eco: [llength $changed] cells new, moved or resized"
-puts "eco: $unrouted nets to route again"
+puts "eco: [dict size $reroute] nets to route again"
 
 # detailed routing with the settings of the route stage
 set route_args ""
