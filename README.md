@@ -69,7 +69,7 @@ lanes (rtl/), the self-checking testbench with twelve runs (tb/), constraints fo
 the func and shift modes (constraints/), and the flow through global routing
 (flow/) with spare groups, eight stitched scan chains and a clock tree of the
 project's own with the macro clock pins hung after the tree. The stages after
-it (detailed routing, fill, final report, GDS) and the hand-off views
+it (detailed routing, post-route timing repair, fill, final report, GDS) and the hand-off views
 (`make views`) are written but have not completed a run.
 The cases of the second review of the plan (doc/design_review.rst, S1 to S5)
 each have a directed test, and the four that failed on the design were fixed.
@@ -82,8 +82,8 @@ Open: detailed routing, the GDS and the views; the whole sign-off run and its
 verdict. In run r09 detailed routing slowed in the middle of the core, where
 placement packs the lane band and the queue at its 0.60 target density while
 the corners stay nearly empty (the picture above), and its first pass still
-had 16,745 violations at 80%. Also open: post-route timing repair as an
-ECO stage; the macro clock lead (15 of 23 macros do not lead their flops,
+had 16,745 violations at 80%. Also open: a run of the post-route timing
+repair on the block; the macro clock lead (15 of 23 macros do not lead their flops,
 run r08); clock skew and insertion against the plan's targets; static IR drop;
 a whole pass of the frozen RTL. The register
 file is placed north of the lane band rather than in its planned zone. Each
@@ -112,7 +112,7 @@ floorplan and scan check, and the scan shift simulation through every chain. On
 this machine it takes about 32 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make final` (each stage reruns only when the
+`make grt`, `make route`, `make eco`, `make final` (each stage reruns only when the
 content of its inputs changes), `make views` (GDS, netlist, SPEF, LEF, slow
 and fast Liberty and SDC in build/views), `make image`, `make check-floorplan`,
 `make check-layout`, `make scan-shift`, `make reset-x`, `make test-model`,
