@@ -1,4 +1,5 @@
-# post-route repair
-export ECO_MAX_PASSES = 200
-export ECO_HOLD_ROUNDS = 3
+# post-route hold repair
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CHAIN = 4
+export ECO_SETUP_ROOM = 40
 export ECO_ROUTE_ATTEMPTS = 4

@@ -121,12 +121,33 @@ if {[report_slack routed] == 0} {
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
-set setup_routed [worst_slack max]
-set hold_routed [worst_slack min]
 
-# The guides kept in the database do not always reach every pin (RSZ-0074 in repair),
-# so the block is routed globally afresh for the estimates. The margins add what these
-# miss against the extraction.
+# Hold is mended where it misses, by delay buffers in front of the endpoint; a whole
+# repair_timing run on global-routing estimates gave a 27 ps margin to every endpoint
+# and buffered thousands. The delay of each chain is measured on placement estimates,
+# before and after, and the chain grows until it covers the miss and the margin.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set delay_cell [get_lib_cells $::env(ECO_HOLD_CELL)]
+set misses [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path slack]
+  if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+    dict set misses $name $slack
+  }
+}
+puts "eco: [dict size $misses] endpoints miss hold"
+
+# a delay cell costs about 25 ps of setup at the slow corner
+foreach name [dict keys $misses] {
+  set room [get_property [get_pins $name] slack_max]
+  if {$room < $::env(ECO_SETUP_ROOM)} {
+    puts [format "eco: %s left, %.1f ps of setup" $name $room]
+    dict unset misses $name
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -134,30 +155,61 @@ set_placement_padding -global \
 remove_fillers
 set pins_before [net_pins]
 set places_before [instance_places]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-estimate_parasitics -global_routing
-report_slack estimated
-set setup_margin [expr {max(0.0, [worst_slack max] - $setup_routed)}]
-set hold_offset [expr {max(0.0, [worst_slack min] - $hold_routed)}]
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $hold_offset}]
-puts [format "eco: setup margin %.1f ps, hold margin %.1f ps" $setup_margin $hold_margin]
 
-# repair
-set cells_before [llength [$block getInsts]]
+# the guides kept in the database do not reach every pin (RSZ-0074), so the block is
+# routed globally afresh and the new nets join incrementally
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_MAX_PASSES) -verbose
-for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
-  repair_timing -hold -hold_margin $hold_margin -max_passes $::env(ECO_MAX_PASSES) -verbose
-  if {[worst_slack min] >= $hold_offset} {
-    break
+estimate_parasitics -placement
+
+# chains of delay cells, a cell per short endpoint in each round
+set before [dict create]
+foreach name [dict keys $misses] {
+  dict set before $name [get_property [get_pins $name] slack_min]
+}
+set added 0
+set short [dict keys $misses]
+for {set round 1} {$round <= $::env(ECO_HOLD_CHAIN) && [llength $short]} {incr round} {
+  foreach name $short {
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  set still {}
+  foreach name $short {
+    set pin [get_pins $name]
+    set gained [expr {[get_property $pin slack_min] - [dict get $before $name]}]
+    if {[get_property $pin slack_max] < 0} {
+      puts "eco: $name misses setup after $round cells"
+    } elseif {$gained < $hold_margin - [dict get $misses $name]} {
+      lappend still $name
+    }
+  }
+  set short $still
+}
+foreach name $short {
+  puts "eco: $name still short after $::env(ECO_HOLD_CHAIN) cells"
+}
+puts "eco: $added delay cells added, [llength $short] endpoints left short"
+
+# only the new cells move
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
-
 global_route -end_incremental
-
 # A wire that stays beside a new, moved or resized cell can lose its pins in detailed
 # routing ("pin not visited", DRT-0206). Every net that spans such a cell is routed
 # again with those whose pins changed or moved.
