@@ -127,7 +127,7 @@ if {[report_slack routed] == 0} {
 # and buffered thousands. The delay of each chain is measured on placement estimates,
 # before and after, and the chain grows until it covers the miss and the margin.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set delay_cell [get_lib_cells $::env(ECO_HOLD_CELL)]
+set delay_cell [lindex [get_lib_cells $::env(ECO_HOLD_CELL)] 0]
 set misses [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
