@@ -148,6 +148,14 @@ foreach name [dict keys $misses] {
   }
 }
 
+# pins over the slew limit, read off the report
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+set slow_pins [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report]
+set slow_pins [lsort -unique [lmap {line name} $slow_pins {set name}]]
+puts "eco: [llength $slow_pins] pins over the slew limit"
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -160,6 +168,54 @@ set places_before [instance_places]
 # routed globally afresh and the new nets join incrementally
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_route -start_incremental
+estimate_parasitics -placement
+
+# ports that meet logic without a buffer, as the scan stitch joins the scan ports to
+# their flops directly
+set port_cell [lindex [get_lib_cells $::env(ECO_PORT_CELL)] 0]
+set ported 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0 || [lsearch -glob $masters TIE*] >= 0
+      || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]])} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] -location $location \
+      -buffer_name eco_port_$ported -net_name eco_port_net_$ported
+  } else {
+    insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
+      -load_pins [sta::get_port_pin [get_ports [$bterm getName]]] -location $location \
+      -buffer_name eco_port_$ported -net_name eco_port_net_$ported
+  }
+  puts "eco: port [$bterm getName] buffered"
+  incr ported
+}
+
+# a pin over the slew limit gets a buffer halfway along from its driver
+set split 0
+foreach name $slow_pins {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: no driver for $name"
+  }
+  lassign [$iterm getAvgXY] found x_load y_load
+  lassign [$driver getAvgXY] found x_driver y_driver
+  set location [list [ord::dbu_to_microns [expr {($x_load + $x_driver) / 2}]] \
+    [ord::dbu_to_microns [expr {($y_load + $y_driver) / 2}]]]
+  insert_buffer -buffer_cell $port_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location $location -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+  puts "eco: $name split from [[$driver getInst] getName]"
+  incr split
+}
 estimate_parasitics -placement
 
 # chains of delay cells, a cell per short endpoint in each round
@@ -199,7 +255,7 @@ puts "eco: $added delay cells added, [llength $short] endpoints left short"
 
 # only the new cells move
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
