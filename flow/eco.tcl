@@ -181,7 +181,7 @@ foreach bterm [$block getBTerms] {
   }
   set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
   if {[llength $masters] == 0 || [lsearch -glob $masters TIE*] >= 0
-      || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]])} {
+      || [lsearch -glob -not $masters BUF*] < 0} {
     continue
   }
   set box [$bterm getBBox]
