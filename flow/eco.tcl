@@ -30,14 +30,6 @@ proc report_slack {label} {
   return $violations
 }
 
-proc worst_slack {min_max} {
-  set worst 1.0
-  foreach corner $::env(CORNERS) {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $min_max])}]
-  }
-  return [expr {$worst * 1e12}]
-}
-
 # pins of every signal net with the master, place and orientation of their instances
 proc net_pins {} {
   set pins [dict create]
