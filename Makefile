@@ -53,7 +53,7 @@ check-floorplan:
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py --placed $(BUILD)/results/3_place.odb --floorplan $(BUILD)/results/2_floorplan.odb
 
 check-layout:
-	openroad -python -no_splash -no_init -threads 1 flow/check_layout.py --odb $(BUILD)/results/6_final.odb --spef $(BUILD)/results/6_final.spef
+	openroad -python -no_splash -no_init -threads 1 flow/check_layout.py --odb $(BUILD)/results/6_final.odb --spef $(BUILD)/results/6_final.spef $(if $(LAYOUT_CHECKS),--only $(LAYOUT_CHECKS))
 
 scan-shift:
 	openroad -python -no_init -exit tests/scan_shift.py --database $(SCAN_DATABASE)

@@ -499,10 +499,20 @@ def main():
     parser.add_argument("--odb", default="build/flow/results/6_final.odb")
     parser.add_argument("--spef", default="")
     parser.add_argument("--sdc", default="constraints/stereo_tracker_func.sdc")
-    design = Design(parser.parse_args(sys.argv[1:]))
+    parser.add_argument("--only", default="", help="comma-separated check names, spaces written as '-'")
+    arguments = parser.parse_args(sys.argv[1:])
+    checks = CHECKS
+    if arguments.only:
+        wanted = arguments.only.split(",")
+        checks = [(name, check) for name, check in CHECKS if name.replace(" ", "-") in wanted]
+        unknown = set(wanted) - {name.replace(" ", "-") for name, _ in CHECKS}
+        if unknown:
+            print(f"FAIL --only: no check named {', '.join(sorted(unknown))}", flush=True)
+            os._exit(1)
+    design = Design(arguments)
 
     passed = failed = 0
-    for name, check in CHECKS:
+    for name, check in checks:
         try:
             good, text = check(design)
         except Missing as error:

@@ -146,21 +146,21 @@ needs = ["build/flow/results/6_final.odb"]
 [[fault]]
 name = "spare_group_removed"
 build = "openroad -python -no_init -exit tests/faults/spare_group_removed.py build/flow/results/6_final.odb"
-command = "make check-layout"
+command = "make check-layout LAYOUT_CHECKS=spare-distance"
 says = "FAIL spare distance"
 needs = ["build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
 
 [[fault]]
 name = "spare_flop_gated"
 build = "openroad -python -no_init -exit tests/faults/spare_flop_gated.py build/flow/results/6_final.odb"
-command = "make check-layout"
+command = "make check-layout LAYOUT_CHECKS=spare-free-running"
 says = "FAIL spare free-running"
 needs = ["build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
 
 [[fault]]
 name = "slvt_swap"
 build = "openroad -python -no_init -exit tests/faults/slvt_swap.py build/flow/results/6_final.odb"
-command = "make check-layout"
+command = "make check-layout LAYOUT_CHECKS=slvt-share"
 says = "FAIL slvt share"
 needs = ["build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
 
