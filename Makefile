@@ -113,6 +113,7 @@ check-sources: floorplan
 
 # the whole sign-off: the flow to GDS and the views, the own checks, then the command
 SIGNOFF_OUT ?= build/signoff/stereo_tracker
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 OWN_OUT ?= build/own
 
 own-checks:
@@ -129,5 +130,5 @@ own-checks:
 signoff: check-sources views
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/stereo_tracker.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/stereo_tracker.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
