@@ -144,5 +144,24 @@ foreach {line name} $slow_pins {
 # repaired timing
 report_check_types -max_slew -violators
 report_slack repaired
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The extraction rewrites the wires' encoding, and the GDS stream then drops short
+# segments of them (gds/wires in sign-off), so the swaps go into a fresh copy.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/5_3_fillcell.odb
+set fresh_block [[$fresh getChip] getBlock]
+set copied 0
+foreach inst [$block getInsts] {
+  set copy [$fresh_block findInst [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {$copy eq "NULL"} {
+    error "eco: [$inst getName] is not in the routed database"
+  }
+  if {[[$copy getMaster] getName] ne $master} {
+    $copy swapMaster [$fresh findMaster $master]
+    incr copied
+  }
+}
+puts "eco: $copied swaps written to 5_route.odb"
+odb::write_db $fresh $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc

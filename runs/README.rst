@@ -7,7 +7,9 @@ parasitics, after it propagated clocks. Runs r06 and r08 are trials of a
 clock tree on a copy of a placed database. Run r09 is the first whole pass
 from a clean checkout; its detailed routing was stopped at 80% of its first
 pass, and its DRC figure is the router's count there. Slack at global routing
-is without repair.
+is without repair, except in r11, which repairs there within a bound of
+passes. The r11 figures are the sign-off command's after the post-route ECO;
+its hold figure is the worst of the two paths from scan inputs that remain.
 
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 Run Commit  Stage reached        WNS      TNS       Hold    Overflow DRC    Area (um2) Decided
@@ -21,6 +23,7 @@ r07 66ba543 placement            +23.8 ps 0                                 40,1
 r08 bc184ec global route (trial) +0.05 ps           -136 ps 0               40,874     own tree: 3,304 hold buffers; queue clock gates crowd routing
 r09 80c0d80 detailed route (80%) -74.4 ps -721 ps   -40 ps  0        16,745 40,858     first whole pass; no repair at global route
 r10 c4db21d global route         -25.5 ps -401 ps   -6.6 ps 0               40,469     queue behind 8 group gates, clock nets on M4 to M7
+r11 6d78781 sign-off             +29.1 ps 0         -13.3 ps 0        0      41,159     density 0.45 routes clean; post-route ECO by Vt swaps
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.

@@ -108,27 +108,29 @@ The test command, which CI runs:
 It runs the model's self-checks, the four-state reset simulation in Icarus, the
 sign-off command's lock, design, bench, coverage, mutants and goals checks beside
 the flow through placement, the early sign-off run on the placed database, the
-floorplan and scan check, and the scan shift simulation through every chain. On
-this machine it takes about 32 minutes.
+floorplan and scan check, and the scan shift simulation through every chain.
+CI took 44 minutes for the previous landing, when placement still ran at the
+0.60 target density.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make eco`, `make final` (each stage reruns only when the
-content of its inputs changes), `make views` (GDS, netlist, SPEF, LEF, slow
-and fast Liberty and SDC in build/views), `make image`, `make check-floorplan`,
-`make check-layout`, `make scan-shift`, `make reset-x`, `make test-model`,
-`make sources` (the supply feed points of the sign-off configuration, written
-again from the grid when the outline changes). `python3 model/make_cases.py`
-writes the bench cases again.
+`make grt`, `make route`, `make eco`, `make final` (each stage reruns only
+when the content of its inputs changes), `make views` (GDS, netlist, SPEF,
+LEF, slow and fast Liberty and SDC in build/views), `make image`,
+`make check-floorplan`, `make check-layout` (`LAYOUT_CHECKS=` picks items by
+name, spaces written as '-'), `make scan-shift`, `make reset-x`,
+`make test-model`, `make sources` (the supply feed points of the sign-off
+configuration, written again from the grid when the outline changes).
+`python3 model/make_cases.py` writes the bench cases again.
 
-The whole sign-off, outside CI, takes hours:
+The whole sign-off, outside CI, took about two and a half hours on 8 threads
+in run r11, of which detailed routing took one:
 
-    make signoff
+    make signoff                        # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
 It checks the committed feed points against the grid, builds the block to
 GDS and the views, runs the project's own checks (floorplan, layout, reset
 four-state and scan shift on the routed netlist) and then
-`signoff run signoff/stereo_tracker.toml` with every check. Its failures are
-the next work.
+`signoff run signoff/stereo_tracker.toml` with every check.
 
 ## Layout of the repository
 
