@@ -23,10 +23,15 @@ r07 66ba543 placement            +23.8 ps 0                                 40,1
 r08 bc184ec global route (trial) +0.05 ps           -136 ps 0               40,874     own tree: 3,304 hold buffers; queue clock gates crowd routing
 r09 80c0d80 detailed route (80%) -74.4 ps -721 ps   -40 ps  0        16,745 40,858     first whole pass; no repair at global route
 r10 c4db21d global route         -25.5 ps -401 ps   -6.6 ps 0               40,469     queue behind 8 group gates, clock nets on M4 to M7
-r11 6d78781 sign-off             +29.1 ps 0         -13.3 ps 0        0      41,159     density 0.45 routes clean; post-route ECO by Vt swaps
+r11 296bc55 sign-off             +29.1 ps 0         -13.3 ps 0        0      41,159     density 0.45 routes clean; post-route ECO by Vt swaps
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
 
 Area is the design area with the macros (27,387 um2 of it), as the flow
 reports it.
+
+runs/signoff.csv holds the sign-off command's figures of run r11, written by
+``make signoff SIGNOFF_ARGS=--record``. runs/routed.png is the flow's final
+routing picture of run r11 scaled to 900 pixels with ImageMagick, and
+runs/placed.png the same run after placement, drawn by ``make image``.

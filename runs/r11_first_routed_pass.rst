@@ -12,10 +12,11 @@ at commit 1e9eb07 (views written from an SDC without driving cells). The
 verdict of that run is the first one on a routed database.
 
 The post-route ECO stage (flow/eco.tcl) and the configuration fixes that the
-first verdict called for came next (commits up to 6d78781). The route stage's
-inputs did not change, so ``make signoff SIGNOFF_ARGS=--record`` reused the
-routed database and ran the ECO, the final stage, the views, the project's
-checks and the sign-off command again.
+first verdict called for came next. The route stage's inputs did not change,
+so ``make signoff SIGNOFF_ARGS=--record`` reused the routed database and ran
+the ECO, the final stage, the views, the project's checks and the sign-off
+command again, first at commit 6d78781 and, after the fix to the ECO's output
+described below, at commit 296bc55.
 
 .. code-block:: text
 
@@ -82,6 +83,12 @@ an SLVT driver.
    eco: repaired slow hold  WNS    -13.3 ps  TNS      -13.3 ps
    eco: repaired fast hold  WNS     -8.7 ps  TNS      -15.9 ps
 
+The first ECO wrote the database it had extracted. Extraction rewrites the
+wires' encoding, and the GDS stream then joined 17 short M2 path segments and
+lost 14 wires and vias, which the sign-off LVS item gds/wires caught. The ECO
+now applies its swaps to a fresh copy of the routed database; the same 32
+swaps then streamed with no joined path (a trial on a copy of the build).
+
 Two endpoints are left, both fed from a scan input: ``scan_in[4]`` reaches
 the SI pin of ``u_disparity_engine.window[839]`` with no cell between, and
 ``scan_in[3]`` reaches ``u_census_ring_r.captured_0[110]`` through three hold
@@ -103,3 +110,30 @@ Not reached or not mended in this run: clock slew behind the queue's group
 gates, the skew of one port register, port buffers on four scan ports, the
 static IR drop, and the two scan-input hold paths. Each stands in
 signoff/pending with its figure.
+
+Verdict
+-------
+
+The last ``make signoff`` (commit 296bc55) ended as below. The make target
+itself exits with an error because check_layout fails.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 372 s
+   OPEN  slack        30 of 36 items passed, 343 s
+           fail hold/func/SS: -0.010709 ns (at least 0), scan_in[4] to u_disparity_engine.window[839]$_DFF_P_/SI
+           fail hold/func/FF: -0.006831 ns (at least 0), scan_in[3] to u_census_ring_r.captured_0[110]$_DFF_P_/SI
+   OPEN  clocks       11 of 16 items passed, 738 s
+   OPEN  ir           0 of 2 items passed, 1042 s
+           fail drop/VDD: 2.3807 % (at most 2), 16.7 mV at delaybuf_29_clk_core (202.662, 70.47)
+           fail drop/VSS: 2.903 % (at most 2), 20.3 mV at macro_clock_buffer_19 (202.419, 258.66)
+   PASS  drc          3 of 3 items passed, 1954 s
+   PASS  faults       10 of 10 items passed, 285 s
+   figures: ... power_mw=139.29 period_ns=1 setup_slack_ns=0.029058 hold_slack_ns=-0.010709 ...
+   SIGNOFF OPEN stereo_tracker (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The sign-off run took about 35 minutes with -j 8. Its figures are in
+runs/signoff.csv. DRC ran on 200 of the die's 999 windows; 103,442 markers in
+17 rules that stock blocks also break were not judged. The power and IR
+figures rest on the typical-only fakeram views and are estimates. Four
+mutants survive (see the README).

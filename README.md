@@ -10,86 +10,108 @@ AXI4-Stream records; an AHB-Lite slave carries calibration and status. It is bui
 at four disparity lanes with 23 fakeram macros, for 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the block of run r09 after the clock tree: macros dark, flops
-blue, other cells grey, spare groups red, the thermal-sensor keep-out orange,
-pins green. The logic gathers in the middle of the core around the lane band.
+The picture is the routed block of run r11, as the flow's final report draws
+it (scaled down with ImageMagick): macros pale green, cells and their wiring
+between them, M4 to M7 wires in blue and red. runs/placed.png shows the same
+run after placement, drawn by `make image`.
 
-**Status: not signed off.** The RTL, the testbench and the flow to GDS are
-complete at full size, with a clock tree of the project's own. The first
-whole pass (`make signoff` from a clean checkout of commit 80c0d80, run r09)
-reached detailed routing, which was stopped at 80% of its first pass with
-16,745 violations after 60 minutes, so no routed database, GDS or sign-off
-verdict exists yet and every layout,
-timing and decks check of the sign-off command stays open in
-signoff/pending. Figures below come from run r09 (commit 80c0d80) unless a
-row names another run.
+**Status: not signed off.** The first whole pass of the frozen RTL
+reached the sign-off command's verdict on the routed database in run r11:
+`make signoff` from a clean clone (last at commit 296bc55) ended in
+SIGNOFF OPEN, with 25 checks passed and four open (ir, slack, clocks,
+electrical), each on the pending list with its figure. Setup is met at every
+corner and mode; hold misses on two paths from scan inputs; the clock tree,
+four scan ports and the static IR drop miss their limits. The project's own
+check_layout fails on the clock-tree items and one spare group's clock.
 
-**RTL freeze** is declared at commit 7a57221. Run r09 called for one more RTL
-change, which that commit makes: the candidate queue's 128 entries sit behind
-eight group clock gates instead of one gate each, so that clock nets can stay
-on M4 to M7, where the tree is estimated (run r10). At that commit the scan
-netlist (after the SDFH swap, before taps) has 76,939 cells and 39,874 um2 of
-design area, of which the macros take 27,387 um2, and the outline that 46%
+**RTL freeze** is declared at commit 7a57221. At that commit the scan netlist
+(after the SDFH swap, before taps) has 76,939 cells and 39,874 um2 of design
+area, of which the macros take 27,387 um2, and the outline that 46%
 utilization gives at 1.4:1, with the planned tree, hold and spare cells, is
-358.51 x 255.96 um. Later RTL changes need a reason from a report, a review
-or a failing test.
+358.51 x 255.96 um. No RTL has changed since. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures come from run r11 (`make signoff` in a clean clone, last at commit
+296bc55; runs/r11_first_routed_pass.rst) unless a row names another run.
+Timing and power figures that rest on the fakeram macros use their
+typical-only views, so they are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed (ideal clocks, placement parasitics, 5% derates, 30 ps uncertainty) | within 5% of 1.0 ns | WNS +23.8 ps, TNS 0 | r09 |
-| Core clock at SS after the tree (placement parasitics) | 1.0 ns | setup +3.6 ps, hold +5.5 ps after repair | r09 |
-| Core clock at SS, global routing (no repair there) | 1.0 ns | setup WNS -74.4 ps, TNS -721 ps; hold -40.2 ps (r09). At RTL freeze: setup -25.5 ps, hold -6.6 ps (r10) | r09, r10 |
-| Hold buffers | about 4,000 budgeted | 3,778 cells added by hold repair after the tree (2,554 at RTL freeze) | r09, r10 |
-| Global routing overflow | none | 0 (888,610 um of wire); 0 at RTL freeze with clock nets on M4 to M7 | r09, r10 |
+| Setup at every corner and mode, routed and extracted | 1.0 ns | met: +29.1 ps func at SS, +128.9 ps TT, +177.2 ps FF; shift +769 ps at SS | r11 |
+| Hold at every corner and mode | 0 | two paths from scan inputs miss: -10.7 ps at SS, -8.1 ps at TT (scan_in[4] into an SI pin), -6.8 ps at FF (scan_in[3]); every other endpoint met after the post-route ECO (28 missed at FF before it) | r11 |
+| Hold buffers | about 4,000 budgeted | 3,393 after the tree and 493 at global routing | r11 |
+| Global routing overflow | none | 0 (918,816 um) | r11 |
+| Detailed routing and DRC | clean | 0 router violations, 762,498 um of wire; DRC clean in the 200 windows that the sign-off deck ran on; LVS trace clean | r11 |
+| Standard cells | about 51,000 | 76,939 synthesized, 83,806 placed with taps, tree, hold and spare cells | r11 |
+| Outline | 1.4:1, 46% utilization | 358.51 x 255.96 um (1.4006), 44.1% placed | r11 |
+| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 20 of 20) | r11 |
+| SLVT share | at most 35% of cells | 0.18% | r11 |
+| Spare cells | about 2%, every cell within 25 um of a group | 108 groups, 1,512 cells, 1.80%; farthest cell 19.68 um; one group on the clock of the wrong neighbour | r11 |
+| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 2,310 to 2,313 flops on chains 0-6, 446 on chain 7; every chain shifts in simulation of the routed netlist | r11 |
+| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 125 ps skew, insertion 444 to 569 ps; clk_ahb 35.6 ps skew; 4 of 23 macros do not lead their flops | r11 |
+| Power | | 139.3 mW at the typical corner over the workload run (estimate) | r11 |
+| Static IR drop | 2% per rail | 2.38% VDD, 2.90% VSS | r11 |
 | Candidate latency (dequeue to result) | at most 112 cycles | 93 | bench workload run |
 | Lane cycles per candidate | at most 64 | 64 | bench workload run |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 446 fps (beat 4.39 cycles, candidate 82 cycles) | bench workload run |
-| Standard cells | about 51,000 | 73,460 synthesized (76,939 at RTL freeze) | r09, r10 |
-| Outline | 1.4:1, 46% utilization | 356.83 x 253.80 um (1.406), 44% placed, 45% after the tree (r09); 358.51 x 255.96 um at RTL freeze (r10) | r09, r10 |
-| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 20 of 20) | r07 |
-| SLVT share | at most 35% of cells | 0.21% after the tree | r08 |
-| Spare cells | about 2%, every cell within 25 um of a group | 108 groups, 1,512 cells, 1.88% after the tree; farthest cell 19.61 um | r08 |
-| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 2,308 to 2,309 flops on chains 0-6 after restitching by leaf, 434 on chain 7; every chain shifts in simulation of the placed netlist | r07, r09 |
-| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 311 ps setup skew, insertion up to 602 ps at global routing | r09 |
-| Static IR drop | 2% per rail | not run | |
-| Setup and hold at every corner and mode, DRC, LVS | sign-off command | not run | |
-
-Timing and power figures that rest on the fakeram macros use their typical-only
-views, so they are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification (doc/), the bit-exact
 reference model and its cases (model/, tests/cases/), the full RTL at four
 lanes (rtl/), the self-checking testbench with twelve runs (tb/), constraints for
-the func and shift modes (constraints/), and the flow through global routing
-(flow/) with spare groups, eight stitched scan chains and a clock tree of the
-project's own with the macro clock pins hung after the tree. The stages after
-it (detailed routing, post-route timing repair, fill, final report, GDS) and the hand-off views
-(`make views`) are written but have not completed a run.
-The cases of the second review of the plan (doc/design_review.rst, S1 to S5)
-each have a directed test, and the four that failed on the design were fixed.
-On the frozen RTL the sign-off command's design, bench, coverage (99.05% of
-lines, 98.61% of branches), mutants (29 of 30, control 17 of 20) and goals
-checks pass, and so does gate simulation of the synthesized netlist (12 runs
-from every start); the early run on its placement passes too.
+the func and shift modes (constraints/), and the flow from RTL to GDS and the
+hand-off views (flow/, `make views`) with spare groups, eight stitched scan
+chains, a clock tree of the project's own, bounded timing repair at global
+routing and a post-route ECO by threshold-voltage swaps. The cases of the
+second review of the plan (doc/design_review.rst, S1 to S5) each have a
+directed test. In run r11 the sign-off command passed lock, size, structure, placement, design,
+equiv, crossings, grid, bench, coverage, parasitics, corners, lvs, macros,
+power, exceptions, constrained, sdc, gatesim (synthesized and final
+netlists), routing, rtl, mutants, drc, goals and faults, and runs/signoff.csv
+holds its figures (written by `make signoff SIGNOFF_ARGS=--record`). Of the
+project's own checks, check_floorplan on the placed block (20 of 20), the
+four-state reset simulation (18 of 18) and the scan shift simulation of the
+routed netlist (10 of 10) pass.
 
-Open: detailed routing, the GDS and the views; the whole sign-off run and its
-verdict. In run r09 detailed routing slowed in the middle of the core, where
-placement packs the lane band and the queue at its 0.60 target density while
-the corners stay nearly empty (the picture above), and its first pass still
-had 16,745 violations at 80%. Also open: a run of the post-route timing
-repair on the block; the macro clock lead (15 of 23 macros do not lead their flops,
-run r08); clock skew and insertion against the plan's targets; static IR drop;
-a whole pass of the frozen RTL. The register
-file is placed north of the lane band rather than in its planned zone. Each
-open sign-off item stands in signoff/pending with its reason. The locked
-limits plan 102,000 cells, which is the requirements' 51,000 for each of the
-SoC's two blocks added together; that stands in signoff/pending as an own row.
+Open, each with its figure in signoff/pending:
+
+- Hold on two paths from scan inputs into SI pins (`scan_in[4]` with no cell
+  on the path, `scan_in[3]` through three RVT hold buffers). The ECO cannot
+  add cells on this database: rerouting inserted cells broke detailed routing
+  (run r11).
+- Four scan ports (`scan_in[4]`, `scan_out[0]` to `scan_out[2]`) have no port
+  buffer, as the scan stitch joins them to their flops directly. The fix
+  belongs in the stitch and reruns every stage from placement.
+- The clock tree: clock slew up to 101.9 ps at the typical corner on 191
+  pins behind the candidate queue's group gates (limit 60 ps), one port
+  register clocked 80 ps after the others (limit 50 ps), and skew and
+  insertion far from the plan's 30 ps and 300 ps. One spare group sits on
+  the clock that its nearest register does not use.
+- Static IR drop of 2.38% on VDD and 2.90% on VSS against 2%, worst in the
+  middle of the core between the feed points.
+- The locked limits plan 102,000 cells, which is the requirements' 51,000 for
+  each of the SoC's two blocks added together; that stands as an own row.
+
+Known weaknesses, found by reasoning or by the checks and not mended: RTL
+assertions can fire in the two cycles after power-up from an all-ones start,
+before the synchronized reset acts; the reference model bounds the queue's
+fill near row ends (columns 1008 and above) with figures read from the RTL,
+not measured; the frame after an abandoned one tracks against the abandoned
+frame's features (as specified); the track ID counter wraps after 65,536 new
+IDs; track matching is first-come in record order, not a best pairing; the
+register port's hold and ERROR continuation rely on a compliant interconnect;
+check_layout reads the clock tree from the final SPEF, one extraction for
+both corners. Four mutants
+survive: u_census_7x7_l.row_write stuck at 1, the engine's reset stuck at 1
+on result_pending and u_calibration_cdc.settle_count bit 2 inverted are
+argued equivalent and not proved; bit 6 of result_age's load value stuck at
+1 is equivalent, since that value (83) has bit 6 set.
 
 ## Tools
 
