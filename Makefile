@@ -2,7 +2,7 @@ BUILD ?= build/flow
 PYTHON_EXE ?= python3
 export NUM_CORES ?= 8
 
-.PHONY: synth floorplan place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x views sources check-sources own-checks signoff
+.PHONY: synth floorplan place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x views sources check-sources own-checks signoff ir-map
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -115,6 +115,11 @@ check-sources: floorplan
 SIGNOFF_OUT ?= build/signoff/stereo_tracker
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 OWN_OUT ?= build/own
+
+# static IR drop maps of the last sign-off run (TT supply 0.7 V)
+ir-map:
+	$(PYTHON_EXE) flow/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv runs/ir_vdd.png --supply 0.7
+	$(PYTHON_EXE) flow/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv runs/ir_vss.png --supply 0.7 --ground
 
 own-checks:
 	mkdir -p $(OWN_OUT)

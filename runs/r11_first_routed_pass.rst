@@ -137,3 +137,26 @@ runs/signoff.csv. DRC ran on 200 of the die's 999 windows; 103,442 markers in
 17 rules that stock blocks also break were not judged. The power and IR
 figures rest on the typical-only fakeram views and are estimates. Four
 mutants survive (see the README).
+
+Hold at the macros and static IR drop
+-------------------------------------
+
+Before the ECO, 26 of the 28 fast-corner hold misses were ``wd_in`` pins of
+the census ring's two macros (worst -10.9 ps). After it, the ECO's own
+extraction read the worst of them at +1.0 ps (``u_census_ring_r.u_macro_0``
+``wd_in[94]``). The sign-off command then counted two hold misses at the fast
+corner, 12.2 ps in all, the worst at ``u_census_ring_r.captured_0[110]``
+(-6.8 ps); its report names only the worst endpoint, and the ECO's extraction
+puts the other at ``u_disparity_engine.window[839]``, so no macro input is
+among them by that reading.
+
+``make ir-map`` draws the sign-off run's per-pin voltages (runs/ir_vdd.png,
+runs/ir_vss.png; red is the worst drop, white has no pin). The worst drop lies
+in the narrow channels between the large macros north and south of the lane
+band, where the clock tree's delay buffers and the macro clock buffers sit,
+and not in the lane band itself.
+
+.. code-block:: text
+
+   ir map: 320474 pins, worst drop 16.7 mV (2.38%) at (202.7, 70.5) um
+   ir map: 320474 pins, worst drop 20.3 mV (2.90%) at (202.4, 258.7) um
