@@ -94,7 +94,7 @@ Open, each with its figure in signoff/pending:
   insertion far from the plan's 30 ps and 300 ps. One spare group sits on
   the clock that its nearest register does not use.
 - Static IR drop of 2.38% on VDD and 2.90% on VSS against 2%, worst in the
-  middle of the core between the feed points.
+  narrow channels between the large macros beside the lane band.
 - The locked limits plan 102,000 cells, which is the requirements' 51,000 for
   each of the SoC's two blocks added together; that stands as an own row.
 
