@@ -26,14 +26,95 @@ proc leaf_nets {} {
   return $leaves
 }
 
+# leaf span
+# The placement estimate reads a long leaf wire far below its routed figure: in run
+# r16 a leaf net of 20 flops spanning 66 um with its driver (half perimeter) read
+# 52 ps at the slow corner on the estimate and 94.5 ps at the typical corner once
+# routed and extracted, since the router took 108 um of wire, most of it on M3 and M4.
+# Every leaf net of r16 whose extracted slew passed 57 ps spanned more than 48 um, and
+# none under 45 um did. A leaf net driven by a buffer, with register clock pins as its
+# only loads, that spans more than 45 um is therefore split in two: its buffer is
+# cloned onto the same input net, so every flop keeps the same number of stages, and
+# the flops are divided at the median of the longer side, each half with its own
+# buffer placed in its middle.
+set leaf_span [expr {45 * $dbu}]
+set cloned 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set split 0
+  dict for {id pins} [leaf_nets] {
+    set net [odb::dbNet_getNet $block $id]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength $pins] < 2} {
+      continue
+    }
+    set original [$driver getInst]
+    set master [$original getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    # other loads may only be the tree builder's dummy loads, which stay on the buffer
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $pins $iterm] < 0} {
+        set outputs [lmap out [[$iterm getInst] getITerms] {expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? $out : [continue]}}]
+        if {[llength $outputs]} {
+          incr others
+        }
+      }
+    }
+    if {$others || [llength [$net getBTerms]]} {
+      continue
+    }
+    set points [lmap pin $pins {list $pin {*}[centre_of $pin]}]
+    set xs [concat [lmap item $points {lindex $item 1}] [lindex [centre_of $driver] 0]]
+    set ys [concat [lmap item $points {lindex $item 2}] [lindex [centre_of $driver] 1]]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $leaf_span} {
+      continue
+    }
+    set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lrange $points 0 [expr {$half - 1}]]
+    set second [lrange $points $half end]
+    set name clock_leaf_clone_$cloned
+    set clone [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block clock_leaf_split_$cloned]
+    $leaf setSigType CLOCK
+    [$clone findITerm A] connect [[$original findITerm A] getNet]
+    [$clone findITerm Y] connect $leaf
+    foreach item $second {
+      set pin [lindex $item 0]
+      $pin disconnect
+      $pin connect $leaf
+    }
+    foreach inst [list $original $clone] members [list $first $second] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double([llength $members]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr cloned
+    incr split
+  }
+  puts "clock_leaves: span pass $pass, $split leaf nets over [expr {$leaf_span / $dbu}] um split"
+  if {!$split} {
+    break
+  }
+}
+puts "clock_leaves: $cloned leaf buffers cloned"
+estimate_parasitics -placement
+
 # leaf slew
 # Where the tree leaves a few flops far apart on one net, its slew at the far pins
 # comes from the wire, not the driver. The flops over the margin are gathered into
 # groups of nearby flops and each group gets a buffer of its own. The margin is taken
-# at the slow corner, which reads about 1.1 times the typical corner on these nets,
-# and on the placement estimate, which reads well above the extracted tree (run r11:
-# 174.5 ps estimated against 101.9 ps extracted at the typical corner).
-set slew_margin 75.0
+# at the slow corner, which reads about 1.1 times the typical corner on these nets.
+# The placement estimate read well above the extracted tree in run r11 (174.5 ps
+# estimated against 101.9 ps extracted at the typical corner) and well below it on
+# r16's long leaf wires (52 against 94.5 ps), so after the span pass the margin is
+# the limit itself, 60 ps, on the slow corner's estimate.
+set slew_margin 60.0
 set group_reach [expr {15 * $dbu}]
 set group_size 12
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -69,6 +150,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double([llength $members]))}]
       set name clock_leaf_buffer_$added
       set buffer [odb::dbInst_create $block $leaf_master $name]
+      if {$buffer eq "NULL"} {
+        error "clock_leaves: $name exists already"
+      }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set leaf [odb::dbNet_create $block clock_leaf_$added]

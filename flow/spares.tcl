@@ -92,9 +92,12 @@ set grid_groups [llength $groups]
 
 # register file groups
 # The sticky overflow bit takes about seven clk_ahb flops, so at least four groups of
-# clk_ahb flops must lie within 25 um of the register file's cells. They are counted
-# within 20 um here, as legalization moves a group by a few micrometres. Each group
-# that is missing goes on the register file's cell farthest from those already there.
+# clk_ahb flops must lie within 25 um of the register file's cells. Six are placed
+# within 15 um here, because legalization and repair move the register file's cells
+# and the groups (run r16 counted four within 20 um at this point and three within
+# 25 um on the routed block), and because the mapped overflow bit took nine clk_ahb
+# flops. Each group that is missing goes on the register file's cell farthest from
+# those already there.
 set register_file u_ahb_regs
 set register_clock clk_ahb
 set register_cells [lmap inst [$block getInsts] {
@@ -103,7 +106,8 @@ set register_cells [lmap inst [$block getInsts] {
 if {![llength $register_cells]} {
   error "spares: no cell of $register_file"
 }
-set register_reach [expr {20.0 * $dbu}]
+set register_reach [expr {15.0 * $dbu}]
+set register_groups 6
 for {set added 0} {1} {incr added} {
   set near {}
   foreach group $groups {
@@ -112,7 +116,7 @@ for {set added 0} {1} {incr added} {
       lappend near $group
     }
   }
-  if {[llength $near] >= 4} {
+  if {[llength $near] >= $register_groups} {
     break
   }
   set farthest [lindex [lsort -real -index 1 [lmap cell $register_cells {
