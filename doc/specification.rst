@@ -493,6 +493,14 @@ are connected ahead of the launching flops' leaves by about 36 ps at the fast
 corner, and hold is met by arrival. That lead costs about 65 ps at the slow
 corner on the flop-to-macro paths, which are budgeted for it.
 
+Clock pins must see at most 60 ps of slew at the typical corner. A leaf net
+whose driver and flops span more than 45 um (half perimeter) is split by a
+copy of its buffer on the same input net, each copy taking the flops of one
+half, so the flops keep their number of stages. The router takes long leaf
+wires on M3 and M4 with detours, which the placement estimate does not show
+(run r16: 52 ps estimated at the slow corner, 94.5 ps extracted at the
+typical corner on a 66 um leaf net).
+
 Each reset is synchronized in its own domain by ``reset_sync`` and acts
 synchronously, because ASAP7 scan flops have no asynchronous reset. A reset of
 one domain alone leaves the other running. ``ahb_regs`` marks a transfer
@@ -686,9 +694,12 @@ tied through a low tie cell in each group. The A1 stepping changes only V1 and
 above, and each change uses at most 30 spare gates.
 
 The grid is supplemented where the two late changes need more spares than it
-gives. The sticky overflow bit needs about seven ``clk_ahb`` flops beside the
-status register, so at least four groups with both flops on ``clk_ahb`` lie
-within 25 um of the register file's cells. The tie-break change ties each
+gives. The sticky overflow bit with its core-reset rule maps onto nine
+``clk_ahb`` flops beside the status register, so at least four groups with
+both flops on ``clk_ahb`` must lie within 25 um of the register file's cells.
+Six are placed within 15 um of them after global placement, because
+legalization and repair move the register file's cells by several
+micrometres. The tie-break change ties each
 ``tie_carry`` load low, or drives it from a direction signal through one gate
 inside the best-cost loop, so a group's low tie cell and a spare gate lie
 within 10 um of every ``tie_carry`` load. Groups are added beside the register
