@@ -33,13 +33,15 @@ proc leaf_nets {} {
 # routed and extracted, since the router took 108 um of wire, most of it on M3 and M4.
 # Every leaf net of r16 whose extracted slew passed 57 ps spanned more than 48 um, and
 # none under 45 um did. A leaf net driven by a buffer, with register clock pins as its
-# only loads, that spans more than 45 um is therefore split in two: its buffer is
+# only loads besides the tree builder's dummy loads, that spans more than 45 um is
+# therefore split in two: its buffer is
 # cloned onto the same input net, so every flop keeps the same number of stages, and
-# the flops are divided at the median of the longer side, each half with its own
-# buffer placed in its middle.
+# the flops are divided at the median of the longer side. The buffer keeps the half
+# on its own side, where the tree builder placed it and where the macro clock taps
+# may look for it, and the copy goes to the middle of the other half.
 set leaf_span [expr {45 * $dbu}]
 set cloned 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   set split 0
   dict for {id pins} [leaf_nets] {
     set net [odb::dbNet_getNet $block $id]
@@ -73,10 +75,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$dx + $dy <= $leaf_span} {
       continue
     }
-    set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
     set half [expr {[llength $points] / 2}]
     set first [lrange $points 0 [expr {$half - 1}]]
     set second [lrange $points $half end]
+    if {[lindex [centre_of $driver] [expr {$axis - 1}]] > [lindex $second 0 $axis]} {
+      lassign [list $second $first] first second
+    }
     set name clock_leaf_clone_$cloned
     set clone [odb::dbInst_create $block $master $name]
     set leaf [odb::dbNet_create $block clock_leaf_split_$cloned]
@@ -88,12 +94,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
       $pin disconnect
       $pin connect $leaf
     }
-    foreach inst [list $original $clone] members [list $first $second] {
-      set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double([llength $members]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double([llength $members]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $second {lindex $item 1}]] / double([llength $second]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $second {lindex $item 2}]] / double([llength $second]))}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
     incr cloned
     incr split
   }

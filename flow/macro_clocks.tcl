@@ -138,12 +138,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
         continue
       }
     }
+    # a macro in a corner with no tree net within 60 um takes the nearest nets
+    set reaches [lmap point $points {
+      expr {[tcl::mathfunc::min {*}[lmap other [lindex $point 2] {distance $place $other}]] / double($dbu)}
+    }]
+    set reach_limit [expr {max(60.0, [tcl::mathfunc::min {*}$reaches] + 10.0)}]
+    if {$reach_limit > 60.0 && !$pass} {
+      puts [format "macro_clocks: %s has no tree net within 60 um, taps up to %.1f um" [[$iterm getInst] getName] $reach_limit]
+    }
     set best ""
     set best_score 1e9
-    foreach point $points {
+    foreach point $points reach $reaches {
       lassign $point net net_arrival places
-      set reach [expr {[tcl::mathfunc::min {*}[lmap other $places {distance $place $other}]] / double($dbu)}]
-      if {$reach > 60.0} {
+      if {$reach > $reach_limit} {
         continue
       }
       set guess [expr {$net_arrival + [lindex $delays $position] + 0.004 * $reach * $reach}]
@@ -154,7 +161,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       }
     }
     if {$best eq ""} {
-      error "macro_clocks: no tree net within 60 um of [[$iterm getInst] getName]"
+      error "macro_clocks: no tree net for [[$iterm getInst] getName]"
     }
     if {[$tap getNet] ne $best} {
       if {[$tap getNet] ne "NULL"} {
