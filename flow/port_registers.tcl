@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/netlist_procs.tcl
 
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
 # port registers
@@ -39,6 +40,33 @@ foreach inst [lsort -unique $port_registers] {
   }
 }
 
+# A register is only hung on a net that stays within the leaf span of the tree
+# (45 um half perimeter with its driver) and 24 loads, and never on a net of clock
+# gates or macros. Without these bounds, 61 clk_ahb port registers gathered on one
+# inner tree net in a trial and their clock pins reached 406 ps of slew.
+proc leaf_target {net pin} {
+  set xs {}
+  set ys {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+    lassign [centre_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [centre_of $pin] x y
+  lappend xs $x
+  lappend ys $y
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$loads < 24 && $span <= 45.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 set port_margin 20.0
 set reach_limit [expr {40.0 * $dbu}]
 sta::worst_slack_cmd max
@@ -64,7 +92,7 @@ dict for {clock pins} $registers {
             set reach [expr {min($reach, abs($px - $x) + abs($py - $y))}]
           }
         }
-        if {$reach > $reach_limit} {
+        if {$reach > $reach_limit || ($net ne [$pin getNet] && ![leaf_target $net $pin])} {
           continue
         }
         set score [expr {abs([leaf_arrival $net $pin slow] - $mean) + 0.2 * $reach / $dbu}]
@@ -88,6 +116,10 @@ dict for {clock pins} $registers {
     sta::worst_slack_cmd max
     set arrivals [lmap pin $pins {corner_arrival $pin slow}]
   }
+
+  set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
+  puts [format "port_registers: %s, worst %.1f ps off" $clock $worst]
+
   foreach pin $pins arrival $arrivals {
     if {abs($arrival - $mean) > $port_margin} {
       puts [format "port_registers: %s at %.1f ps on %s" [[$pin getInst] getName] $arrival [[$pin getNet] getName]]
