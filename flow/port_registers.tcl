@@ -117,8 +117,77 @@ dict for {clock pins} $registers {
     set arrivals [lmap pin $pins {corner_arrival $pin slow}]
   }
 
+  # far registers
+  # A clk_core register still more than 35 ps from the mean (the budget is 50 ps) is
+  # hung on an inner tree net of its branch that passes within 20 um and whose loads
+  # are clocked nearer the mean, skipping one stage. An inner net takes two such
+  # registers at most. A move is undone unless the register comes 5 ps nearer the mean
+  # and every other port register stays within 35 ps or loses at most 3 ps.
+  set far [expr {$clock eq "clk_core" ? 35.0 : 1e9}]
+  set taken {}
+  set stubs 0
+  foreach pin $pins {
+    set arrival [lindex $arrivals [lsearch -exact $pins $pin]]
+    if {abs($arrival - $mean) <= $far} {
+      continue
+    }
+    lassign [centre_of $pin] x y
+    set best NULL
+    set best_score [expr {abs($arrival - $mean) - 10.0}]
+    foreach net [branch_nets [$pin getNet]] {
+      if {$net eq [$pin getNet] || ([dict exists $taken [$net getId]] && [dict get $taken [$net getId]] >= 2)} {
+        continue
+      }
+      set reach 1e12
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+          set reach 1e12
+          break
+        }
+        lassign [centre_of $iterm] px py
+        set reach [expr {min($reach, abs($px - $x) + abs($py - $y))}]
+      }
+      if {$reach > 20.0 * $dbu} {
+        continue
+      }
+      set score [expr {abs([leaf_arrival $net $pin slow] - $mean) + 0.2 * $reach / $dbu}]
+      if {$score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    if {$best eq "NULL"} {
+      continue
+    }
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $best
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set trial [lmap other $pins {corner_arrival $other slow}]
+    set worse 0
+    foreach other $pins before $arrivals after $trial {
+      if {$other eq $pin} {
+        set worse [expr {$worse || abs($after - $mean) > abs($before - $mean) - 5.0}]
+      } elseif {abs($after - $mean) > $far && abs($after - $mean) > abs($before - $mean) + 3.0} {
+        set worse 1
+      }
+    }
+    if {$worse} {
+      $pin disconnect
+      $pin connect $old_net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      continue
+    }
+    dict incr taken [$best getId]
+    set arrivals $trial
+    incr stubs
+  }
+  set arrivals [lmap pin $pins {corner_arrival $pin slow}]
   set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
-  puts [format "port_registers: %s, worst %.1f ps off" $clock $worst]
+  puts [format "port_registers: %s, %d registers on inner tree nets, worst %.1f ps off" $clock $stubs $worst]
 
   foreach pin $pins arrival $arrivals {
     if {abs($arrival - $mean) > $port_margin} {

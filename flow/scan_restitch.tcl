@@ -161,6 +161,40 @@ for {set index 1} {$index <= $core_chains} {incr index} {
 }
 lappend chains [stitch_order $leaves(clk_ahb) 2 $second_stages]
 
+# chain ends
+# A chain's first and last flops are port registers, held within 50 ps of the mean
+# arrival of the clock's port registers. Spare flops hang on the free-running tree,
+# whose leaves in the die's corners come latest (run r19: 65 ps after the mean), so a
+# spare flop at either end of a chain trades places with the nearest flop that is
+# neither a spare nor a synchronizer stage.
+proc plain_flop {inst second_stages followers} {
+  set name [$inst getName]
+  return [expr {![string match spare_* $name] && ![dict exists $second_stages $name] && ![dict exists $followers $name]}]
+}
+set ends_moved 0
+set chains [lmap chain $chains {
+  if {![plain_flop [lindex $chain 0] $second_stages $followers]} {
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      if {[plain_flop [lindex $chain $index] $second_stages $followers]} {
+        set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+        incr ends_moved
+        break
+      }
+    }
+  }
+  set last [expr {[llength $chain] - 1}]
+  if {![plain_flop [lindex $chain $last] $second_stages $followers] && [string match spare_* [[lindex $chain $last] getName]]} {
+    for {set index [expr {$last - 1}]} {$index > 0} {incr index -1} {
+      if {[plain_flop [lindex $chain $index] $second_stages $followers]} {
+        set chain [linsert [lreplace $chain $index $index] end [lindex $chain $index]]
+        incr ends_moved
+        break
+      }
+    }
+  }
+  set chain
+}]
+
 # restitch
 set old_nets {}
 foreach chain $chains {
@@ -221,7 +255,7 @@ while {[llength $old_nets]} {
 set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 set spread [expr {100.0 * ([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]) \
   / [tcl::mathfunc::min {*}$core_lengths]}]
-puts "scan_restitch: chain lengths [join $lengths { }], core chains within [format %.2f $spread]%, $removed buffers removed"
+puts "scan_restitch: chain lengths [join $lengths { }], core chains within [format %.2f $spread]%, $removed buffers removed, $ends_moved chain ends moved off spare flops"
 if {$spread > 5.0} {
   error "scan_restitch: core chains differ by more than 5%"
 }
