@@ -68,6 +68,47 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_slack routed
 
+# macro clocks
+# A hold miss at a macro input is mended first by a faster clock buffer in front of
+# that macro, which moves the capture edge earlier for all of its inputs at once, as
+# long as setup stays met. The macros of the far corner take the late end of the
+# free-running tree (run r19: 8.5 ps short at the fast corner on a feature table).
+set macros {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set cell [get_cells -of_objects $endpoint]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    dict set macros [get_full_name $cell] $cell
+  }
+}
+dict for {name cell} $macros {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set buffer [get_cells [[$driver getInst] getName]]
+      set master [get_property $buffer ref_name]
+      set faster [flavour $master SL]
+      if {$faster eq "" || [string match *_SL $master]} {
+        continue
+      }
+      set hold [worst min]
+      replace_cell $buffer $faster
+      if {[worst max] < 0 || [worst min] < $hold} {
+        replace_cell $buffer [lindex [get_lib_cells $master] 0]
+        puts "eco: $name clock buffer [get_full_name $buffer] kept"
+        continue
+      }
+      puts "eco: $name clock buffer [get_full_name $buffer] $master to [get_name $faster]"
+    }
+  }
+}
+
 # hold misses, each endpoint with its worst path's data cells
 set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
