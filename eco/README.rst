@@ -76,9 +76,11 @@ read of ``STATUS`` bit 1        5        0   read enable and address bits 1 and 
 ``flow/a1_route.py`` routes the changed nets in a scratch session read from
 the DEF, in which every other net is special wiring, and adds their wires to
 the changed database. Wiring and cells more than 15 um from the routed pins,
-and then more than 3 um from their global routes, are left out of the session
-to keep the detailed router near 10 GB, and the script fails if a new wire
-leaves that area.
+and then more than 3 um from their global routes, are left out of the session.
+Cells and the M1, V1 and M2 shapes of other nets are kept only beside the
+global routes on M2 and M3, which holds the detailed router near 8.4 GB at
+four threads. The script fails if a new wire leaves the area that the router
+saw on its layer.
 
 The layout below V1 must not change, and two rules keep M1 as A0 drew it. An
 A0 net that only gains loads keeps its wiring, which becomes a pin of the net
@@ -89,7 +91,16 @@ lands on the via's M2 pad and adds no VIA12 of its own. A pin keeps the VIA12s
 that A0 put on it, on whichever net it now belongs to, because a via on the
 end of a pin reaches 11 nm past it on M1. A spare pin without one gets a new
 VIA12 at the pin's centre line, on the M2 track that lies inside the pin and
-farthest from other wiring, so its M1 part stays inside the pin. A pin without
-one that reaches M2, as the flops' pins do, is met there. A tie-high output
-that the tie-break change leaves without loads keeps its via alone, with its
-M2 pad widened to the minimum area.
+farthest from other wiring, so its M1 part stays inside the pin. Its M2 pad
+keeps 18 nm from M2 beside it and 31 nm end to end on its track, the A0 vias
+kept on the neighbouring pins included. A pin without one that reaches M2, as
+the flops' D and the XNOR2's B do, is met there, and V1 is blocked over its M1
+part in the scratch session, because the router would otherwise take a VIA12
+on the M1 part as readily. A tie-high output that the tie-break change leaves
+without loads keeps its via alone, with its M2 pad widened to the minimum
+area.
+
+After routing, every via down to M1 in the new wiring is compared with the M1
+shapes of the pins under it. One whose M1 part lies inside a pin of its own
+net is kept and added to the list of new VIA12s, and any other fails the
+route. On the two-lane database the router adds none.

@@ -23,8 +23,11 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 # drop_count is bits 95-64 of the status snapshot
 DROP_COUNT_LSB = 64
 DROP_BITS = 5
-# M2 spacing kept between a new VIA12 pad and other wiring, in database units
+# M2 spacing of a new VIA12 pad to other wiring beside it, at a corner and end to end,
+# in database units
 M2_SPACING = 18
+M2_CORNER_SPACING = 20
+M2_END_SPACING = 31
 
 # STATUS is word address 1 of the register map
 STATUS_WORD = 1
@@ -182,11 +185,16 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def distance(first, second):
-    """Edge to edge distance of two rectangles, zero where they touch or overlap."""
-    dx = max(first[0] - second[2], second[0] - first[2], 0)
-    dy = max(first[1] - second[3], second[1] - first[3], 0)
-    return max(dx, dy)
+def m2_slack(pad, other):
+    """Spacing to spare between a VIA12 pad and another M2 shape. M2 runs horizontally, so
+    shapes on one track face end to end."""
+    dx = max(pad[0] - other[2], other[0] - pad[2])
+    dy = max(pad[1] - other[3], other[1] - pad[3])
+    if dy < 0:
+        return dx - M2_END_SPACING
+    if dx < 0:
+        return dy - M2_SPACING
+    return max(dx, dy) - M2_CORNER_SPACING
 
 
 def pin_name(iterm):
@@ -752,7 +760,7 @@ def main():
     via12 = db.getTech().findVia("VIA12")
     m2 = db.getTech().findLayer("M2")
     tracks = sorted(block.findTrackGrid(m2).getGridY())
-    placed = []
+    placed = [via_box(via, x, y, "M2") for iterm in reached for via, x, y in a0_vias.get(pin_name(iterm), ())]
     pin_vias = []
     new_vias = []
     for iterm in reached:
@@ -781,10 +789,10 @@ def main():
                 if not contains(rect, box):
                     continue
                 pad = via_box(via12, x, y, "M2")
-                clearance = min([distance(pad, blocker) for blocker in blockers] + [10 ** 6])
+                clearance = min([m2_slack(pad, blocker) for blocker in blockers] + [10 ** 6])
                 if best is None or clearance > best[0]:
                     best = (clearance, x, y, pad)
-        if best is None or best[0] < M2_SPACING:
+        if best is None or best[0] < 0:
             fail(f"no VIA12 fits inside {pin_name(iterm)} clear of other M2 wiring")
         placed.append(best[3])
         pin_vias.append((iterm, via12, best[1], best[2]))

@@ -49,22 +49,48 @@ class Area:
             for row in range(box[1] // self.bin_size, box[3] // self.bin_size + 1):
                 yield column, row
 
-    def holds(self, box):
-        return any(area[0] <= box[0] and area[1] <= box[1] and area[2] >= box[2] and area[3] >= box[3]
-                   for key in self.keys(box) for area in self.bins.get(key, ()))
-
     def touches(self, box):
         return any(box[0] <= area[2] and box[2] >= area[0] and box[1] <= area[3] and box[3] >= area[1]
                    for key in self.keys(box) for area in self.bins.get(key, ()))
+
+    def covers(self, box):
+        near = {area for key in self.keys(box) for area in self.bins.get(key, ()) if overlaps(area, box)}
+        return covered(box, near)
+
+
+# layers that cells draw on, held only beside the routes on M2 and M3
+CELL_LAYERS = ("M1", "V1", "M2")
+
+
+class LayerArea:
+    """Global routes with a margin. Cells and the layers that they draw on are seen only
+    beside the routes on M2 and M3, every other layer beside any route."""
+
+    def __init__(self, routes, margin):
+        grown = [(layer, (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)) for layer, box in routes]
+        self.everywhere = Area([box for layer, box in grown])
+        self.cells = Area([box for layer, box in grown if layer.getRoutingLevel() <= 3])
+
+    def of(self, layer):
+        return self.cells if layer is not None and layer.getName() in CELL_LAYERS else self.everywhere
+
+    def covers(self, layer, box):
+        return self.of(layer).covers(box)
+
+
+def via_cut_layer(via):
+    return next((box.getTechLayer() for box in via.getBoxes() if box.getTechLayer().getType() == "CUT"), None)
 
 
 # Wiring and cells away from the routed nets are left out of the scratch session,
 # which keeps the router's memory to a few gigabytes.
 def prune(block, area):
     removed = 0
+    cells = area.cells if isinstance(area, LayerArea) else area
     for inst in list(block.getInsts()):
         box = inst.getBBox()
-        if not area.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
+        routed = any(iterm.getNet() is not None and not iterm.getNet().isSpecial() for iterm in inst.getITerms())
+        if not routed and not cells.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
             odb.dbInst.destroy(inst)
             removed += 1
     for net in block.getNets():
@@ -73,7 +99,10 @@ def prune(block, area):
         for swire in list(net.getSWires()):
             kept = odb.dbSWire.create(net, swire.getWireType())
             for box in swire.getWires():
-                if not area.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
+                seen = area
+                if isinstance(area, LayerArea):
+                    seen = area.of(via_cut_layer(box.getTechVia() or box.getBlockVia()) if box.isVia() else box.getTechLayer())
+                if not seen.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
                     continue
                 if box.isVia():
                     x, y = box.getViaXY()
@@ -181,6 +210,41 @@ def shapes(wire):
     return found
 
 
+def touches(rect, box):
+    return rect.xMin() <= box[2] and rect.xMax() >= box[0] and rect.yMin() <= box[3] and rect.yMax() >= box[1]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
+
+
+def m1_rects(iterm):
+    return [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+            for layer, rect in iterm.getGeometries() if layer.getName() == "M1"]
+
+
+def covered(box, rects):
+    """Whether the rectangles together cover the box, by cutting each of them out of it."""
+    left = [box]
+    for rect in rects:
+        pieces = []
+        for piece in left:
+            if not overlaps(piece, rect):
+                pieces.append(piece)
+                continue
+            if piece[0] < rect[0]:
+                pieces.append((piece[0], piece[1], rect[0], piece[3]))
+            if piece[2] > rect[2]:
+                pieces.append((rect[2], piece[1], piece[2], piece[3]))
+            middle = (max(piece[0], rect[0]), min(piece[2], rect[2]))
+            if piece[1] < rect[1]:
+                pieces.append((middle[0], piece[1], middle[1], rect[1]))
+            if piece[3] > rect[3]:
+                pieces.append((middle[0], rect[3], middle[1], piece[3]))
+        left = pieces
+    return not left
+
+
 def pin(block, net, name, boxes):
     bterm = odb.dbBTerm.create(net, name)
     bterm.setIoType("INOUT")
@@ -286,6 +350,19 @@ def main():
     routed = [net for net in routed if net is not None and net.getITermCount() + net.getBTermCount() > 1]
     print(f"a1_route: {len(routed)} nets to route")
 
+    # A pin that reaches M2 is met there. V1 is blocked over its M1 part, because the
+    # router would otherwise choose a VIA12 there as readily as the pin's M2.
+    v1 = db_tech.findLayer("V1")
+    blocked = 0
+    for net in routed:
+        for iterm in net.getITerms():
+            if not any(layer.getName() == "M2" for layer, rect in iterm.getGeometries()):
+                continue
+            for rect in m1_rects(iterm):
+                odb.dbObstruction.create(block, v1, *rect)
+            blocked += 1
+    print(f"a1_route: V1 blocked over the M1 part of {blocked} pins that reach M2")
+
     report = os.path.join(args.work, "a1_route_drc.rpt")
     for command in (
         f"set_thread_count {os.environ.get('NUM_CORES', '4')}",
@@ -296,36 +373,78 @@ def main():
         design.evalTclString(command)
 
     # the detailed router gets only the global routes with a margin
-    boxes = [(box.xMin() - GUIDE_MARGIN, box.yMin() - GUIDE_MARGIN, box.xMax() + GUIDE_MARGIN, box.yMax() + GUIDE_MARGIN)
-             for net in routed for guide in net.getGuides() for box in [guide.getBox()]]
-    if not boxes:
+    routes = [(guide.getLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+              for net in routed for guide in net.getGuides() for box in [guide.getBox()]]
+    if not routes:
         fail("global routing left no guides")
-    area = Area(boxes)
+    area = LayerArea(routes, GUIDE_MARGIN)
     print(f"a1_route: {prune(block, area)} cells more than {GUIDE_MARGIN / block.getDbUnitsPerMicron():.0f} um "
-          "from the global routes left out")
+          "from the global routes on M2 and M3 left out")
 
     command = f"detailed_route -droute_end_iter 32 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc {report} -verbose 1"
     print(f"a1_route: {command}")
     design.evalTclString(command)
 
+    failures = []
     violations = 0
     if os.path.exists(report):
         violations = sum(1 for line in open(report) if line.startswith("violation type"))
     unrouted = [net.getName() for net in routed if net.getWire() is None]
     print(f"a1_route: {violations} routing violations, {len(unrouted)} nets without wires")
     if violations or unrouted:
-        fail(f"routing left {violations} violations and unrouted nets {unrouted[:10]}")
+        failures.append(f"routing left {violations} violations and unrouted nets {unrouted[:10]}")
+    routed = [net for net in routed if net.getWire() is not None]
 
-    # every VIA12 was placed before routing, so the router must have added none
-    router_vias = sum(1 for net in routed for shape in wire_shapes(net.getWire())
-                      if shape.isVia() and (shape.getTechVia() or shape.getVia()).getName() == "VIA12")
-    if router_vias:
-        fail(f"the router added {router_vias} VIA12s, which may reach past their pins on M1")
+    # Every pin was given its VIA12 before routing. A via that the router adds down to M1
+    # is kept only when its M1 part lies inside a pin of its own net, so that M1 as drawn
+    # stays that of A0, and it joins the list of new VIA12s.
+    added = []
+    for net in routed:
+        for shape in wire_shapes(net.getWire()):
+            via = (shape.getTechVia() or shape.getVia()) if shape.isVia() else None
+            if via is None or via.getBottomLayer().getName() != "M1":
+                continue
+            x, y = shape.getViaXY()
+            box = next((x + rect.xMin(), y + rect.yMin(), x + rect.xMax(), y + rect.yMax())
+                       for rect in via.getBoxes() if rect.getTechLayer().getName() == "M1")
+            inside = None
+            for inst in block.getInsts():
+                if not touches(inst.getBBox(), box):
+                    continue
+                for iterm in inst.getITerms():
+                    rects = m1_rects(iterm)
+                    if not any(overlaps(rect, box) for rect in rects):
+                        continue
+                    name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                    owner = iterm.getNet() or owners.get(name)
+                    verdict = "inside" if covered(box, rects) else "leaves the pin"
+                    print(f"a1_route: router {via.getName()} of {net.getName()} at ({x}, {y}) on {name} "
+                          f"of {owner.getName() if owner else 'no net'}, M1 {box} against {rects}: {verdict}")
+                    if owner == net and verdict == "inside":
+                        inside = name
+            if inside is None:
+                failures.append(f"the router added a {via.getName()} on {net.getName()} at ({x}, {y}) "
+                                "whose M1 part is not inside a pin of that net")
+            elif via.getName() != "VIA12":
+                failures.append(f"the router added a {via.getName()} on {net.getName()} at ({x}, {y})")
+            else:
+                added.append((net.getName(), inside, x, y))
+    print(f"a1_route: {len(added)} router VIA12s inside their pins")
 
     # the router saw no wiring outside the area, so nothing new may lie there
-    outside = sorted({net.getName() for net in routed for layer, box in shapes(net.getWire()) if not area.holds(box)})
+    outside = [(net.getName(), layer.getName(), box) for net in routed for layer, box in shapes(net.getWire())
+               if not area.covers(layer, box)]
+    for name, layer, box in outside[:10]:
+        print(f"a1_route: {name} has {layer} {box} outside the routing area of that layer")
     if outside:
-        fail(f"new wiring leaves the routing area on {outside[:10]}")
+        failures.append(f"new wiring leaves the routing area on {sorted({entry[0] for entry in outside})[:10]}")
+    for message in failures[:-1]:
+        print(f"FAIL a1_route: {message}")
+    if failures:
+        fail(failures[-1])
+    with open(os.path.join(args.work, "a1_new_vias.txt"), "a") as listing:
+        for name, inside, x, y in added:
+            listing.write(f"{name} {inside} {x} {y}\n")
 
     lengths = {net.getName(): net.getWire().getLength() / block.getDbUnitsPerMicron() for net in routed}
     for name, length in sorted(lengths.items(), key=lambda pair: -pair[1]):
