@@ -2,7 +2,7 @@ BUILD ?= build/flow
 PYTHON_EXE ?= python3
 export NUM_CORES ?= 8
 
-.PHONY: a1-sources a1-cases a1-synth a1-layout compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x mutant-proofs bench-four-lanes views sources check-sources own-checks signoff ir-map ir-placed
+.PHONY: a1-sources a1-cases a1-synth a1-layout views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x mutant-proofs bench-four-lanes views write-views sources check-sources own-checks signoff ir-map ir-placed
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -179,9 +179,16 @@ ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))
   REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects
 
 VIEWS_WORK = $(abspath $(BUILD))/views
+views: final
+	$(MAKE) --no-print-directory write-views
+
+# A1 views from the database of make a1-layout
+views-a1:
+	$(MAKE) --no-print-directory write-views BUILD=$(A1_FLOW) VIEWS=build/a1/views
+
 # write_timing_model counts a port's driving cell into every arc, the clock ports'
 # too, so the views are written from a copy of the final SDC without them
-views: final
+write-views:
 	rm -rf $(VIEWS_WORK) && mkdir -p $(VIEWS_WORK)
 	ln -s $(abspath $(BUILD))/results/6_final.odb $(abspath $(BUILD))/results/6_final.spef $(VIEWS_WORK)/
 	grep -v '^set_driving_cell' $(BUILD)/results/6_final.sdc > $(VIEWS_WORK)/6_final.sdc
