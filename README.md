@@ -32,9 +32,10 @@ remains open: clock slew of 94.5 ps on 23 clock pins at the typical corner
 (limit 60), the clock tree's skew, insertion and macro lead against the
 plan's targets, and one spare group too few beside the register file
 (check_layout, and the faults check whose clean build fails that item). The
-A1 metal stepping is written (patches in eco/, A1 bench passing) but its
-layout ECO is not closed, so neither stepping is signed off and release 1.0
-is not made.
+A1 layout ECO now routes on run r16's database with no violation, and its
+GDS is identical to A0's below V1, but the A1 sign-off finds slew and
+capacitance misses on the long nets to distant spares and a hold miss of
+1.1 ps, so neither stepping is signed off and release 1.0 is not made.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -75,7 +76,7 @@ estimates.
 | Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r16 bench |
 | Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r16 bench |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r16 bench |
-| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and one spare tie-low; overflow bit 30 gates and 9 spare flops (mapping on run r15's database); layout route stops at its own via check, no A1 GDS | r15 |
+| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and one spare tie-low; overflow bit 30 gates and 9 spare flops 15 to 205 um from the register file; 75 nets routed with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 electrical misses (66 pins over the slew limit at SS, worst 0.985 ns) and hold at FF by 1.1 ps | r16 database |
 
 ## What is closed and what is open
 
@@ -105,7 +106,12 @@ in eco/ that `make a1-sources` applies to a copy; the A1 sign-off
 configuration (signoff/stereo_tracker_a1.toml) passed design, bench (16
 runs), coverage and mutants on that copy. `make a1-layout` maps both changes
 onto spare cells by query and routes only the changed nets with every other
-net held; `make compare-base-layers` compares the two GDS below V1.
+net held; `make compare-base-layers` compares the two GDS below V1, and
+`make views-a1` writes the A1 views. On run r16's database the route of the
+75 changed nets is clean, the router adds no VIA12, the two GDS are identical
+below V1, and the A1 configuration passes frozen, lvs, equiv, design, bench,
+coverage, size, structure, crossings, placement, parasitics, corners and
+power.
 
 Open, each with its figure in signoff/pending:
 
@@ -116,14 +122,21 @@ Open, each with its figure in signoff/pending:
   not leading their flops, so hold into the macros rests on hold buffers and
   on the ECO's swaps (fast-corner hold is met by 0.001 ps).
 - Spares: 3 groups with both flops on clk_ahb lie within 25 um of the
-  register file, against 4 wanted, and the A1 trial took its nine clk_ahb
-  flops from groups 15 to 172 um away. 522 spare cells have A0 wiring over
-  their pins. The faults check cannot show the register-file fault while the
+  register file, against 4 wanted, and the A1 layout on run r16's database
+  took its nine clk_ahb flops from groups 15 to 205 um away, every clk_ahb
+  spare flop whose pins are clear of A0 wiring. 529 spare cells have A0
+  wiring over their pins. The faults check cannot show the register-file fault while the
   clean block fails that item.
-- A1 layout: the route of the changed nets stops at its own check on one
-  router VIA12 that may reach past its pin; an earlier version left 2 M1
-  slivers below V1, 38 new VIA12s in the frozen check and one short. No A1
-  GDS, A1 views or whole A1 sign-off run exist, and release 1.0 is not made.
+- A1 layout on run r16's database: the overflow change reaches spare gates
+  and flops up to 205 um from the register file, so its nets are long. At the
+  slow corner 66 pins exceed the slew limit of 320 ps (worst 985 ps at
+  spare_0_5_nor2x1/B) and 5 outputs their capacitance limit (worst 66.8 fF
+  on spare_7_7_flop1/QN against 46.1 fF), A0 nets that gain a branch
+  included. New wiring beside a clock trunk adds 2.3 fF to the net of
+  clkbuf_1_0_0_clk_core, which delays the capture clock of a scan path
+  (spare_0_3_flop0 to u_line_buffer_r.held_pixels[24]) by 1.5 ps, and hold
+  at the fast corner misses by 1.1 ps where A0 met it by 0.4 ps. No whole A1
+  sign-off run has been made, and release 1.0 is not made.
 - The ECO stage cannot add cells yet: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
@@ -187,7 +200,8 @@ configuration, written again from the grid when the outline changes).
 `python3 model/make_cases.py` writes the bench cases again.
 For the A1 stepping: `make a1-sources` (the patched copy in build/a1/src),
 `make a1-cases` (the A1 cases, written into eco/tie_cases.patch),
-`make a1-synth`, `make a1-layout` (the spare-cell ECO on the A0 database) and
+`make a1-synth`, `make a1-layout` (the spare-cell ECO on the A0 database),
+`make views-a1` (the A1 views in build/a1/views) and
 `make compare-base-layers` (the two GDS below V1).
 
 The whole sign-off, outside CI, took about two and three quarter hours on 8
