@@ -110,8 +110,9 @@ net held; `make compare-base-layers` compares the two GDS below V1, and
 `make views-a1` writes the A1 views. On run r16's database the route of the
 75 changed nets is clean, the router adds no VIA12, the two GDS are identical
 below V1, and the A1 configuration passes frozen, lvs, equiv, design, bench,
-coverage, size, structure, crossings, placement, parasitics, corners and
-power.
+coverage, size, structure, crossings, placement, parasitics, corners, power,
+exceptions, constrained, sdc, grid, ir and macros. Its clocks check fails on
+A0's clock slew (94.5 ps on 23 pins).
 
 Open, each with its figure in signoff/pending:
 
