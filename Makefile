@@ -250,8 +250,14 @@ own-checks:
 	tail -n 15 $(OWN_OUT)/scan-shift.log; \
 	exit $$status
 
+# A1 follows on A0's database: the patched RTL's netlist for its equivalence, the
+# spare-cell ECO, its views and the comparison below V1
+A1_SIGNOFF_OUT ?= build/signoff/stereo_tracker-a1
 signoff: check-sources views
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/stereo_tracker.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	{ $(MAKE) --no-print-directory a1-synth && $(MAKE) --no-print-directory a1-layout && \
+	  $(MAKE) --no-print-directory views-a1 && $(MAKE) --no-print-directory compare-base-layers; } || status=1; \
+	signoff run signoff/stereo_tracker_a1.toml -j 8 --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
