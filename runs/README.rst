@@ -31,6 +31,7 @@ r15 4cdc9c6 final (ECO read)     -0.3 ps            -4.5 ps 0        0      38,7
 r16 0f56a21 sign-off             +38.4 ps 0         +0.0 ps 0        0      38,800     two lanes, tree passes of r14: hold, ports, drop met; clock slew open
 r17 (none) clock tree (trial)                                                         four-lane tree trials: bigger buffers and post-balancing do not cut insertion
 r18 (none) ECO (stopped)        +29.1 ps           +5.1 ps                            ECO round with added cells: detailed route past 31 GB at 15%, not taken
+r19 a12f81b final (3 checks)     +18.8 ps 0         -8.5 ps 0        0      38,732     leaf span pass: clock slew 1 pin; late feature-table clocks, corner chain ends
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
