@@ -699,7 +699,8 @@ gives. The sticky overflow bit with its core-reset rule maps onto nine
 both flops on ``clk_ahb`` must lie within 25 um of the register file's cells.
 Six are placed within 15 um of them after global placement, because
 legalization and repair move the register file's cells by several
-micrometres. The tie-break change ties each
+micrometres, and because a group whose nearest register is on ``clk_core``
+once placement is legal takes ``clk_core`` (run r19 kept four of the six). The tie-break change ties each
 ``tie_carry`` load low, or drives it from a direction signal through one gate
 inside the best-cost loop, so a group's low tie cell and a spare gate lie
 within 10 um of every ``tie_carry`` load. Groups are added beside the register
