@@ -51,10 +51,27 @@ tie-low net, maps the overflow logic onto spare gates and ``clk_ahb`` spare
 flops, and prints the spare cells of each change. It fails when a change uses
 more than 30 spare gates, when a net of the register file is not found, and
 when a simulation of the mapped gates differs from the patched register
-equations. The register file's nets are found by their flop names and, for
-the read enable, the ``STATUS`` address and the write data, by simulating the
-read-data cones, because synthesis does not keep those names. Spares whose
-pins A0 covered on M2 with other nets are left out.
+equations. The spare groups are those of the grid (``spare_<column>_<row>``)
+and those added beside the register file (``spare_regs_<n>``) and beside the
+``tie_carry`` loads (``spare_carry_<n>``). The register file's nets are found
+by their flop names and, for the read enable, the ``STATUS`` address and the
+write data, by simulating the read-data cones, because synthesis does not keep
+those names. Spares whose pins A0 covered on M2 with other nets are left out.
+
+The overflow logic is first mapped onto the free spares nearest the register
+file, and that netlist is then placed on the free spares by the half-perimeter
+wire length (HPWL) of its nets. The flops start on the spares nearest the
+register file, each gate in netlist order takes the spare that adds least to
+its nets, and single moves and swaps of equal cells follow while they shorten
+the nets, from this start and from the first mapping. The HPWL of a net beyond
+120 um counts three times, because the slew and capacitance misses come from
+the few long nets. A spare flop's scan load moves with it. The mapping is then made
+again on a fresh copy of the database with the placed spares, so the
+simulation and the rules below apply to the cells that are used. The script
+prints every new net and every A0 net that the change taps with its HPWL and
+a rough load (0.2 fF/um of HPWL and the input pins), the total and the longest
+net. On run r16's database the placement takes the total from 6,446 um to
+3,262 um and the longest net from 342 um to 192 um.
 
 The overflow logic takes 30 spare gates and 9 spare flops on the two-lane
 database.

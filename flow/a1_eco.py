@@ -3,8 +3,10 @@
 
 import argparse
 import collections
+import contextlib
 import glob
 import gzip
+import io
 import itertools
 import os
 import random
@@ -17,7 +19,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from wire_shapes import wire_shapes  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fakeram)")
-SPARE_GROUP = re.compile(r"^(spare_\d+_\d+)_")
+SPARE_GROUP = re.compile(r"^(spare_(?:\d+_\d+|regs_\d+|carry_\d+))_")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 # drop_count is bits 95-64 of the status snapshot
@@ -29,6 +31,9 @@ M2_SPACING = 18
 M2_CORNER_SPACING = 20
 M2_END_SPACING = 31
 
+# long new net in the spare placement, um of HPWL
+LONG_NET = 120
+
 # STATUS is word address 1 of the register map
 STATUS_WORD = 1
 
@@ -39,8 +44,10 @@ def fail(message):
 
 
 def cell_functions(pattern):
-    """Output pin functions of every cell in the Liberty files, as Python expressions."""
+    """Output pin functions of every cell in the Liberty files, as Python expressions, and
+    the capacitance of every pin in fF."""
     functions = {}
+    capacitance = {}
     for path in sorted(glob.glob(pattern)):
         opener = gzip.open if path.endswith(".gz") else open
         cell = pin = None
@@ -54,13 +61,17 @@ def cell_functions(pattern):
                 if found:
                     pin = found.group(1)
                     continue
+                found = re.match(r"\s*capacitance\s*:\s*([0-9.]+)", line)
+                if found and cell and pin:
+                    capacitance.setdefault(cell, {}).setdefault(pin, float(found.group(1)))
+                    continue
                 found = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
                 if found and cell and pin:
                     expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions.setdefault(cell, {})[pin] = expression
     if not functions:
         fail(f"no cell functions in {pattern}")
-    return functions
+    return functions, capacitance
 
 
 def base_name(inst):
@@ -201,6 +212,152 @@ def pin_name(iterm):
     return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
 
 
+def centre(box):
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def hpwl(points):
+    if not points:
+        return 0
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def change_nets(cells):
+    """Nets on the pins of the spare cells that a change uses. A flop keeps its clock and scan pins."""
+    nets = {}
+    for inst in cells:
+        if base_name(inst).startswith("SDFH"):
+            iterms = [inst.findITerm("D"), inst.findITerm("QN")]
+        else:
+            iterms = [iterm for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
+        for iterm in iterms:
+            if iterm.getNet() is not None:
+                nets.setdefault(iterm.getNet().getName(), iterm.getNet())
+    return [nets[name] for name in sorted(nets)]
+
+
+def net_points(net):
+    return [centre(iterm.getBBox()) for iterm in net.getITerms()] + [centre(bterm.getBBox()) for bterm in net.getBTerms()]
+
+
+def report_nets(change, cells, capacitance, dbu):
+    """HPWL of every net of a change, and its load by 0.2 fF/um of HPWL and the input pins."""
+    lengths = {}
+    for net in change_nets(cells):
+        lengths[net.getName()] = hpwl(net_points(net)) / dbu
+        driver = driver_of(net)
+        source = pin_name(driver) if driver is not None else ", ".join(bterm.getName() for bterm in net.getBTerms())
+        pins = sum(capacitance.get(base_name(iterm.getInst()), {}).get(iterm.getMTerm().getName(), 0.0)
+                   for iterm in net.getITerms() if iterm.isInputSignal())
+        load = 0.2 * lengths[net.getName()] + pins
+        print(f"a1_eco:   {net.getName():40s} {lengths[net.getName()]:7.1f} um {load:5.1f} fF from {source}")
+    longest = max(lengths, key=lengths.get)
+    print(f"a1_eco: {change}: {len(lengths)} nets, HPWL {sum(lengths.values()):.1f} um in all, "
+          f"longest {longest} {lengths[longest]:.1f} um")
+
+
+def place_spares(cells, pools, gained, long_net):
+    """Spare cells for the mapped cells, in the same order, by least total HPWL of their nets.
+    The flops start on the spares nearest the register file, the gates are placed one by one
+    in netlist order, and then single moves and swaps are taken while they shorten the nets,
+    from there and from the nearest spares.
+    Returns the spares and the total HPWL of the nearest and of the placed spares."""
+    index = {inst.getName(): number for number, inst in enumerate(cells)}
+    pins = {}
+
+    def point(inst, pin):
+        if (inst.getName(), pin) not in pins:
+            pins[inst.getName(), pin] = centre(inst.findITerm(pin).getBBox())
+        return pins[inst.getName(), pin]
+
+    # A spare flop's output net also carries its scan load, which moves with the flop.
+    scan_loads = {}
+
+    def carried(inst):
+        if inst.getName() not in scan_loads:
+            net = inst.findITerm("QN").getNet()
+            scan_loads[inst.getName()] = [centre(iterm.getBBox()) for iterm in net.getITerms()
+                                          if iterm.getInst().getName() != inst.getName()
+                                          and pin_name(iterm) not in gained.get(net.getName(), ())]
+            scan_loads[inst.getName()] += [centre(bterm.getBBox()) for bterm in net.getBTerms()]
+        return scan_loads[inst.getName()]
+
+    nets = []
+    for net in change_nets(cells):
+        carrier = next((index[iterm.getInst().getName()] for iterm in net.getITerms()
+                        if iterm.getMTerm().getName() == "QN" and iterm.getInst().getName() in index), None)
+        fixed = [centre(bterm.getBBox()) for bterm in net.getBTerms()] if carrier is None else []
+        movable = []
+        for iterm in net.getITerms():
+            number = index.get(iterm.getInst().getName())
+            if carrier is not None and number != carrier and pin_name(iterm) not in gained.get(net.getName(), ()):
+                continue
+            if number is None:
+                fixed.append(centre(iterm.getBBox()))
+            else:
+                movable.append((number, iterm.getMTerm().getName()))
+        nets.append((fixed, movable, carrier))
+    touching = collections.defaultdict(list)
+    for number, (fixed, movable, carrier) in enumerate(nets):
+        for cell, pin in movable:
+            touching[cell].append(number)
+
+    def length(net, placed):
+        fixed, movable, carrier = net
+        points = list(fixed) + [point(placed[cell], pin) for cell, pin in movable if cell in placed]
+        if carrier is not None and carrier in placed:
+            points += carried(placed[carrier])
+        return hpwl(points)
+
+    # The slew and capacitance misses come from the few long nets rather than from the
+    # total, so the length of a net beyond long_net counts three times.
+    def cost(numbers, placed):
+        return sum(span + 2 * max(0, span - long_net) for span in (length(nets[number], placed) for number in set(numbers)))
+
+    def total(placed):
+        return sum(length(net, placed) for net in nets)
+
+    def descend(placed):
+        improved = True
+        while improved:
+            improved = False
+            for number in range(len(cells)):
+                owner = {inst.getName(): other for other, inst in placed.items()}
+                best = (0, None)
+                for candidate in pools[number]:
+                    other = owner.get(candidate.getName())
+                    if other == number:
+                        continue
+                    trial = dict(placed)
+                    trial[number] = candidate
+                    affected = list(touching[number])
+                    if other is not None:
+                        trial[other] = placed[number]
+                        affected += touching[other]
+                    gain = cost(affected, placed) - cost(affected, trial)
+                    if gain > best[0]:
+                        best = (gain, trial)
+                if best[1] is not None:
+                    placed = best[1]
+                    improved = True
+        return placed
+
+    nearest = dict(enumerate(cells))
+    placed = {number: inst for number, inst in enumerate(cells) if base_name(inst).startswith("SDFH")}
+    for number, inst in enumerate(cells):
+        if number in placed:
+            continue
+        taken = {other.getName() for other in placed.values()}
+        choices = [candidate for candidate in pools[number] if candidate.getName() not in taken]
+        placed[number] = min(choices, key=lambda candidate: cost(touching[number], {**placed, number: candidate}))
+
+    # the search is local, so it also starts from the nearest spares
+    placed = min(descend(placed), descend(nearest), key=lambda trial: cost(range(len(nets)), trial))
+    return [placed[number].getName() for number in range(len(cells))], total(nearest), total(placed)
+
+
 class Simulator:
     """Bit-parallel evaluation of the combinational cone behind some nets."""
 
@@ -260,20 +417,14 @@ class Simulator:
         return order
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--limit", type=int, default=30)
-    parser.add_argument("--liberty", default=os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
-                                                          "lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*"))
-    args = parser.parse_args()
-
+def map_changes(args, functions, capacitance, placement=None):
+    """Map both changes, the overflow logic onto the spares that placement names in netlist
+    order, or without one onto the free spares nearest the register file, and return
+    the placement that shortens the new nets."""
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    functions = cell_functions(args.liberty)
     changed = set()
     original = {net.getName() for net in block.getNets()}
     gained = collections.defaultdict(list)
@@ -353,7 +504,12 @@ def main():
         cells = [inst for inst in free[kind] if clock is None or flop_clock.get(inst.getName()) == clock]
         if not cells:
             fail(f"{change}: no free spare {kind}" + (f" on {clock}" if clock else ""))
-        inst = nearest(cells, point)
+        if placement is None:
+            inst = nearest(cells, point)
+        else:
+            inst = block.findInst(placement[len(used[change])])
+            if inst is None or inst.getName() not in {cell.getName() for cell in cells}:
+                fail(f"{change}: placed spare {placement[len(used[change])]} is not a free {kind}")
         free[kind].remove(inst)
         used[change].append(inst)
         return inst
@@ -725,12 +881,29 @@ def main():
               f"{kinds.get('TIELO', 0)} spare tie cells ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
         for inst in cells:
             x, y = location(inst)
-            print(f"a1_eco:   {inst.getName():28s} {inst.getMaster().getName():22s} ({x / dbu:7.2f}, {y / dbu:7.2f})")
+            distance = abs(x - anchor[0]) + abs(y - anchor[1])
+            print(f"a1_eco:   {inst.getName():28s} {inst.getMaster().getName():22s} ({x / dbu:7.2f}, {y / dbu:7.2f}) "
+                  f"{distance / dbu:6.1f} um from the register file")
         if len(gates) > args.limit:
             print(f"FAIL a1_eco: {name} uses {len(gates)} spare gates, more than {args.limit}")
             status_line = 1
     if status_line:
         sys.exit(1)
+
+    if placement is None:
+        pools = []
+        for inst in used[change]:
+            kind = re.sub(r"x\w+$", "", base_name(inst))
+            pools.append([cell for cell in free[kind] + used[change] if re.sub(r"x\w+$", "", base_name(cell)) == kind
+                          and flop_clock.get(cell.getName()) == flop_clock.get(inst.getName())])
+        names = {name: {pin_name(iterm) for iterm in iterms} for name, iterms in gained.items()}
+        placed, start, end = place_spares(used[change], pools, names, LONG_NET * dbu)
+        odb.dbDatabase.destroy(db)
+        return placed, start / dbu, end / dbu
+
+    print("a1_eco: new nets by HPWL, with a load of 0.2 fF/um and the input pins")
+    for name in ("tie-break", change):
+        report_nets(name, used[name], capacitance, dbu)
 
     # An A0 net that only gains loads keeps its wiring and gets a branch. Nets that lose
     # a pin, and new nets, are routed whole.
@@ -819,6 +992,30 @@ def main():
     odb.write_db(db, os.path.join(args.out, "a1_eco.odb"))
     odb.write_def(block, os.path.join(args.out, "a1_eco.def"))
     print(f"a1_eco: {len(rerouted)} nets to route, {len(kept)} nets keep their wiring and gain a branch, written to {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--limit", type=int, default=30)
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
+                                                          "lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*"))
+    args = parser.parse_args()
+    functions, capacitance = cell_functions(args.liberty)
+
+    # The first mapping is only placed, and its log is shown only if it fails. The second
+    # one runs on a fresh copy of the database.
+    log = io.StringIO()
+    try:
+        with contextlib.redirect_stdout(log):
+            placement, start, end = map_changes(args, functions, capacitance)
+    except SystemExit:
+        print(log.getvalue(), end="")
+        raise
+    print(f"a1_eco: queue-overflow spares placed, new nets {start:.1f} um "
+          f"with the spares nearest the register file, {end:.1f} um placed")
+    map_changes(args, functions, capacitance, placement)
 
 
 if __name__ == "__main__":
