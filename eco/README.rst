@@ -71,7 +71,8 @@ simulation and the rules below apply to the cells that are used. The script
 prints every new net and every A0 net that the change taps with its HPWL and
 a rough load (0.2 fF/um of HPWL and the input pins), the total and the longest
 net. On run r16's database the placement takes the total from 6,446 um to
-3,262 um and the longest net from 342 um to 192 um.
+3,262 um and the longest net from 342 um to 192 um, and on run r19's from
+5,925 um to 3,144 um and from 284 um to 182 um.
 
 The overflow logic takes 30 spare gates and 9 spare flops on the two-lane
 database.
@@ -86,8 +87,10 @@ acknowledge low count           7        3   saturating count of three bits, bit
                                              and 1 kept true and bit 2 kept inverted
 sticky bit                      3        1   set, clear by writing one, reset
 read of ``STATUS`` bit 1        5        0   read enable and address bits 1 and 0
-                                             from A0, the upper address bits from the
-                                             largest A0 products that cover them
+                                             from A0, with the largest product of
+                                             upper address bits that A0 decodes with
+                                             them, the other upper address bits from
+                                             the largest A0 products that cover them
 ============================== ======= ===== ===========================================
 
 ``flow/a1_route.py`` routes the changed nets in a scratch session read from

@@ -635,6 +635,7 @@ def map_changes(args, functions, capacitance, placement=None):
             for name in combination:
                 value &= address_terms[name]
             targets["zero_" + "_".join(combination)] = (value & mask, mask)
+            targets["status_low_bits_" + "_".join(combination)] = (word[0] & ~word[1] & value & mask, mask)
 
     simulator = Simulator(functions, vectors, width)
     roots = [read_data.findITerm("D").getNet(), status.findITerm("D").getNet()]
@@ -798,12 +799,19 @@ def map_changes(args, functions, capacitance, placement=None):
         read_status = nets["read_status"]
     read_data_n = None
     if read_status is None:
-        # The read enable and bits 1 and 0 of the word address come from A0, and the
-        # bits above them from the largest products of address terms that A0 forms.
-        terms = [low_net("read_low_word"), low_net("status_low_bits")]
+        # The read enable and bits 1 and 0 of the word address come from A0, bits 1 and 0
+        # with the largest product of address terms that A0 decodes with them, and the
+        # bits left from the largest products of address terms that A0 forms.
+        left = set(address_terms)
+        decoded = [tuple(key[len("~status_low_bits_"):].split("_")) for key in found if key.startswith("~status_low_bits_")]
+        if decoded:
+            names = max(decoded, key=len)
+            terms = [low_net("read_low_word"), existing("~status_low_bits_" + "_".join(names))]
+            left -= set(names)
+        else:
+            terms = [low_net("read_low_word"), low_net("status_low_bits")]
         if None in terms:
             fail("the A0 read-data logic has no net for the read enable or the STATUS address")
-        left = set(address_terms)
         while left:
             covering = [names for names in (tuple(key[len("~zero_"):].split("_")) for key in found if key.startswith("~zero_"))
                         if set(names) <= left]
