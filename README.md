@@ -213,7 +213,12 @@ threads in run r16 (detailed routing 76 minutes, the sign-off command 38):
 It checks the committed feed points against the grid, builds the block to
 GDS and the views, runs the project's own checks (floorplan, layout, reset
 four-state and scan shift on the routed netlist) and then
-`signoff run signoff/stereo_tracker.toml` with every check.
+`signoff run signoff/stereo_tracker.toml` with every check. A1 follows on
+A0's routed database: the patched RTL's netlist (`make a1-synth`), the
+spare-cell ECO (`make a1-layout`), its views (`make views-a1`), the
+comparison below V1 (`make compare-base-layers`) and
+`signoff run signoff/stereo_tracker_a1.toml`. No run of the whole target
+from a clean checkout has been made since A1 was added to it.
 
 ## Layout of the repository
 
