@@ -150,6 +150,39 @@ foreach {pin cells} $misses {
 }
 puts "eco: $swapped cells swapped to RVT for hold"
 
+# register clocks
+# A hold miss that the data path cannot mend, such as a scan input whose only cell is
+# its RVT port buffer, gets a faster flavour of the capture flop's clock buffer, under
+# the same conditions as a macro's.
+set late_cells [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  get_cells -of_objects [get_property $path endpoint]
+}]
+foreach cell $late_cells {
+  set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  foreach driver [[$clock_pin getNet] getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set buffer [get_cells [[$driver getInst] getName]]
+    set master [get_property $buffer ref_name]
+    set faster [flavour $master SL]
+    if {![string match BUF* $master] || $faster eq "" || [string match *_SL $master]} {
+      continue
+    }
+    set hold [worst min]
+    replace_cell $buffer $faster
+    if {[worst max] < 0 || [worst min] < $hold} {
+      replace_cell $buffer [lindex [get_lib_cells $master] 0]
+      puts "eco: [get_full_name $cell] clock buffer [get_full_name $buffer] kept"
+      continue
+    }
+    puts "eco: [get_full_name $cell] clock buffer [get_full_name $buffer] $master to [get_name $faster]"
+  }
+}
+
 # pins over the slew limit get a faster driver
 with_output_to_variable slew_report {
   report_check_types -max_slew -violators
