@@ -13,29 +13,31 @@ was the four-lane build.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed two-lane block of run r16, as the flow's final
+The picture is the routed two-lane block of run r20, as the flow's final
 report draws it (scaled down with ImageMagick): macros pale green, cells and
 their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
-shows the same run after placement, drawn by `make image`.
+shows the same placement (run r19's) drawn by `make image`.
 
-**Status: not signed off.** Run r16 took the two-lane block to GDS and ran
-the whole sign-off command on it: SIGNOFF FAIL, with 24 checks passed. Setup
-(+38.4 ps at SS), hold (met at every corner, by 0.001 ps at the fast corner),
-port buffers, port-register skew and the static drop (1.24% VDD, 0.97% VSS)
-are now met. Electrical, slack and ir failed only because their pending
-rows, written for run r11, had nothing left under them, and clocks also had
-such a row beside its slew miss. Those rows are gone from signoff/pending, and a
-run of electrical, slack, clocks, power, ir and faults on the same database
-then left only clocks and faults open under their rows (SIGNOFF PARTIAL); no
-whole run has judged the new list yet. What
-remains open: clock slew of 94.5 ps on 23 clock pins at the typical corner
-(limit 60), the clock tree's skew, insertion and macro lead against the
-plan's targets, and one spare group too few beside the register file
-(check_layout, and the faults check whose clean build fails that item). The
-A1 layout ECO now routes on run r16's database with no violation, and its
-GDS is identical to A0's below V1, but the A1 sign-off finds slew and
-capacitance misses on the long nets to distant spares and a hold miss of
-1.1 ps, so neither stepping is signed off and release 1.0 is not made.
+**Status: not signed off.** Run r20 (flow of commit 1aeaf6e on the RTL of
+21d3a7c, built from an empty folder) is the latest routed block. Its sign-off
+run was stopped after 15 minutes to take an ECO change, when 18 checks had
+passed (lock, size, placement, structure, design, grid, equiv, crossings, lvs,
+electrical, parasitics, corners, coverage, macros, bench, exceptions,
+constrained, sdc), with two misses: hold at the slow corner by 0.5 ps on one
+scan input, which the ECO of commit adc8414 now mends on a copy
+(not yet judged by the sign-off command), and one clock pin at 122.2 ps of
+slew at the typical corner (limit 60), `u_result_egress.sent`, which the
+port-register pass hung on an inner tree net to bring its skew within
+budget. The leaf span pass cut the clock slew misses from 23 pins (r16) to
+that one, the chain ends moved off the spare flops brought the port-register
+skew within 50 ps, and the spare register file item now passes (4 groups).
+Drc, routing, power, ir, gatesim, rtl, mutants, goals and faults were not
+judged on r20; run r16 passed all of them except faults. The clock tree's
+skew, insertion and macro lead stay far from the plan's targets
+(check_layout). The A1 layout ECO routes clean on run r16's database with a
+GDS identical to A0 below V1, but its sign-off finds slew and capacitance
+misses on the long nets to distant spares, and on r20's database it stops at
+its own check. Neither stepping is signed off and release 1.0 is not made.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -49,27 +51,29 @@ since.
 
 ## Targets and results
 
-Figures come from run r16 (runs/r16_two_lane_signoff_pass.rst: flow at
-commit 0f56a21 from r15's synthesis of e27db76, sign-off and own checks from
-a clone of 70796f5) unless a row names another run. Timing and power figures
+Figures come from run r20 (runs/r20_chain_ends_and_port_registers.rst: flow
+at commit 1aeaf6e on r19's placement of the RTL of 21d3a7c, sign-off items
+and own checks from commit adc8414's checkout) where a row names r20, and
+from run r16 (runs/r16_two_lane_signoff_pass.rst: flow at 0f56a21 on the
+RTL of e27db76) where it names r16. Timing and power figures
 that rest on the fakeram macros use their typical-only views, so they are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at every corner and mode, routed and extracted | 1.0 ns | met: +38.4 ps func at SS, +139.8 ps TT, +192.7 ps FF; shift +763 ps at SS | r16 |
-| Hold at every corner and mode | 0 | met: +0.001 ps at FF (census-ring wd_in), +4.1 ps at SS, +2.4 ps at TT, after 14 RVT swaps in the ECO | r16 |
-| Hold buffers | about 4,000 budgeted | 3,646 after the tree and 735 at global routing | r16 |
-| Global routing overflow | none | 0 (802,901 um) | r16 |
-| Detailed routing and DRC | clean | 0 router violations, 669,413 um of wire; DRC clean in the 182 of 910 windows that the sign-off deck ran on; LVS trace clean | r16 |
-| Standard cells | about 51,000 (the lock's ceiling is 102,000) | 63,039 synthesized at two lanes (76,939 at four) | r16 |
-| Outline | 1.4:1, 46% utilization; die 86,500 to 91,700 um2 | core 343.224 x 245.160 um, die 349.704 x 251.640 um (88,000 um2); 46.11% routed | r16 |
-| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 22 of 22) | r16 |
-| SLVT share | at most 35% of cells | 0.18% | r16 |
-| Spare cells | about 2%, every cell within 25 um of a group | 90 groups, 1,260 cells, 1.81%; farthest cell 23.74 um; 3 groups with both flops on clk_ahb beside the register file, 4 wanted | r16 |
-| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,965 to 1,968 flops on chains 0-6, 442 on chain 7; every chain shifts in simulation of the routed netlist | r16 |
-| Clock slew and port-register skew | 60 ps, 50 ps | slew 94.5 ps on 23 pins at TT (open); port registers within 50 ps | r16 |
-| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 151.3 ps skew, insertion 394.9 to 546.2 ps; clk_ahb 81.9 ps skew; 14 of 23 macros do not lead their flops | r16 |
+| Setup at every corner and mode, routed and extracted | 1.0 ns | met in r20's sign-off (slack item, setup); +25.0 ps at SS on the ECO's read; r16's sign-off +38.4 ps func at SS, +139.8 ps TT, +192.7 ps FF, shift +763 ps | r20, r16 |
+| Hold at every corner and mode | 0 | r20: one scan input 0.5 ps short at SS (scan_in[7] to u_calibration_cdc.hold[72]); the ECO of adc8414 reads it met on a copy, not yet judged by the sign-off command | r20 |
+| Hold buffers | about 4,000 budgeted | 3,006 after the tree and 204 at global routing | r20 |
+| Global routing overflow | none | 0 (807,546 um) | r20 |
+| Detailed routing and DRC | clean | r20: 0 router violations, 673,566 um of wire, LVS pass; DRC not run on r20 (r16: clean in 182 of 910 windows) | r20, r16 |
+| Standard cells | about 51,000 (the lock's ceiling is 102,000) | 62,445 synthesized at two lanes from the RTL of 21d3a7c (63,039 from e27db76 in r16; 76,939 at four lanes) | r19 |
+| Outline | 1.4:1, 46% utilization; die 86,500 to 91,700 um2 | core 342.954 x 245.160 um, die 349.434 x 251.640 um (87,932 um2); 46.07% routed | r20 |
+| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 22 of 22) | r20 |
+| SLVT share | at most 35% of cells | 0.22% | r19 |
+| Spare cells | about 2%, every cell within 25 um of a group | 94 groups, 1,316 cells, 1.92%; farthest cell 23.59 um; 4 groups with both flops on clk_ahb within 25 um of the register file | r19, r20 |
+| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,965 to 1,966 flops on chains 0-6, 452 on chain 7; every chain shifts in simulation of the routed netlist | r20 |
+| Clock slew and port-register skew | 60 ps, 50 ps | slew: one pin at 122.2 ps at TT (u_result_egress.sent, open); port registers within 50 ps in every corner | r20 |
+| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 140.9 ps skew, insertion 368.5 to 509.4 ps; clk_ahb 87.1 ps skew; 13 of 23 macros do not lead their flops | r20 |
 | Power | | 128.6 mW at the typical corner over the workload run (estimate) | r16 |
 | Static IR drop | 2% per rail, grid designed for 1.5% | 1.24% VDD, 0.97% VSS at the typical corner (estimate), worst at a macro clock buffer on the top row; maps in runs/ir_vdd.png and runs/ir_vss.png | r16 |
 | Lanes | 2 to 4 | 2 (4 also simulated) | r16 bench |
@@ -86,20 +90,24 @@ a parameter of the engine, built at two lanes and simulated at four (rtl/),
 the self-checking testbench with sixteen runs (tb/), constraints for the func
 and shift modes (constraints/), and the flow from RTL to GDS and the hand-off
 views (flow/, `make views`) with spare groups, eight stitched scan chains with
-port buffers, a clock tree of the project's own with leaf slew and
-port-register passes, a power grid with straps of its own in every narrow
+port buffers, a clock tree of the project's own with leaf span, leaf slew
+and port-register passes, a power grid with straps of its own in every narrow
 macro channel, bounded timing repair at global routing and a post-route ECO
-by threshold-voltage swaps. The design review rows (doc/design_review.rst,
+by threshold-voltage swaps (data paths, and the clock buffers of macros and
+flops with hold misses). The design review rows (doc/design_review.rst,
 R1 to R11, L1 to L9, S1 to S5, T1 to T5) each name their test or run. In run
 r16 the sign-off command passed lock, size, structure, placement, design,
 grid, equiv, crossings, coverage (99.44% lines, 99.07% branches), bench,
 parasitics, corners, lvs, macros, exceptions, constrained, sdc, power,
 routing, gatesim, rtl, mutants (29 of 30), drc and goals, and every slack,
-electrical and ir item of the design; runs/signoff.csv holds its figures. Of
-the project's own checks, check_floorplan (22 of 22), the four-state reset
-simulation (18 of 18) and the scan shift simulation of the routed netlist (10
-of 10) pass. CI (`make ci`) passed in a clean clone of commit 21d3a7c with an
-empty HOME in 22.5 minutes on 4 threads.
+electrical and ir item of the design; runs/signoff.csv holds its figures. In
+run r20 it passed lock, size, placement, structure, design, grid, equiv,
+crossings, lvs, electrical, parasitics, corners, coverage, macros, bench,
+exceptions, constrained and sdc before it was stopped. Of the project's own
+checks on r20, check_floorplan (22 of 22), the four-state reset simulation
+(18 of 18) and the scan shift simulation of the routed netlist (10 of 10)
+pass. CI (`make ci`) passed in a clean clone of commit 765fd18 with an empty
+HOME in 21.7 minutes on 4 threads.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
 in eco/ that `make a1-sources` applies to a copy; the A1 sign-off
@@ -116,33 +124,40 @@ A0's clock slew (94.5 ps on 23 pins).
 
 Open, each with its figure in signoff/pending:
 
-- Clock slew: 23 clock pins behind the candidate queue's group gates at up
-  to 94.5 ps at the typical corner (limit 60).
-- The clock tree against the plan: clk_core skew 151.3 ps and insertion up
-  to 546 ps (targets 30 and 300), clk_ahb skew 81.9 ps, and 14 of 23 macros
+- Clock slew: one clock pin, u_result_egress.sent, at 122.2 ps at the
+  typical corner in run r20 (limit 60). The port-register pass hung it on an
+  inner tree net by a stub of about 17 um to bring its skew within budget,
+  and judges arrival only.
+- Hold: run r20's sign-off read one scan input 0.5 ps short at the slow
+  corner. The ECO of commit adc8414 swaps the capture flop's clock buffer and
+  reads hold met on a copy of r20's database; no sign-off run has judged it.
+- Checks not reached on the r20 database: drc, routing, power, ir, gatesim,
+  rtl, mutants, goals and faults (all but faults passed on r16; the faults
+  row of r16 is gone because the clean block now passes the spare register
+  file item).
+- The clock tree against the plan: clk_core skew 140.9 ps and insertion up
+  to 509 ps (targets 30 and 300), clk_ahb skew 87.1 ps, and 13 of 23 macros
   not leading their flops, so hold into the macros rests on hold buffers and
-  on the ECO's swaps (fast-corner hold is met by 0.001 ps).
-- Spares: 3 groups with both flops on clk_ahb lie within 25 um of the
-  register file, against 4 wanted, and the A1 layout on run r16's database
-  took its nine clk_ahb flops from groups 15 to 205 um away, every clk_ahb
-  spare flop whose pins are clear of A0 wiring. 529 spare cells have A0
-  wiring over their pins. The faults check cannot show the register-file fault while the
-  clean block fails that item.
-- A1 layout on run r16's database: the overflow change reaches spare gates
-  and flops up to 205 um from the register file, so its nets are long. At the
-  slow corner 66 pins exceed the slew limit of 320 ps (worst 985 ps at
+  on the ECO's clock buffer swaps (three feature tables in r20).
+- Spares for A1: 4 groups with both flops on clk_ahb lie within 25 um of the
+  register file, but only a few of their flops are usable (pins under A0 M2
+  wiring), and the A1 mapping takes the rest 55 to 197 um away on r19's
+  database.
+- A1 layout on run r16's database: the overflow change reached spare gates
+  and flops up to 205 um from the register file, so its nets were long. At
+  the slow corner 66 pins exceeded the slew limit of 320 ps (worst 985 ps at
   spare_0_5_nor2x1/B) and 5 outputs their capacitance limit (worst 66.8 fF
   on spare_7_7_flop1/QN against 46.1 fF), A0 nets that gain a branch
-  included. New wiring beside a clock trunk adds 2.3 fF to the net of
-  clkbuf_1_0_0_clk_core, which delays the capture clock of a scan path
-  (spare_0_3_flop0 to u_line_buffer_r.held_pixels[24]) by 1.5 ps, and hold
-  at the fast corner misses by 1.1 ps where A0 met it by 0.4 ps. No whole A1
-  sign-off run has been made, and release 1.0 is not made.
+  included, and hold at the fast corner missed by 1.1 ps where new wiring
+  beside a clock trunk delayed a capture clock by 1.5 ps. The spare choice by
+  wire length of commit 63b7638 halves the new nets' length (3,262 against
+  6,656 um on r16, no net estimated over 40 fF on r19) and has not been
+  routed yet. On run r20's database `make a1-layout` stops at its own check
+  (new M2 wiring of a1_drops_same outside the scratch session's routing
+  area). No whole A1 sign-off run has been made, and release 1.0 is not made.
 - The ECO stage cannot add cells yet: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
-- Whole sign-off with the corrected pending list: not run (the partial run
-  of the six affected checks left only clocks and faults open).
 
 Known weaknesses, found by reasoning or by the checks and not mended: RTL
 assertions can fire in the two cycles after power-up from an all-ones start,
