@@ -63,6 +63,30 @@ proc setup_room {cell} {
   return $room
 }
 
+# the buffer that drives a clock net, in its SLVT flavour while setup stays met and
+# the worst hold gets no worse
+proc faster_clock_driver {net label} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set buffer [get_cells [[$driver getInst] getName]]
+    set master [get_property $buffer ref_name]
+    set faster [flavour $master SL]
+    if {![string match BUF* $master] || $faster eq "" || [string match *_SL $master]} {
+      continue
+    }
+    set hold [worst min]
+    replace_cell $buffer $faster
+    if {[worst max] < 0 || [worst min] < $hold} {
+      replace_cell $buffer [lindex [get_lib_cells $master] 0]
+      puts "eco: $label clock buffer [get_full_name $buffer] kept"
+      continue
+    }
+    puts "eco: $label clock buffer [get_full_name $buffer] $master to [get_name $faster]"
+  }
+}
+
 # routed timing
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
@@ -87,25 +111,7 @@ dict for {name cell} $macros {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
       continue
     }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set buffer [get_cells [[$driver getInst] getName]]
-      set master [get_property $buffer ref_name]
-      set faster [flavour $master SL]
-      if {$faster eq "" || [string match *_SL $master]} {
-        continue
-      }
-      set hold [worst min]
-      replace_cell $buffer $faster
-      if {[worst max] < 0 || [worst min] < $hold} {
-        replace_cell $buffer [lindex [get_lib_cells $master] 0]
-        puts "eco: $name clock buffer [get_full_name $buffer] kept"
-        continue
-      }
-      puts "eco: $name clock buffer [get_full_name $buffer] $master to [get_name $faster]"
-    }
+    faster_clock_driver $net $name
   }
 }
 
@@ -162,25 +168,7 @@ foreach cell $late_cells {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  foreach driver [[$clock_pin getNet] getITerms] {
-    if {![$driver isOutputSignal]} {
-      continue
-    }
-    set buffer [get_cells [[$driver getInst] getName]]
-    set master [get_property $buffer ref_name]
-    set faster [flavour $master SL]
-    if {![string match BUF* $master] || $faster eq "" || [string match *_SL $master]} {
-      continue
-    }
-    set hold [worst min]
-    replace_cell $buffer $faster
-    if {[worst max] < 0 || [worst min] < $hold} {
-      replace_cell $buffer [lindex [get_lib_cells $master] 0]
-      puts "eco: [get_full_name $cell] clock buffer [get_full_name $buffer] kept"
-      continue
-    }
-    puts "eco: [get_full_name $cell] clock buffer [get_full_name $buffer] $master to [get_name $faster]"
-  }
+  faster_clock_driver [$clock_pin getNet] [get_full_name $cell]
 }
 
 # pins over the slew limit get a faster driver
