@@ -25,6 +25,9 @@ MARGIN = 15000
 # margin around the global routes that the detailed router sees
 GUIDE_MARGIN = 3000
 
+# signal routing layers, bottom and top
+SIGNAL_LAYERS = ("M2", "M7")
+
 # M2 added on each side of a lone VIA12 pad, which reaches the M2 minimum area
 PAD = 5
 
@@ -68,11 +71,16 @@ class LayerArea:
 
     def __init__(self, routes, margin):
         grown = [(layer, (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)) for layer, box in routes]
-        self.everywhere = Area([box for layer, box in grown])
-        self.cells = Area([box for layer, box in grown if layer.getRoutingLevel() <= 3])
+        self.boxes = {"everywhere": [box for layer, box in grown],
+                      "cells": [box for layer, box in grown if layer.getRoutingLevel() <= 3]}
+        self.everywhere = Area(self.boxes["everywhere"])
+        self.cells = Area(self.boxes["cells"])
 
     def of(self, layer):
         return self.cells if layer is not None and layer.getName() in CELL_LAYERS else self.everywhere
+
+    def boxes_of(self, layer):
+        return self.boxes["cells" if layer.getName() in CELL_LAYERS else "everywhere"]
 
     def covers(self, layer, box):
         return self.of(layer).covers(box)
@@ -112,6 +120,45 @@ def prune(block, area):
                                       box.getWireShapeType())
             odb.dbSWire.destroy(swire)
     return removed
+
+
+def gaps(boxes, die):
+    """Rectangles that cover the die outside the boxes, found strip by strip between box edges."""
+    edges = sorted({die[0], die[2]} | {min(max(x, die[0]), die[2]) for box in boxes for x in (box[0], box[2])})
+    found = []
+    started = {}
+    for left, right in zip(edges, edges[1:]):
+        strip = []
+        bottom = die[1]
+        for low, high in sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right):
+            if low > bottom:
+                strip.append((bottom, min(low, die[3])))
+            bottom = max(bottom, high)
+            if bottom >= die[3]:
+                break
+        if bottom < die[3]:
+            strip.append((bottom, die[3]))
+        strip = {span for span in strip if span[0] < span[1]}
+        for span in set(started) - strip:
+            found.append((started.pop(span), span[0], left, span[1]))
+        for span in strip - set(started):
+            started[span] = left
+    found += [(left, span[0], die[2], span[1]) for span, left in started.items()]
+    return found
+
+
+# Every routing layer is blocked outside its own part of the area. The detailed router
+# otherwise leaves its guides where that is cheaper, even onto M2 under an M4 guide,
+# and meets none of the cells and wires that were left out there.
+def confine(block, area, layers):
+    die = block.getDieArea()
+    die = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    count = 0
+    for layer in layers:
+        for rect in gaps(area.boxes_of(layer), die):
+            odb.dbObstruction.create(block, layer, *rect)
+            count += 1
+    return count
 
 
 def hold(block, rerouted, area):
@@ -366,7 +413,7 @@ def main():
     report = os.path.join(args.work, "a1_route_drc.rpt")
     for command in (
         f"set_thread_count {os.environ.get('NUM_CORES', '4')}",
-        "set_routing_layers -signal M2-M7",
+        f"set_routing_layers -signal {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}",
         "global_route -verbose",
     ):
         print(f"a1_route: {command}")
@@ -380,6 +427,11 @@ def main():
     area = LayerArea(routes, GUIDE_MARGIN)
     print(f"a1_route: {prune(block, area)} cells more than {GUIDE_MARGIN / block.getDbUnitsPerMicron():.0f} um "
           "from the global routes on M2 and M3 left out")
+
+    levels = [db_tech.findLayer(name).getRoutingLevel() for name in SIGNAL_LAYERS]
+    layers = [layer for layer in db_tech.getLayers() if layer.getType() == "ROUTING" and levels[0] <= layer.getRoutingLevel() <= levels[1]]
+    print(f"a1_route: {confine(block, area, layers)} obstructions on {layers[0].getName()} to {layers[-1].getName()} "
+          "outside the routing area")
 
     command = f"detailed_route -droute_end_iter 32 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc {report} -verbose 1"
     print(f"a1_route: {command}")
