@@ -99,8 +99,11 @@ the changed database. Wiring and cells more than 15 um from the routed pins,
 and then more than 3 um from their global routes, are left out of the session.
 Cells and the M1, V1 and M2 shapes of other nets are kept only beside the
 global routes on M2 and M3, which holds the detailed router near 8.4 GB at
-four threads. The script fails if a new wire leaves the area that the router
-saw on its layer.
+four threads. The detailed router leaves its guides where that is cheaper, for
+example onto M2 under a net guided on M4 alone, where the cells were left out.
+Every layer from M2 to M7 is therefore blocked outside its own part of the
+area before detailed routing. The script still fails if a new wire leaves the
+area that the router saw on its layer.
 
 The layout below V1 must not change, and two rules keep M1 as A0 drew it. An
 A0 net that only gains loads keeps its wiring, which becomes a pin of the net
