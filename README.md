@@ -36,8 +36,10 @@ judged on r20; run r16 passed all of them except faults. The clock tree's
 skew, insertion and macro lead stay far from the plan's targets
 (check_layout). The A1 layout ECO routes clean on run r16's database with a
 GDS identical to A0 below V1, but its sign-off finds slew and capacitance
-misses on the long nets to distant spares, and on r20's database it stops at
-its own check. Neither stepping is signed off and release 1.0 is not made.
+misses on the long nets to distant spares. On r20's database it also routes
+clean with the base layers identical, frozen and lvs pass, and electrical
+finds 24 pins over the slew limit at the slow corner (worst 515 ps) and no
+capacitance miss. Neither stepping is signed off and release 1.0 is not made.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -151,10 +153,15 @@ Open, each with its figure in signoff/pending:
   included, and hold at the fast corner missed by 1.1 ps where new wiring
   beside a clock trunk delayed a capture clock by 1.5 ps. The spare choice by
   wire length of commit 63b7638 halves the new nets' length (3,262 against
-  6,656 um on r16, no net estimated over 40 fF on r19) and has not been
-  routed yet. On run r20's database `make a1-layout` stops at its own check
-  (new M2 wiring of a1_drops_same outside the scratch session's routing
-  area). No whole A1 sign-off run has been made, and release 1.0 is not made.
+  6,656 um on r16, no net estimated over 40 fF on r19). On run r20's
+  database `make a1-layout` routes 3,112 um of new wire with no violation,
+  the GDS is identical to A0 below V1, and the sign-off items frozen and lvs
+  pass. Electrical still fails on slew at the slow corner: 24 pins over 320 ps
+  (worst 515 ps at spare_7_6_nor2x1/A on `ahb_reset`, 218 um from
+  `u_ahb_reset_sync.stage2`, then 408 ps on `_000705_` from
+  `u_status_cdc.dst_valid`, 168 um), 8 pins at the typical corner, and no
+  capacitance miss. No whole A1 sign-off run has been made, and release 1.0
+  is not made.
 - The ECO stage cannot add cells yet: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
