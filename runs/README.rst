@@ -32,19 +32,17 @@ r16 0f56a21 sign-off             +38.4 ps 0         +0.0 ps 0        0      38,8
 r17 (none) clock tree (trial)                                                         four-lane tree trials: bigger buffers and post-balancing do not cut insertion
 r18 (none) ECO (stopped)        +29.1 ps           +5.1 ps                            ECO round with added cells: detailed route past 31 GB at 15%, not taken
 r19 a12f81b final (3 checks)     +18.8 ps 0         -8.5 ps 0        0      38,732     leaf span pass: clock slew 1 pin; late feature-table clocks, corner chain ends
-r20 1aeaf6e sign-off (stopped)   +25.0 ps 0         -0.5 ps 0        0      38,733     chain ends off spares: port skew and electrical met; stub slew 122 ps on one pin
+r20 1aeaf6e sign-off             +21.9 ps 0         +0.2 ps 0        0      38,733     chain ends off spares, ECO clock swaps: 27 checks pass; one clock pin at 122 ps
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
-r05 is the record of the project's own checks on damaged inputs. The r20
-setup figure is the ECO's read after routing; its sign-off run was stopped
-before it printed its figures.
+r05 is the record of the project's own checks on damaged inputs.
 
 Area is the design area with the macros (27,387 um2 of it), as the flow
 reports it.
 
-runs/signoff.csv holds the sign-off command's figures of run r16, written by
-its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r16's
-static drop maps (``make ir-map``). runs/routed.png is the flow's final
+runs/signoff.csv holds the sign-off command's figures of run r20, written by
+its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r20's
+static drop maps from the run of ir alone (``make ir-map``). runs/routed.png is the flow's final
 routing picture of run r20 scaled to 900 pixels with ImageMagick, and
 runs/placed.png the same run after placement (r19's placement), drawn by
 ``make image``.

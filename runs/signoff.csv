@@ -7,18 +7,18 @@ stereo_tracker,bench_lanes,2
 stereo_tracker,bench_workload_end_ns,123355
 stereo_tracker,bench_workload_start_ns,372.1
 stereo_tracker,candidate_latency_beyond_lanes,27
-stereo_tracker,cell_area_um2,11021.6
-stereo_tracker,core_area_um2,84144.8
-stereo_tracker,die_area_um2,87999.5
+stereo_tracker,cell_area_um2,10953.8
+stereo_tracker,core_area_um2,84078.6
+stereo_tracker,die_area_um2,87931.6
 stereo_tracker,excepted_endpoints,1164
 stereo_tracker,exceptions,8
 stereo_tracker,frame_rate_fps,261.687
-stereo_tracker,hold_slack_ns,1e-06
+stereo_tracker,hold_slack_ns,0.000189
 stereo_tracker,lane_cycles_times_lanes,256
 stereo_tracker,max_delays_ns,1
 stereo_tracker,period_ns,1
-stereo_tracker,power_mw,128.628
-stereo_tracker,setup_slack_ns,0.038372
-stereo_tracker,synth_cells,63039
-stereo_tracker,timed_endpoints,62098
-stereo_tracker,wire_length_um,669414
+stereo_tracker,power_mw,128.399
+stereo_tracker,setup_slack_ns,0.021853
+stereo_tracker,synth_cells,62445
+stereo_tracker,timed_endpoints,62114
+stereo_tracker,wire_length_um,673567

@@ -19,20 +19,19 @@ their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
 shows the same placement (run r19's) drawn by `make image`.
 
 **Status: not signed off.** Run r20 (flow of commit 1aeaf6e on the RTL of
-21d3a7c, built from an empty folder) is the latest routed block. Its sign-off
-run was stopped after 15 minutes to take an ECO change, when 18 checks had
-passed (lock, size, placement, structure, design, grid, equiv, crossings, lvs,
-electrical, parasitics, corners, coverage, macros, bench, exceptions,
-constrained, sdc), with two misses: hold at the slow corner by 0.5 ps on one
-scan input, which the ECO of commit adc8414 now mends on a copy
-(not yet judged by the sign-off command), and one clock pin at 122.2 ps of
-slew at the typical corner (limit 60), `u_result_egress.sent`, which the
-port-register pass hung on an inner tree net to bring its skew within
-budget. The leaf span pass cut the clock slew misses from 23 pins (r16) to
-that one, the chain ends moved off the spare flops brought the port-register
-skew within 50 ps, and the spare register file item now passes (4 groups).
-Drc, routing, power, ir, gatesim, rtl, mutants, goals and faults were not
-judged on r20; run r16 passed all of them except faults. The clock tree's
+21d3a7c, built from an empty folder, with the ECO of commit adc8414) is the
+latest routed block. The whole sign-off run on it ended in SIGNOFF FAIL with
+27 checks passed: ir stopped with an error because the committed supply
+feed points were those of r16's wider die (one VDD point off its strap), and
+clocks stayed open under its pending row. With the feed points written again
+from r20's grid (commit e9ad46f), a run of ir alone passed. Every other check
+passed, among them slack (setup and hold at every corner and mode),
+electrical, drc, lvs, routing, equiv, gatesim, rtl, mutants, coverage, bench,
+power, goals and faults. What stands between the block and SIGNOFF PASS is
+one clock pin at 122.2 ps of slew at the typical corner (limit 60),
+`u_result_egress.sent`, which the port-register pass hung on an inner tree
+net to bring its skew within budget; no whole run has yet judged the new
+feed points together with the rest. The clock tree's
 skew, insertion and macro lead stay far from the plan's targets
 (check_layout). The A1 layout ECO routes clean on run r16's database with a
 GDS identical to A0 below V1, but its sign-off finds slew and capacitance
@@ -54,20 +53,21 @@ since.
 ## Targets and results
 
 Figures come from run r20 (runs/r20_chain_ends_and_port_registers.rst: flow
-at commit 1aeaf6e on r19's placement of the RTL of 21d3a7c, sign-off items
-and own checks from commit adc8414's checkout) where a row names r20, and
-from run r16 (runs/r16_two_lane_signoff_pass.rst: flow at 0f56a21 on the
-RTL of e27db76) where it names r16. Timing and power figures
+at commit 1aeaf6e on r19's placement of the RTL of 21d3a7c, ECO and final
+stage at adc8414, sign-off and own checks from the checkout of fe4fea2, ir
+alone at e9ad46f) where a row names r20, from run r19
+(runs/r19_leaf_span_and_spares.rst) where it names r19, and from run r16
+(runs/r16_two_lane_signoff_pass.rst) where it names r16. Timing and power figures
 that rest on the fakeram macros use their typical-only views, so they are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at every corner and mode, routed and extracted | 1.0 ns | met in r20's sign-off (slack item, setup); +25.0 ps at SS on the ECO's read; r16's sign-off +38.4 ps func at SS, +139.8 ps TT, +192.7 ps FF, shift +763 ps | r20, r16 |
-| Hold at every corner and mode | 0 | r20: one scan input 0.5 ps short at SS (scan_in[7] to u_calibration_cdc.hold[72]); the ECO of adc8414 reads it met on a copy, not yet judged by the sign-off command | r20 |
+| Setup at every corner and mode, routed and extracted | 1.0 ns | met: +21.9 ps func at SS (res_tready to res_tdata), +128.2 ps TT, +185.9 ps FF; shift +719.6 ps at SS | r20 |
+| Hold at every corner and mode | 0 | met: +0.19 ps at FF (feature tracker), +6.4 ps at TT, +10.1 ps at SS, after the ECO's clock buffer swaps (three feature tables, two capture leaves) and 79 swaps in all | r20 |
 | Hold buffers | about 4,000 budgeted | 3,006 after the tree and 204 at global routing | r20 |
 | Global routing overflow | none | 0 (807,546 um) | r20 |
-| Detailed routing and DRC | clean | r20: 0 router violations, 673,566 um of wire, LVS pass; DRC not run on r20 (r16: clean in 182 of 910 windows) | r20, r16 |
+| Detailed routing and DRC | clean | 0 router violations, 673,566 um of wire; the sign-off's DRC deck (258 rules), routing and LVS pass | r20 |
 | Standard cells | about 51,000 (the lock's ceiling is 102,000) | 62,445 synthesized at two lanes from the RTL of 21d3a7c (63,039 from e27db76 in r16; 76,939 at four lanes) | r19 |
 | Outline | 1.4:1, 46% utilization; die 86,500 to 91,700 um2 | core 342.954 x 245.160 um, die 349.434 x 251.640 um (87,932 um2); 46.07% routed | r20 |
 | Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 22 of 22) | r20 |
@@ -76,12 +76,12 @@ estimates.
 | Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,965 to 1,966 flops on chains 0-6, 452 on chain 7; every chain shifts in simulation of the routed netlist | r20 |
 | Clock slew and port-register skew | 60 ps, 50 ps | slew: one pin at 122.2 ps at TT (u_result_egress.sent, open); port registers within 50 ps in every corner | r20 |
 | Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 140.9 ps skew, insertion 368.5 to 509.4 ps; clk_ahb 87.1 ps skew; 13 of 23 macros do not lead their flops | r20 |
-| Power | | 128.6 mW at the typical corner over the workload run (estimate) | r16 |
-| Static IR drop | 2% per rail, grid designed for 1.5% | 1.24% VDD, 0.97% VSS at the typical corner (estimate), worst at a macro clock buffer on the top row; maps in runs/ir_vdd.png and runs/ir_vss.png | r16 |
-| Lanes | 2 to 4 | 2 (4 also simulated) | r16 bench |
-| Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r16 bench |
-| Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r16 bench |
-| Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r16 bench |
+| Power | | 128.4 mW at the typical corner over the workload run (estimate) | r20 |
+| Static IR drop | 2% per rail, grid designed for 1.5% | 1.34% VDD at clkbuf_leaf_11_clk_core, 0.99% VSS at the typical corner (estimate; ir alone, with the feed points of e9ad46f) | r20 |
+| Lanes | 2 to 4 | 2 (4 also simulated) | r20 bench |
+| Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r20 bench |
+| Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r20 bench |
+| Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r20 bench |
 | A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and one spare tie-low; overflow bit 30 gates and 9 spare flops 15 to 205 um from the register file; 75 nets routed with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 electrical misses (66 pins over the slew limit at SS, worst 0.985 ns) and hold at FF by 1.1 ps | r16 database |
 
 ## What is closed and what is open
@@ -102,10 +102,9 @@ r16 the sign-off command passed lock, size, structure, placement, design,
 grid, equiv, crossings, coverage (99.44% lines, 99.07% branches), bench,
 parasitics, corners, lvs, macros, exceptions, constrained, sdc, power,
 routing, gatesim, rtl, mutants (29 of 30), drc and goals, and every slack,
-electrical and ir item of the design; runs/signoff.csv holds its figures. In
-run r20 it passed lock, size, placement, structure, design, grid, equiv,
-crossings, lvs, electrical, parasitics, corners, coverage, macros, bench,
-exceptions, constrained and sdc before it was stopped. Of the project's own
+electrical and ir item of the design. In run r20, with the ECO of commit
+adc8414, it passed 27 checks (the list above with faults, and without ir,
+which passed in a run of its own), and runs/signoff.csv holds its figures. Of the project's own
 checks on r20, check_floorplan (22 of 22), the four-state reset simulation
 (18 of 18) and the scan shift simulation of the routed netlist (10 of 10)
 pass. CI (`make ci`) passed in a clean clone of commit 765fd18 with an empty
@@ -130,13 +129,8 @@ Open, each with its figure in signoff/pending:
   typical corner in run r20 (limit 60). The port-register pass hung it on an
   inner tree net by a stub of about 17 um to bring its skew within budget,
   and judges arrival only.
-- Hold: run r20's sign-off read one scan input 0.5 ps short at the slow
-  corner. The ECO of commit adc8414 swaps the capture flop's clock buffer and
-  reads hold met on a copy of r20's database; no sign-off run has judged it.
-- Checks not reached on the r20 database: drc, routing, power, ir, gatesim,
-  rtl, mutants, goals and faults (all but faults passed on r16; the faults
-  row of r16 is gone because the clean block now passes the spare register
-  file item).
+- A whole sign-off run with the feed points of commit e9ad46f: not made
+  (ir passed alone with them; the whole run before them stopped on ir).
 - The clock tree against the plan: clk_core skew 140.9 ps and insertion up
   to 509 ps (targets 30 and 300), clk_ahb skew 87.1 ps, and 13 of 23 macros
   not leading their flops, so hold into the macros rests on hold buffers and
