@@ -178,8 +178,14 @@ setup (run r15 printed -1,667 ps, where the sign-off read of the written
 database is the figure that counts). The A1 overflow bit's core-reset rule is
 exact only for a core reset of at least eight `clk_core` cycles, and
 FRAMING_ERROR is still set after a core reset that clears a nonzero count.
-Detailed routing takes 71 to 74 minutes at two lanes, against 61 at four, with
-the denser grid.
+Detailed routing takes 60 to 76 minutes at two lanes, against 61 at four, with
+the denser grid, and peaks near 33 GB, so nothing else large may run beside
+it (run r20's first route was killed for memory). The port-register pass's
+stub for a late register judges arrival and not slew, which gave r20's one
+slow clock pin. A 91-load net read 337 ps of slew at the fast corner in run
+r19 where the placement estimate read about 160 ps; r20's routing of the same
+placement passed. The far-register step of the port-register pass repeats
+the reach loop of its main pass.
 
 ## Tools
 
