@@ -67,7 +67,59 @@ proc leaf_target {net pin} {
   return [expr {$loads < 24 && $span <= 45.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# the nearest distance from a pin to the other pins of a net; with blocked set, a net
+# that reaches a macro is out of reach
+proc reach_of {net pin blocked} {
+  lassign [centre_of $pin] x y
+  set reach 1e12
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $pin} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$blocked && [[$inst getMaster] isBlock]} {
+      return 1e12
+    }
+    lassign [centre_of $iterm] px py
+    set reach [expr {min($reach, abs($px - $x) + abs($py - $y))}]
+  }
+  return $reach
+}
+
+# a clock buffer beside the register, fed from net
+proc own_clock_buffer {pin net master} {
+  set block [ord::get_db_block]
+  set name port_register_buffer_$::port_register_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    error "port_registers: $name exists already"
+  }
+  set clock_net [odb::dbNet_create $block port_register_clock_$::port_register_buffers]
+  $clock_net setSigType CLOCK
+  set box [[$pin getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $clock_net
+  $pin disconnect
+  $pin connect $clock_net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return $buffer
+}
+
+proc remove_clock_buffer {pin buffer net} {
+  set clock_net [[$buffer findITerm Y] getNet]
+  $pin disconnect
+  $pin connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $clock_net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 set port_margin 20.0
+set ::port_register_buffers 0
 set reach_limit [expr {40.0 * $dbu}]
 sta::worst_slack_cmd max
 dict for {clock pins} $registers {
@@ -81,17 +133,10 @@ dict for {clock pins} $registers {
       if {abs($arrival - $mean) <= $port_margin} {
         continue
       }
-      lassign [centre_of $pin] x y
       set best NULL
       set best_score [expr {abs($arrival - $mean) - 10.0}]
       foreach net [branch_nets [$pin getNet]] {
-        set reach 1e12
-        foreach iterm [$net getITerms] {
-          if {$iterm ne $pin} {
-            lassign [centre_of $iterm] px py
-            set reach [expr {min($reach, abs($px - $x) + abs($py - $y))}]
-          }
-        }
+        set reach [reach_of $net $pin 0]
         if {$reach > $reach_limit || ($net ne [$pin getNet] && ![leaf_target $net $pin])} {
           continue
         }
@@ -118,12 +163,22 @@ dict for {clock pins} $registers {
   }
 
   # far registers
-  # A clk_core register still more than 35 ps from the mean (the budget is 50 ps) is
-  # hung on an inner tree net of its branch that passes within 20 um and whose loads
-  # are clocked nearer the mean, skipping one stage. An inner net takes two such
-  # registers at most. A move is undone unless the register comes 5 ps nearer the mean
-  # and every other port register stays within 35 ps or loses at most 3 ps.
+  # A clk_core register still more than 35 ps from the mean (the budget is 50 ps) gets
+  # a clock buffer of its own beside it, fed from an inner tree net of its branch that
+  # passes within 60 um and whose loads are clocked nearest the mean less the buffer's
+  # own 27 ps. Nets that feed clock gates qualify, since one buffer input moves their
+  # gates by a few picoseconds, and macro nets do not. The register's clock pin then sees one short net. In run r20 the
+  # register was hung on the inner net itself by a 17 um stub, and its clock pin read
+  # 122 ps of slew at the typical corner, where the placement estimate had not warned.
+  # An inner net feeds two such buffers at most. The three best-scoring nets are tried
+  # and the try that brings the register nearest the mean is kept, if it brings it 5 ps
+  # nearer, its clock pin stays under 40 ps of slew at the slow corner, and every other
+  # port register stays within 35 ps or loses at most 3 ps.
   set far [expr {$clock eq "clk_core" ? 35.0 : 1e9}]
+  set far_slew 40.0
+  set far_reach [expr {60.0 * $dbu}]
+  set far_buffer 27.0
+  set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set taken {}
   set stubs 0
   foreach pin $pins {
@@ -131,63 +186,52 @@ dict for {clock pins} $registers {
     if {abs($arrival - $mean) <= $far} {
       continue
     }
-    lassign [centre_of $pin] x y
-    set best NULL
-    set best_score [expr {abs($arrival - $mean) - 10.0}]
+    set candidates {}
     foreach net [branch_nets [$pin getNet]] {
       if {$net eq [$pin getNet] || ([dict exists $taken [$net getId]] && [dict get $taken [$net getId]] >= 2)} {
         continue
       }
-      set reach 1e12
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-          set reach 1e12
-          break
-        }
-        lassign [centre_of $iterm] px py
-        set reach [expr {min($reach, abs($px - $x) + abs($py - $y))}]
-      }
-      if {$reach > 20.0 * $dbu} {
+      set reach [reach_of $net $pin 1]
+      if {$reach > $far_reach} {
         continue
       }
-      set score [expr {abs([leaf_arrival $net $pin slow] - $mean) + 0.2 * $reach / $dbu}]
-      if {$score < $best_score} {
-        set best $net
-        set best_score $score
-      }
-    }
-    if {$best eq "NULL"} {
-      continue
+      lappend candidates [list $net [expr {abs([leaf_arrival $net $pin slow] + $far_buffer - $mean) + 0.2 * $reach / $dbu}]]
     }
     set old_net [$pin getNet]
-    $pin disconnect
-    $pin connect $best
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set trial [lmap other $pins {corner_arrival $other slow}]
-    set worse 0
-    foreach other $pins before $arrivals after $trial {
-      if {$other eq $pin} {
-        set worse [expr {$worse || abs($after - $mean) > abs($before - $mean) - 5.0}]
-      } elseif {abs($after - $mean) > $far && abs($after - $mean) > abs($before - $mean) + 3.0} {
-        set worse 1
+    set chosen NULL
+    set chosen_off [expr {abs($arrival - $mean) - 5.0}]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 2] {
+      set net [lindex $candidate 0]
+      set buffer [own_clock_buffer $pin $net $far_master]
+      set trial [lmap other $pins {corner_arrival $other slow}]
+      set after [lindex $trial [lsearch -exact $pins $pin]]
+      set slew [corner_slew $pin slow]
+      set worse [expr {$slew > $far_slew || abs($after - $mean) > $chosen_off}]
+      foreach other $pins before $arrivals later $trial {
+        if {$other ne $pin && abs($later - $mean) > $far && abs($later - $mean) > abs($before - $mean) + 3.0} {
+          set worse 1
+        }
       }
+      puts [format "port_registers: %s tried on a buffer from %s, %.1f ps, %.1f ps of slew%s" \
+        [[$pin getInst] getName] [$net getName] $after $slew [expr {$worse ? "" : ", best so far"}]]
+      if {!$worse} {
+        set chosen $net
+        set chosen_off [expr {abs($after - $mean)}]
+      }
+      remove_clock_buffer $pin $buffer $old_net
     }
-    if {$worse} {
-      $pin disconnect
-      $pin connect $old_net
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
+    if {$chosen eq "NULL"} {
       continue
     }
-    dict incr taken [$best getId]
-    set arrivals $trial
+    own_clock_buffer $pin $chosen $far_master
+    incr ::port_register_buffers
+    dict incr taken [$chosen getId]
+    set arrivals [lmap other $pins {corner_arrival $other slow}]
     incr stubs
   }
   set arrivals [lmap pin $pins {corner_arrival $pin slow}]
   set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
-  puts [format "port_registers: %s, %d registers on inner tree nets, worst %.1f ps off" $clock $stubs $worst]
+  puts [format "port_registers: %s, %d registers on buffers of their own, worst %.1f ps off" $clock $stubs $worst]
 
   foreach pin $pins arrival $arrivals {
     if {abs($arrival - $mean) > $port_margin} {
