@@ -4,6 +4,7 @@
 # detailed router reported 740,000 violations at 20% of its first pass, and with the
 # stored guides untouched nets lost their pins (DRT-0206).
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/netlist_procs.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -73,7 +74,7 @@ proc faster_clock_driver {net label} {
     set buffer [get_cells [[$driver getInst] getName]]
     set master [get_property $buffer ref_name]
     set faster [flavour $master SL]
-    if {![string match BUF* $master] || $faster eq "" || [string match *_SL $master]} {
+    if {![regexp {^(BUF|ICG)} $master] || $faster eq "" || [string match *_SL $master]} {
       continue
     }
     set hold [worst min]
@@ -157,18 +158,30 @@ foreach {pin cells} $misses {
 puts "eco: $swapped cells swapped to RVT for hold"
 
 # register clocks
-# A hold miss that the data path cannot mend, such as a scan input whose only cell is
-# its RVT port buffer, gets a faster flavour of the capture flop's clock buffer, under
-# the same conditions as a macro's.
-set late_cells [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-  get_cells -of_objects [get_property $path endpoint]
+# A hold miss that the data path cannot mend, such as a scan input whose only cells
+# are RVT buffers, gets a faster flavour of the capture flop's clock buffer, under the
+# same conditions as a macro's. Where that is not enough, the buffers and the clock
+# gate above it follow, up to six stages (run r21: a chain head 9.4 ps short at the
+# fast corner behind an SLVT leaf buffer).
+set late_pins [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  get_property $path endpoint
 }]
-foreach cell $late_cells {
+foreach pin $late_pins {
+  set cell [get_cells -of_objects $pin]
   set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  faster_clock_driver [$clock_pin getNet] [get_full_name $cell]
+  set net [$clock_pin getNet]
+  for {set stage 0} {$stage < 6 && $net ne "NULL" && [get_property $pin slack_min] < 0} {incr stage} {
+    faster_clock_driver $net [get_full_name $cell]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
 }
 
 # pins over the slew limit get a faster driver
