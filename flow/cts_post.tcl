@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 source $::env(FLOW_DIR)/scan_restitch.tcl
 source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/fanout_split.tcl
 detailed_placement
 
 # the port budgets count from the mean arrival of the finished tree
