@@ -56,23 +56,39 @@ and those added beside the register file (``spare_regs_<n>``) and beside the
 ``tie_carry`` loads (``spare_carry_<n>``). The register file's nets are found
 by their flop names and, for the read enable, the ``STATUS`` address and the
 write data, by simulating the read-data cones, because synthesis does not keep
-those names. Spares whose pins A0 covered on M2 with other nets are left out.
+those names.
+
+A spare gate is reached on the pads of the A0 VIA12s that tie its inputs low,
+which stay, and on a new VIA12 on its output, so it is left out only when that
+via does not fit clear of the M2 around it. A spare flop is reached at D alone,
+because its QN net keeps its scan wiring and gains a branch, so it is left out
+when other wiring covers D on M2. A0 wiring over the other pins is no obstacle.
 
 The overflow logic is first mapped onto the free spares nearest the register
-file, and that netlist is then placed on the free spares by the half-perimeter
-wire length (HPWL) of its nets. The flops start on the spares nearest the
-register file, each gate in netlist order takes the spare that adds least to
-its nets, and single moves and swaps of equal cells follow while they shorten
-the nets, from this start and from the first mapping. The HPWL of a net beyond
-120 um counts three times, because the slew and capacitance misses come from
-the few long nets. A spare flop's scan load moves with it. The mapping is then made
-again on a fresh copy of the database with the placed spares, so the
-simulation and the rules below apply to the cells that are used. The script
-prints every new net and every A0 net that the change taps with its HPWL and
-a rough load (0.2 fF/um of HPWL and the input pins), the total and the longest
-net. On run r16's database the placement takes the total from 6,446 um to
-3,262 um and the longest net from 342 um to 192 um, and on run r19's from
-5,925 um to 3,144 um and from 284 um to 182 um.
+file, and that netlist is then placed on the free spares. Every driver is given
+a reach of 75 um of wire for each unit of drive strength (x1 is one), about
+three quarters of the length at which an x1 output missed the slew limit at the
+slow corner in the trial on run r20. A new net counts by its half-perimeter
+wire length (HPWL). A new load on an A0 net counts by its distance to the
+nearest pin of that net or of a copy of the same signal through buffers, and
+that copy's A0 wire counts against its own driver's reach. Each um beyond a
+driver's reach costs ten times as much as one within it, because the slew
+misses come from the few nets whose drivers are out of reach. The flops start
+on the spares nearest the register file and each gate in netlist order takes
+the spare that adds least. Annealing with single moves and swaps of equal
+cells, then a descent while they lower the cost, run from this start and from
+the first mapping, and the cheapest result is kept. A group of cells placed far
+off is not brought back by single moves alone, hence the annealing. A spare
+flop's scan load moves with it.
+
+The mapping is then made again on a fresh copy of the database with the placed
+spares, so the simulation and the rules below apply to the cells that are
+used. Each new load on an A0 net then joins the copy of that signal, through
+buffers, whose pins lie nearest, so that a weak A0 driver such as a register's
+QN takes no long branch. Port nets are never tapped, because a new load there
+would meet the port with no buffer between. The script prints every new net and
+every A0 net that the change taps with its HPWL and a rough load (0.2 fF/um of
+HPWL and the input pins), the total and the longest net.
 
 The overflow logic takes 30 spare gates and 9 spare flops on the two-lane
 database.

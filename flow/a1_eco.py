@@ -2,12 +2,14 @@
 """Make the A1 netlist changes on the A0 database with spare cells only."""
 
 import argparse
+import bisect
 import collections
 import contextlib
 import glob
 import gzip
 import io
 import itertools
+import math
 import os
 import random
 import re
@@ -31,8 +33,16 @@ M2_SPACING = 18
 M2_CORNER_SPACING = 20
 M2_END_SPACING = 31
 
-# long new net in the spare placement, um of HPWL
-LONG_NET = 120
+# Wire that a driver of strength one takes within the slew limit at the slow corner, in
+# um. A1 on run r20 missed the limit from about 100 um on x1 outputs, so this keeps a margin.
+REACH = 75
+# cost of each um beyond a driver's reach in the spare placement, against one um of wire
+BEYOND_REACH = 10
+# annealing of the spare placement: moves, and the temperature at the start and end in um
+ANNEAL_MOVES = 200000
+ANNEAL_TEMPERATURE = (30, 0.3)
+
+BUFFER = re.compile(r"^(BUF|HB)")
 
 # STATUS is word address 1 of the register map
 STATUS_WORD = 1
@@ -151,12 +161,13 @@ def foreign_shapes(block, areas, bin_size=10000):
     return found
 
 
-def pins_clear(inst, shapes, margin=40):
-    """Whether no other net has M2 wire or via over any signal pin of a cell."""
+def pins_clear(inst, shapes, pins=None, margin=40):
+    """Whether no other net has M2 wire or via over the signal pins of a cell, or over the
+    named ones."""
     own = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
     blockers = [rect for name, rect in shapes if name not in own]
     for iterm in inst.getITerms():
-        if iterm.getSigType() != "SIGNAL":
+        if iterm.getSigType() != "SIGNAL" or (pins is not None and iterm.getMTerm().getName() not in pins):
             continue
         box = iterm.getBBox()
         keep = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
@@ -208,6 +219,23 @@ def m2_slack(pad, other):
     return max(dx, dy) - M2_CORNER_SPACING
 
 
+def via_site(iterm, blockers, via12, tracks):
+    """The VIA12 whose M1 part lies inside a pin, on the M2 track farthest from the blockers,
+    as its clearance, place and M2 pad, or None where no track crosses the pin."""
+    best = None
+    for rect in pin_rects(iterm, "M1"):
+        x = (rect[0] + rect[2]) // 2
+        for y in tracks[bisect.bisect_left(tracks, rect[1] - 1000):bisect.bisect_right(tracks, rect[3] + 1000)]:
+            box = via_box(via12, x, y, "M1")
+            if not contains(rect, box):
+                continue
+            pad = via_box(via12, x, y, "M2")
+            clearance = min([m2_slack(pad, blocker) for blocker in blockers] + [10 ** 6])
+            if best is None or clearance > best[0]:
+                best = (clearance, x, y, pad)
+    return best
+
+
 def pin_name(iterm):
     return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
 
@@ -222,6 +250,52 @@ def hpwl(points):
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def strength(inst):
+    """Drive strength from the cell name, x1 being one."""
+    found = re.search(r"x(p?)(\d+)f?$", base_name(inst))
+    if found is None:
+        return 1.0
+    return float(("0." if found.group(1) else "") + found.group(2))
+
+
+def reach(net, dbu):
+    """Wire that the net's driver takes within the slew limit, in database units."""
+    driver = driver_of(net)
+    if driver is None:
+        return 10 * REACH * dbu
+    return REACH * dbu * strength(driver.getInst())
+
+
+def copies(net):
+    """Nets that carry the same signal as the net through buffers, the net itself first.
+    Port nets are left out, because a new load there would meet the port with no buffer."""
+    root = net
+    while True:
+        driver = driver_of(root)
+        if driver is None or not BUFFER.match(base_name(driver.getInst())):
+            break
+        above = driver.getInst().findITerm("A").getNet()
+        if above is None or above.getBTerms() or above.isSpecial():
+            break
+        root = above
+    found = [net]
+    stack = [root]
+    while stack:
+        current = stack.pop()
+        if current.getName() != net.getName():
+            found.append(current)
+        for iterm in current.getITerms():
+            if iterm.isInputSignal() and BUFFER.match(base_name(iterm.getInst())):
+                below = output_net(iterm.getInst())
+                if below is not None and not below.getBTerms() and not below.isSpecial():
+                    stack.append(below)
+    return found
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
 def change_nets(cells):
@@ -258,12 +332,16 @@ def report_nets(change, cells, capacitance, dbu):
           f"longest {longest} {lengths[longest]:.1f} um")
 
 
-def place_spares(cells, pools, gained, long_net):
-    """Spare cells for the mapped cells, in the same order, by least total HPWL of their nets.
-    The flops start on the spares nearest the register file, the gates are placed one by one
-    in netlist order, and then single moves and swaps are taken while they shorten the nets,
-    from there and from the nearest spares.
-    Returns the spares and the total HPWL of the nearest and of the placed spares."""
+def place_spares(cells, pools, gained, taps, reaches, dbu):
+    """Spare cells for the mapped cells, in the same order, by least wire with each driver
+    held to its reach. A new net counts by its HPWL. A load on an A0 net counts by its
+    distance to the nearest pin of that net or of a buffered copy of it (taps), and the
+    copy's reach holds its A0 wire and its new branches together.
+    The flops start on the spares nearest the register file and the gates are placed one by
+    one in netlist order. From there and from the nearest spares, single moves and swaps
+    are then made by annealing and taken while they lower the cost, because a group of
+    cells placed far off is not brought back one cell at a time.
+    Returns the spares and the total wire of the nearest and of the placed spares."""
     index = {inst.getName(): number for number, inst in enumerate(cells)}
     pins = {}
 
@@ -285,7 +363,12 @@ def place_spares(cells, pools, gained, long_net):
         return scan_loads[inst.getName()]
 
     nets = []
+    tapped = collections.defaultdict(list)
     for net in change_nets(cells):
+        if net.getName() in taps:
+            tapped[taps[net.getName()][0]] += [(index[iterm.getInst().getName()], iterm.getMTerm().getName())
+                                              for iterm in net.getITerms() if iterm.getInst().getName() in index]
+            continue
         carrier = next((index[iterm.getInst().getName()] for iterm in net.getITerms()
                         if iterm.getMTerm().getName() == "QN" and iterm.getInst().getName() in index), None)
         fixed = [centre(bterm.getBBox()) for bterm in net.getBTerms()] if carrier is None else []
@@ -298,26 +381,53 @@ def place_spares(cells, pools, gained, long_net):
                 fixed.append(centre(iterm.getBBox()))
             else:
                 movable.append((number, iterm.getMTerm().getName()))
-        nets.append((fixed, movable, carrier))
+        nets.append((movable, (fixed, carrier, reaches[net.getName()]), None))
+    groups = {taps[name][0]: taps[name][1] for name in taps}
+    for key in sorted(tapped):
+        nets.append((tapped[key], None, groups[key]))
     touching = collections.defaultdict(list)
-    for number, (fixed, movable, carrier) in enumerate(nets):
+    for number, (movable, new, group) in enumerate(nets):
         for cell, pin in movable:
             touching[cell].append(number)
 
     def length(net, placed):
-        fixed, movable, carrier = net
-        points = list(fixed) + [point(placed[cell], pin) for cell, pin in movable if cell in placed]
-        if carrier is not None and carrier in placed:
-            points += carried(placed[carrier])
-        return hpwl(points)
+        """Wire of a net and the part of it beyond the reach of its drivers."""
+        movable, new, group = net
+        if new is not None:
+            fixed, carrier, limit = new
+            points = list(fixed) + [point(placed[cell], pin) for cell, pin in movable if cell in placed]
+            if carrier is not None and carrier in placed:
+                points += carried(placed[carrier])
+            span = hpwl(points)
+            return span, max(0, span - limit)
+        added = [0] * len(group)
+        for cell, pin in movable:
+            if cell not in placed:
+                continue
+            load = point(placed[cell], pin)
+            distance, nearest = min((min(manhattan(load, other) for other in points), number)
+                                    for number, (points, wire, limit) in enumerate(group))
+            added[nearest] += distance
+        beyond = sum(max(0, wire + extra - limit) for (points, wire, limit), extra in zip(group, added) if extra)
+        return sum(added), beyond
 
-    # The slew and capacitance misses come from the few long nets rather than from the
-    # total, so the length of a net beyond long_net counts three times.
+    # The slew misses come from the few nets whose drivers are out of reach, rather than
+    # from the total, so wire beyond a driver's reach costs many times more.
     def cost(numbers, placed):
-        return sum(span + 2 * max(0, span - long_net) for span in (length(nets[number], placed) for number in set(numbers)))
+        return sum(span + BEYOND_REACH * beyond for span, beyond in (length(nets[number], placed) for number in set(numbers)))
 
     def total(placed):
-        return sum(length(net, placed) for net in nets)
+        return sum(length(net, placed)[0] for net in nets)
+
+    # one cell onto a candidate spare, swapped with the cell there, and the nets touched
+    def move(placed, number, candidate, other):
+        trial = dict(placed)
+        trial[number] = candidate
+        affected = list(touching[number])
+        if other is not None:
+            trial[other] = placed[number]
+            affected += touching[other]
+        return trial, affected
 
     def descend(placed):
         improved = True
@@ -330,12 +440,7 @@ def place_spares(cells, pools, gained, long_net):
                     other = owner.get(candidate.getName())
                     if other == number:
                         continue
-                    trial = dict(placed)
-                    trial[number] = candidate
-                    affected = list(touching[number])
-                    if other is not None:
-                        trial[other] = placed[number]
-                        affected += touching[other]
+                    trial, affected = move(placed, number, candidate, other)
                     gain = cost(affected, placed) - cost(affected, trial)
                     if gain > best[0]:
                         best = (gain, trial)
@@ -353,8 +458,29 @@ def place_spares(cells, pools, gained, long_net):
         choices = [candidate for candidate in pools[number] if candidate.getName() not in taken]
         placed[number] = min(choices, key=lambda candidate: cost(touching[number], {**placed, number: candidate}))
 
-    # the search is local, so it also starts from the nearest spares
-    placed = min(descend(placed), descend(nearest), key=lambda trial: cost(range(len(nets)), trial))
+    def anneal(placed, seed):
+        rng = random.Random(seed)
+        owner = {inst.getName(): number for number, inst in placed.items()}
+        first, last = (temperature * dbu for temperature in ANNEAL_TEMPERATURE)
+        for step in range(ANNEAL_MOVES):
+            temperature = first * (last / first) ** (step / ANNEAL_MOVES)
+            number = rng.randrange(len(cells))
+            candidate = rng.choice(pools[number])
+            other = owner.get(candidate.getName())
+            if other == number:
+                continue
+            trial, affected = move(placed, number, candidate, other)
+            rise = cost(affected, trial) - cost(affected, placed)
+            if rise <= 0 or rng.random() < math.exp(-rise / temperature):
+                owner.pop(placed[number].getName())
+                if other is not None:
+                    owner[placed[number].getName()] = other
+                owner[candidate.getName()] = number
+                placed = trial
+        return descend(placed)
+
+    starts = [descend(placed), descend(nearest), anneal(placed, 1), anneal(nearest, 2)]
+    placed = min(starts, key=lambda trial: cost(range(len(nets)), trial))
     return [placed[number].getName() for number in range(len(cells))], total(nearest), total(placed)
 
 
@@ -431,13 +557,19 @@ def map_changes(args, functions, capacitance, placement=None):
     lost = collections.defaultdict(list)
 
     # spare cells and tie nets are dont_touch, which also bars their pins from edits
-    def connect(iterm, net):
+    # A load that the change moves on from the net it was given is no loss of that net.
+    def connect(iterm, net, moved=False):
         old = iterm.getNet()
         inst = iterm.getInst()
         held = [item for item in (old, net, inst) if item is not None and item.isDoNotTouch()]
         for item in held:
             item.setDoNotTouch(False)
-        if old is not None:
+        if old is not None and moved:
+            gained[old.getName()] = [other for other in gained[old.getName()] if pin_name(other) != pin_name(iterm)]
+            if not gained[old.getName()] and old.getName() not in lost:
+                changed.discard(old.getName())
+            iterm.disconnect()
+        elif old is not None:
             changed.add(old.getName())
             lost[old.getName()].append(iterm)
             iterm.disconnect()
@@ -474,22 +606,57 @@ def map_changes(args, functions, capacitance, placement=None):
                 free[kind].append(inst)
 
     # A0 routed other nets over the pins of unused spares, and with those wires held the
-    # router cannot always reach such a pin, so only spares with clear pins are used.
+    # router cannot always reach such a pin. A flop is reached at D alone, because its QN
+    # net keeps its scan wiring and gains a branch, so it is used when D is clear.
     areas = {}
     for prefix, members in groups.items():
         boxes = [inst.getBBox() for inst in members]
         areas[prefix] = (min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
                          max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
     shapes = foreign_shapes(block, areas)
+    via12 = db.getTech().findVia("VIA12")
+    tracks = sorted(block.findTrackGrid(db.getTech().findLayer("M2")).getGridY())
+    low_vias = {prefix: [(via_box(via, x, y, "M1"), via_box(via, x, y, "M2")) for via, x, y in lower_vias(low.getWire())]
+                if low.getWire() else [] for prefix, low in low_nets.items()}
+
+    def group_blockers(inst, prefix, pads):
+        """M2 that a new VIA12 pad on a spare keeps clear of: the wiring of other nets than
+        the group's tie-low net, which is routed again, the pads given, and the M2 pins of
+        the group."""
+        blockers = [rect for name, rect in shapes.get(prefix, []) if name != f"{prefix}_low"] + pads
+        for member in groups[prefix]:
+            blockers += [rect for iterm in member.getITerms()
+                         if member != inst or iterm.isInputSignal() for rect in pin_rects(iterm, "M2")]
+        return blockers
+
+    # A gate is reached on the pads of the A0 VIA12s that tie its inputs, which stay, and on
+    # a new VIA12 on its output. It is left out when that via does not fit.
+    def gate_usable(inst, prefix):
+        pads = []
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal() or pin_rects(iterm, "M2"):
+                continue
+            vias = [pad for box, pad in low_vias[prefix] if any(touches(box, rect) for rect in pin_rects(iterm, "M1"))]
+            if not vias:
+                return False
+            pads += vias
+        output = next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
+        site = via_site(output, group_blockers(inst, prefix, pads), via12, tracks)
+        return site is not None and site[0] >= 0
+
     blocked = []
     for kind in free:
         for inst in list(free[kind]):
             prefix = SPARE_GROUP.match(inst.getName()).group(1)
-            if not pins_clear(inst, shapes.get(prefix, [])):
+            if kind == "SDFH":
+                usable = pins_clear(inst, shapes.get(prefix, []), ("D",))
+            else:
+                usable = gate_usable(inst, prefix)
+            if not usable:
                 free[kind].remove(inst)
                 blocked.append(inst.getName())
     print("a1_eco: %d spare groups, free %s" % (len(groups), ", ".join(f"{len(cells)} {kind}" for kind, cells in sorted(free.items()))))
-    print(f"a1_eco: {len(blocked)} spare cells left out, their pins covered on M2 by other nets")
+    print(f"a1_eco: {len(blocked)} spare cells left out, a flop's D covered on M2 by other nets or no VIA12 fitting on a gate's output")
 
     def location(inst):
         box = inst.getBBox()
@@ -836,6 +1003,30 @@ def map_changes(args, functions, capacitance, placement=None):
         gate("OAI21", "read_data1", A1=read_data_n, A2="overflow_next_n", B="old_read_data1_n")
     connect(data, nets["read_data1"])
 
+    # A new load on an A0 net joins the buffered copy of that signal whose pins lie
+    # nearest, so that a weak A0 driver takes no long branch.
+    spares = {inst.getName() for inst in used[change]}
+
+    def tapped(net):
+        driver = driver_of(net)
+        return (net.getName() in original and net.getName() not in lost and driver is not None
+                and driver.getInst().getName() not in spares)
+
+    def copy_pins(net):
+        return [centre(iterm.getBBox()) for iterm in net.getITerms() if iterm.getInst().getName() not in spares]
+
+    for name in sorted(gained):
+        net = block.findNet(name)
+        if not tapped(net):
+            continue
+        group = copies(net)
+        for iterm in [item for item in gained[name] if item.getInst().getName() in spares]:
+            load = centre(iterm.getBBox())
+            nearest = min(group, key=lambda copy: min(manhattan(load, other) for other in copy_pins(copy)))
+            if nearest.getName() != name:
+                connect(iterm, nearest, moved=True)
+                print(f"a1_eco: {pin_name(iterm)} taps {nearest.getName()}, a buffered copy of {name}")
+
     # the mapped gates against the patched register equations, by simulation
     simulator = Simulator(functions, vectors, width)
     old_value = simulator.value(old_data)
@@ -905,7 +1096,17 @@ def map_changes(args, functions, capacitance, placement=None):
             pools.append([cell for cell in free[kind] + used[change] if re.sub(r"x\w+$", "", base_name(cell)) == kind
                           and flop_clock.get(cell.getName()) == flop_clock.get(inst.getName())])
         names = {name: {pin_name(iterm) for iterm in iterms} for name, iterms in gained.items()}
-        placed, start, end = place_spares(used[change], pools, names, LONG_NET * dbu)
+        taps = {}
+        reaches = {}
+        for net in change_nets(used[change]):
+            if not tapped(net):
+                reaches[net.getName()] = reach(net, dbu)
+                continue
+            group = copies(net)
+            taps[net.getName()] = (min(copy.getName() for copy in group),
+                                   [(copy_pins(copy), copy.getWire().getLength() if copy.getWire() else hpwl(copy_pins(copy)),
+                                     reach(copy, dbu)) for copy in group])
+        placed, start, end = place_spares(used[change], pools, names, taps, reaches, dbu)
         odb.dbDatabase.destroy(db)
         return placed, start / dbu, end / dbu
 
@@ -938,9 +1139,6 @@ def map_changes(args, functions, capacitance, placement=None):
 
     reached = [iterm for name in rerouted for iterm in block.findNet(name).getITerms()]
     reached += [iterm for name in kept for iterm in gained[name]]
-    via12 = db.getTech().findVia("VIA12")
-    m2 = db.getTech().findLayer("M2")
-    tracks = sorted(block.findTrackGrid(m2).getGridY())
     placed = [via_box(via, x, y, "M2") for iterm in reached for via, x, y in a0_vias.get(pin_name(iterm), ())]
     pin_vias = []
     new_vias = []
@@ -956,23 +1154,7 @@ def map_changes(args, functions, capacitance, placement=None):
         if prefix is None:
             fail(f"{pin_name(iterm)} has no VIA12 in A0 and is not on a spare cell")
         # the group's tie-low net loses this cell's inputs, so it is routed again around the new via
-        blockers = [rect for name, rect in shapes.get(prefix.group(1), []) if name != f"{prefix.group(1)}_low"] + placed
-        blockers += [rect for other in iterm.getInst().getITerms() if other.getMTerm() != iterm.getMTerm()
-                     for rect in pin_rects(other, "M2")]
-        for neighbour in groups[prefix.group(1)]:
-            if neighbour != iterm.getInst():
-                blockers += [rect for other in neighbour.getITerms() for rect in pin_rects(other, "M2")]
-        best = None
-        for rect in pin_rects(iterm, "M1"):
-            x = (rect[0] + rect[2]) // 2
-            for y in tracks:
-                box = via_box(via12, x, y, "M1")
-                if not contains(rect, box):
-                    continue
-                pad = via_box(via12, x, y, "M2")
-                clearance = min([m2_slack(pad, blocker) for blocker in blockers] + [10 ** 6])
-                if best is None or clearance > best[0]:
-                    best = (clearance, x, y, pad)
+        best = via_site(iterm, group_blockers(iterm.getInst(), prefix.group(1), placed), via12, tracks)
         if best is None or best[0] < 0:
             fail(f"no VIA12 fits inside {pin_name(iterm)} clear of other M2 wiring")
         placed.append(best[3])

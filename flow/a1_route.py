@@ -60,17 +60,25 @@ class Area:
         near = {area for key in self.keys(box) for area in self.bins.get(key, ()) if overlaps(area, box)}
         return covered(box, near)
 
+    def clip(self, box):
+        """The parts of a box inside the area, one for each area box that it overlaps."""
+        near = {area for key in self.keys(box) for area in self.bins.get(key, ()) if overlaps(area, box)}
+        return [(max(box[0], area[0]), max(box[1], area[1]), min(box[2], area[2]), min(box[3], area[3])) for area in near]
+
 
 # layers that cells draw on, held only beside the routes on M2 and M3
 CELL_LAYERS = ("M1", "V1", "M2")
 
 
 class LayerArea:
-    """Global routes with a margin. Cells and the layers that they draw on are seen only
-    beside the routes on M2 and M3, every other layer beside any route."""
+    """Global routes with a margin, inside the area where other nets are held. Cells and
+    the layers that they draw on are seen only beside the routes on M2 and M3, every other
+    layer beside any route."""
 
-    def __init__(self, routes, margin):
-        grown = [(layer, (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)) for layer, box in routes]
+    def __init__(self, routes, margin, held):
+        grown = [(layer, part) for layer, box in routes
+                 for part in held.clip((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
+                 if part[0] < part[2] and part[1] < part[3]]
         self.boxes = {"everywhere": [box for layer, box in grown],
                       "cells": [box for layer, box in grown if layer.getRoutingLevel() <= 3]}
         self.everywhere = Area(self.boxes["everywhere"])
@@ -257,6 +265,17 @@ def shapes(wire):
     return found
 
 
+def gap(box, other):
+    return max(0, other[0] - box[2], box[0] - other[2]) + max(0, other[1] - box[3], box[1] - other[3])
+
+
+def nearest_point(rect, box):
+    """The point of a rectangle nearest to a box."""
+    x = rect[2] if rect[2] < box[0] else rect[0] if rect[0] > box[2] else max(rect[0], box[0])
+    y = rect[3] if rect[3] < box[1] else rect[1] if rect[1] > box[3] else max(rect[1], box[1])
+    return x, y
+
+
 def touches(rect, box):
     return rect.xMin() <= box[2] and rect.xMax() >= box[0] and rect.yMin() <= box[3] and rect.yMax() >= box[1]
 
@@ -331,32 +350,41 @@ def main():
     block = design.getBlock()
     db_tech = block.getDb().getTech()
 
-    # routing area: the pins that the routed nets connect, with a margin
+    # Routing area: the pins that the routed nets connect, with a margin. The area of a
+    # net that keeps its wiring also takes in the nearest point of that wiring.
     boxes = []
     for name in sorted(rerouted | set(gained)):
         net = block.findNet(name)
         pins = [box for iterm in net.getITerms() for box in [iterm.getBBox()]
                 if name in rerouted or f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" in gained[name]]
-        if pins:
-            boxes.append((min(box.xMin() for box in pins) - MARGIN, min(box.yMin() for box in pins) - MARGIN,
-                          max(box.xMax() for box in pins) + MARGIN, max(box.yMax() for box in pins) + MARGIN))
-    area = Area(boxes)
-    print(f"a1_route: {hold(block, rerouted | set(gained), area)} nets held as special wiring")
-    print(f"a1_route: {prune(block, area)} cells more than {MARGIN / block.getDbUnitsPerMicron():.0f} um "
+        if not pins:
+            continue
+        span = (min(box.xMin() for box in pins), min(box.yMin() for box in pins),
+                max(box.xMax() for box in pins), max(box.yMax() for box in pins))
+        wiring = [box for layer, box in shapes(net.getWire()) if layer.getRoutingLevel() >= 2] if name not in rerouted else []
+        if wiring:
+            x, y = nearest_point(min(wiring, key=lambda box: gap(span, box)), span)
+            span = (min(span[0], x), min(span[1], y), max(span[2], x), max(span[3], y))
+        boxes.append((span[0] - MARGIN, span[1] - MARGIN, span[2] + MARGIN, span[3] + MARGIN))
+    held = Area(boxes)
+    print(f"a1_route: {hold(block, rerouted | set(gained), held)} nets held as special wiring")
+    print(f"a1_route: {prune(block, held)} cells more than {MARGIN / block.getDbUnitsPerMicron():.0f} um "
           "from the routed pins left out")
 
     # A net that keeps its wiring is routed from that wiring, which becomes a pin of the
-    # net on M2 and above, to its new loads. Its cuts stay as obstructions.
+    # net on M2 and above, to its new loads. Its cuts stay as obstructions. The pin is
+    # cut to the routing area, because other nets are held only there and the router
+    # would otherwise join the far end of a long wire across them.
     for index, name in enumerate(sorted(gained)):
         net = block.findNet(name)
         boxes = []
         for layer, box in shapes(net.getWire()):
-            if not area.touches(box):
+            if not held.touches(box):
                 continue
             if layer.getType() == "CUT":
                 odb.dbObstruction.create(block, layer, *box)
             elif layer.getRoutingLevel() >= 2:
-                boxes.append((layer, box))
+                boxes += [(layer, part) for part in held.clip(box) if part[0] < part[2] and part[1] < part[3]]
         if not boxes:
             fail(f"{name} has no wiring within the routing area of its new loads")
         pin(block, net, f"a1_wiring_{index}", boxes)
@@ -424,7 +452,7 @@ def main():
               for net in routed for guide in net.getGuides() for box in [guide.getBox()]]
     if not routes:
         fail("global routing left no guides")
-    area = LayerArea(routes, GUIDE_MARGIN)
+    area = LayerArea(routes, GUIDE_MARGIN, held)
     print(f"a1_route: {prune(block, area)} cells more than {GUIDE_MARGIN / block.getDbUnitsPerMicron():.0f} um "
           "from the global routes on M2 and M3 left out")
 
