@@ -118,8 +118,15 @@ global routes on M2 and M3, which holds the detailed router near 8.4 GB at
 four threads. The detailed router leaves its guides where that is cheaper, for
 example onto M2 under a net guided on M4 alone, where the cells were left out.
 Every layer from M2 to M7 is therefore blocked outside its own part of the
-area before detailed routing. The script still fails if a new wire leaves the
-area that the router saw on its layer.
+area before detailed routing, and a global route counts only inside the 15 um
+area, where the other nets are held. The script still fails if a new wire
+leaves the area that the router saw on its layer.
+
+The area of an A0 net that only gains loads takes in the point of its wiring
+nearest to the new loads, and that wiring becomes a pin only inside the area.
+A long wire of such a net otherwise reaches out of the area, and the router
+joined its far end across nets that were not held (three shorts in the trial
+on run r20).
 
 The layout below V1 must not change, and two rules keep M1 as A0 drew it. An
 A0 net that only gains loads keeps its wiring, which becomes a pin of the net

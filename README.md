@@ -33,12 +33,11 @@ one clock pin at 122.2 ps of slew at the typical corner (limit 60),
 net to bring its skew within budget; no whole run has yet judged the new
 feed points together with the rest. The clock tree's
 skew, insertion and macro lead stay far from the plan's targets
-(check_layout). The A1 layout ECO routes clean on run r16's database with a
-GDS identical to A0 below V1, but its sign-off finds slew and capacitance
-misses on the long nets to distant spares. On r20's database it also routes
-clean with the base layers identical, frozen and lvs pass, and electrical
-finds 24 pins over the slew limit at the slow corner (worst 515 ps) and no
-capacitance miss. Neither stepping is signed off and release 1.0 is not made.
+(check_layout). On run r20's database the A1 layout ECO routes 1,740 um of
+new wire clean with a GDS identical to A0 below V1, and the A1 items frozen,
+lvs and electrical pass (runs/r20_a1_electrical.rst); the rest of the A1
+configuration has not been run on that layout. Neither stepping is signed off
+and release 1.0 is not made.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -82,7 +81,7 @@ estimates.
 | Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r20 bench |
 | Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r20 bench |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r20 bench |
-| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and one spare tie-low; overflow bit 30 gates and 9 spare flops 15 to 205 um from the register file; 75 nets routed with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 electrical misses (66 pins over the slew limit at SS, worst 0.985 ns) and hold at FF by 1.1 ps | r16 database |
+| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops 16 to 165 um from the register file; 72 nets routed (1,740 um) with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 frozen, lvs and electrical pass (worst slew 320 ps at SS on an A0 pin, no new net near it) | r20 database |
 
 ## What is closed and what is open
 
@@ -135,27 +134,15 @@ Open, each with its figure in signoff/pending:
   to 509 ps (targets 30 and 300), clk_ahb skew 87.1 ps, and 13 of 23 macros
   not leading their flops, so hold into the macros rests on hold buffers and
   on the ECO's clock buffer swaps (three feature tables in r20).
-- Spares for A1: 4 groups with both flops on clk_ahb lie within 25 um of the
-  register file, but only a few of their flops are usable (pins under A0 M2
-  wiring), and the A1 mapping takes the rest 55 to 197 um away on r19's
-  database.
-- A1 layout on run r16's database: the overflow change reached spare gates
-  and flops up to 205 um from the register file, so its nets were long. At
-  the slow corner 66 pins exceeded the slew limit of 320 ps (worst 985 ps at
-  spare_0_5_nor2x1/B) and 5 outputs their capacitance limit (worst 66.8 fF
-  on spare_7_7_flop1/QN against 46.1 fF), A0 nets that gain a branch
-  included, and hold at the fast corner missed by 1.1 ps where new wiring
-  beside a clock trunk delayed a capture clock by 1.5 ps. The spare choice by
-  wire length of commit 63b7638 halves the new nets' length (3,262 against
-  6,656 um on r16, no net estimated over 40 fF on r19). On run r20's
-  database `make a1-layout` routes 3,112 um of new wire with no violation,
-  the GDS is identical to A0 below V1, and the sign-off items frozen and lvs
-  pass. Electrical still fails on slew at the slow corner: 24 pins over 320 ps
-  (worst 515 ps at spare_7_6_nor2x1/A on `ahb_reset`, 218 um from
-  `u_ahb_reset_sync.stage2`, then 408 ps on `_000705_` from
-  `u_status_cdc.dst_valid`, 168 um), 8 pins at the typical corner, and no
-  capacitance miss. No whole A1 sign-off run has been made, and release 1.0
-  is not made.
+- The A1 stepping has no whole sign-off run. On run r20's database
+  `make a1-layout` uses all but 5 spare cells (a gate is reached on its kept
+  tie-low VIA12s and a new VIA12 on its output, a flop at D), joins each new
+  load on an A0 net to the nearest buffered copy of its signal, and places the
+  spares against each driver's reach. Frozen, lvs and electrical then pass;
+  setup, hold, clocks and the other A1 items have not been judged on that
+  layout (run r16's A1 layout missed hold at the fast corner by 1.1 ps where
+  new wiring ran beside a clock trunk). The overflow change still uses 30 of
+  its 30 gates.
 - The ECO stage cannot add cells yet: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
