@@ -81,6 +81,15 @@ the first mapping, and the cheapest result is kept. A group of cells placed far
 off is not brought back by single moves alone, hence the annealing. A spare
 flop's scan load moves with it.
 
+A spare flop whose D is one gate from a register misses hold at the fast
+corner when its clock comes much later than that register's. The script
+therefore measures the early clock arrival of every register at the fast
+corner on the A0 database with its SPEF (``6_final.spef`` beside it), as
+``check_layout`` does, and each ps by which a capture clock comes more than
+30 ps after its launch clock costs as much as 50 um of wire. On run r20 two
+copy flops on ``spare_regs_0``, clocked 50 ps after the status snapshot,
+missed hold by 5.2 and 2.2 ps, and copy flops at 29 ps met it by 13 ps.
+
 The mapping is then made again on a fresh copy of the database with the placed
 spares, so the simulation and the rules below apply to the cells that are
 used. Each new load on an A0 net then joins the copy of that signal, through

@@ -18,6 +18,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_layout  # noqa: E402
 from wire_shapes import wire_shapes  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fakeram)")
@@ -43,6 +44,14 @@ ANNEAL_MOVES = 200000
 ANNEAL_TEMPERATURE = (30, 0.3)
 
 BUFFER = re.compile(r"^(BUF|HB)")
+
+# A spare flop whose D is one gate from a register is held to a capture clock at most
+# HOLD_ROOM ps later than the launch clock, by early arrivals at the fast corner without
+# derates. A1 on run r20 missed hold by 5 ps at 50 ps and met it by 13 ps at 29 ps. Each
+# ps beyond costs as much as HOLD_COST um of wire.
+HOLD_ROOM = 30
+HOLD_COST = 50
+HOLD_SDC = "constraints/stereo_tracker_func.sdc"
 
 # STATUS is word address 1 of the register map
 STATUS_WORD = 1
@@ -332,11 +341,13 @@ def report_nets(change, cells, capacitance, dbu):
           f"longest {longest} {lengths[longest]:.1f} um")
 
 
-def place_spares(cells, pools, gained, taps, reaches, dbu):
+def place_spares(cells, pools, gained, taps, reaches, holds, arrivals, dbu):
     """Spare cells for the mapped cells, in the same order, by least wire with each driver
     held to its reach. A new net counts by its HPWL. A load on an A0 net counts by its
     distance to the nearest pin of that net or of a buffered copy of it (taps), and the
-    copy's reach holds its A0 wire and its new branches together.
+    copy's reach holds its A0 wire and its new branches together. A flop one gate from a
+    register (holds) keeps its capture clock within HOLD_ROOM of that register's clock
+    (arrivals, ps at the fast corner).
     The flops start on the spares nearest the register file and the gates are placed one by
     one in netlist order. From there and from the nearest spares, single moves and swaps
     are then made by annealing and taken while they lower the cost, because a group of
@@ -381,18 +392,36 @@ def place_spares(cells, pools, gained, taps, reaches, dbu):
                 fixed.append(centre(iterm.getBBox()))
             else:
                 movable.append((number, iterm.getMTerm().getName()))
-        nets.append((movable, (fixed, carrier, reaches[net.getName()]), None))
+        nets.append((movable, (fixed, carrier, reaches[net.getName()]), None, None))
     groups = {taps[name][0]: taps[name][1] for name in taps}
     for key in sorted(tapped):
-        nets.append((tapped[key], None, groups[key]))
+        nets.append((tapped[key], None, groups[key], None))
+    for flop, launches, sources in holds:
+        nets.append(([(cell, "CLK") for cell in [flop] + sources], None, None, (flop, launches, sources)))
     touching = collections.defaultdict(list)
-    for number, (movable, new, group) in enumerate(nets):
+    for number, (movable, new, group, hold) in enumerate(nets):
         for cell, pin in movable:
             touching[cell].append(number)
 
+    def skew(hold, placed):
+        """How much later the capture clock of a flop comes than its earliest launch, in ps."""
+        flop, launches, sources = hold
+        capture = arrivals.get(placed[flop].getName()) if flop in placed else None
+        launches = list(launches) + [arrivals[placed[cell].getName()] for cell in sources
+                                     if cell in placed and placed[cell].getName() in arrivals]
+        if capture is None or not launches:
+            return 0
+        return capture - min(launches)
+
+    def late(hold, placed):
+        return max(0, skew(hold, placed) - HOLD_ROOM)
+
     def length(net, placed):
-        """Wire of a net and the part of it beyond the reach of its drivers."""
-        movable, new, group = net
+        """Wire of a net and the part of it beyond the reach of its drivers. A hold entry
+        has no wire, and its lateness counts as HOLD_COST um beyond reach for each ps."""
+        movable, new, group, hold = net
+        if hold is not None:
+            return 0, late(hold, placed) * HOLD_COST * dbu / BEYOND_REACH
         if new is not None:
             fixed, carrier, limit = new
             points = list(fixed) + [point(placed[cell], pin) for cell, pin in movable if cell in placed]
@@ -481,7 +510,20 @@ def place_spares(cells, pools, gained, taps, reaches, dbu):
 
     starts = [descend(placed), descend(nearest), anneal(placed, 1), anneal(nearest, 2)]
     placed = min(starts, key=lambda trial: cost(range(len(nets)), trial))
-    return [placed[number].getName() for number in range(len(cells))], total(nearest), total(placed)
+    skews = {placed[net[3][0]].getName(): skew(net[3], placed) for net in nets if net[3] is not None}
+    return [placed[number].getName() for number in range(len(cells))], total(nearest), total(placed), skews
+
+
+def clock_arrivals(path, block):
+    """Early clock arrival of every register at the fast corner, in ps, with A0's SPEF."""
+    design = argparse.Namespace(arguments=argparse.Namespace(odb=path, sdc=HOLD_SDC,
+                                                             spef=os.path.join(os.path.dirname(path), "6_final.spef")),
+                                block=lambda: block)
+    try:
+        found = check_layout.measure_clocks(design)
+    except check_layout.Missing as error:
+        fail(f"no clock arrivals for the hold rule: {error}")
+    return {name: fast for key, rows in found.items() if key != "parasitics" for slow, fast, name in rows}
 
 
 class Simulator:
@@ -1106,9 +1148,30 @@ def map_changes(args, functions, capacitance, placement=None):
             taps[net.getName()] = (min(copy.getName() for copy in group),
                                    [(copy_pins(copy), copy.getWire().getLength() if copy.getWire() else hpwl(copy_pins(copy)),
                                      reach(copy, dbu)) for copy in group])
-        placed, start, end = place_spares(used[change], pools, names, taps, reaches, dbu)
+        # flops one gate from a register, and the clock arrivals of A0
+        arrivals = clock_arrivals(args.odb, block)
+        index = {inst.getName(): number for number, inst in enumerate(used[change])}
+        holds = []
+        for number, inst in enumerate(used[change]):
+            driver = driver_of(inst.findITerm("D").getNet()) if base_name(inst).startswith("SDFH") else None
+            if driver is None or driver.getInst().getName() not in index:
+                continue
+            launches = []
+            sources = []
+            for iterm in driver.getInst().getITerms():
+                source = driver_of(iterm.getNet()) if iterm.isInputSignal() and iterm.getNet() is not None else None
+                if source is None or not SEQUENTIAL.match(base_name(source.getInst())):
+                    continue
+                name = source.getInst().getName()
+                if name in index:
+                    sources.append(index[name])
+                elif plain(name) in arrivals:
+                    launches.append(arrivals[plain(name)])
+            if launches or sources:
+                holds.append((number, launches, sources))
+        placed, start, end, skews = place_spares(used[change], pools, names, taps, reaches, holds, arrivals, dbu)
         odb.dbDatabase.destroy(db)
-        return placed, start / dbu, end / dbu
+        return placed, start / dbu, end / dbu, skews
 
     print("a1_eco: new nets by HPWL, with a load of 0.2 fF/um and the input pins")
     for name in ("tie-break", change):
@@ -1199,12 +1262,14 @@ def main():
     log = io.StringIO()
     try:
         with contextlib.redirect_stdout(log):
-            placement, start, end = map_changes(args, functions, capacitance)
+            placement, start, end, skews = map_changes(args, functions, capacitance)
     except SystemExit:
         print(log.getvalue(), end="")
         raise
     print(f"a1_eco: queue-overflow spares placed, new nets {start:.1f} um "
           f"with the spares nearest the register file, {end:.1f} um placed")
+    print(f"a1_eco: {len(skews)} flops one gate from a register, capture clock after the launch clock "
+          f"at the fast corner (at most {HOLD_ROOM} ps): {', '.join(f'{name} {value:.1f} ps' for name, value in sorted(skews.items()))}")
     map_changes(args, functions, capacitance, placement)
 
 

@@ -583,4 +583,5 @@ def main():
     os._exit(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

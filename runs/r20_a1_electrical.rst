@@ -52,33 +52,54 @@ joined their A0 wiring up to 25 um outside the area in which other nets were
 held. The route now takes the nearest point of a kept net's wiring into its
 area, cuts that wiring to the area and confines the router to it.
 
+That layout passed frozen, lvs and electrical, and a separate run of the slack
+check found two hold misses at the fast corner, both from a status snapshot
+register through one spare NOR2 into a drop-count copy flop on
+``spare_regs_0``, whose clock came 85 ps after the snapshot's:
+
 .. code-block:: text
 
+   fail hold/func/FF: -0.005227 ns (at least 0), u_status_cdc.dst_data[67]$_DFF_P_/QN to spare_regs_0_flop1/D;
+        2 of 30601 endpoints miss, by 0.007415 ns in all
+
+The placement now also holds every spare flop whose D is one gate from a
+register to a capture clock at most 30 ps after the launch clock, by the early
+arrivals at the fast corner that ``check_layout`` measures on the A0 database
+(50 ps for the missing pair, 29 ps for copies that met hold by 13 ps).
+
+.. code-block:: text
+
+   a1_eco: 6 flops one gate from a register, capture clock after the launch clock at the fast corner (at most 30 ps):
+           spare_5_5_flop0 15.1 ps, spare_5_5_flop1 13.8 ps, spare_7_7_flop0 30.3 ps, spare_regs_0_flop1 13.5 ps,
+           spare_regs_2_flop0 27.9 ps, spare_regs_2_flop1 26.5 ps
    a1_eco: 5 spare cells left out, a flop's D covered on M2 by other nets or no VIA12 fitting on a gate's output
-   a1_eco: spare_3_5_nor2x1_b/A taps net10637, a buffered copy of _000705_
-   a1_eco: spare_6_6_nor2x1_b/A taps net10655, a buffered copy of ahb_reset
+   a1_eco: spare_regs_2_nor2x1_b/A taps net10637, a buffered copy of _000705_
    a1_eco: queue-overflow: 30 spare gates, 9 spare flops, 0 spare tie cells (4 AOI21, 2 INV, 3 NAND2, 13 NOR2, 2 OAI21, 9 SDFH, 6 XNOR2)
    a1_route: 0 routing violations, 0 nets without wires
-   a1_route: 1740.0 um of new wire
+   a1_route: 1738.7 um of new wire
    PASS base layers: 20 layers below V1 identical
+   PASS  slack        36 of 36 items passed, 649 s
 
 ================================ ===================== =========================================
 Figure                           Before                After
 ================================ ===================== =========================================
 Spare cells left out             596                   5
 ``clk_ahb`` flops from registers 16 to 197 um          16 to 165 um, 8 of 9 within 72 um
-New wire, routed                 3,112 um              1,740 um
-Longest routed new wire          181 um                96 um (``_051610_``)
+New wire, routed                 3,112 um              1,739 um
+Longest routed new wire          181 um                100 um (a branch of ``net10637``)
 Tie-break change                 0 gates, 2 tie-lows   0 gates, 2 tie-lows
 Overflow change                  30 gates, 9 flops     30 gates, 9 flops
 Slew at SS, pins over 320 ps     24 (worst 515 ps)     0 (worst 320 ps, A0's ``_094678_/A2``)
 Slew at TT, pins over            8 (worst 352 ps)      0
 Capacitance, worst               19.4 fF of 23.0       12.9 fF of 23.0 (``_092031_/Y``)
 frozen, lvs                      pass, pass            pass, pass
+Hold at FF, worst                not run               +0.2 ps, an A0 scan path as in A0
 ================================ ===================== =========================================
 
-Only frozen, lvs and electrical were run on the new layout, so setup, hold,
-clocks and the rest of the A1 configuration are not judged here, and the A1
-views were not written. The gate filter rests on the router reaching a tie-low
-VIA12 pad from M3 where other M2 runs beside it, which held on r20 but is not
-checked before routing.
+Frozen, lvs, electrical and slack were run on the final layout with one job,
+to stay within the memory beside the A0 route. Clocks and the rest of the A1
+configuration are not judged here, and the A1 views were not written. The gate
+filter rests on the router reaching a tie-low VIA12 pad from M3 where other M2
+runs beside it, which held on r20 but is not checked before routing. The hold
+rule counts only flops one gate from a register, and its 30 ps rests on the two
+points above.

@@ -35,7 +35,7 @@ feed points together with the rest. The clock tree's
 skew, insertion and macro lead stay far from the plan's targets
 (check_layout). On run r20's database the A1 layout ECO routes 1,740 um of
 new wire clean with a GDS identical to A0 below V1, and the A1 items frozen,
-lvs and electrical pass (runs/r20_a1_electrical.rst); the rest of the A1
+lvs, electrical and slack pass (runs/r20_a1_electrical.rst); the rest of the A1
 configuration has not been run on that layout. Neither stepping is signed off
 and release 1.0 is not made.
 
@@ -81,7 +81,7 @@ estimates.
 | Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r20 bench |
 | Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r20 bench |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r20 bench |
-| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops 16 to 165 um from the register file; 72 nets routed (1,740 um) with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 frozen, lvs and electrical pass (worst slew 320 ps at SS on an A0 pin, no new net near it) | r20 database |
+| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops 16 to 165 um from the register file; 70 nets routed (1,739 um) with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 frozen, lvs, electrical and slack pass (worst slew 320 ps at SS and worst hold +0.2 ps at FF, both on A0 paths) | r20 database |
 
 ## What is closed and what is open
 
@@ -138,11 +138,10 @@ Open, each with its figure in signoff/pending:
   `make a1-layout` uses all but 5 spare cells (a gate is reached on its kept
   tie-low VIA12s and a new VIA12 on its output, a flop at D), joins each new
   load on an A0 net to the nearest buffered copy of its signal, and places the
-  spares against each driver's reach. Frozen, lvs and electrical then pass;
-  setup, hold, clocks and the other A1 items have not been judged on that
-  layout (run r16's A1 layout missed hold at the fast corner by 1.1 ps where
-  new wiring ran beside a clock trunk). The overflow change still uses 30 of
-  its 30 gates.
+  spares against each driver's reach and the clock skew to their launching
+  registers. Frozen, lvs, electrical and slack then pass; clocks and the other
+  A1 items have not been judged on that layout. The overflow change still uses
+  30 of its 30 gates.
 - The ECO stage cannot add cells yet: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
