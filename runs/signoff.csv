@@ -13,12 +13,12 @@ stereo_tracker,die_area_um2,87931.6
 stereo_tracker,excepted_endpoints,1164
 stereo_tracker,exceptions,8
 stereo_tracker,frame_rate_fps,261.687
-stereo_tracker,hold_slack_ns,0.000189
+stereo_tracker,hold_slack_ns,0.000313
 stereo_tracker,lane_cycles_times_lanes,256
 stereo_tracker,max_delays_ns,1
 stereo_tracker,period_ns,1
-stereo_tracker,power_mw,128.399
-stereo_tracker,setup_slack_ns,0.021853
+stereo_tracker,power_mw,128.429
+stereo_tracker,setup_slack_ns,0.018024
 stereo_tracker,synth_cells,62445
 stereo_tracker,timed_endpoints,62114
-stereo_tracker,wire_length_um,673567
+stereo_tracker,wire_length_um,673760
