@@ -33,6 +33,7 @@ r17 (none) clock tree (trial)                                                   
 r18 (none) ECO (stopped)        +29.1 ps           +5.1 ps                            ECO round with added cells: detailed route past 31 GB at 15%, not taken
 r19 a12f81b final (3 checks)     +18.8 ps 0         -8.5 ps 0        0      38,732     leaf span pass: clock slew 1 pin; late feature-table clocks, corner chain ends
 r20 1aeaf6e sign-off             +21.9 ps 0         +0.2 ps 0        0      38,733     chain ends off spares, ECO clock swaps: 27 checks pass; one clock pin at 122 ps
+r21 dd6a994 sign-off             +18.0 ps 0         +0.3 ps 0        0      38,732     own clock buffers for far port registers, ECO walks up the clock: clocks pass; one 90-load net at 335 ps
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
@@ -40,7 +41,7 @@ r05 is the record of the project's own checks on damaged inputs.
 Area is the design area with the macros (27,387 um2 of it), as the flow
 reports it.
 
-runs/signoff.csv holds the sign-off command's figures of run r20, written by
+runs/signoff.csv holds the sign-off command's figures of run r21, written by
 its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r20's
 static drop maps from the run of ir alone (``make ir-map``). runs/routed.png is the flow's final
 routing picture of run r20 scaled to 900 pixels with ImageMagick, and
