@@ -26,7 +26,7 @@ South         ``clk_core``,           west part
 Signal routing inside the block uses M2 to M7. M8 and M9 carry only the
 block's supply straps.
 
-The die is 349.704 x 251.640 um (88,000 um2) at two lanes, with a margin of
+The die is 349.434 x 251.640 um (87,932 um2) at two lanes, with a margin of
 3.24 um around the core. The keep-out is a 24 um square centred at 60% of the
 die width and 45% of its height, with a 2 um halo. It holds no cells and no
 wires or supply shapes on M1 to M4, and is meant for the SoC's thermal sensor
@@ -44,8 +44,18 @@ synchronizers and need no timing relation to their clocks.
 
 Port budgets count from the mean clock arrival at the block's port registers,
 so the SoC's clock tree should deliver the block's clocks with the latency
-that its own timing assumes for the neighbours. The block's own insertion
-delay and skew are reported in the run records once the clock tree is built.
+that its own timing assumes for the neighbours. On the routed block of run
+r21 (extracted, fakeram views typical only, so estimates) that mean arrival
+was:
+
+========= ======== ======== ========
+Clock     SS       TT       FF
+========= ======== ======== ========
+clk_core  408.9 ps 306.2 ps 248.7 ps
+clk_ahb   271.3 ps 205.0 ps 168.2 ps
+========= ======== ======== ========
+
+Every port register lies within 50 ps of its clock's mean at every corner.
 
 Power
 -----
@@ -56,7 +66,8 @@ the SoC grid's via stacks, with 2.0 mW per 256x128 macro and 1.2 mW per 256x64
 macro (40.4 mW for the 23 macros) on top of the macros' own views. The feed
 points are listed in signoff/stereo_tracker.sources.toml (54 per rail, written
 by ``make sources`` from the grid). The M8 and M9 straps are 2 um wide on a
-16.2 um pitch, and the SoC's vias must land on them. In a hierarchy the drops
+16.2 um pitch, and the SoC's vias must land on them. Run r21 read 1.35% on VDD and 0.99% on VSS at the typical corner with the
+workload's power (an estimate, as the macros' power is). In a hierarchy the drops
 of the levels add, so the remaining 0.5% of the block's design margin is the
 share that the grid above can take, and any more must be agreed.
 
@@ -89,7 +100,7 @@ Views
 -----
 
 The hand-off views are built by ``make views`` once the block is routed, in
-``build/views``: the GDS, the abstract LEF, a Liberty timing model for the
+``build/views``, and for A1 by ``make views-a1`` in ``build/a1/views``: the GDS, the abstract LEF, a Liberty timing model for the
 slow and one for the fast corner (each written in a session of its own, so
 that neither takes the other's delays), the routed netlist, its SPEF and the
 SDC of each mode. The timing models are written from a copy of the final SDC
