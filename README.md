@@ -106,8 +106,9 @@ adc8414, it passed 27 checks (the list above with faults, and without ir,
 which passed in a run of its own), and runs/signoff.csv holds its figures. Of the project's own
 checks on r20, check_floorplan (22 of 22), the four-state reset simulation
 (18 of 18) and the scan shift simulation of the routed netlist (10 of 10)
-pass. CI (`make ci`) passed in a clean clone of commit 01d2557 with an empty
-HOME in 17.6 minutes on 4 threads.
+pass. CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
+5af6c63 with an empty HOME in 19.1 minutes, at its defaults of 8 flow threads
+and 6 function jobs, beside the first stages of run r23.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
 in eco/ that `make a1-sources` applies to a copy; the A1 sign-off
