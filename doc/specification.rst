@@ -854,7 +854,7 @@ Mutant Change                                         Result
        ``window_second & row_write``
 10     bit 1 of a pair count in lane 1's Hamming      caught by the case ``half_pixel`` (run
        unit stuck at 0                                ``test=density,case=dense_rows,then=half_pixel``)
-94     the core reset of ``result_pending`` lost      open: no proof or test
+94     the core reset of ``result_pending`` lost      open: no output differs, no proof yet
 104    ``u_calibration_cdc.settle_count[2]`` inverted proved equivalent (``calibration_settle``)
 ====== ============================================== =================================================
 
@@ -872,11 +872,21 @@ column counters, the slots in flight and the last complete census row to the
 dirty word. With the lower bound of the ring stall taken out of the read
 assumptions, the induction fails on the read itself.
 
-Mutant 94 only keeps the engine's two clock gates open after a reset that
-falls in the cycles between a candidate's last ring read and its consistency
-check. The registers that those extra edges load should all be loaded again
-before the next candidate uses them, but the engine has not been read through
-for that, and no miter of the engine has been tried.
+Mutant 94 leaves ``result_pending`` set after a core reset that falls
+between a candidate's hand-over and its consistency check, until the
+consistency check of the next candidate. It only keeps the engine's control
+and datapath clock gates open while the engine is otherwise idle. The extra
+edges load registers that have no reset (the decoded queue head, the read word
+and read addresses, the fit stages, ``lane_outside``, ``result_age``, the
+alignment field of the read tags and the lane pipeline), and each of them is
+loaded again after the next dequeue, before that candidate uses it. The read
+addresses also change while no read is enabled, which the census ring ignores,
+because it addresses a macro from the write address or not at all while the
+macro's read enable is low. No output of the top differs, so no bench case can
+catch the mutant, and all twelve runs pass on it. The engine's own check that
+a hand-over finds no result pending fails on the mutant, but the mutants check
+leaves assertions out and the bench is built without them. No miter of the
+engine has been proved yet.
 
 Inverting bit 2 of the settle counter at its output permutes the counter's
 states, and the mutated counter still reaches zero 15 cycles after the reset.
