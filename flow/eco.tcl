@@ -184,6 +184,102 @@ foreach pin $late_pins {
   }
 }
 
+# port registers
+# A port register whose clock arrives more than its clock's margin in ECO_PORT_SKEW
+# after the mean of that clock's port registers, at either corner, gets the faster
+# flavour of its own clock driver. The swap stays only while setup is met, the worst
+# hold gets no worse and the register comes nearer the mean without taking another
+# past the margin (run r23: u_result_egress.sent 50.2 ps after the mean at SS, budget
+# 50 ps). Drivers further up move whole branches, and the ECO's timing differs from
+# the sign-off's by about 10 ps at these registers, so they are left alone.
+source $::env(FLOW_DIR)/clock_domain.tcl
+
+set ports [get_ports {pix_* res_* ahb_* scan_in* scan_out*}]
+set port_clock_pins {}
+foreach cell [concat [get_fanout -from $ports -flat -endpoints_only -only_cells] [get_fanin -to $ports -flat -startpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [clock_port_of $clock_pin] ne ""} {
+    dict set port_clock_pins [clock_port_of $clock_pin] [$inst getName] $clock_pin
+  }
+}
+
+# each port register's arrival less the mean of its clock's port registers, per corner
+proc port_offsets {clock_pins} {
+  worst max
+  set offsets {}
+  foreach corner $::env(CORNERS) {
+    set arrivals [lmap clock_pin $clock_pins {corner_arrival $clock_pin $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach clock_pin $clock_pins arrival $arrivals {
+      dict lappend offsets $clock_pin [expr {$arrival - $mean}]
+    }
+  }
+  return $offsets
+}
+
+proc latest {offsets clock_pin} {
+  return [tcl::mathfunc::max {*}[dict get $offsets $clock_pin]]
+}
+
+# whether a trial takes some port register further than the margin and than before
+proc pushed {offsets trial margin} {
+  dict for {clock_pin values} $trial {
+    foreach value $values before [dict get $offsets $clock_pin] {
+      if {abs($value) > max(abs($before), $margin)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc widest {offsets} {
+  set widest 0.0
+  foreach values [dict values $offsets] {
+    foreach value $values {
+      set widest [expr {max($widest, abs($value))}]
+    }
+  }
+  return $widest
+}
+
+dict for {clock registers} $port_clock_pins {
+  set clock_pins [dict values $registers]
+  set offsets [port_offsets $clock_pins]
+  set margin [dict get $::env(ECO_PORT_SKEW) $clock]
+  foreach clock_pin $clock_pins {
+    set driver [driver_of [$clock_pin getNet]]
+    if {[latest $offsets $clock_pin] > $margin && $driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set faster [flavour $master SL]
+      if {[regexp {^(BUF|ICG)} $master] && $faster ne "" && ![string match *_SL $master]} {
+        set buffer [get_cells [$inst getName]]
+        set hold [worst min]
+        replace_cell $buffer $faster
+        set trial [port_offsets $clock_pins]
+        if {[worst max] < 0 || [worst min] < $hold || [latest $trial $clock_pin] >= [latest $offsets $clock_pin] || [pushed $offsets $trial $margin]} {
+          replace_cell $buffer [lindex [get_lib_cells $master] 0]
+          puts "eco: port register [[$clock_pin getInst] getName] clock buffer [$inst getName] kept"
+        } else {
+          set offsets $trial
+          puts [format "eco: port register %s clock buffer %s %s to %s, %.1f ps after the mean" \
+            [[$clock_pin getInst] getName] [$inst getName] $master [get_name $faster] [latest $offsets $clock_pin]]
+        }
+      }
+    }
+  }
+  set extremes [lsort -real -index 1 [lmap clock_pin $clock_pins {
+    list [[$clock_pin getInst] getName] {*}[dict get $offsets $clock_pin]
+  }]]
+  puts [format "eco: %s port registers within %.1f ps of the mean; earliest %s, latest %s (ps at each corner)" \
+    $clock [widest $offsets] [lindex $extremes 0] [lindex $extremes end]]
+}
+
 # pins over the slew limit get a faster driver
 with_output_to_variable slew_report {
   report_check_types -max_slew -violators
