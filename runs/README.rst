@@ -34,6 +34,7 @@ r18 (none) ECO (stopped)        +29.1 ps           +5.1 ps                      
 r19 a12f81b final (3 checks)     +18.8 ps 0         -8.5 ps 0        0      38,732     leaf span pass: clock slew 1 pin; late feature-table clocks, corner chain ends
 r20 1aeaf6e sign-off             +21.9 ps 0         +0.2 ps 0        0      38,733     chain ends off spares, ECO clock swaps: 27 checks pass; one clock pin at 122 ps
 r21 dd6a994 sign-off             +18.0 ps 0         +0.3 ps 0        0      38,732     own clock buffers for far port registers, ECO walks up the clock: clocks pass; one 90-load net at 335 ps
+r23 5af6c63 sign-off             +18.2 ps 0         +0.8 ps 0        0      38,740     clean rebuild with the fanout split: electrical passes, 28 checks; sent 0.25 ps over its port budget
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
@@ -49,4 +50,5 @@ runs/placed.png the same run after placement (r19's placement), drawn by
 ``make image``.
 
 Runs r17 and r18 used trial scripts that were not taken into the project, so
-they name no commit.
+they name no commit. Run r22 was lost with its machine during detailed routing and has no
+row; run r23 rebuilt the same flow from an empty build folder.
