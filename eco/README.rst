@@ -59,10 +59,23 @@ write data, by simulating the read-data cones, because synthesis does not keep
 those names.
 
 A spare gate is reached on the pads of the A0 VIA12s that tie its inputs low,
-which stay, and on a new VIA12 on its output, so it is left out only when that
-via does not fit clear of the M2 around it. A spare flop is reached at D alone,
+which stay, and on a new VIA12 on its output, so it is left out when that via
+does not fit clear of the M2 around it. A spare flop is reached at D alone,
 because its QN net keeps its scan wiring and gains a branch, so it is left out
 when other wiring covers D on M2. A0 wiring over the other pins is no obstacle.
+
+The router must also be able to leave every such pad, and the flop's D, on M2.
+A cell is therefore used only when each of them has a way out along its own
+track, within 0.5 um and clear end to end of the wiring of other nets, of the
+M2 of the cells around (obstructions included) and of every other tie-low pad
+of the group, to an M3 track that is free for 0.1 um above or below the
+VIA23. The tie-low pads count whichever net they end on, because the pads of
+one cell's inputs often share a track and end on different nets. On run r23
+the A input pad of ``spare_4_5_nor2x1_b`` lay on one track between a tie-low
+pad and the pad of its own B input, with every M3 track above it taken, and
+the router shorted its net across the tie-low pad to reach M3. Once the
+spares are placed, every pad and M2 pin on a spare is checked again against
+the nets as routed, and the script fails when one has no way out.
 
 The overflow logic is first mapped onto the free spares nearest the register
 file, and that netlist is then placed on the free spares. Every driver is given
@@ -148,7 +161,10 @@ end of a pin reaches 11 nm past it on M1. A spare pin without one gets a new
 VIA12 at the pin's centre line, on the M2 track that lies inside the pin and
 farthest from other wiring, so its M1 part stays inside the pin. Its M2 pad
 keeps 18 nm from M2 beside it and 31 nm end to end on its track, the A0 vias
-kept on the neighbouring pins included. A pin without one that reaches M2, as
+kept on the neighbouring pins and the M2 obstructions of the cells included,
+and a shape whose corner lies within 13 nm of the track counts as end to end,
+as the end-of-line keep-out of M2 requires. On run r23 a pad 29 nm from the
+end of an M2 obstruction of a spare flop failed that keep-out. A pin without one that reaches M2, as
 the flops' D and the XNOR2's B do, is met there, and V1 is blocked over its M1
 part in the scratch session, because the router would otherwise take a VIA12
 on the M1 part as readily. A tie-high output that the tie-break change leaves

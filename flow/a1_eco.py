@@ -28,11 +28,17 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 # drop_count is bits 95-64 of the status snapshot
 DROP_COUNT_LSB = 64
 DROP_BITS = 5
-# M2 spacing of a new VIA12 pad to other wiring beside it, at a corner and end to end,
-# in database units
-M2_SPACING = 18
-M2_CORNER_SPACING = 20
-M2_END_SPACING = 31
+# M2 and M3 spacing to other wiring beside, at a corner and end to end, and the reach of
+# the end-of-line keep-out beside a line end, in database units
+SPACING = 18
+CORNER_SPACING = 20
+END_SPACING = 31
+EOL_SIDE = 13
+# A spare pin is used only where the router can leave its M2 along the track within
+# ESCAPE_REACH to a free M3 track, with ESCAPE_RUN of M3 clear beyond the via.
+ESCAPE_LAYERS = ("M2", "M3")
+ESCAPE_REACH = 500
+ESCAPE_RUN = 100
 
 # Wire that a driver of strength one takes within the slew limit at the slow corner, in
 # um. A1 on run r20 missed the limit from about 100 um on x1 outputs, so this keeps a margin.
@@ -139,13 +145,26 @@ def clock_port(iterm):
     return None
 
 
-def foreign_shapes(block, areas, bin_size=10000):
-    """M2 wires and the vias that land on M2, of every net, inside any of the areas."""
+def area_keys(areas, bin_size):
     bins = collections.defaultdict(list)
     for key, area in areas.items():
         for column in range(area[0] // bin_size, area[2] // bin_size + 1):
             for row in range(area[1] // bin_size, area[3] // bin_size + 1):
                 bins[column, row].append(key)
+    return bins
+
+
+def areas_hit(rect, areas, bins, bin_size):
+    keys = set()
+    for column in range(rect[0] // bin_size, rect[2] // bin_size + 1):
+        for row in range(rect[1] // bin_size, rect[3] // bin_size + 1):
+            keys.update(bins.get((column, row), ()))
+    return [key for key in keys if touches(rect, areas[key])]
+
+
+def foreign_shapes(block, areas, bin_size=10000):
+    """M2 and M3 wires and via pads of every net inside any of the areas, by layer."""
+    bins = area_keys(areas, bin_size)
     found = collections.defaultdict(list)
     for net in block.getNets():
         wire = net.getWire()
@@ -154,19 +173,43 @@ def foreign_shapes(block, areas, bin_size=10000):
         for shape in wire_shapes(wire):
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
-                if "M2" not in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
+                x, y = shape.getViaXY()
+                rects = [(box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                         for box in via.getBoxes()]
+            else:
+                rects = [(shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
+            for layer, rect in rects:
+                if layer not in ESCAPE_LAYERS:
                     continue
-            elif shape.getTechLayer().getName() != "M2":
+                for key in areas_hit(rect, areas, bins, bin_size):
+                    found[key].append((net.getName(), layer, rect))
+    return found
+
+
+def cell_shapes(block, areas, bin_size=10000):
+    """M2 and M3 of the cells inside any of the areas, pins and obstructions, as the pin
+    (None for an obstruction), layer and rectangle."""
+    bins = area_keys(areas, bin_size)
+    found = collections.defaultdict(list)
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        keys = areas_hit((box.xMin(), box.yMin(), box.xMax(), box.yMax()), areas, bins, bin_size)
+        if not keys:
+            continue
+        rects = [(iterm, layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+                 for iterm in inst.getITerms() for layer, rect in iterm.getGeometries() if layer.getName() in ESCAPE_LAYERS]
+        transform = inst.getTransform()
+        for obstruction in inst.getMaster().getObstructions():
+            layer = obstruction.getTechLayer()
+            if layer is None or layer.getName() not in ESCAPE_LAYERS:
                 continue
-            rect = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            keys = set()
-            for column in range(rect[0] // bin_size, rect[2] // bin_size + 1):
-                for row in range(rect[1] // bin_size, rect[3] // bin_size + 1):
-                    keys.update(bins.get((column, row), ()))
-            for key in keys:
-                area = areas[key]
-                if rect[0] <= area[2] and rect[2] >= area[0] and rect[1] <= area[3] and rect[3] >= area[1]:
-                    found[key].append((net.getName(), rect))
+            corners = [odb.Point(obstruction.xMin(), obstruction.yMin()), odb.Point(obstruction.xMax(), obstruction.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            rects.append((None, layer.getName(), (min(corner.x() for corner in corners), min(corner.y() for corner in corners),
+                                                  max(corner.x() for corner in corners), max(corner.y() for corner in corners))))
+        for key in keys:
+            found[key] += rects
     return found
 
 
@@ -174,7 +217,7 @@ def pins_clear(inst, shapes, pins=None, margin=40):
     """Whether no other net has M2 wire or via over the signal pins of a cell, or over the
     named ones."""
     own = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
-    blockers = [rect for name, rect in shapes if name not in own]
+    blockers = [rect for name, layer, rect in shapes if name not in own and layer == "M2"]
     for iterm in inst.getITerms():
         if iterm.getSigType() != "SIGNAL" or (pins is not None and iterm.getMTerm().getName() not in pins):
             continue
@@ -216,21 +259,54 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def m2_slack(pad, other):
-    """Spacing to spare between a VIA12 pad and another M2 shape. M2 runs horizontally, so
-    shapes on one track face end to end."""
-    dx = max(pad[0] - other[2], other[0] - pad[2])
-    dy = max(pad[1] - other[3], other[1] - pad[3])
-    if dy < 0:
-        return dx - M2_END_SPACING
-    if dx < 0:
-        return dy - M2_SPACING
-    return max(dx, dy) - M2_CORNER_SPACING
+def slack(box, other, horizontal=True):
+    """Spacing to spare between a shape and another one on the same layer. Shapes on one
+    track face end to end, and a corner within the end-of-line keep-out counts as facing."""
+    along = max(box[0] - other[2], other[0] - box[2])
+    across = max(box[1] - other[3], other[1] - box[3])
+    if not horizontal:
+        along, across = across, along
+    if across < 0:
+        return along - END_SPACING
+    if along < 0:
+        return across - SPACING
+    if across < EOL_SIDE:
+        return min(along - END_SPACING, max(along, across) - CORNER_SPACING)
+    return max(along, across) - CORNER_SPACING
 
 
-def via_site(iterm, blockers, via12, tracks):
-    """The VIA12 whose M1 part lies inside a pin, on the M2 track farthest from the blockers,
-    as its clearance, place and M2 pad, or None where no track crosses the pin."""
+def in_line(box, other, horizontal=True):
+    """Whether another shape lies on the track of a shape, closer than the end-to-end
+    spacing. Shapes on the neighbouring tracks keep the pitch and are left to the router."""
+    along = max(box[0] - other[2], other[0] - box[2])
+    across = max(box[1] - other[3], other[1] - box[3])
+    if not horizontal:
+        along, across = across, along
+    return across < EOL_SIDE and along < END_SPACING
+
+
+def way_out(landing, blockers, via23, tracks):
+    """Whether the router can leave an M2 landing: along its track, clear of the M2
+    blockers, to a VIA23 whose M3 runs clear of the M3 blockers up or down."""
+    y = (landing[1] + landing[3]) // 2
+    start = bisect.bisect_left(tracks, landing[0] - ESCAPE_REACH)
+    for x in sorted(tracks[start:bisect.bisect_right(tracks, landing[2] + ESCAPE_REACH)],
+                    key=lambda x: max(landing[0] - x, x - landing[2], 0)):
+        lower = via_box(via23, x, y, "M2")
+        run = (min(landing[0], lower[0]), lower[1], max(landing[2], lower[2]), lower[3])
+        if any(in_line(run, rect) for rect in blockers["M2"]):
+            continue
+        upper = via_box(via23, x, y, "M3")
+        for column in ((upper[0], upper[1], upper[2], upper[3] + ESCAPE_RUN), (upper[0], upper[1] - ESCAPE_RUN, upper[2], upper[3])):
+            if not any(in_line(column, rect, False) for rect in blockers["M3"]):
+                return True
+    return False
+
+
+def via_site(iterm, blockers, via12, tracks, leaves=lambda pad: True):
+    """The VIA12 whose M1 part lies inside a pin, on the M2 track farthest from the blockers
+    among those that the router can leave, as its clearance, place and M2 pad, or None where
+    no such track crosses the pin."""
     best = None
     for rect in pin_rects(iterm, "M1"):
         x = (rect[0] + rect[2]) // 2
@@ -239,7 +315,9 @@ def via_site(iterm, blockers, via12, tracks):
             if not contains(rect, box):
                 continue
             pad = via_box(via12, x, y, "M2")
-            clearance = min([m2_slack(pad, blocker) for blocker in blockers] + [10 ** 6])
+            clearance = min([slack(pad, blocker) for blocker in blockers] + [10 ** 6])
+            if clearance < 0 or not leaves(pad):
+                continue
             if best is None or clearance > best[0]:
                 best = (clearance, x, y, pad)
     return best
@@ -653,52 +731,73 @@ def map_changes(args, functions, capacitance, placement=None):
     areas = {}
     for prefix, members in groups.items():
         boxes = [inst.getBBox() for inst in members]
-        areas[prefix] = (min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
-                         max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
+        areas[prefix] = (min(box.xMin() for box in boxes) - ESCAPE_REACH, min(box.yMin() for box in boxes) - ESCAPE_REACH,
+                         max(box.xMax() for box in boxes) + ESCAPE_REACH, max(box.yMax() for box in boxes) + ESCAPE_REACH)
     shapes = foreign_shapes(block, areas)
+    cell_rects = cell_shapes(block, areas)
     via12 = db.getTech().findVia("VIA12")
+    via23 = db.getTech().findVia("VIA23")
     tracks = sorted(block.findTrackGrid(db.getTech().findLayer("M2")).getGridY())
+    columns = sorted(block.findTrackGrid(db.getTech().findLayer("M3")).getGridX())
     low_vias = {prefix: [(via_box(via, x, y, "M1"), via_box(via, x, y, "M2")) for via, x, y in lower_vias(low.getWire())]
                 if low.getWire() else [] for prefix, low in low_nets.items()}
 
     def group_blockers(inst, prefix, pads):
         """M2 that a new VIA12 pad on a spare keeps clear of: the wiring of other nets than
-        the group's tie-low net, which is routed again, the pads given, and the M2 pins of
-        the group."""
-        blockers = [rect for name, rect in shapes.get(prefix, []) if name != f"{prefix}_low"] + pads
-        for member in groups[prefix]:
-            blockers += [rect for iterm in member.getITerms()
-                         if member != inst or iterm.isInputSignal() for rect in pin_rects(iterm, "M2")]
+        the group's tie-low net, which is routed again, the pads given, and the M2 of the
+        cells around, but for the spare's own output."""
+        blockers = [rect for name, layer, rect in shapes.get(prefix, []) if name != f"{prefix}_low" and layer == "M2"] + pads
+        blockers += [rect for iterm, layer, rect in cell_rects.get(prefix, []) if layer == "M2"
+                     and not (iterm is not None and iterm.getInst() == inst and iterm.isOutputSignal())]
         return blockers
 
+    # The router leaves a pin's M2 along its track to a free M3 track. The tie-low pads of
+    # the group stay, each on the net that its pin ends on, so every one of them blocks.
+    def leaves(landing, prefix, own=None, pads=()):
+        blockers = {"M2": [rect for name, layer, rect in shapes.get(prefix, []) if name != f"{prefix}_low" and layer == "M2"],
+                    "M3": [rect for name, layer, rect in shapes.get(prefix, []) if name != f"{prefix}_low" and layer == "M3"]}
+        blockers["M2"] += [pad for pad in [pad for box, pad in low_vias[prefix]] + list(pads) if pad != landing]
+        for iterm, layer, rect in cell_rects.get(prefix, []):
+            if own is None or iterm is None or pin_name(iterm) != own:
+                blockers[layer].append(rect)
+        return way_out(landing, blockers, via23, columns)
+
     # A gate is reached on the pads of the A0 VIA12s that tie its inputs, which stay, and on
-    # a new VIA12 on its output. It is left out when that via does not fit.
+    # a new VIA12 on its output. It is left out when that via does not fit or the router
+    # cannot leave one of them.
     def gate_usable(inst, prefix):
         pads = []
         for iterm in inst.getITerms():
-            if not iterm.isInputSignal() or pin_rects(iterm, "M2"):
+            if not iterm.isInputSignal():
+                continue
+            if pin_rects(iterm, "M2"):
+                if not all(leaves(rect, prefix, pin_name(iterm)) for rect in pin_rects(iterm, "M2")):
+                    return False
                 continue
             vias = [pad for box, pad in low_vias[prefix] if any(touches(box, rect) for rect in pin_rects(iterm, "M1"))]
-            if not vias:
+            if not vias or not all(leaves(pad, prefix) for pad in vias):
                 return False
             pads += vias
         output = next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
-        site = via_site(output, group_blockers(inst, prefix, pads), via12, tracks)
-        return site is not None and site[0] >= 0
+        others = [pad for box, pad in low_vias[prefix] if pad not in pads]
+        site = via_site(output, group_blockers(inst, prefix, pads + others), via12, tracks, lambda pad: leaves(pad, prefix))
+        return site is not None
 
     blocked = []
     for kind in free:
         for inst in list(free[kind]):
             prefix = SPARE_GROUP.match(inst.getName()).group(1)
             if kind == "SDFH":
-                usable = pins_clear(inst, shapes.get(prefix, []), ("D",))
+                usable = pins_clear(inst, shapes.get(prefix, []), ("D",)) and all(
+                    leaves(rect, prefix, pin_name(inst.findITerm("D"))) for rect in pin_rects(inst.findITerm("D"), "M2"))
             else:
                 usable = gate_usable(inst, prefix)
             if not usable:
                 free[kind].remove(inst)
                 blocked.append(inst.getName())
     print("a1_eco: %d spare groups, free %s" % (len(groups), ", ".join(f"{len(cells)} {kind}" for kind, cells in sorted(free.items()))))
-    print(f"a1_eco: {len(blocked)} spare cells left out, a flop's D covered on M2 by other nets or no VIA12 fitting on a gate's output")
+    print(f"a1_eco: {len(blocked)} spare cells left out, a flop's D covered on M2 by other nets, no VIA12 fitting on a gate's "
+          "output or no way out of a pin's M2 to a free M3 track")
 
     def location(inst):
         box = inst.getBBox()
@@ -1217,13 +1316,38 @@ def map_changes(args, functions, capacitance, placement=None):
         if prefix is None:
             fail(f"{pin_name(iterm)} has no VIA12 in A0 and is not on a spare cell")
         # the group's tie-low net loses this cell's inputs, so it is routed again around the new via
-        best = via_site(iterm, group_blockers(iterm.getInst(), prefix.group(1), placed), via12, tracks)
-        if best is None or best[0] < 0:
-            fail(f"no VIA12 fits inside {pin_name(iterm)} clear of other M2 wiring")
+        best = via_site(iterm, group_blockers(iterm.getInst(), prefix.group(1), placed), via12, tracks,
+                        lambda pad: leaves(pad, prefix.group(1), pads=placed))
+        if best is None:
+            fail(f"no VIA12 fits inside {pin_name(iterm)} clear of other M2 wiring with a way out to M3")
         placed.append(best[3])
         pin_vias.append((iterm, via12, best[1], best[2]))
         new_vias.append((iterm, best[1], best[2]))
     print(f"a1_eco: {len(pin_vias) - len(new_vias)} A0 VIA12s kept in place on the reached pins, {len(new_vias)} new VIA12s inside their pins")
+
+    # every pad and M2 pin on a spare, with the nets as routed, against the wiring, pads and
+    # cell shapes of other nets
+    landings = [(iterm, via_box(via, x, y, "M2")) for iterm, via, x, y in pin_vias]
+    landings += [(iterm, rect) for iterm in reached if not a0_vias.get(pin_name(iterm)) for rect in pin_rects(iterm, "M2")]
+    trapped = []
+    for iterm, landing in landings:
+        prefix = SPARE_GROUP.match(iterm.getInst().getName())
+        if prefix is None:
+            continue
+        prefix = prefix.group(1)
+        net = iterm.getNet().getName()
+        blockers = {layer: [rect for name, shape_layer, rect in shapes.get(prefix, [])
+                            if shape_layer == layer and name != net and name not in rerouted] for layer in ESCAPE_LAYERS}
+        blockers["M2"] += [via_box(via, x, y, "M2") for other, via, x, y in pin_vias
+                           if other.getNet().getName() != net and via_box(via, x, y, "M2") != landing]
+        for other, layer, rect in cell_rects.get(prefix, []):
+            if other is None or (other.getNet() is not None and other.getNet().getName() != net) \
+                    or (other.getNet() is None and pin_name(other) != pin_name(iterm)):
+                blockers[layer].append(rect)
+        if not way_out(landing, blockers, via23, columns):
+            trapped.append(f"{pin_name(iterm)} of {net}")
+    if trapped:
+        fail(f"no way out to a free M3 track from the M2 of {', '.join(trapped[:10])}")
 
     for name in rerouted:
         net = block.findNet(name)
