@@ -35,6 +35,7 @@ r19 a12f81b final (3 checks)     +18.8 ps 0         -8.5 ps 0        0      38,7
 r20 1aeaf6e sign-off             +21.9 ps 0         +0.2 ps 0        0      38,733     chain ends off spares, ECO clock swaps: 27 checks pass; one clock pin at 122 ps
 r21 dd6a994 sign-off             +18.0 ps 0         +0.3 ps 0        0      38,732     own clock buffers for far port registers, ECO walks up the clock: clocks pass; one 90-load net at 335 ps
 r23 5af6c63 sign-off             +18.2 ps 0         +0.8 ps 0        0      38,740     clean rebuild with the fanout split: electrical passes, 28 checks; sent 0.25 ps over its port budget
+r24 c1144e0 sign-off             +17.7 ps 0         +0.8 ps 0        0      38,740     ECO swaps sent's own clock buffer: SIGNOFF PASS for A0, 29 checks
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
@@ -42,11 +43,11 @@ r05 is the record of the project's own checks on damaged inputs.
 Area is the design area with the macros (27,387 um2 of it), as the flow
 reports it.
 
-runs/signoff.csv holds the sign-off command's figures of run r21, written by
-its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r20's
-static drop maps from the run of ir alone (``make ir-map``). runs/routed.png is the flow's final
-routing picture of run r20 scaled to 900 pixels with ImageMagick, and
-runs/placed.png the same run after placement (r19's placement), drawn by
+runs/signoff.csv holds the sign-off command's figures of run r24, written by
+its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r24's
+static drop maps (``make ir-map``). runs/routed.png is the flow's final
+routing picture of run r24 scaled to 900 pixels with ImageMagick, and
+runs/placed.png is r19's placement, which runs r23 and r24 repeat, drawn by
 ``make image``.
 
 Runs r17 and r18 used trial scripts that were not taken into the project, so
