@@ -45,14 +45,14 @@ synchronizers and need no timing relation to their clocks.
 Port budgets count from the mean clock arrival at the block's port registers,
 so the SoC's clock tree should deliver the block's clocks with the latency
 that its own timing assumes for the neighbours. On the routed block of run
-r21 (extracted, fakeram views typical only, so estimates) that mean arrival
+r24 (extracted, fakeram views typical only, so estimates) that mean arrival
 was:
 
 ========= ======== ======== ========
 Clock     SS       TT       FF
 ========= ======== ======== ========
-clk_core  408.9 ps 306.2 ps 248.7 ps
-clk_ahb   271.3 ps 205.0 ps 168.2 ps
+clk_core  410.8 ps 307.0 ps 248.6 ps
+clk_ahb   271.3 ps 205.0 ps 168.3 ps
 ========= ======== ======== ========
 
 Every port register lies within 50 ps of its clock's mean at every corner.
@@ -66,7 +66,8 @@ the SoC grid's via stacks, with 2.0 mW per 256x128 macro and 1.2 mW per 256x64
 macro (40.4 mW for the 23 macros) on top of the macros' own views. The feed
 points are listed in signoff/stereo_tracker.sources.toml (54 per rail, written
 by ``make sources`` from the grid). The M8 and M9 straps are 2 um wide on a
-16.2 um pitch, and the SoC's vias must land on them. Run r21 read 1.35% on VDD and 0.99% on VSS at the typical corner with the
+16.2 um pitch, and the SoC's vias must land on them. Run r24 read 1.37% on VDD
+and 0.99% on VSS at the typical corner with the
 workload's power (an estimate, as the macros' power is). In a hierarchy the drops
 of the levels add, so the remaining 0.5% of the block's design margin is the
 share that the grid above can take, and any more must be agreed.
