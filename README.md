@@ -13,31 +13,24 @@ was the four-lane build.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed two-lane block of run r20, as the flow's final
+The picture is the routed two-lane block of run r24, as the flow's final
 report draws it (scaled down with ImageMagick): macros pale green, cells and
 their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
-shows the same placement (run r19's) drawn by `make image`.
+shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
+drawn by `make image`.
 
-**Status: not signed off.** Run r20 (flow of commit 1aeaf6e on the RTL of
-21d3a7c, built from an empty folder, with the ECO of commit adc8414) is the
-latest routed block. The whole sign-off run on it ended in SIGNOFF FAIL with
-27 checks passed: ir stopped with an error because the committed supply
-feed points were those of r16's wider die (one VDD point off its strap), and
-clocks stayed open under its pending row. With the feed points written again
-from r20's grid (commit e9ad46f), a run of ir alone passed. Every other check
-passed, among them slack (setup and hold at every corner and mode),
-electrical, drc, lvs, routing, equiv, gatesim, rtl, mutants, coverage, bench,
-power, goals and faults. What stands between the block and SIGNOFF PASS is
-one clock pin at 122.2 ps of slew at the typical corner (limit 60),
-`u_result_egress.sent`, which the port-register pass hung on an inner tree
-net to bring its skew within budget; no whole run has yet judged the new
-feed points together with the rest. The clock tree's
-skew, insertion and macro lead stay far from the plan's targets
-(check_layout). On run r20's database the A1 layout ECO routes 1,740 um of
-new wire clean with a GDS identical to A0 below V1, and the A1 items frozen,
-lvs, electrical and slack pass (runs/r20_a1_electrical.rst); the rest of the A1
-configuration has not been run on that layout. Neither stepping is signed off
-and release 1.0 is not made.
+**Status: A0 passes the sign-off command; A1 is not signed off yet.** Run
+r24 is the A0 layout. Run r23 built it from an empty build folder on a new machine at commit 5af6c63
+(RTL of 21d3a7c), through detailed routing, and run r24 ran the ECO and final
+stage of commit c1144e0 on that routed database. The whole sign-off run,
+`signoff run signoff/stereo_tracker.toml` from the checkout of b1d662d, ended
+in **SIGNOFF PASS stereo_tracker** with 29 checks passed (runs/signoff.csv,
+runs/r24_port_register_eco.rst). Of the project's own checks on that
+database, check_floorplan, the four-state reset and the scan shift of the
+routed netlist pass, and check_layout misses the plan's clock-tree targets
+(skew, insertion and macro lead), which signoff/pending lists. On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no violation and no router VIA12, and the A1 GDS is identical to A0's on the 20 layers below V1; the A1 sign-off run had not ended at this commit. Release 1.0 is not made.
+The pieces of `make signoff` were run one by one on r23 and r24, some side by
+side; the target itself has not been run in one piece.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -46,42 +39,43 @@ measured. Commit 21d3a7c then rewrote one statement of the disparity engine
 (the search window's alignment) because Icarus 13 aborts on it; the sign-off
 command's equivalence check proved that RTL equal to r16's netlist. A clean
 build of 21d3a7c synthesizes 62,445 cells and gives a die of
-349.434 x 251.640 um (87,932 um2, CI run of that commit). No RTL has changed
+349.434 x 251.640 um (87,932 um2, runs r19, r23 and r24). No RTL has changed
 since.
 
 ## Targets and results
 
-Figures come from run r20 (runs/r20_chain_ends_and_port_registers.rst: flow
-at commit 1aeaf6e on r19's placement of the RTL of 21d3a7c, ECO and final
-stage at adc8414, sign-off and own checks from the checkout of fe4fea2, ir
-alone at e9ad46f) where a row names r20, from run r19
-(runs/r19_leaf_span_and_spares.rst) where it names r19, and from run r16
-(runs/r16_two_lane_signoff_pass.rst) where it names r16. Timing and power figures
-that rest on the fakeram macros use their typical-only views, so they are
-estimates.
+A0 figures come from run r24 (runs/r24_port_register_eco.rst; sign-off and
+own checks from the checkout of b1d662d) where a row names r24, from run r23
+(runs/r23_clean_rebuild_fanout_split.rst, commit 5af6c63) where it names r23,
+and from run r19 (runs/r19_leaf_span_and_spares.rst, the same placement)
+where it names r19. A1 figures come from the A1 layout on r24's database
+(make a1-layout of commit b1d662d). Timing and power figures that rest on the fakeram
+macros use their typical-only views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at every corner and mode, routed and extracted | 1.0 ns | met: +21.9 ps func at SS (res_tready to res_tdata), +128.2 ps TT, +185.9 ps FF; shift +719.6 ps at SS | r20 |
-| Hold at every corner and mode | 0 | met: +0.19 ps at FF (feature tracker), +6.4 ps at TT, +10.1 ps at SS, after the ECO's clock buffer swaps (three feature tables, two capture leaves) and 79 swaps in all | r20 |
-| Hold buffers | about 4,000 budgeted | 3,006 after the tree and 204 at global routing | r20 |
-| Global routing overflow | none | 0 (807,546 um) | r20 |
-| Detailed routing and DRC | clean | 0 router violations, 673,566 um of wire; the sign-off's DRC deck (258 rules), routing and LVS pass | r20 |
-| Standard cells | about 51,000 (the lock's ceiling is 102,000) | 62,445 synthesized at two lanes from the RTL of 21d3a7c (63,039 from e27db76 in r16; 76,939 at four lanes) | r19 |
-| Outline | 1.4:1, 46% utilization; die 86,500 to 91,700 um2 | core 342.954 x 245.160 um, die 349.434 x 251.640 um (87,932 um2); 46.07% routed | r20 |
-| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 22 of 22) | r20 |
-| SLVT share | at most 35% of cells | 0.22% | r19 |
-| Spare cells | about 2%, every cell within 25 um of a group | 94 groups, 1,316 cells, 1.92%; farthest cell 23.59 um; 4 groups with both flops on clk_ahb within 25 um of the register file | r19, r20 |
-| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,965 to 1,966 flops on chains 0-6, 452 on chain 7; every chain shifts in simulation of the routed netlist | r20 |
-| Clock slew and port-register skew | 60 ps, 50 ps | slew: one pin at 122.2 ps at TT (u_result_egress.sent, open); port registers within 50 ps in every corner | r20 |
-| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 140.9 ps skew, insertion 368.5 to 509.4 ps; clk_ahb 87.1 ps skew; 13 of 23 macros do not lead their flops | r20 |
-| Power | | 128.4 mW at the typical corner over the workload run (estimate) | r20 |
-| Static IR drop | 2% per rail, grid designed for 1.5% | 1.34% VDD at clkbuf_leaf_11_clk_core, 0.99% VSS at the typical corner (estimate; ir alone, with the feed points of e9ad46f) | r20 |
-| Lanes | 2 to 4 | 2 (4 also simulated) | r20 bench |
-| Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r20 bench |
-| Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r20 bench |
-| Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r20 bench |
-| A1 stepping: at most 30 spare gates a change, GDS identical below V1 | | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops 16 to 165 um from the register file; 70 nets routed (1,739 um) with 0 violations and no router VIA12; GDS identical on the 20 layers below V1; A1 frozen, lvs, electrical and slack pass (worst slew 320 ps at SS and worst hold +0.2 ps at FF, both on A0 paths) | r20 database |
+| Setup at every corner and mode, routed and extracted | 1.0 ns | met: +17.7 ps func at SS (res_tready to res_tdata), +123.4 ps TT, +180.9 ps FF; shift +738.1 ps at SS | r24 |
+| Hold at every corner and mode | 0 | met: +0.80 ps at FF (feature tracker to result egress), +1.40 ps at TT, +3.12 ps at SS, after the ECO's 30 swaps | r24 |
+| Hold buffers | about 4,000 budgeted | 2,994 cells after the tree and 518 at global routing | r23 |
+| Global routing overflow | none | 0 (808,047 um) | r23 |
+| Detailed routing and DRC | clean | 0 router violations, 674,271 um of wire; the sign-off's DRC deck, routing and LVS pass | r23, r24 |
+| Standard cells | about 51,000 (the lock's ceiling is 102,000) | 62,445 synthesized at two lanes from the RTL of 21d3a7c (63,039 from e27db76 in r16; 76,939 at four lanes); 68,642 placed | r23, r24 |
+| Outline | 1.4:1, 46% utilization; die 86,500 to 91,700 um2 | core 342.954 x 245.160 um, die 349.434 x 251.640 um (87,932 um2); 46.08% routed | r24 |
+| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 22 of 22) | r24 |
+| SLVT share | at most 35% of cells | 0.25% (170 of 68,642) | r24 |
+| Spare cells | about 2%, every cell within 25 um of a group | 94 groups, 1,316 cells, 1.92%; farthest cell 23.59 um; 4 groups with both flops on clk_ahb within 25 um of the register file | r24 |
+| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,965 to 1,966 flops on chains 0-6, 452 on chain 7; every chain shifts in simulation of the routed netlist | r24 |
+| Clock slew and port-register skew | 60 ps, 50 ps (clk_ahb 125 ps) | slew 59.98 ps worst at TT (u_calibration_cdc.settle_count[2]); clk_core port registers within 41.5 ps at SS, 40.1 TT, 40.6 FF; clk_ahb within 47.3 ps | r24 |
+| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 140.6 ps skew, insertion 369.8 to 510.4 ps; clk_ahb 91.3 ps skew; 13 of 23 macros do not lead their flops | r24 |
+| Power | | 128.4 mW at the typical corner over the workload run (estimate) | r24 |
+| Static IR drop | 2% per rail, grid designed for 1.5% | 1.37% VDD at clkbuf_leaf_11_clk_core, 0.99% VSS at the typical corner (estimate) | r24 |
+| Lanes | 2 to 4 | 2 (4 also simulated) | r24 bench |
+| Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r24 bench |
+| Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r24 bench |
+| Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r24 bench |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.44% lines, 99.07% branches; 29 of 30 and 18 of 20 caught | r24 |
+| A1: at most 30 spare gates a change | 30 | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops | r24 database |
+| A1: GDS identical to A0 below V1 | identical | 20 layers below V1 identical; 73 nets routed (1,819 um) with 0 violations and no router VIA12 | r24 database |
 
 ## What is closed and what is open
 
@@ -92,87 +86,74 @@ the self-checking testbench with sixteen runs (tb/), constraints for the func
 and shift modes (constraints/), and the flow from RTL to GDS and the hand-off
 views (flow/, `make views`) with spare groups, eight stitched scan chains with
 port buffers, a clock tree of the project's own with leaf span, leaf slew
-and port-register passes, a power grid with straps of its own in every narrow
-macro channel, bounded timing repair at global routing and a post-route ECO
-by threshold-voltage swaps (data paths, and the clock buffers of macros and
-flops with hold misses). The design review rows (doc/design_review.rst,
-R1 to R11, L1 to L9, S1 to S5, T1 to T5) each name their test or run. In run
-r16 the sign-off command passed lock, size, structure, placement, design,
-grid, equiv, crossings, coverage (99.44% lines, 99.07% branches), bench,
-parasitics, corners, lvs, macros, exceptions, constrained, sdc, power,
-routing, gatesim, rtl, mutants (29 of 30), drc and goals, and every slack,
-electrical and ir item of the design. In run r20, with the ECO of commit
-adc8414, it passed 27 checks (the list above with faults, and without ir,
-which passed in a run of its own), and runs/signoff.csv holds its figures. Of the project's own
-checks on r20, check_floorplan (22 of 22), the four-state reset simulation
-(18 of 18) and the scan shift simulation of the routed netlist (10 of 10)
-pass. CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
-5af6c63 with an empty HOME in 19.1 minutes, at its defaults of 8 flow threads
-and 6 function jobs, beside the first stages of run r23.
+and port-register passes, a split of nets of more than 64 loads after the
+tree, a power grid with straps of its own in every narrow macro channel,
+bounded timing repair at global routing and a post-route ECO by
+threshold-voltage swaps (data paths, the clock buffers of macros and flops
+with hold misses, and the own clock buffer of a late port register). The
+design review rows (doc/design_review.rst, R1 to R11, L1 to L9, S1 to S5, T1
+to T5) each name their test or run. A0 is signed off: SIGNOFF PASS in run r24,
+29 checks, with figures in runs/signoff.csv. Of the project's own checks on
+r24, check_floorplan (22 of 22), the four-state reset simulation (18 of 18)
+and the scan shift simulation of the routed netlist (10 of 10) pass. CI
+(`.ci/run`, which calls `make ci`) passed in a clean clone of commit 5af6c63
+with an empty HOME in 19.1 minutes, at its defaults of 8 flow threads and 6
+function jobs, beside the first stages of run r23; the commits since then
+change no file that CI runs.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
-in eco/ that `make a1-sources` applies to a copy; the A1 sign-off
-configuration (signoff/stereo_tracker_a1.toml) passed design, bench (16
-runs), coverage and mutants on that copy. `make a1-layout` maps both changes
-onto spare cells by query and routes only the changed nets with every other
-net held; `make compare-base-layers` compares the two GDS below V1, and
-`make views-a1` writes the A1 views. On run r16's database the route of the
-75 changed nets is clean, the router adds no VIA12, the two GDS are identical
-below V1, and the A1 configuration passes frozen, lvs, equiv, design, bench,
-coverage, size, structure, crossings, placement, parasitics, corners, power,
-exceptions, constrained, sdc, grid, ir and macros. Its clocks check fails on
-A0's clock slew (94.5 ps on 23 pins).
+in eco/ that `make a1-sources` applies to a copy. `make a1-layout` maps both
+changes onto spare cells of the A0 database (a spare is used only where the
+router can leave its pads on M2), joins each new load on an A0 net to the
+nearest buffered copy of its signal, places the spares against each driver's
+reach and the clock skew to their launching registers, and routes only the
+changed nets with every other net held. `make compare-base-layers` compares
+the two GDS below V1, and `make views-a1` writes the A1 views. On r24's database the route is clean and the two GDS are identical below V1.
 
 Open, each with its figure in signoff/pending:
 
-- Clock slew: one clock pin, u_result_egress.sent, at 122.2 ps at the
-  typical corner in run r20 (limit 60). The port-register pass hung it on an
-  inner tree net by a stub of about 17 um to bring its skew within budget,
-  and judges arrival only.
-- A whole sign-off run with the feed points of commit e9ad46f: not made
-  (ir passed alone with them; the whole run before them stopped on ir).
-- The clock tree against the plan: clk_core skew 140.9 ps and insertion up
-  to 509 ps (targets 30 and 300), clk_ahb skew 87.1 ps, and 13 of 23 macros
-  not leading their flops, so hold into the macros rests on hold buffers and
-  on the ECO's clock buffer swaps (three feature tables in r20).
-- The A1 stepping has no whole sign-off run. On run r20's database
-  `make a1-layout` uses all but 5 spare cells (a gate is reached on its kept
-  tie-low VIA12s and a new VIA12 on its output, a flop at D), joins each new
-  load on an A0 net to the nearest buffered copy of its signal, and places the
-  spares against each driver's reach and the clock skew to their launching
-  registers. Frozen, lvs, electrical and slack then pass; clocks and the other
-  A1 items have not been judged on that layout. The overflow change still uses
-  30 of its 30 gates.
-- The ECO stage cannot add cells yet: a version that follows the ECO round
+- The clock tree against the plan (check_layout): clk_core skew 140.6 ps and
+  insertion up to 510 ps (targets 30 and 300), clk_ahb skew 91.3 ps, and 13
+  of 23 macros not leading their flops, so hold into the macros rests on hold
+  buffers and on the ECO's clock buffer swaps.
+- The A1 stepping has no finished whole sign-off run on r24's database.
+- Release 1.0 is not made.
+- The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
+- Mutant 94 of the mutants check (the engine's lost core reset of
+  result_pending) survives: no output of the top differs by the reading in
+  the specification's section on mutants, no bench case catches it, and a
+  miter of the engine did not finish its induction.
 
 Known weaknesses, found by reasoning or by the checks and not mended: RTL
 assertions can fire in the two cycles after power-up from an all-ones start,
-before the synchronized reset acts; the reference model bounds the queue's
+before the synchronized reset acts; the bench is built without Verilator's
+assertions, so the RTL's own assertions are not evaluated in the sign-off's
+bench runs (one of them fails on mutant 94); the engine relies on the queue
+holding a candidate's fields while it is offered, which the specification's
+front end section does not state; the reference model bounds the queue's
 fill near row ends (columns 1008 and above) with figures read from the RTL,
 not measured; the frame after an abandoned one tracks against the abandoned
 frame's features (as specified); the track ID counter wraps after 65,536 new
 IDs; track matching is first-come in record order, not a best pairing; the
 register port's hold and ERROR continuation rely on a compliant interconnect;
 check_layout reads the clock tree from the final SPEF, one extraction for
-both corners. The mutants check on the two-lane RTL leaves three survivors
-(29 of 30 and 18 of 20 caught): `make mutant-proofs` proves two of them
-equivalent (the census write enable stuck at 1 and the settle counter's bit 2
-inverted), and the engine's lost reset on result_pending is argued
-equivalent and not proved. The ECO stage's summary after its swaps misreports
-setup (run r15 printed -1,667 ps, where the sign-off read of the written
-database is the figure that counts). The A1 overflow bit's core-reset rule is
-exact only for a core reset of at least eight `clk_core` cycles, and
-FRAMING_ERROR is still set after a core reset that clears a nonzero count.
-Detailed routing takes 60 to 76 minutes at two lanes, against 61 at four, with
-the denser grid, and peaks near 33 GB, so nothing else large may run beside
-it (run r20's first route was killed for memory). The port-register pass's
-stub for a late register judges arrival and not slew, which gave r20's one
-slow clock pin. A 91-load net read 337 ps of slew at the fast corner in run
-r19 where the placement estimate read about 160 ps; r20's routing of the same
-placement passed. The far-register step of the port-register pass repeats
-the reach loop of its main pass.
+both corners. The ECO stage's summary after its swaps misreports setup (run
+r15 printed -1,667 ps, where the sign-off read of the written database is
+the figure that counts). The ECO's own timing reads port-register arrivals
+about 10 ps from the sign-off's (sent at 39.7 against 50.2 ps in r23), so
+its port margin of 35 ps rests on that one reading. In r24 the worst clock
+pin passes its 60 ps by 0.02 ps and the worst hold path by 0.8 ps, so a small
+change to the routed block can break either. The fanout split's bounds (64
+loads, groups of 48) rest on one net of run r21. The A1 overflow bit's
+core-reset rule is exact only for a core reset of at least eight `clk_core`
+cycles, and FRAMING_ERROR is still set after a core reset that clears a
+nonzero count. The A1 ECO's rule for a way out of a spare's pads looks only
+along the pin's own M2 track and 0.1 um of M3, leaves out 19 spare cells, and
+does not check pads on A0 cells; its reach, gate filter and hold rule are set
+from the r20 to r24 databases. Detailed routing takes 60 to 76 minutes at two
+lanes and peaks near 33 GB, so nothing else large may run beside it.
 
 ## Tools
 
@@ -214,8 +195,10 @@ For the A1 stepping: `make a1-sources` (the patched copy in build/a1/src),
 `make views-a1` (the A1 views in build/a1/views) and
 `make compare-base-layers` (the two GDS below V1).
 
-The whole sign-off, outside CI, took about two and three quarter hours on 8
-threads in run r16 (detailed routing 76 minutes, the sign-off command 38):
+The whole sign-off, outside CI, takes about four and a half hours on 8
+threads when run in one piece: in runs r23 and r24 the flow to GDS took 2 hours
+(detailed routing 74 minutes), the A0 sign-off command 42 minutes, the A1
+layout about 25 and the A1 sign-off command about 45:
 
     make signoff                        # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
@@ -227,7 +210,8 @@ A0's routed database: the patched RTL's netlist (`make a1-synth`), the
 spare-cell ECO (`make a1-layout`), its views (`make views-a1`), the
 comparison below V1 (`make compare-base-layers`) and
 `signoff run signoff/stereo_tracker_a1.toml`. No run of the whole target
-from a clean checkout has been made since A1 was added to it.
+in one piece has been made since A1 was added to it; runs r23 and r24 ran its
+parts from an empty build folder, some side by side.
 
 ## Layout of the repository
 
