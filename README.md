@@ -28,7 +28,14 @@ in **SIGNOFF PASS stereo_tracker** with 29 checks passed (runs/signoff.csv,
 runs/r24_port_register_eco.rst). Of the project's own checks on that
 database, check_floorplan, the four-state reset and the scan shift of the
 routed netlist pass, and check_layout misses the plan's clock-tree targets
-(skew, insertion and macro lead), which signoff/pending lists. On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no violation and no router VIA12, and the A1 GDS is identical to A0's on the 20 layers below V1; the A1 sign-off run had not ended at this commit. Release 1.0 is not made.
+(skew, insertion and macro lead), which signoff/pending lists. On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no
+violation in its own router's report and no router VIA12, and the A1 GDS is
+identical to A0's on the 20 layers below V1. The A1 sign-off run,
+`signoff run signoff/stereo_tracker_a1.toml`, ended in SIGNOFF FAIL with 28
+checks passed (frozen, lvs, equiv, electrical, slack and clocks among them):
+routing and drc fail on corner-spacing and end-of-line violations between
+wires that the A1 route drew and A0 wires. A1 is therefore not signed off, and
+release 1.0 is not made.
 The pieces of `make signoff` were run one by one on r23 and r24, some side by
 side; the target itself has not been run in one piece.
 
@@ -49,7 +56,8 @@ own checks from the checkout of b1d662d) where a row names r24, from run r23
 (runs/r23_clean_rebuild_fanout_split.rst, commit 5af6c63) where it names r23,
 and from run r19 (runs/r19_leaf_span_and_spares.rst, the same placement)
 where it names r19. A1 figures come from the A1 layout on r24's database
-(make a1-layout of commit b1d662d). Timing and power figures that rest on the fakeram
+(`make a1-layout` of commit b1d662d) and the A1 sign-off run on it. Timing and
+power figures that rest on the fakeram
 macros use their typical-only views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -76,6 +84,7 @@ macros use their typical-only views, so they are estimates.
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.44% lines, 99.07% branches; 29 of 30 and 18 of 20 caught | r24 |
 | A1: at most 30 spare gates a change | 30 | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops | r24 database |
 | A1: GDS identical to A0 below V1 | identical | 20 layers below V1 identical; 73 nets routed (1,819 um) with 0 violations and no router VIA12 | r24 database |
+| A1: the same limits as A0 | as A0 | SIGNOFF FAIL, 28 checks pass: frozen 9 of 9, setup +19.2 ps at SS, hold +0.80 ps at FF, clk_core port registers within 48.7 ps, clock slew 59.99 ps, no data pin over the slew limit; routing fails on 19 corner-spacing and end-of-line violations on M2 and M3, drc on 8 corner-to-corner markers | r24 A1 |
 
 ## What is closed and what is open
 
@@ -92,14 +101,14 @@ bounded timing repair at global routing and a post-route ECO by
 threshold-voltage swaps (data paths, the clock buffers of macros and flops
 with hold misses, and the own clock buffer of a late port register). The
 design review rows (doc/design_review.rst, R1 to R11, L1 to L9, S1 to S5, T1
-to T5) each name their test or run. A0 is signed off: SIGNOFF PASS in run r24,
-29 checks, with figures in runs/signoff.csv. Of the project's own checks on
+to T5) each name their test or run. A0 passes the sign-off command: SIGNOFF
+PASS in run r24, 29 checks, with figures in runs/signoff.csv. Of the project's own checks on
 r24, check_floorplan (22 of 22), the four-state reset simulation (18 of 18)
 and the scan shift simulation of the routed netlist (10 of 10) pass. CI
-(`.ci/run`, which calls `make ci`) passed in a clean clone of commit 5af6c63
-with an empty HOME in 19.1 minutes, at its defaults of 8 flow threads and 6
-function jobs, beside the first stages of run r23; the commits since then
-change no file that CI runs.
+(`.ci/run`, which calls `make ci`) passed in a clean clone of commit 3be155d
+with an empty HOME in 20.5 minutes, at its defaults of 8 flow threads and 6
+function jobs, beside the A1 sign-off run; the commits since then change
+documents, run records and the pending list only.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
 in eco/ that `make a1-sources` applies to a copy. `make a1-layout` maps both
@@ -108,7 +117,10 @@ router can leave its pads on M2), joins each new load on an A0 net to the
 nearest buffered copy of its signal, places the spares against each driver's
 reach and the clock skew to their launching registers, and routes only the
 changed nets with every other net held. `make compare-base-layers` compares
-the two GDS below V1, and `make views-a1` writes the A1 views. On r24's database the route is clean and the two GDS are identical below V1.
+the two GDS below V1, and `make views-a1` writes the A1 views. On r24's
+database the route's own report is clean, the two GDS are identical below V1,
+and the A1 sign-off run passes 28 checks, among them frozen (ports, clock
+tree, placement, base layers, pins, pin order, outline and M1 unchanged).
 
 Open, each with its figure in signoff/pending:
 
@@ -116,8 +128,14 @@ Open, each with its figure in signoff/pending:
   insertion up to 510 ps (targets 30 and 300), clk_ahb skew 91.3 ps, and 13
   of 23 macros not leading their flops, so hold into the macros rests on hold
   buffers and on the ECO's clock buffer swaps.
-- The A1 stepping has no finished whole sign-off run on r24's database.
-- Release 1.0 is not made.
+- A1 sign-off: routing and drc fail on r24's A1 layout. Every violation is
+  a corner-spacing or end-of-line rule between a wire that the A1 route drew
+  (a new net, or an A0 net whose wiring it cut to take new loads) and an A0
+  wire. The route's scratch session holds the A0 nets as special wires pruned
+  to its routing area and blocks each layer outside that area, and its
+  router reported none of them; that reading of the cause has not been
+  confirmed by a trial.
+- Release 1.0 is not made, as A1 does not pass the sign-off command.
 - The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
