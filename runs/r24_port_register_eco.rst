@@ -48,6 +48,11 @@ Static drop VDD / VSS        1.37% / 0.99%           1.37% / 0.99%
 Power, workload, TT          128.4 mW                128.4 mW
 ============================ ======================= =======================
 
+``signoff run signoff/stereo_tracker.toml --release -j 8`` on the same
+database, from the checkout of 04f967b (43 minutes), also ended in SIGNOFF
+PASS stereo_tracker with 30 checks passed, the record of runs/signoff.csv
+among them (25 of 25 figures within their tolerance).
+
 The worst clock pin, ``u_calibration_cdc.settle_count[2]``, passes its 60 ps
 by 0.02 ps at TT, and the worst hold path 0.8 ps at FF, so small changes to
 the routed block can break either.

@@ -25,7 +25,8 @@ r24 is the A0 layout. Run r23 built it from an empty build folder on a new machi
 stage of commit c1144e0 on that routed database. The whole sign-off run,
 `signoff run signoff/stereo_tracker.toml` from the checkout of b1d662d, ended
 in **SIGNOFF PASS stereo_tracker** with 29 checks passed (runs/signoff.csv,
-runs/r24_port_register_eco.rst). Of the project's own checks on that
+runs/r24_port_register_eco.rst), and the run with the release bars
+(`--release`, checkout of 04f967b) passed too, with 30 checks. Of the project's own checks on that
 database, check_floorplan, the four-state reset and the scan shift of the
 routed netlist pass, and check_layout misses the plan's clock-tree targets
 (skew, insertion and macro lead), which signoff/pending lists. On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no
@@ -135,7 +136,8 @@ Open, each with its figure in signoff/pending:
   to its routing area and blocks each layer outside that area, and its
   router reported none of them; that reading of the cause has not been
   confirmed by a trial.
-- Release 1.0 is not made, as A1 does not pass the sign-off command.
+- Release 1.0 is not made, as A1 does not pass the sign-off command. A0 alone
+  passes the release bars (run r24).
 - The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
