@@ -19,26 +19,28 @@ their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
 shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
 drawn by `make image`.
 
-**Status: A0 passes the sign-off command; A1 is not signed off yet.** Run
-r24 is the A0 layout. Run r23 built it from an empty build folder on a new machine at commit 5af6c63
-(RTL of 21d3a7c), through detailed routing, and run r24 ran the ECO and final
-stage of commit c1144e0 on that routed database. The whole sign-off run,
-`signoff run signoff/stereo_tracker.toml` from the checkout of b1d662d, ended
-in **SIGNOFF PASS stereo_tracker** with 29 checks passed (runs/signoff.csv,
-runs/r24_port_register_eco.rst), and the run with the release bars
-(`--release`, checkout of 04f967b) passed too, with 30 checks. Of the project's own checks on that
-database, check_floorplan, the four-state reset and the scan shift of the
-routed netlist pass, and check_layout misses the plan's clock-tree targets
-(skew, insertion and macro lead), which signoff/pending lists. On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no
+**Status: A0 passes the sign-off command; A1 does not, and release 1.0 is not
+made.** Run r24 is the A0 layout. Run r23 built it from an empty build folder
+on a new machine at commit 5af6c63 (RTL of 21d3a7c), through detailed routing,
+and run r24 ran the ECO and final stage of commit c1144e0 on that routed
+database. The whole sign-off run, `signoff run signoff/stereo_tracker.toml`
+from the checkout of b1d662d, ended in **SIGNOFF PASS stereo_tracker** with 29
+checks passed (runs/signoff.csv, runs/r24_port_register_eco.rst), and the run
+with the release bars (`--release`, checkout of 04f967b) passed too, with 30
+checks. Of the project's own checks on that database, check_floorplan, the
+four-state reset and the scan shift of the routed netlist pass, and
+check_layout misses the plan's clock-tree targets (skew, insertion and macro
+lead), which signoff/pending lists.
+
+On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no
 violation in its own router's report and no router VIA12, and the A1 GDS is
-identical to A0's on the 20 layers below V1. The A1 sign-off run,
-`signoff run signoff/stereo_tracker_a1.toml`, ended in SIGNOFF FAIL with 28
-checks passed (frozen, lvs, equiv, electrical, slack and clocks among them):
-routing and drc fail on corner-spacing and end-of-line violations between
-wires that the A1 route drew and A0 wires. A1 is therefore not signed off, and
-release 1.0 is not made.
-The pieces of `make signoff` were run one by one on r23 and r24, some side by
-side; the target itself has not been run in one piece.
+identical to A0's on the 20 layers below V1. The A1 sign-off run, `signoff run
+signoff/stereo_tracker_a1.toml`, ended in SIGNOFF FAIL with 28 checks passed
+(frozen, lvs, equiv, electrical, slack and clocks among them): routing and drc
+fail on corner-spacing and end-of-line violations between wires that the A1
+route drew and A0 wires. The parts of `make signoff` were run one by one on
+r23 and r24, some side by side; the target itself has not been run in one
+piece.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
