@@ -102,8 +102,25 @@ from the checkout of b1d662d (about 60 minutes beside the A0 runs and CI):
 Every violation lies on a net that the A1 route drew: a new net, or an A0 net
 that gains loads and whose wiring the route cut to its routing area (such as
 ``_051579_`` and ``net173``), against an A0 wire. The router's own report in
-its scratch session read none of them. There the A0 nets are special wires,
-pruned to the routing area, and every layer is blocked outside that area; the
-corner spacing and end-of-line rules against those shapes went unchecked. That
-cause is a reading of the script and the violation list, not yet confirmed by
-a trial.
+its scratch session read none of them, for two causes found by probes on the
+A1 database:
+
+* The route holds A0 nets as special wires, and the detailed router applies
+  no corner spacing or end-of-line rule against special wires. On a cut-out
+  of the A1 database around ``_029931_`` and ``a1_restarted_n`` (113.463,
+  199.181 um), ``check_drc`` found no marker with ``_029931_`` held as a
+  special wire, and the sign-off's Corner Spacing marker on M3 with the same
+  shapes as a regular wire. The A0 VIA34 pad and the new VIA23 pad stand
+  9 nm and 20 nm apart at their corners, against 20 nm.
+* The path walk in flow/wire_shapes.py leaves out the minimum-area patches of
+  a wire, so neither the ECO nor the route sees them. A new VIA12 pad of
+  ``a1_status_word_upper`` meets an M2 patch of ``_014067_`` corner to
+  corner, and ``a1_drops_seen`` ends 21 nm from an M3 patch of ``net10760``
+  (31 nm needed).
+
+A trial that kept the patches removed those two markers. A check over the
+routing area with every held net as regular wiring then found 13 corner
+spacing violations of the new wiring, and a second routing round with
+keep-outs at those markers did not converge (a short, then 1 to 4 violations
+at iteration 23 of 32) before the session's time ran out. Neither change was
+taken into the project.

@@ -134,10 +134,12 @@ Open, each with its figure in signoff/pending:
 - A1 sign-off: routing and drc fail on r24's A1 layout. Every violation is
   a corner-spacing or end-of-line rule between a wire that the A1 route drew
   (a new net, or an A0 net whose wiring it cut to take new loads) and an A0
-  wire. The route's scratch session holds the A0 nets as special wires pruned
-  to its routing area and blocks each layer outside that area, and its
-  router reported none of them; that reading of the cause has not been
-  confirmed by a trial.
+  wire. Probes on the A1 database found two causes: the detailed router
+  applies no corner spacing or end-of-line rule against the special wires
+  that hold the A0 nets in the route's scratch session, and the wire walk
+  leaves out A0's minimum-area patches. A trial that kept the patches and
+  re-routed at the markers of a check over the area did not converge in the
+  time left and was not taken in.
 - Release 1.0 is not made, as A1 does not pass the sign-off command. A0 alone
   passes the release bars (run r24).
 - The ECO stage cannot add cells: a version that follows the ECO round
