@@ -176,7 +176,10 @@ cycles, and FRAMING_ERROR is still set after a core reset that clears a
 nonzero count. The A1 ECO's rule for a way out of a spare's pads looks only
 along the pin's own M2 track and 0.1 um of M3, leaves out 19 spare cells, and
 does not check pads on A0 cells; its reach, gate filter and hold rule are set
-from the r20 to r24 databases. Detailed routing takes 60 to 76 minutes at two
+from the r20 to r24 databases. The probes of the A1 route also suggest that
+no router-based check applies corner spacing against special wires such as
+the power grid, which only the DRC deck's windows then judge; this was not
+checked further. Detailed routing takes 60 to 76 minutes at two
 lanes and peaks near 33 GB, so nothing else large may run beside it.
 
 ## Tools
