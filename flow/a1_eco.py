@@ -19,7 +19,7 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_layout  # noqa: E402
-from wire_shapes import wire_shapes  # noqa: E402
+from wire_shapes import wire_patches, wire_shapes  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fakeram)")
 SPARE_GROUP = re.compile(r"^(spare_(?:\d+_\d+|regs_\d+|carry_\d+))_")
@@ -163,7 +163,7 @@ def areas_hit(rect, areas, bins, bin_size):
 
 
 def foreign_shapes(block, areas, bin_size=10000):
-    """M2 and M3 wires and via pads of every net inside any of the areas, by layer."""
+    """M2 and M3 wires, via pads and patches of every net inside any of the areas, by layer."""
     bins = area_keys(areas, bin_size)
     found = collections.defaultdict(list)
     for net in block.getNets():
@@ -183,6 +183,10 @@ def foreign_shapes(block, areas, bin_size=10000):
                     continue
                 for key in areas_hit(rect, areas, bins, bin_size):
                     found[key].append((net.getName(), layer, rect))
+        for layer, rect in wire_patches(wire):
+            if layer.getName() in ESCAPE_LAYERS:
+                for key in areas_hit(rect, areas, bins, bin_size):
+                    found[key].append((net.getName(), layer.getName(), rect))
     return found
 
 

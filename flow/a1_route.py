@@ -16,7 +16,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_shapes import wire_shapes  # noqa: E402
+from wire_shapes import wire_patches, wire_shapes  # noqa: E402
 
 
 # margin of the routing area around the routed pins, in database units
@@ -190,6 +190,9 @@ def hold(block, rerouted, area):
             else:
                 box = shape.getBox()
                 odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        for layer, box in wire_patches(wire):
+            if area.touches(box):
+                odb.dbSBox.create(swire, layer, *box, "NONE")
         odb.dbWire.destroy(wire)
     return held
 
@@ -252,7 +255,7 @@ def copy_wire(source, target, block):
 
 
 def shapes(wire):
-    """Metal rectangles and cuts of a wire, by layer."""
+    """Metal rectangles, patches and cuts of a wire, by layer."""
     found = []
     for shape in wire_shapes(wire):
         if shape.isVia():
@@ -262,7 +265,7 @@ def shapes(wire):
                 found.append((box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
         else:
             found.append((shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
-    return found
+    return found + list(wire_patches(wire))
 
 
 def gap(box, other):
