@@ -167,6 +167,8 @@ a1-layout:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
 	  A1_WORK=$(abspath $(A1_ECO)) A1_RESULT=$(abspath $(A1_FLOW))/results/5_route.odb \
 	  run RUN_SCRIPT=$(CURDIR)/flow/a1_route.py RUN_LOG_NAME_STEM=a1_route
+	openroad -python -no_init -no_splash -exit flow/a1_route_check.py --odb $(A1_FLOW)/results/5_route.odb \
+	  --base $(A0_ODB) --nets $(A1_ECO)/a1_nets.txt --report $(A1_ECO)/a1_route_check.rpt --threads $(NUM_CORES)
 	cp $(dir $(A0_ODB))6_final.sdc $(A1_FLOW)/results/5_route.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)' do-final do-gds

@@ -3,8 +3,11 @@
 
 The detailed router rips up neighbours and clock trunks of a routed database, even
 with FIXED wires or dont_touch. In a scratch session from the DEF, every other net
-becomes special and its wires special wires, so the router sees them as obstructions.
-The new wiring is then copied into the database that the netlist change wrote.
+becomes special, so that neither router takes it up, and its wiring near the new
+routes becomes routing obstructions of the block. The detailed router applies no
+corner-spacing or end-of-line rule between its wires and special wires, but it does
+against obstructions (seen with check_drc on A0 nets drawn both ways). The new
+wiring is then copied into the database that the netlist change wrote.
 """
 
 import argparse
@@ -100,7 +103,7 @@ def via_cut_layer(via):
 
 # Wiring and cells away from the routed nets are left out of the scratch session,
 # which keeps the router's memory to a few gigabytes.
-def prune(block, area):
+def prune(block, area, held_wiring=None):
     removed = 0
     cells = area.cells if isinstance(area, LayerArea) else area
     for inst in list(block.getInsts()):
@@ -109,6 +112,16 @@ def prune(block, area):
         if not routed and not cells.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
             odb.dbInst.destroy(inst)
             removed += 1
+    inside = []
+    for obstruction in held_wiring or []:
+        box = obstruction.getBBox()
+        seen = area.of(box.getTechLayer()) if isinstance(area, LayerArea) else area
+        if seen.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
+            inside.append(obstruction)
+        else:
+            odb.dbObstruction.destroy(obstruction)
+    if held_wiring is not None:
+        held_wiring[:] = inside
     for net in block.getNets():
         if not net.isSpecial():
             continue
@@ -170,7 +183,16 @@ def confine(block, area, layers):
 
 
 def hold(block, rerouted, area):
+    """Every net but the routed ones becomes special, so that no router takes it up, and
+    its wiring inside the area becomes obstructions: wires, via pads and cuts, and the
+    minimum-area patches. Returns the number of nets and the obstructions."""
     held = 0
+    obstructions = []
+
+    def obstruct(layer, box):
+        if area.touches(box):
+            obstructions.append(odb.dbObstruction.create(block, layer, *box))
+
     for net in block.getNets():
         if net.getName() in rerouted or net.isSpecial():
             continue
@@ -179,22 +201,19 @@ def hold(block, rerouted, area):
         held += 1
         if wire is None:
             continue
-        swire = odb.dbSWire.create(net, "ROUTED")
         for shape in wire_shapes(wire):
-            if not area.touches((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())):
-                continue
             if shape.isVia():
                 x, y = shape.getViaXY()
                 via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox.create(swire, via, x, y, "NONE")
+                for box in via.getBoxes():
+                    obstruct(box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
             else:
                 box = shape.getBox()
-                odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                obstruct(shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         for layer, box in wire_patches(wire):
-            if area.touches(box):
-                odb.dbSBox.create(swire, layer, *box, "NONE")
+            obstruct(layer, box)
         odb.dbWire.destroy(wire)
-    return held
+    return held, obstructions
 
 
 def target_encoder(net):
@@ -370,7 +389,8 @@ def main():
             span = (min(span[0], x), min(span[1], y), max(span[2], x), max(span[3], y))
         boxes.append((span[0] - MARGIN, span[1] - MARGIN, span[2] + MARGIN, span[3] + MARGIN))
     held = Area(boxes)
-    print(f"a1_route: {hold(block, rerouted | set(gained), held)} nets held as special wiring")
+    count, held_wiring = hold(block, rerouted | set(gained), held)
+    print(f"a1_route: {count} nets held as special nets, {len(held_wiring)} obstructions of their wiring")
     print(f"a1_route: {prune(block, held)} cells more than {MARGIN / block.getDbUnitsPerMicron():.0f} um "
           "from the routed pins left out")
 
@@ -456,8 +476,8 @@ def main():
     if not routes:
         fail("global routing left no guides")
     area = LayerArea(routes, GUIDE_MARGIN, held)
-    print(f"a1_route: {prune(block, area)} cells more than {GUIDE_MARGIN / block.getDbUnitsPerMicron():.0f} um "
-          "from the global routes on M2 and M3 left out")
+    print(f"a1_route: {prune(block, area, held_wiring)} cells more than {GUIDE_MARGIN / block.getDbUnitsPerMicron():.0f} um "
+          f"from the global routes on M2 and M3 left out, {len(held_wiring)} obstructions of held wiring kept")
 
     levels = [db_tech.findLayer(name).getRoutingLevel() for name in SIGNAL_LAYERS]
     layers = [layer for layer in db_tech.getLayers() if layer.getType() == "ROUTING" and levels[0] <= layer.getRoutingLevel() <= levels[1]]
@@ -473,9 +493,18 @@ def main():
     if os.path.exists(report):
         violations = sum(1 for line in open(report) if line.startswith("violation type"))
     unrouted = [net.getName() for net in routed if net.getWire() is None]
-    print(f"a1_route: {violations} routing violations, {len(unrouted)} nets without wires")
-    if violations or unrouted:
-        failures.append(f"routing left {violations} violations and unrouted nets {unrouted[:10]}")
+    print(f"a1_route: {violations} routing violations against the held wiring as obstructions, "
+          f"{len(unrouted)} nets without wires")
+    # The router judges the held wiring as obstructions, not as the wires that they are.
+    # Its markers are listed here, and a1_route_check.py judges the spliced wiring with
+    # every net as drawn (in run r26 the router's one marker, an end-of-line keep-out
+    # against obstructions, was not among that check's markers).
+    if os.path.exists(report):
+        for line in open(report):
+            if line.strip():
+                print(f"a1_route:   {line.strip()}")
+    if unrouted:
+        failures.append(f"unrouted nets {unrouted[:10]}")
     routed = [net for net in routed if net.getWire() is not None]
 
     # Every pin was given its VIA12 before routing. A via that the router adds down to M1
