@@ -273,8 +273,8 @@ def copy_wire(source, target, block):
     encoder.end()
 
 
-def shapes(wire):
-    """Metal rectangles, patches and cuts of a wire, by layer."""
+def shapes(wire, patches=True):
+    """Metal rectangles and cuts of a wire, by layer, and its patches unless left out."""
     found = []
     for shape in wire_shapes(wire):
         if shape.isVia():
@@ -284,7 +284,7 @@ def shapes(wire):
                 found.append((box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
         else:
             found.append((shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
-    return found + list(wire_patches(wire))
+    return found + (list(wire_patches(wire)) if patches else [])
 
 
 def gap(box, other):
@@ -383,7 +383,7 @@ def main():
             continue
         span = (min(box.xMin() for box in pins), min(box.yMin() for box in pins),
                 max(box.xMax() for box in pins), max(box.yMax() for box in pins))
-        wiring = [box for layer, box in shapes(net.getWire()) if layer.getRoutingLevel() >= 2] if name not in rerouted else []
+        wiring = [box for layer, box in shapes(net.getWire(), False) if layer.getRoutingLevel() >= 2] if name not in rerouted else []
         if wiring:
             x, y = nearest_point(min(wiring, key=lambda box: gap(span, box)), span)
             span = (min(span[0], x), min(span[1], y), max(span[2], x), max(span[3], y))
@@ -397,11 +397,15 @@ def main():
     # A net that keeps its wiring is routed from that wiring, which becomes a pin of the
     # net on M2 and above, to its new loads. Its cuts stay as obstructions. The pin is
     # cut to the routing area, because other nets are held only there and the router
-    # would otherwise join the far end of a long wire across them.
+    # would otherwise join the far end of a long wire across them. Its minimum-area
+    # patches are left out of the pin: extraction does not read a patch, so a new wire
+    # that met the old one only on a patch was an open in the parasitics (run r26). As
+    # obstructions they would overlap the net's own pin, so they are left out entirely,
+    # and a1_route_check.py judges other wires against them.
     for index, name in enumerate(sorted(gained)):
         net = block.findNet(name)
         boxes = []
-        for layer, box in shapes(net.getWire()):
+        for layer, box in shapes(net.getWire(), False):
             if not held.touches(box):
                 continue
             if layer.getType() == "CUT":

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Check the spliced A1 wiring against the A0 wiring with every net as drawn.
 
+First, each routed net must join all its pins without its patches, as extraction
+reads it (a new wire that met an A0 wire only on a patch was an open in run r26).
+
 The router of a1_route.py sees the held A0 wiring only as obstructions, so its own
 report can differ from the rules between real wires. Here the detailed router's DRC
 engine (check_drc) runs on the database that a1_route.py wrote, where every net is
@@ -49,6 +52,52 @@ def wiring(wire):
     for layer, box in wire_patches(wire):
         found.add((layer.getName(), *box))
     return found
+
+
+def opens(net):
+    """Pins of a net that its wiring does not join to the rest, by extraction's reading:
+    segments and vias joined where they overlap or touch on a layer, patches left out
+    (the parasitics extraction reads none), a pin joined where its M1 meets a via's M1.
+    Returns the groups of pin names when there is more than one."""
+    pieces = []
+    for shape in wire_shapes(net.getWire()):
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            pieces.append([(box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                           for box in (shape.getTechVia() or shape.getVia()).getBoxes()
+                           if box.getTechLayer().getType() == "ROUTING"])
+        else:
+            pieces.append([(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())])
+    pins = []
+    for iterm in net.getITerms():
+        rects = [(layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                 for layer, rect in iterm.getGeometries() if layer.getType() == "ROUTING"]
+        pins.append((f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", rects))
+    for bterm in net.getBTerms():
+        rects = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                 for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        pins.append((bterm.getName(), rects))
+    items = pieces + [rects for name, rects in pins]
+    parent = list(range(len(items)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    def meet(first, second):
+        return first[0] == second[0] and first[1] <= second[3] and first[3] >= second[1] \
+            and first[2] <= second[4] and first[4] >= second[2]
+
+    for index in range(len(items)):
+        for other in range(index + 1, len(items)):
+            if root(index) != root(other) and any(meet(a, b) for a in items[index] for b in items[other]):
+                parent[root(index)] = root(other)
+    groups = {}
+    for offset, (name, rects) in enumerate(pins):
+        groups.setdefault(root(len(pieces) + offset), []).append(name)
+    return list(groups.values()) if len(groups) > 1 else []
 
 
 def read_markers(report):
@@ -178,6 +227,13 @@ def main():
         added += [shape for shape in wiring(net.getWire()) - old]
     if not added:
         fail("the routed nets add no wiring")
+    broken = [(name, groups) for name in names for groups in [opens(a1.findNet(name))] if groups]
+    for name, groups in broken:
+        print(f"a1_route_check: {name} is open: its pins fall into {len(groups)} groups: "
+              + "; ".join(", ".join(group[:4]) for group in groups))
+    print(f"a1_route_check: {len(names) - len(broken)} of {len(names)} routed nets joined, patches not counted")
+    if broken:
+        fail(f"{len(broken)} routed nets are open without their patches: {[name for name, groups in broken][:10]}")
     die = a1.getDieArea()
     windows = sorted({(max(die.xMin(), column * WINDOW - MARGIN), max(die.yMin(), row * WINDOW - MARGIN),
                        min(die.xMax(), (column + 1) * WINDOW + MARGIN), min(die.yMax(), (row + 1) * WINDOW + MARGIN))
