@@ -59,6 +59,9 @@ HOLD_ROOM = 30
 HOLD_COST = 50
 HOLD_SDC = "constraints/stereo_tracker_func.sdc"
 
+# mappings tried, each leaving out the spares whose pads the one before trapped
+ATTEMPTS = 4
+
 # STATUS is word address 1 of the register map
 STATUS_WORD = 1
 
@@ -66,6 +69,14 @@ STATUS_WORD = 1
 def fail(message):
     print(f"FAIL a1_eco: {message}")
     sys.exit(1)
+
+
+class Trapped(Exception):
+    """Spare cells whose pads the router could not leave once every pad was placed."""
+
+    def __init__(self, instances, message):
+        super().__init__(message)
+        self.instances = instances
 
 
 def cell_functions(pattern):
@@ -791,7 +802,9 @@ def map_changes(args, functions, capacitance, placement=None):
     for kind in free:
         for inst in list(free[kind]):
             prefix = SPARE_GROUP.match(inst.getName()).group(1)
-            if kind == "SDFH":
+            if inst.getName() in args.exclude:
+                usable = False
+            elif kind == "SDFH":
                 usable = pins_clear(inst, shapes.get(prefix, []), ("D",)) and all(
                     leaves(rect, prefix, pin_name(inst.findITerm("D"))) for rect in pin_rects(inst.findITerm("D"), "M2"))
             else:
@@ -1349,9 +1362,10 @@ def map_changes(args, functions, capacitance, placement=None):
                     or (other.getNet() is None and pin_name(other) != pin_name(iterm)):
                 blockers[layer].append(rect)
         if not way_out(landing, blockers, via23, columns):
-            trapped.append(f"{pin_name(iterm)} of {net}")
+            trapped.append((iterm.getInst().getName(), f"{pin_name(iterm)} of {net}"))
     if trapped:
-        fail(f"no way out to a free M3 track from the M2 of {', '.join(trapped[:10])}")
+        raise Trapped({name for name, text in trapped},
+                      f"no way out to a free M3 track from the M2 of {', '.join(text for name, text in trapped[:10])}")
 
     for name in rerouted:
         net = block.findNet(name)
@@ -1385,6 +1399,22 @@ def main():
     args = parser.parse_args()
     functions, capacitance = cell_functions(args.liberty)
 
+    # The usable spares are judged one at a time against the A0 wiring, before any new pad
+    # is placed. A spare whose pad is trapped once every pad stands is left out, and both
+    # mappings run again (on run r25's database one input pad was trapped so).
+    args.exclude = set()
+    for attempt in range(1, ATTEMPTS + 1):
+        try:
+            map_twice(args, functions, capacitance)
+            return
+        except Trapped as trapped:
+            print(f"a1_eco: attempt {attempt}: {trapped}")
+            args.exclude |= trapped.instances
+            print(f"a1_eco: leaving out {', '.join(sorted(trapped.instances))} and mapping again")
+    fail(f"pads still trapped after {ATTEMPTS} attempts, leaving out {', '.join(sorted(args.exclude))}")
+
+
+def map_twice(args, functions, capacitance):
     # The first mapping is only placed, and its log is shown only if it fails. The second
     # one runs on a fresh copy of the database.
     log = io.StringIO()
