@@ -1,6 +1,8 @@
 BUILD ?= build/flow
 PYTHON_EXE ?= python3
 export NUM_CORES ?= 8
+# the ORFS flow, which the project's checks read from the environment too
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: a1-sources a1-cases a1-synth a1-layout views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout scan-shift reset-x mutant-proofs bench-four-lanes views write-views sources check-sources own-checks signoff ir-map ir-placed
 
@@ -174,7 +176,6 @@ a1-layout:
 	  DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)' do-final do-gds
 
 # hand-off views, one timing view per corner in a session of its own
-FLOW_HOME ?= /opt/orfs/flow
 VIEWS ?= build/views
 ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
   RESULTS_DIR=$(abspath $(BUILD))/results LOG_DIR=$(abspath $(BUILD))/logs \
