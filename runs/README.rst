@@ -36,6 +36,9 @@ r20 1aeaf6e sign-off             +21.9 ps 0         +0.2 ps 0        0      38,7
 r21 dd6a994 sign-off             +18.0 ps 0         +0.3 ps 0        0      38,732     own clock buffers for far port registers, ECO walks up the clock: clocks pass; one 90-load net at 335 ps
 r23 5af6c63 sign-off             +18.2 ps 0         +0.8 ps 0        0      38,740     clean rebuild with the fanout split: electrical passes, 28 checks; sent 0.25 ps over its port budget
 r24 c1144e0 sign-off             +17.7 ps 0         +0.8 ps 0        0      38,740     ECO swaps sent's own clock buffer: SIGNOFF PASS for A0, 29 checks
+r25 8673955 sign-off             +18.4 ps 0         +0.2 ps 0        0      38,740     make signoff from a clean clone: A0 passes (30 checks); A1 ECO trapped a pad
+r26 1f520b2 A1 sign-off (part)                                                         A0 wires held as obstructions: routing passes; an open on a patch
+r27 c9c3a18 A1 sign-off          +17.7 ps 0         +0.8 ps 0        0                 kept nets joined off patches: SIGNOFF PASS for A1 with release bars
 === ======= ==================== ======== ========= ======= ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inputs.
@@ -49,6 +52,9 @@ static drop maps (``make ir-map``). runs/routed.png is the flow's final
 routing picture of run r24 scaled to 900 pixels with ImageMagick, and
 runs/placed.png is r19's placement, which runs r23 and r24 repeat, drawn by
 ``make image``.
+
+Runs r26 and r27 are A1 layouts on run r24's A0 database; their slack
+columns are the A1 sign-off's. Run r25's figures are its A0 sign-off's.
 
 Runs r17 and r18 used trial scripts that were not taken into the project, so
 they name no commit. Run r22 was lost with its machine during detailed routing and has no

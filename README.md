@@ -19,28 +19,33 @@ their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
 shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
 drawn by `make image`.
 
-**Status: A0 passes the sign-off command; A1 does not, and release 1.0 is not
-made.** Run r24 is the A0 layout. Run r23 built it from an empty build folder
-on a new machine at commit 5af6c63 (RTL of 21d3a7c), through detailed routing,
-and run r24 ran the ECO and final stage of commit c1144e0 on that routed
-database. The whole sign-off run, `signoff run signoff/stereo_tracker.toml`
-from the checkout of b1d662d, ended in **SIGNOFF PASS stereo_tracker** with 29
-checks passed (runs/signoff.csv, runs/r24_port_register_eco.rst), and the run
-with the release bars (`--release`, checkout of 04f967b) passed too, with 30
-checks. Of the project's own checks on that database, check_floorplan, the
-four-state reset and the scan shift of the routed netlist pass, and
-check_layout misses the plan's clock-tree targets (skew, insertion and macro
-lead), which signoff/pending lists.
+**Status: A0 and A1 pass the sign-off command with the release bars.**
+A0 is run r24's layout: run r23 built it from an empty build folder at
+commit 5af6c63 (RTL of 21d3a7c) through detailed routing, and run r24 ran
+the ECO and final stage of commit c1144e0 on that routed database. Its whole
+sign-off run ended in **SIGNOFF PASS stereo_tracker** with 29 checks (checkout
+of b1d662d), and with the release bars (`--release`, checkout of 04f967b) in
+SIGNOFF PASS with 30 checks (runs/signoff.csv,
+runs/r24_port_register_eco.rst). A1 is run r27's layout on r24's A0
+database: `make a1-layout` of commit c9c3a18 maps both late changes onto
+spares, routes 73 nets (1,806.8 um) with every other net held, and its route
+check, the GDS comparison below V1 (20 layers identical) and `signoff run
+signoff/stereo_tracker_a1.toml --release` pass: **SIGNOFF PASS
+stereo_tracker-a1**, 31 checks, frozen 9 of 9 among them
+(runs/r27_a1_patch_free_pins.rst). Of the project's own checks,
+check_floorplan, the four-state reset and the scan shift of the routed
+netlist pass, and check_layout misses the plan's clock-tree targets (skew,
+insertion and macro lead), which signoff/pending lists.
 
-On r24's database the A1 layout ECO routes 73 nets (1,819 um) with no
-violation in its own router's report and no router VIA12, and the A1 GDS is
-identical to A0's on the 20 layers below V1. The A1 sign-off run, `signoff run
-signoff/stereo_tracker_a1.toml`, ended in SIGNOFF FAIL with 28 checks passed
-(frozen, lvs, equiv, electrical, slack and clocks among them): routing and drc
-fail on corner-spacing and end-of-line violations between wires that the A1
-route drew and A0 wires. The parts of `make signoff` were run one by one on
-r23 and r24, some side by side; the target itself has not been run in one
-piece.
+`make signoff` ran in one piece from a clean clone (run r25): its A0 rebuild
+differs slightly from r24 (global routing is not bit-repeatable) and passed
+the sign-off command (SIGNOFF PASS, 30 checks); its A1 part stopped in the
+ECO on a spare pad that r25's wiring trapped, which commit 39d7d33 mends.
+The A1 parts of commit 39d7d33, run by hand on r25's database, mapped and
+routed A1 there (the trapped spare left out), with the route check and the
+comparison below V1 passing (runs/r25_make_signoff_clean_clone.rst).
+Release 1.0 is not yet named: the A0 run with the release bars from the
+checkout of A1's (c9c3a18) is running on r24's database.
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -58,8 +63,9 @@ A0 figures come from run r24 (runs/r24_port_register_eco.rst; sign-off and
 own checks from the checkout of b1d662d) where a row names r24, from run r23
 (runs/r23_clean_rebuild_fanout_split.rst, commit 5af6c63) where it names r23,
 and from run r19 (runs/r19_leaf_span_and_spares.rst, the same placement)
-where it names r19. A1 figures come from the A1 layout on r24's database
-(`make a1-layout` of commit b1d662d) and the A1 sign-off run on it. Timing and
+where it names r19. A1 figures come from run r27, the A1 layout on r24's
+database (`make a1-layout` of commit c9c3a18), and its sign-off run with the
+release bars (runs/r27_a1_patch_free_pins.rst). Timing and
 power figures that rest on the fakeram
 macros use their typical-only views, so they are estimates.
 
@@ -85,9 +91,9 @@ macros use their typical-only views, so they are estimates.
 | Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r24 bench |
 | Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r24 bench |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.44% lines, 99.07% branches; 29 of 30 and 18 of 20 caught | r24 |
-| A1: at most 30 spare gates a change | 30 | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops | r24 database |
-| A1: GDS identical to A0 below V1 | identical | 20 layers below V1 identical; 73 nets routed (1,819 um) with 0 violations and no router VIA12 | r24 database |
-| A1: the same limits as A0 | as A0 | SIGNOFF FAIL, 28 checks pass: frozen 9 of 9, setup +19.2 ps at SS, hold +0.80 ps at FF, clk_core port registers within 48.7 ps, clock slew 59.99 ps, no data pin over the slew limit; routing fails on 19 corner-spacing and end-of-line violations on M2 and M3, drc on 8 corner-to-corner markers | r24 A1 |
+| A1: at most 30 spare gates a change | 30 | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops | r27 |
+| A1: GDS identical to A0 below V1 | identical | 20 layers below V1 identical; 73 nets routed (1,806.8 um); route check: 75 of 75 nets joined without patches, no check_drc marker that A0 lacks | r27 |
+| A1: the same limits as A0 | as A0 | SIGNOFF PASS with the release bars, 31 checks: frozen 9 of 9, routing 0 violations, drc, setup +17.65 ps at SS, hold +0.80 ps at FF, clk_core port registers within 41.5 ps at SS, clock slew 59.99 ps at TT | r27 |
 
 ## What is closed and what is open
 
@@ -105,25 +111,37 @@ threshold-voltage swaps (data paths, the clock buffers of macros and flops
 with hold misses, and the own clock buffer of a late port register). The
 design review rows (doc/design_review.rst, R1 to R11, L1 to L9, S1 to S5, T1
 to T5) each name their test or run. A0 passes the sign-off command: SIGNOFF
-PASS in run r24, 29 checks, with figures in runs/signoff.csv. Of the project's own checks on
-r24, check_floorplan (22 of 22), the four-state reset simulation (18 of 18)
-and the scan shift simulation of the routed netlist (10 of 10) pass. CI
-(`.ci/run`, which calls `make ci`) passed in a clean clone of commit 3be155d
-with an empty HOME in 20.5 minutes, at its defaults of 8 flow threads and 6
-function jobs, beside the A1 sign-off run; the commits since then change
-documents, run records and the pending list only.
+PASS in run r24, 29 checks, and 30 with the release bars, with figures in
+runs/signoff.csv; A1 passes it with the release bars in run r27, 31 checks.
+Of the project's own checks on r24, check_floorplan (22 of 22), the
+four-state reset simulation (18 of 18) and the scan shift simulation of the
+routed netlist (10 of 10) pass, and on r25 as well. CI (`.ci/run`, which
+calls `make ci`) passed in a clean clone of commit 46c928a with an empty
+HOME in 21.8 minutes, at its defaults of 8 flow threads and 6 function jobs,
+beside two sign-off runs; the commits since then change documents, run
+records and the pending list only. A run of 39d7d33 with the whole
+environment wiped failed check-floorplan, which read FLOW_HOME from the
+environment only; 46c928a exports its default from the Makefile.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
 in eco/ that `make a1-sources` applies to a copy. `make a1-layout` maps both
 changes onto spare cells of the A0 database (a spare is used only where the
-router can leave its pads on M2), joins each new load on an A0 net to the
-nearest buffered copy of its signal, places the spares against each driver's
-reach and the clock skew to their launching registers, and routes only the
-changed nets with every other net held. `make compare-base-layers` compares
-the two GDS below V1, and `make views-a1` writes the A1 views. On r24's
-database the route's own report is clean, the two GDS are identical below V1,
-and the A1 sign-off run passes 28 checks, among them frozen (ports, clock
-tree, placement, base layers, pins, pin order, outline and M1 unchanged).
+router can leave its pads on M2, and a spare whose pad is trapped once every
+pad stands is left out and the mapping made again), joins each new load on an
+A0 net to the nearest buffered copy of its signal, places the spares against
+each driver's reach and the clock skew to their launching registers, and
+routes only the changed nets. In the router's session every other net is
+held: special, so that no router takes it up, with its wiring near the new
+routes drawn as block obstructions, against which the detailed router
+applies the corner-spacing and end-of-line rules that it does not apply
+against special wires. `flow/a1_route_check.py` then judges the spliced
+database as extraction and the DRC engine see it: every routed net must join
+its pins without its minimum-area patches, and check_drc in windows around
+the new wiring must find no marker on A1 that it does not find on A0 (each
+such marker is checked again in a window centred on it). It failed on run
+r24's A1 layout with the sign-off's 19 routing markers and on run r26's with
+its open net. `make compare-base-layers` compares the two GDS below V1, and
+`make views-a1` writes the A1 views.
 
 Open, each with its figure in signoff/pending:
 
@@ -131,17 +149,9 @@ Open, each with its figure in signoff/pending:
   insertion up to 510 ps (targets 30 and 300), clk_ahb skew 91.3 ps, and 13
   of 23 macros not leading their flops, so hold into the macros rests on hold
   buffers and on the ECO's clock buffer swaps.
-- A1 sign-off: routing and drc fail on r24's A1 layout. Every violation is
-  a corner-spacing or end-of-line rule between a wire that the A1 route drew
-  (a new net, or an A0 net whose wiring it cut to take new loads) and an A0
-  wire. Probes on the A1 database found two causes: the detailed router
-  applies no corner spacing or end-of-line rule against the special wires
-  that hold the A0 nets in the route's scratch session, and the wire walk
-  leaves out A0's minimum-area patches. A trial that kept the patches and
-  re-routed at the markers of a check over the area did not converge in the
-  time left and was not taken in.
-- Release 1.0 is not made, as A1 does not pass the sign-off command. A0 alone
-  passes the release bars (run r24).
+- `make signoff` in one piece (run r25) did not reach an A1 verdict: its A1
+  ECO stopped on a trapped spare pad. The A1 parts were run again by hand on
+  r25's database after the mend; see the status above.
 - The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
@@ -176,11 +186,25 @@ cycles, and FRAMING_ERROR is still set after a core reset that clears a
 nonzero count. The A1 ECO's rule for a way out of a spare's pads looks only
 along the pin's own M2 track and 0.1 um of M3, leaves out 19 spare cells, and
 does not check pads on A0 cells; its reach, gate filter and hold rule are set
-from the r20 to r24 databases. The probes of the A1 route also suggest that
-no router-based check applies corner spacing against special wires such as
-the power grid, which only the DRC deck's windows then judge; this was not
-checked further. Detailed routing takes 60 to 76 minutes at two
-lanes and peaks near 33 GB, so nothing else large may run beside it.
+from the r20 to r25 databases. The A1 router still ends with one
+end-of-line keep-out marker against obstructions (r26, r27) that the check
+with every net drawn does not report; the route check drops a marker that
+check_drc reports in a 20 um window but not in a window centred on it (five
+same-net markers on `_051610_` in r26, where the wires overlap without a
+gap), and check_drc reports over a hundred markers on A0 in those windows
+that the sign-off does not count, so the check rests on the difference
+between A1 and A0. A kept net's minimum-area patches are left out of the
+router's view, and only the check judges other wires against them. The probes
+of the A1 route also suggest that no router-based check applies corner
+spacing against special wires such as the power grid, which only the DRC
+deck's windows then judge; this was not checked further. A rebuild of A0
+from the same inputs is not bit-identical: run r25 routed 674,270 um where
+r23 routed 674,271 um, its global-route guides differ slightly, and its ECO
+made other swaps, so hold at FF came out at +0.23 ps against r24's +0.80 ps.
+Detailed routing takes 60 to 76 minutes at two lanes and peaks near 33 GB,
+and the sign-off's routing check runs processes of about 9 GB each, so two
+sign-off runs beside other work can run out of memory (one of run r26's was
+stopped so, and reported an error in routing).
 
 ## Tools
 
@@ -223,9 +247,10 @@ For the A1 stepping: `make a1-sources` (the patched copy in build/a1/src),
 `make compare-base-layers` (the two GDS below V1).
 
 The whole sign-off, outside CI, takes about four and a half hours on 8
-threads when run in one piece: in runs r23 and r24 the flow to GDS took 2 hours
-(detailed routing 74 minutes), the A0 sign-off command 42 minutes, the A1
-layout about 25 and the A1 sign-off command about 45:
+threads in one piece: in run r25 the flow to GDS took 1 hour 50 minutes
+(detailed routing 69 minutes), the A0 sign-off command about an hour, and
+the A1 layout with its views about 30 minutes, beside other runs; the A1
+sign-off command took about 50 minutes in runs r24 and r27:
 
     make signoff                        # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
@@ -234,11 +259,12 @@ GDS and the views, runs the project's own checks (floorplan, layout, reset
 four-state and scan shift on the routed netlist) and then
 `signoff run signoff/stereo_tracker.toml` with every check. A1 follows on
 A0's routed database: the patched RTL's netlist (`make a1-synth`), the
-spare-cell ECO (`make a1-layout`), its views (`make views-a1`), the
-comparison below V1 (`make compare-base-layers`) and
-`signoff run signoff/stereo_tracker_a1.toml`. No run of the whole target
-in one piece has been made since A1 was added to it; runs r23 and r24 ran its
-parts from an empty build folder, some side by side.
+spare-cell ECO with its route check (`make a1-layout`), its views (`make
+views-a1`), the comparison below V1 (`make compare-base-layers`) and
+`signoff run signoff/stereo_tracker_a1.toml`. Run r25 ran the target in one
+piece from a clean clone; its A0 part passed, and its A1 part stopped in the
+ECO on a trapped spare pad, which the A1 parts of a later commit, run by hand
+on r25's database, mended (runs/r25_make_signoff_clean_clone.rst).
 
 ## Layout of the repository
 
