@@ -24,7 +24,10 @@ minutes, beside other runs.
    PASS a1_route_check: the new wiring adds no marker
    PASS base layers: 20 layers below V1 identical        (flow/compare_base_layers.py)
 
-The detailed router's log peaked at 7.2 GB. The sign-off's build folder held
+``make views-a1`` (2 threads, 2 minutes) then wrote the A1 views: GDS,
+abstract LEF, slow and fast Liberty (each corner in a session of its own),
+netlist, SPEF and the SDC of each mode. The detailed router's log peaked at
+7.2 GB. The sign-off's build folder held
 hard links to r24's A0 results and A1 sources and netlist (the A1 RTL is
 unchanged since r24) beside r27's A1 layout.
 
@@ -55,3 +58,12 @@ Static drop VDD / VSS        1.37% / 0.99%           1.37% / 1.00%
 Power, workload, TT          128.4 mW                128.4 mW (estimate)
 Wire (sign-off)              674,270 um              675,984 um
 ============================ ======================= =======================
+
+A0 of the release
+-----------------
+
+``signoff run signoff/stereo_tracker.toml --release -j 6`` on r24's A0
+database (hard links to the same files), from the same checkout of c9c3a18,
+beside other runs (about 50 minutes): SIGNOFF PASS stereo_tracker, 30 passed;
+not applicable: frozen, antenna, rebuilt, levels (record 25 of 25). With the
+A1 run above, this makes release 1.0: commit c9c3a18, layouts r24 and r27.

@@ -19,7 +19,7 @@ their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
 shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
 drawn by `make image`.
 
-**Status: A0 and A1 pass the sign-off command with the release bars.**
+**Status: A0 and A1 pass the sign-off command with the release bars; release 1.0 is made, with the plan's clock-tree targets missed.**
 A0 is run r24's layout: run r23 built it from an empty build folder at
 commit 5af6c63 (RTL of 21d3a7c) through detailed routing, and run r24 ran
 the ECO and final stage of commit c1144e0 on that routed database. Its whole
@@ -37,15 +37,26 @@ check_floorplan, the four-state reset and the scan shift of the routed
 netlist pass, and check_layout misses the plan's clock-tree targets (skew,
 insertion and macro lead), which signoff/pending lists.
 
-`make signoff` ran in one piece from a clean clone (run r25): its A0 rebuild
-differs slightly from r24 (global routing is not bit-repeatable) and passed
-the sign-off command (SIGNOFF PASS, 30 checks); its A1 part stopped in the
-ECO on a spare pad that r25's wiring trapped, which commit 39d7d33 mends.
-The A1 parts of commit 39d7d33, run by hand on r25's database, mapped and
-routed A1 there (the trapped spare left out), with the route check and the
-comparison below V1 passing (runs/r25_make_signoff_clean_clone.rst).
-Release 1.0 is not yet named: the A0 run with the release bars from the
-checkout of A1's (c9c3a18) is running on r24's database.
+**Release 1.0** is commit c9c3a18 with the layouts of runs r24 (A0) and
+r27 (A1), the best routed databases: from that checkout `signoff run
+signoff/stereo_tracker.toml --release` on r24 ended in SIGNOFF PASS
+stereo_tracker with 30 checks, and `signoff run
+signoff/stereo_tracker_a1.toml --release` on r27 in SIGNOFF PASS
+stereo_tracker-a1 with 31 checks (runs/r27_a1_patch_free_pins.rst). The
+plan's clock-tree targets stay missed after several tree attempts
+(check_layout, signoff/pending), so the block is released with that miss and
+is not signed off against those targets; the sign-off command passes both
+levels.
+
+`make signoff` ran in one piece from a clean clone (run r25). Its A0 rebuild
+differs slightly from r24 (global routing is not bit-repeatable), passed its
+own checks as r24 did, and passed the sign-off command (SIGNOFF PASS, 30
+checks, and 30 with the release bars). Its A1 part stopped in the ECO on a
+spare pad that r25's wiring trapped; commit 39d7d33 mends that, and its A1
+parts, run by hand on r25's database, mapped and routed A1 (route check and
+comparison below V1 passing) and passed the sign-off command with the
+release bars (SIGNOFF PASS stereo_tracker-a1, 31 checks;
+runs/r25_make_signoff_clean_clone.rst).
 
 **RTL freeze** is declared again at two lanes. Runs r15 and r16 synthesized
 the RTL of commit e27db76: 63,039 cells with 14,021 flops, and an outline of
@@ -149,9 +160,10 @@ Open, each with its figure in signoff/pending:
   insertion up to 510 ps (targets 30 and 300), clk_ahb skew 91.3 ps, and 13
   of 23 macros not leading their flops, so hold into the macros rests on hold
   buffers and on the ECO's clock buffer swaps.
-- `make signoff` in one piece (run r25) did not reach an A1 verdict: its A1
-  ECO stopped on a trapped spare pad. The A1 parts were run again by hand on
-  r25's database after the mend; see the status above.
+- `make signoff` has not given both verdicts in one uninterrupted run: in
+  run r25 its A1 ECO stopped on a trapped spare pad, and the A1 parts were
+  run again by hand on r25's database after the mend (both levels then
+  passed with the release bars).
 - The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
@@ -250,7 +262,8 @@ The whole sign-off, outside CI, takes about four and a half hours on 8
 threads in one piece: in run r25 the flow to GDS took 1 hour 50 minutes
 (detailed routing 69 minutes), the A0 sign-off command about an hour, and
 the A1 layout with its views about 30 minutes, beside other runs; the A1
-sign-off command took about 50 minutes in runs r24 and r27:
+sign-off command took about 55 minutes alone in run r24 and 80 beside other
+runs in r27:
 
     make signoff                        # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
