@@ -37,7 +37,7 @@ check_floorplan, the four-state reset and the scan shift of the routed
 netlist pass, and check_layout misses the plan's clock-tree targets (skew,
 insertion and macro lead), which signoff/pending lists.
 
-**Release 1.0** is commit c9c3a18 with the layouts of runs r24 (A0) and
+**Release 1.0** is commit c9c3a18 (git tag 1.0) with the layouts of runs r24 (A0) and
 r27 (A1), the best routed databases: from that checkout `signoff run
 signoff/stereo_tracker.toml --release` on r24 ended in SIGNOFF PASS
 stereo_tracker with 30 checks, and `signoff run
