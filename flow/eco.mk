@@ -3,7 +3,7 @@
 # ECO's own timing read above the sign-off's in run r31
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_ROOM = 30
-# port budgets of 50 and 125 ps less 15 ps, as the ECO's timing read
-# u_result_egress.sent 10.5 ps nearer the mean than the sign-off's timing at SS did
-# in run r23 (39.7 against 50.2 ps)
-export ECO_PORT_SKEW = clk_core 35 clk_ahb 110
+# port budgets of 50 and 125 ps less 6 ps: the 3 ps that the release aims inside them,
+# and 3 ps for the ECO reading late arrivals where the sign-off reads the middle of
+# early and late ones (5% derates on about 50 ps of offset)
+export ECO_PORT_SKEW = clk_core 44 clk_ahb 119

@@ -185,13 +185,16 @@ foreach pin $late_pins {
 }
 
 # port registers
-# A port register whose clock arrives more than its clock's margin in ECO_PORT_SKEW
-# after the mean of that clock's port registers, at either corner, gets the faster
-# flavour of its own clock driver. The swap stays only while setup is met, the worst
-# hold gets no worse and the register comes nearer the mean without taking another
-# past the margin (run r23: u_result_egress.sent 50.2 ps after the mean at SS, budget
-# 50 ps). Drivers further up move whole branches, and the ECO's timing differs from
-# the sign-off's by about 10 ps at these registers, so they are left alone.
+# The sign-off holds each register on a port path within its budget of the mean clock
+# arrival at all of that clock's registers (macros and clock gates left out), at every
+# corner. A port register whose clock arrives more than its clock's margin in
+# ECO_PORT_SKEW after that mean, at either corner, gets the faster flavour of its own
+# clock driver, and one that arrives more than the margin before it the slower one
+# (LVT to RVT, SLVT to LVT). A swap stays only while setup is met, the worst hold gets
+# no worse and the register comes nearer the mean without taking another port register
+# past the margin. Release 1.0's ECO measured from the mean of the port registers
+# alone, and read 15 ps nearer than the sign-off did (run r32: u_pix_ingress_r.beat_valid
+# 33.1 ps before that mean, 48.3 ps before the sign-off's at SS, budget 50 ps).
 source $::env(FLOW_DIR)/clock_domain.tcl
 
 set ports [get_ports {pix_* res_* ahb_* scan_in* scan_out*}]
@@ -207,29 +210,56 @@ foreach cell [concat [get_fanout -from $ports -flat -endpoints_only -only_cells]
   }
 }
 
-# each port register's arrival less the mean of its clock's port registers, per corner
-proc port_offsets {clock_pins} {
+# every register clock pin of each clock, as the sign-off's mean counts them
+set register_clock_pins {}
+foreach clock [dict keys $port_clock_pins] {
+  set pins {}
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend pins $iterm
+  }
+  if {![llength $pins]} {
+    error "eco: no register clock pins on $clock"
+  }
+  dict set register_clock_pins $clock $pins
+  puts "eco: $clock mean over [llength $pins] register clock pins"
+}
+
+# each port register's arrival less the mean of all its clock's registers, per corner
+proc port_offsets {clock_pins all_pins} {
   worst max
   set offsets {}
   foreach corner $::env(CORNERS) {
-    set arrivals [lmap clock_pin $clock_pins {corner_arrival $clock_pin $corner}]
+    set arrivals [lmap clock_pin $all_pins {corner_arrival $clock_pin $corner}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    foreach clock_pin $clock_pins arrival $arrivals {
-      dict lappend offsets $clock_pin [expr {$arrival - $mean}]
+    foreach clock_pin $clock_pins {
+      dict lappend offsets $clock_pin [expr {[corner_arrival $clock_pin $corner] - $mean}]
     }
   }
   return $offsets
 }
 
-proc latest {offsets clock_pin} {
-  return [tcl::mathfunc::max {*}[dict get $offsets $clock_pin]]
+# the offset furthest from the mean, with its sign
+proc furthest {offsets clock_pin} {
+  set values [dict get $offsets $clock_pin]
+  set late [tcl::mathfunc::max {*}$values]
+  set early [tcl::mathfunc::min {*}$values]
+  return [expr {abs($early) > abs($late) ? $early : $late}]
 }
 
-# whether a trial takes some port register further than the margin and than before
+# whether a trial takes some port register further than the margin and than before,
+# by more than the 0.1 ps that a swap moves the mean of all registers
 proc pushed {offsets trial margin} {
   dict for {clock_pin values} $trial {
     foreach value $values before [dict get $offsets $clock_pin] {
-      if {abs($value) > max(abs($before), $margin)} {
+      if {abs($value) > max(abs($before) + 0.1, $margin)} {
         return 1
       }
     }
@@ -249,34 +279,61 @@ proc widest {offsets} {
 
 dict for {clock registers} $port_clock_pins {
   set clock_pins [dict values $registers]
-  set offsets [port_offsets $clock_pins]
+  set all_pins [dict get $register_clock_pins $clock]
+  set offsets [port_offsets $clock_pins $all_pins]
   set margin [dict get $::env(ECO_PORT_SKEW) $clock]
   foreach clock_pin $clock_pins {
     set driver [driver_of [$clock_pin getNet]]
-    if {[latest $offsets $clock_pin] > $margin && $driver ne "NULL"} {
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set faster [flavour $master SL]
-      if {[regexp {^(BUF|ICG)} $master] && $faster ne "" && ![string match *_SL $master]} {
-        set buffer [get_cells [$inst getName]]
-        set hold [worst min]
-        replace_cell $buffer $faster
-        set trial [port_offsets $clock_pins]
-        if {[worst max] < 0 || [worst min] < $hold || [latest $trial $clock_pin] >= [latest $offsets $clock_pin] || [pushed $offsets $trial $margin]} {
-          replace_cell $buffer [lindex [get_lib_cells $master] 0]
-          puts "eco: port register [[$clock_pin getInst] getName] clock buffer [$inst getName] kept"
-        } else {
-          set offsets $trial
-          puts [format "eco: port register %s clock buffer %s %s to %s, %.1f ps after the mean" \
-            [[$clock_pin getInst] getName] [$inst getName] $master [get_name $faster] [latest $offsets $clock_pin]]
-        }
-      }
+    set offset [furthest $offsets $clock_pin]
+    if {abs($offset) <= $margin || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} {
+      continue
+    }
+    if {$offset > 0} {
+      set other [expr {[string match *_SL $master] ? "" : [flavour $master SL]}]
+    } elseif {[string match *_SL $master]} {
+      set other [flavour $master L]
+    } else {
+      set other [flavour $master R]
+    }
+    if {$other eq "" || [get_name $other] eq $master} {
+      continue
+    }
+    set buffer [get_cells [$inst getName]]
+    set hold [worst min]
+    replace_cell $buffer $other
+    set trial [port_offsets $clock_pins $all_pins]
+    set reasons {}
+    if {[worst max] < 0} {
+      lappend reasons [format "setup %.1f ps" [worst max]]
+    }
+    if {[worst min] < $hold} {
+      lappend reasons [format "hold %.1f ps against %.1f ps" [worst min] $hold]
+    }
+    if {abs([furthest $trial $clock_pin]) >= abs($offset)} {
+      lappend reasons [format "%.1f ps from the mean with %s" [furthest $trial $clock_pin] [get_name $other]]
+    }
+    if {[pushed $offsets $trial $margin]} {
+      lappend reasons "another port register past the margin"
+    }
+    if {[llength $reasons]} {
+      replace_cell $buffer [lindex [get_lib_cells $master] 0]
+      puts [format "eco: port register %s clock buffer %s (%s) kept, %.1f ps from the mean: %s" \
+        [[$clock_pin getInst] getName] [$inst getName] $master $offset [join $reasons ", "]]
+    } else {
+      set offsets $trial
+      puts [format "eco: port register %s clock buffer %s %s to %s, %.1f ps from the mean" \
+        [[$clock_pin getInst] getName] [$inst getName] $master [get_name $other] [furthest $offsets $clock_pin]]
     }
   }
   set extremes [lsort -real -index 1 [lmap clock_pin $clock_pins {
     list [[$clock_pin getInst] getName] {*}[dict get $offsets $clock_pin]
   }]]
-  puts [format "eco: %s port registers within %.1f ps of the mean; earliest %s, latest %s (ps at each corner)" \
+  puts [format "eco: %s port registers within %.1f ps of the mean of its registers; earliest %s, latest %s (ps at each corner)" \
     $clock [widest $offsets] [lindex $extremes 0] [lindex $extremes end]]
 }
 
