@@ -178,14 +178,31 @@ A1_ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(A1_F
   RESULTS_DIR=$(abspath $(A1_FLOW))/results LOG_DIR=$(abspath $(A1_FLOW))/logs \
   REPORTS_DIR=$(abspath $(A1_FLOW))/reports OBJECTS_DIR=$(abspath $(A1_FLOW))/objects
 
+# The router takes the pads of the reached pins as pins and judges no rule between
+# them (run r32: corner spacing between two pads, and a pad without its minimum
+# area), so a route check that finds new markers lists the spare cells beside them,
+# and the changes are mapped and routed again without those, up to A1_ROUTE_ATTEMPTS
+# times. Each attempt and its list stay in the log.
+A1_ROUTE_ATTEMPTS ?= 3
+A1_EXCLUDE = $(A1_FLOW)/a1_exclude.txt
+
 a1-layout:
-	rm -rf $(A1_ECO) && mkdir -p $(A1_ECO) $(A1_FLOW)/results $(A1_FLOW)/logs
-	openroad -python -no_init -no_splash -exit flow/a1_eco.py --odb $(A0_ODB) --out $(A1_ECO)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
-	  A1_WORK=$(abspath $(A1_ECO)) A1_RESULT=$(abspath $(A1_FLOW))/results/5_route.odb \
-	  run RUN_SCRIPT=$(CURDIR)/flow/a1_route.py RUN_LOG_NAME_STEM=a1_route
-	openroad -python -no_init -no_splash -exit flow/a1_route_check.py --odb $(A1_FLOW)/results/5_route.odb \
-	  --base $(A0_ODB) --nets $(A1_ECO)/a1_nets.txt --report $(A1_ECO)/a1_route_check.rpt --threads $(NUM_CORES)
+	rm -f $(A1_EXCLUDE)
+	for attempt in $$(seq 1 $(A1_ROUTE_ATTEMPTS)); do \
+	  echo "a1-layout: attempt $$attempt of $(A1_ROUTE_ATTEMPTS)"; \
+	  rm -rf $(A1_ECO) && mkdir -p $(A1_ECO) $(A1_FLOW)/results $(A1_FLOW)/logs && \
+	  openroad -python -no_init -no_splash -exit flow/a1_eco.py --odb $(A0_ODB) --out $(A1_ECO) \
+	    --exclude-file $(A1_EXCLUDE) && \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
+	    A1_WORK=$(abspath $(A1_ECO)) A1_RESULT=$(abspath $(A1_FLOW))/results/5_route.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/a1_route.py RUN_LOG_NAME_STEM=a1_route || exit 1; \
+	  listed=$$(cat $(A1_EXCLUDE) 2>/dev/null | wc -l); \
+	  if openroad -python -no_init -no_splash -exit flow/a1_route_check.py --odb $(A1_FLOW)/results/5_route.odb \
+	      --base $(A0_ODB) --nets $(A1_ECO)/a1_nets.txt --report $(A1_ECO)/a1_route_check.rpt --threads $(NUM_CORES) \
+	      --spares $(A1_EXCLUDE); then break; fi; \
+	  if [ $$attempt = $(A1_ROUTE_ATTEMPTS) ] || [ $$(cat $(A1_EXCLUDE) 2>/dev/null | wc -l) = $$listed ]; then \
+	    echo "FAIL a1-layout: the route check failed at attempt $$attempt"; exit 1; fi; \
+	done
 	cp $(dir $(A0_ODB))6_final.sdc $(A1_FLOW)/results/5_route.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)' do-final do-gds

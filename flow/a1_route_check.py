@@ -19,6 +19,7 @@ Run with openroad -python. The two databases are checked by two child processes
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -32,6 +33,11 @@ from wire_shapes import wire_patches, wire_shapes  # noqa: E402
 WINDOW = 20000
 MARGIN = 1000
 CENTRED = 2000
+
+# a spare cell with a pin on a marker's net within this distance of the marker is
+# listed for the next mapping to leave out, in database units
+SPARE_REACH = 2000
+SPARE_CELL = re.compile(r"^spare_(?:\d+_\d+|regs_\d+|carry_\d+)_")
 
 
 def fail(message):
@@ -188,6 +194,33 @@ def new_markers(windows, found):
     return new
 
 
+def spares_beside(path, found):
+    """Spare cells with a pin on a net that a marker names, within SPARE_REACH of it."""
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    scale = block.getDbUnitsPerMicron()
+    names = set()
+    for kind, sources, layer, box in found:
+        near = [round(float(value) * scale) for value in box]
+        for source in sources.split():
+            if not source.startswith("net:"):
+                continue
+            net = block.findNet(source[4:])
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not SPARE_CELL.match(inst.getName()):
+                    continue
+                cell = inst.getBBox()
+                reach = max(near[0] - cell.xMax(), cell.xMin() - near[2], near[1] - cell.yMax(), cell.yMin() - near[3])
+                if reach <= SPARE_REACH:
+                    names.add(inst.getName())
+    odb.dbDatabase.destroy(db)
+    return sorted(names)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="the database that a1_route.py wrote")
@@ -198,6 +231,7 @@ def main():
     parser.add_argument("--markers", action="store_true", help="child: check the windows of --windows")
     parser.add_argument("--windows")
     parser.add_argument("--out")
+    parser.add_argument("--spares", help="file to which the spare cells beside new markers are added")
     args = parser.parse_args()
     if args.markers:
         markers(args)
@@ -278,6 +312,12 @@ def main():
     for kind, sources, layer, box in unique[:30]:
         print(f"a1_route_check:   {kind} on {layer}: {sources} at {box}")
     if unique:
+        if args.spares:
+            beside = spares_beside(args.odb, unique)
+            with open(args.spares, "a") as listing:
+                for name in beside:
+                    listing.write(f"{name}\n")
+            print(f"a1_route_check: spare cells beside the markers, added to {args.spares}: {', '.join(beside) or 'none'}")
         fail(f"{len(unique)} markers that A0 lacks ({args.report})")
     print("PASS a1_route_check: the new wiring adds no marker")
 
