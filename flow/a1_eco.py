@@ -60,7 +60,7 @@ HOLD_COST = 50
 HOLD_SDC = "constraints/stereo_tracker_func.sdc"
 
 # mappings tried, each leaving out the spares whose pads the one before trapped
-ATTEMPTS = 4
+ATTEMPTS = 8
 
 # STATUS is word address 1 of the register map
 STATUS_WORD = 1
@@ -1363,9 +1363,21 @@ def map_changes(args, functions, capacitance, placement=None):
                 blockers[layer].append(rect)
         if not way_out(landing, blockers, via23, columns):
             trapped.append((iterm.getInst().getName(), f"{pin_name(iterm)} of {net}"))
+        # Pads that A0 put on one tie-low net may end on different nets, and then keep
+        # the spacing of different nets (run r32: the A1 and A2 pads of an AOI21 stood
+        # closer than the corner spacing of 20 nm once on two nets). The router takes pads as
+        # pins and judges no rule between two of them.
+        for other, via, x, y in pin_vias:
+            pad = via_box(via, x, y, "M2")
+            if other.getNet().getName() != net and pad != landing and slack(landing, pad) < 0:
+                trapped.append((iterm.getInst().getName(),
+                                f"{pin_name(iterm)} of {net}, its pad too near that of {pin_name(other)} "
+                                f"of {other.getNet().getName()}"))
+                break
     if trapped:
         raise Trapped({name for name, text in trapped},
-                      f"no way out to a free M3 track from the M2 of {', '.join(text for name, text in trapped[:10])}")
+                      "no way out to a free M3 track, or a pad too near another net's, on "
+                      f"{'; '.join(text for name, text in trapped[:10])}")
 
     for name in rerouted:
         net = block.findNet(name)
@@ -1394,6 +1406,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=int, default=30)
+    parser.add_argument("--exclude-file", help="spare cells to leave out, one a line (the route check's list)")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
                                                           "lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*"))
     args = parser.parse_args()
@@ -1403,6 +1416,9 @@ def main():
     # is placed. A spare whose pad is trapped once every pad stands is left out, and both
     # mappings run again (on run r25's database one input pad was trapped so).
     args.exclude = set()
+    if args.exclude_file and os.path.exists(args.exclude_file):
+        args.exclude = {line.strip() for line in open(args.exclude_file) if line.strip()}
+        print(f"a1_eco: leaving out {', '.join(sorted(args.exclude))} (listed in {args.exclude_file})")
     for attempt in range(1, ATTEMPTS + 1):
         try:
             map_twice(args, functions, capacitance)
