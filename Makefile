@@ -183,7 +183,7 @@ A1_ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(A1_F
 # area), so a route check that finds new markers lists the spare cells beside them,
 # and the changes are mapped and routed again without those, up to A1_ROUTE_ATTEMPTS
 # times. Each attempt and its list stay in the log.
-A1_ROUTE_ATTEMPTS ?= 3
+A1_ROUTE_ATTEMPTS ?= 4
 A1_EXCLUDE = $(A1_FLOW)/a1_exclude.txt
 
 a1-layout:

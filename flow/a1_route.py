@@ -333,6 +333,38 @@ def covered(box, rects):
     return not left
 
 
+def union_area(rects):
+    """Area that rectangles cover together, by cutting the plane at their edges."""
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                area += (right - left) * (high - low)
+                top = high
+            elif high > top:
+                area += (right - left) * (high - top)
+                top = high
+    return area
+
+
+def pad_polygon(pad, rects):
+    """The rectangles that join a pad on its layer, the pad included."""
+    found = [pad]
+    rest = list(rects)
+    grown = True
+    while grown:
+        grown = False
+        for rect in list(rest):
+            if any(rect[0] <= box[2] and rect[2] >= box[0] and rect[1] <= box[3] and rect[3] >= box[1] for box in found):
+                found.append(rect)
+                rest.remove(rect)
+                grown = True
+    return found
+
+
 def pin(block, net, name, boxes):
     bterm = odb.dbBTerm.create(net, name)
     bterm.setIoType("INOUT")
@@ -567,6 +599,24 @@ def main():
         print(f"a1_route:   {name:48s} {length:8.2f} um")
     print(f"a1_route: {sum(lengths.values()):.1f} um of new wire")
 
+    # The router takes a pad as a pin, and a pin as having its minimum area, so a VIA23
+    # set straight onto a pad left an M2 polygon of the pad alone (run r32: 504 nm2 where
+    # the rule asks 666). Such a pad gets the same widening as a pad left alone.
+    m2_area = round(db_tech.findLayer("M2").getArea() * block.getDbUnitsPerMicron() ** 2)
+    widened = set()
+    for index, (name, via_name, x, y, alone) in enumerate(spliced):
+        net = block.findNet(name)
+        if alone or net is None or net.getWire() is None:
+            continue
+        pad = {box.getTechLayer().getName(): (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+               for box in db_tech.findVia(via_name).getBoxes()}["M2"]
+        rects = [box for layer, box in shapes(net.getWire()) if layer.getName() == "M2"]
+        area = union_area(pad_polygon(pad, rects))
+        if area < m2_area:
+            widened.add(index)
+            print(f"a1_route: the pad of {name} at ({x}, {y}) has {area} nm2 of M2, widened by {PAD} nm each side")
+    print(f"a1_route: {len(widened)} pads widened to the minimum area of M2 ({m2_area} nm2)")
+
     # splice into the changed database
     target_db = odb.dbDatabase.create()
     odb.read_db(target_db, os.path.join(args.work, "a1_eco.odb"))
@@ -575,12 +625,12 @@ def main():
         copy_wire(net.getWire(), target.findNet(net.getName()), target)
     m1 = target_db.getTech().findLayer("M1")
     m2 = target_db.getTech().findLayer("M2")
-    for name, via_name, x, y, alone in spliced:
+    for index, (name, via_name, x, y, alone) in enumerate(spliced):
         encoder = target_encoder(target.findNet(name))
         encoder.newPath(m1, "ROUTED")
         encoder.addPoint(x, y)
         encoder.addTechVia(target_db.getTech().findVia(via_name))
-        if alone:
+        if alone or index in widened:
             box = {box.getTechLayer().getName(): box for box in target_db.getTech().findVia(via_name).getBoxes()}["M2"]
             encoder.addRect(box.xMin() - PAD, box.yMin(), box.xMax() + PAD, box.yMax())
         encoder.end()
