@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -37,6 +37,14 @@ image: place
 	IMAGE_DATABASE=$(BUILD)/results/3_place.odb IMAGE_BOXES=$(BUILD)/objects/place_boxes.txt \
 	  openroad -no_init -threads 1 -exit flow/layout_image.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/objects/place_boxes.txt $(BUILD)/place.png
+
+# one level of the routed clock tree: TREE_LEVEL is a pattern of its drivers' names,
+# by default the taps of clk_core's trunk two levels below its centre buffer
+TREE_LEVEL ?= clk_core_trunk_[0-9]+_[0-9]+
+tree-image:
+	IMAGE_DATABASE=$(BUILD)/results/6_final.odb IMAGE_BOXES=$(BUILD)/objects/tree_boxes.txt IMAGE_TREE='$(TREE_LEVEL)' \
+	  openroad -no_init -threads 1 -exit flow/layout_image.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/objects/tree_boxes.txt $(BUILD)/tree_level.png
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -39,6 +39,8 @@ EOL_SIDE = 13
 ESCAPE_LAYERS = ("M2", "M3")
 ESCAPE_REACH = 500
 ESCAPE_RUN = 100
+# how far the M2 of a via that the router sets on a wire's end reaches past that end
+VIA_REACH = 5
 
 # Wire that a driver of strength one takes within the slew limit at the slow corner, in
 # um. A1 on run r20 missed the limit from about 100 um on x1 outputs, so this keeps a margin.
@@ -1347,6 +1349,7 @@ def map_changes(args, functions, capacitance, placement=None):
     landings = [(iterm, via_box(via, x, y, "M2")) for iterm, via, x, y in pin_vias]
     landings += [(iterm, rect) for iterm in reached if not a0_vias.get(pin_name(iterm)) for rect in pin_rects(iterm, "M2")]
     trapped = []
+    kept_names = set(kept)
     for iterm, landing in landings:
         prefix = SPARE_GROUP.match(iterm.getInst().getName())
         if prefix is None:
@@ -1363,6 +1366,18 @@ def map_changes(args, functions, capacitance, placement=None):
                 blockers[layer].append(rect)
         if not way_out(landing, blockers, via23, columns):
             trapped.append((iterm.getInst().getName(), f"{pin_name(iterm)} of {net}"))
+        # A kept net gains its branch by a via anywhere on its A0 wiring, and the via's M2
+        # reaches 5 nm past a segment's end (run r33: net155's VIA23 beside a pad of
+        # another net, 8 nm by 18 nm from its corner). The router judges no rule between
+        # its wiring and a pad, so a pad keeps the spacing from kept wiring so grown.
+        for name, layer, rect in shapes.get(prefix, []):
+            if layer != "M2" or name == net or name not in kept_names:
+                continue
+            grown = (rect[0] - VIA_REACH, rect[1], rect[2] + VIA_REACH, rect[3])
+            if slack(landing, grown) < 0:
+                trapped.append((iterm.getInst().getName(),
+                                f"{pin_name(iterm)} of {net}, its pad too near the wiring of {name}, which gains a branch"))
+                break
         # Pads that A0 put on one tie-low net may end on different nets, and then keep
         # the spacing of different nets (run r32: the A1 and A2 pads of an AOI21 stood
         # closer than the corner spacing of 20 nm once on two nets). The router takes pads as

@@ -14,7 +14,13 @@ COLORS = {
     "keepout": 0xf09020,
     "pin": 0x10a040,
     "die": 0x000000,
+    "wire": 0x20a020,
+    "sink": 0x008000,
+    "driver": 0xe000e0,
 }
+
+# drawn larger than they are, to be seen at a thousand pixels
+GROWN = {"pin": 1500, "driver": 1500, "sink": 700}
 
 
 def main():
@@ -28,15 +34,17 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("placed")
     layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(COLORS)}
-    pin_size = 1500
     with open(arguments.boxes) as boxes:
         for line in boxes:
             kind, *corners = line.split()
             x1, y1, x2, y2 = (int(value) for value in corners)
-            if kind == "pin":
-                x1, y1, x2, y2 = x1 - pin_size, y1 - pin_size, x2 + pin_size, y2 + pin_size
+            grown = GROWN.get(kind, 0)
+            if grown:
+                x1, y1, x2, y2 = x1 - grown, y1 - grown, x2 + grown, y2 + grown
             shapes = top.shapes(layers[kind])
-            if kind == "die":
+            if kind == "wire":
+                shapes.insert(db.Path([db.Point(x1, y1), db.Point(x2, y2)], 300))
+            elif kind == "die":
                 shapes.insert(db.Path([db.Point(x1, y1), db.Point(x2, y1), db.Point(x2, y2), db.Point(x1, y2), db.Point(x1, y1)], 400))
             else:
                 shapes.insert(db.Box(x1, y1, x2, y2))

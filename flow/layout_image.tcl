@@ -33,4 +33,35 @@ foreach bterm [$block getBTerms] {
     write_box $out pin [$bpin getBBox]
   }
 }
+# one level of the clock tree: each driver whose name matches IMAGE_TREE, and a line
+# from it to each cell that its output net reaches
+if {[info exists ::env(IMAGE_TREE)] && $::env(IMAGE_TREE) ne ""} {
+  set drivers 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^$::env(IMAGE_TREE)\$" [$inst getName]]} {
+      continue
+    }
+    incr drivers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set sink [[$load getInst] getBBox]
+          puts $out "wire $x $y [expr {([$sink xMin] + [$sink xMax]) / 2}] [expr {([$sink yMin] + [$sink yMax]) / 2}]"
+          write_box $out sink $sink
+        }
+      }
+    }
+    write_box $out driver $box
+  }
+  if {!$drivers} {
+    error "layout_image: no instance matches IMAGE_TREE $::env(IMAGE_TREE)"
+  }
+  puts "layout_image: $drivers drivers match $::env(IMAGE_TREE)"
+}
 close $out
