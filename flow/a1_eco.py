@@ -1370,8 +1370,10 @@ def map_changes(args, functions, capacitance, placement=None):
         # reaches 5 nm past a segment's end (run r33: net155's VIA23 beside a pad of
         # another net, 8 nm by 18 nm from its corner). The router judges no rule between
         # its wiring and a pad, so a pad keeps the spacing from kept wiring so grown.
+        # A pad that stays on its group's tie-low net cannot be moved by leaving its
+        # spare out, so it is left to the route check.
         for name, layer, rect in shapes.get(prefix, []):
-            if layer != "M2" or name == net or name not in kept_names:
+            if net == f"{prefix}_low" or layer != "M2" or name == net or name not in kept_names:
                 continue
             grown = (rect[0] - VIA_REACH, rect[1], rect[2] + VIA_REACH, rect[3])
             if slack(landing, grown) < 0:
@@ -1440,6 +1442,8 @@ def main():
             return
         except Trapped as trapped:
             print(f"a1_eco: attempt {attempt}: {trapped}")
+            if trapped.instances <= args.exclude:
+                fail(f"the trapped spares {', '.join(sorted(trapped.instances))} are already left out")
             args.exclude |= trapped.instances
             print(f"a1_eco: leaving out {', '.join(sorted(trapped.instances))} and mapping again")
     fail(f"pads still trapped after {ATTEMPTS} attempts, leaving out {', '.join(sorted(args.exclude))}")
