@@ -549,7 +549,12 @@ inputs differed by up to 0.9 ps in the worst hold and 1.5 ps in the worst
 clock slew (runs r24, r25 and r28, and the clean rebuild of release 1.0's
 commit), so the margin is twice the largest spread seen. The post-route ECO
 aims at +5 ps of hold, because its own timing read 1.5 ps above the
-sign-off's on run r31.
+sign-off's on run r31. It measures each port register from the mean clock
+arrival at all registers of that clock, as the sign-off does, and moves a
+register further than 44 ps (``clk_core``) or 119 ps (``clk_ahb``) from it by
+the threshold flavour of its own clock driver: the 3 ps of the aim, and 3 ps
+because the ECO reads late arrivals where the sign-off reads the middle of
+early and late ones (run r33: 52.1 ps against 48.3 ps).
 
 Each reset is synchronized in its own domain by ``reset_sync`` and acts
 synchronously, because ASAP7 scan flops have no asynchronous reset. A reset of
