@@ -81,13 +81,17 @@ proc halves {pins} {
                [lmap item [lrange $keyed $half end] {lrange $item 1 end}]]
 }
 
-# halving at the median of the longer side until each part is small and near enough
+# halving at the median of the longer side until each part is small and near enough;
+# a part under the least count is still halved while it spans more than twice the
+# span (the release run of 54576b8 left a clone of u_row_align's calibration gate
+# with leaves over 165 um and 171 um of wire, and its registers missed hold by 28.8 ps
+# after routing where global routing had read +8 ps)
 proc clusters {pins limit span least} {
   set xs [lmap pin $pins {lindex [inst_centre [[lindex $pin 1] getInst]] 0}]
   set ys [lmap pin $pins {lindex [inst_centre [[lindex $pin 1] getInst]] 1}]
   set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $pins]
-  if {$count < $least || ($count <= $limit && $extent <= $span)} {
+  if {$count < 2 || ($count < $least && $extent <= 2 * $span) || ($count <= $limit && $extent <= $span)} {
     return [list $pins]
   }
   return [concat {*}[lmap part [halves $pins] {clusters $part $limit $span $least}]]

@@ -1,12 +1,14 @@
 # high-fanout nets
-# A signal net of more than 64 loads behind a buffer or an inverter is split by place into
-# groups of at most 48 loads, each group after the first on a copy of that driver at its
+# A signal net of more than 32 loads behind a buffer or an inverter is split by place into
+# groups of at most 24 loads, each group after the first on a copy of that driver at its
 # centre, fed from the same input, so every load keeps its polarity.
 # Run r21 routed a 90-load net of the disparity engine, 19 by 11 um, as a chain whose
 # far pins read 335 ps of slew at the fast corner (limit 320), where the placement
-# estimate read about 160 ps.
-set fanout_limit 64
-set group_limit 48
+# estimate read about 160 ps. In the release run of 54576b8 a BUFx10 net of 41 loads
+# over 25 by 30 um took 133 um of wire and read 334 ps at the fast corner, after the
+# ECO had swapped its driver to SLVT, so the bounds were halved.
+set fanout_limit 32
+set group_limit 24
 set split_nets 0
 set copies 0
 foreach net [$block getNets] {

@@ -54,6 +54,32 @@ proc leaf_target {net pin} {
   set xs {}
   set ys {}
   set loads 0
+  # no more loads than the tree's own sizing gives the driver (a leaf buffer one ladder
+  # step for every four registers, a gate one for every four loads): the release run of
+  # 54576b8 hung 20 clk_ahb port registers on a gate clone of size 1, whose clock pins
+  # then read 145 ps of slew at the typical corner
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  regsub {_ASAP7_75t_[A-Z]+$} [[[$driver getInst] getMaster] getName] {} master
+  set step [lsearch -exact {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24} $master]
+  if {$step >= 0} {
+    set capacity [expr {4 * ($step + 1)}]
+  } elseif {[set step [lsearch -exact {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} $master]] >= 0} {
+    set capacity [expr {4 * $step + 3}]
+  } else {
+    return 0
+  }
+  set present 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr present
+    }
+  }
+  if {$present + 1 > $capacity} {
+    return 0
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal]} {

@@ -12,7 +12,12 @@ set core_chains 7
 
 # present ends of each chain
 # The head is the net on the first flop's SI, the tail the load nearest the last
-# flop on the way to scan_out (the port, or the port buffer's input).
+# flop on the way to scan_out (the port, or a buffer's input) whose net serves the
+# scan-out path alone. A buffer whose output also drives functional loads is the last
+# flop's, not the chain's: in the release run of 54576b8, placement's repair put a
+# buffer on the last flop of chain 5 that drove both the path to scan_out[5] and five
+# functional loads, and moving that buffer's input to the new last flop rewired those
+# loads (the sign-off's equivalence check failed on 10 registers).
 proc first_scan_input {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -32,6 +37,17 @@ proc first_scan_input {net} {
   return NULL
 }
 
+# input pins and output ports on a net
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set heads {}
 set tails {}
 for {set index 0} {$index <= $core_chains} {incr index} {
@@ -42,7 +58,8 @@ for {set index 0} {$index <= $core_chains} {incr index} {
   lappend heads [$first getNet]
   set load [$block findBTerm "scan_out\[$index\]"]
   set net [$load getNet]
-  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+         && [net_loads $net] == 1} {
     set load [[$driver getInst] findITerm A]
     set net [$load getNet]
   }
