@@ -44,6 +44,8 @@ r29 c49d31d global route (trial) +1.08 ps 0         -6.7 ps  0               38,
 r30 1352301 global route (trial) +6.63 ps 0         +4.65 ps 0               38,489     tree by structure, T1 to T3: gate clones pass equiv; T3 1,850 hold buffers
 r31 1a7c5b8 sign-off (part)      +11.8 ps 0         +1.6 ps  0        0      38,514     T4 routed: insertion 299 to 436 ps, skew 137 ps, 2,037 hold buffers, 127.79 mW
 r32 f0cc9a2 sign-off (part)      +13.7 ps 0         +3.6 ps  0        0      38,514     flow at f0cc9a2: 8 of 8 partial checks pass; skew 137 ps, 2,043 hold buffers
+r33 c9dce16 A1 route (trial)                                                            A1 pad spacing and retries; ECO port mean of all registers
+r34 54576b8 sign-off (release)   +34.9 ps 0         -0.6 ps  0        0      38,514     release attempt: equiv fails on a scan restitch; A1 route clean
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
