@@ -204,11 +204,11 @@ a1-layout:
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
 	    A1_WORK=$(abspath $(A1_ECO)) A1_RESULT=$(abspath $(A1_FLOW))/results/5_route.odb \
 	    run RUN_SCRIPT=$(CURDIR)/flow/a1_route.py RUN_LOG_NAME_STEM=a1_route || exit 1; \
-	  listed=$$(cat $(A1_EXCLUDE) 2>/dev/null | wc -l); \
+	  listed=$$(sort -u $(A1_EXCLUDE) 2>/dev/null | wc -l); \
 	  if openroad -python -no_init -no_splash -exit flow/a1_route_check.py --odb $(A1_FLOW)/results/5_route.odb \
 	      --base $(A0_ODB) --nets $(A1_ECO)/a1_nets.txt --report $(A1_ECO)/a1_route_check.rpt --threads $(NUM_CORES) \
 	      --spares $(A1_EXCLUDE); then break; fi; \
-	  if [ $$attempt = $(A1_ROUTE_ATTEMPTS) ] || [ $$(cat $(A1_EXCLUDE) 2>/dev/null | wc -l) = $$listed ]; then \
+	  if [ $$attempt = $(A1_ROUTE_ATTEMPTS) ] || [ $$(sort -u $(A1_EXCLUDE) 2>/dev/null | wc -l) = $$listed ]; then \
 	    echo "FAIL a1-layout: the route check failed at attempt $$attempt"; exit 1; fi; \
 	done
 	cp $(dir $(A0_ODB))6_final.sdc $(A1_FLOW)/results/5_route.sdc

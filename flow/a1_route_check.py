@@ -194,13 +194,19 @@ def new_markers(windows, found):
     return new
 
 
-def spares_beside(path, found):
-    """Spare cells with a pin on a net that a marker names, within SPARE_REACH of it."""
+def spares_beside(path, base, found):
+    """Spare cells that a marker points at: those with a pin on a net that the marker
+    names, within SPARE_REACH of it, and, where base (the A0 database) is given, those
+    whose pins A1 took off that net. The second kind covers a marker on a spare group's
+    tie-low net, which A1 routes again once it takes spares off it (run r35: corner
+    spacing on M2 on the tie-low net of a group whose gates and flops A1 used; leaving
+    out only the spares still on the net gave the same marker at three attempts)."""
+    names = set()
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
     scale = block.getDbUnitsPerMicron()
-    names = set()
+    after = {}
     for kind, sources, layer, box in found:
         near = [round(float(value) * scale) for value in box]
         for source in sources.split():
@@ -209,6 +215,7 @@ def spares_beside(path, found):
             net = block.findNet(source[4:])
             if net is None:
                 continue
+            after[source[4:]] = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
             for iterm in net.getITerms():
                 inst = iterm.getInst()
                 if not SPARE_CELL.match(inst.getName()):
@@ -218,6 +225,19 @@ def spares_beside(path, found):
                 if reach <= SPARE_REACH:
                     names.add(inst.getName())
     odb.dbDatabase.destroy(db)
+    if base:
+        db = odb.dbDatabase.create()
+        odb.read_db(db, base)
+        block = db.getChip().getBlock()
+        for name, pins in sorted(after.items()):
+            net = block.findNet(name)
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                pin = (iterm.getInst().getName(), iterm.getMTerm().getName())
+                if SPARE_CELL.match(pin[0]) and pin not in pins:
+                    names.add(pin[0])
+        odb.dbDatabase.destroy(db)
     return sorted(names)
 
 
@@ -313,7 +333,7 @@ def main():
         print(f"a1_route_check:   {kind} on {layer}: {sources} at {box}")
     if unique:
         if args.spares:
-            beside = spares_beside(args.odb, unique)
+            beside = spares_beside(args.odb, args.base, unique)
             with open(args.spares, "a") as listing:
                 for name in beside:
                     listing.write(f"{name}\n")
