@@ -46,6 +46,7 @@ r31 1a7c5b8 sign-off (part)      +11.8 ps 0         +1.6 ps  0        0      38,
 r32 f0cc9a2 sign-off (part)      +13.7 ps 0         +3.6 ps  0        0      38,514     flow at f0cc9a2: 8 of 8 partial checks pass; skew 137 ps, 2,043 hold buffers
 r33 c9dce16 A1 route (trial)                                                            A1 pad spacing and retries; ECO port mean of all registers
 r34 54576b8 sign-off (release)   +34.9 ps 0         -0.6 ps  0        0      38,514     release attempt: equiv fails on a scan restitch; A1 route clean
+r35 6499356 sign-off             +22.6 ps 0         +0.3 ps  0        0      38,624     mends of r34: 28 checks pass; one scan hop at 382 ps of slew; A1 tie net marker
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -53,8 +54,9 @@ r05 is the record of the project's own checks on damaged inp uts.
 Area is the design area with the macros (27,387 um2 of it), as the flow
 reports it.
 
-runs/signoff.csv holds the sign-off command's figures of run r24, written by
-its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r24's
+runs/signoff.csv holds the sign-off command's figures of run r35 for
+``stereo_tracker`` and of the A1 layout on run r24 for ``stereo_tracker-a1``, written by its
+``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r24's
 static drop maps (``make ir-map``). runs/routed.png is the flow's final
 routing picture of run r24 scaled to 900 pixels with ImageMagick, and
 runs/placed.png is r19's placement, which runs r23 and r24 repeat, drawn by

@@ -7,21 +7,21 @@ stereo_tracker,bench_lanes,2
 stereo_tracker,bench_workload_end_ns,123355
 stereo_tracker,bench_workload_start_ns,372.1
 stereo_tracker,candidate_latency_beyond_lanes,27
-stereo_tracker,cell_area_um2,10961.1
+stereo_tracker,cell_area_um2,10845.5
 stereo_tracker,core_area_um2,84078.6
 stereo_tracker,die_area_um2,87931.6
 stereo_tracker,excepted_endpoints,1164
 stereo_tracker,exceptions,8
 stereo_tracker,frame_rate_fps,261.687
-stereo_tracker,hold_slack_ns,0.000804
+stereo_tracker,hold_slack_ns,0.000315
 stereo_tracker,lane_cycles_times_lanes,256
 stereo_tracker,max_delays_ns,1
 stereo_tracker,period_ns,1
-stereo_tracker,power_mw,128.427
-stereo_tracker,setup_slack_ns,0.017685
+stereo_tracker,power_mw,127.935
+stereo_tracker,setup_slack_ns,0.022649
 stereo_tracker,synth_cells,62445
-stereo_tracker,timed_endpoints,62114
-stereo_tracker,wire_length_um,674271
+stereo_tracker,timed_endpoints,62620
+stereo_tracker,wire_length_um,668843
 stereo_tracker-a1,bench_beat_cycles,7.059
 stereo_tracker-a1,bench_candidate_cycles,145
 stereo_tracker-a1,bench_candidate_latency,155
