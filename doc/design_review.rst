@@ -420,8 +420,8 @@ existing leaves, a new place for the ``clk_core`` pin and the macro clock
 lead. The testbench stays locked. The revision was read against the
 requirements and the earlier rows alone. Trials T1 to T4 (run r30) have
 exercised each row on a placed database through the clock tree and global
-routing; each stays open until the release 1.1 runs. Release 1.0's figures
-are given for comparison.
+routing, and the whole builds of runs r34 and r35 routed them; each row
+names its latest run. Release 1.0's figures are given for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,9 @@ are given for comparison.
        hold and flop-to-macro setup slack in the sign-off run. Trial T4 (r30)
        puts each macro clock on a buffer of its own at the gates' depth and
        reads -62.9 to 36.2 ps on the placement estimate, and -35.5 to 21.6 ps
-       routed and extracted in run r32. Open. Release 1.0 read
+       routed and extracted in run r32; the whole build of run r35 reads
+       -31.7 to 27.0 ps (23 of 23 outside the window), with macro hold and
+       flop-to-macro setup met in its sign-off run. Open. Release 1.0 read
        -65.3 to 32.0 ps, with 13 of 23 macros not leading (r24).
    * - C2
      - serious
@@ -469,7 +471,9 @@ are given for comparison.
        gate clones, which covers each macro's clock: it passed on trial T3's
        clock-tree database (r30, 6 of 6 items, clones proved as enables). Workload
        power: 127.80 mW on run r32 against release 1.0's 128.42 mW (r28), from
-       the same sign-off power check; equiv also passed on r31 and r32.
+       the same sign-off power check; equiv also passed on r31 and r32, failed on
+       run r34 (a scan restitch that rewired functional loads, mended in
+       20b574d) and passed on run r35 (127.93 mW).
    * - C3
      - serious
      - The south edge nearest the sinks' centre is covered by the right-eye
@@ -484,8 +488,9 @@ are given for comparison.
        macro) and check_layout's clock root item (the root buffer within 5 um
        of the pin, fails on release 1.0's 58.1 um). In trials T1 to T4 the pin
        stands at x = 148.927 um in the first right-eye ring pair's channel and
-       the root buffer 3.3 to 3.7 um from it (r30). Open until the release 1.1
-       runs. Run r28 traced 58 um of wire from the pin to the first buffer.
+       the root buffer 3.3 to 3.7 um from it (r30); the whole builds of runs r34
+       and r35 pass both items (pin at x = 147.948 um, root buffer 3.7 um).
+       Run r28 traced 58 um of wire from the pin to the first buffer.
    * - C4
      - serious
      - A spare flop on a clone's input net arrives earlier than its neighbours
@@ -502,7 +507,10 @@ are given for comparison.
      - check_layout's spare free-running item (tied-open gates count as
        buffers) and its ``clk_core`` tree item, which counts every register,
        spare flops included, and the scan shift simulation and the hold of the
-       A1 trial. Open until the release 1.1 runs.
+       A1 trial. On run r35, spare free-running passes (190 of 190 spare flops
+       on 136 leaf nets), the scan shift simulation passes 10 of 10, and the
+       sign-off's hold is met; the ``clk_core`` tree item fails on its skew
+       (136.1 ps), as C1 and the pending row say.
    * - C5
      - serious
      - The plan still budgeted about 4,000 hold buffers and reordered chains
@@ -515,5 +523,5 @@ are given for comparison.
        record, and check_layout's hold buffers item (fewer than 1,756, fails on
        release 1.0's 3,512). Trials T3 and T4 added 1,592 and 1,910 after the
        tree and 1,850 and 2,037 in all by global routing (r30); the routed
-       flow of f0cc9a2 holds 2,043 (r32). Open. Release 1.0 added 2,994 and
-       518 (r23).
+       flow of f0cc9a2 holds 2,043 (r32), the build of run r34 1,980 and that of
+       run r35 1,966. Open. Release 1.0 added 2,994 and 518 (r23).

@@ -548,8 +548,12 @@ setup at least +10 ps at the slow corner. Rebuilds of one commit from equal
 inputs differed by up to 0.9 ps in the worst hold and 1.5 ps in the worst
 clock slew (runs r24, r25 and r28, and the clean rebuild of release 1.0's
 commit), so the margin is twice the largest spread seen. The post-route ECO
-aims at +5 ps of hold, because its own timing read 1.5 ps above the
-sign-off's on run r31. It measures each port register from the mean clock
+aims at +10 ps of hold: the 3 ps of the aim, and up to 4.7 ps by which its
+own timing read above the sign-off's (run r31: 1.5 ps; run r35: an input
+port's path at +5.0 ps in the ECO and +0.3 ps at sign-off), rounded up.
+Global routing repairs signal slew to 70% of the 320 ps limit, since its
+estimate read a 118 um net at 285 ps that read 382 ps once routed and
+extracted (run r35). The ECO measures each port register from the mean clock
 arrival at all registers of that clock, as the sign-off does, and moves a
 register further than 44 ps (``clk_core``) or 119 ps (``clk_ahb``) from it by
 the threshold flavour of its own clock driver: the 3 ps of the aim, and 3 ps

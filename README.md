@@ -19,47 +19,56 @@ their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
 shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
 drawn by `make image`.
 
-**Status: release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. Release 1.1 is in progress and not made: the flow at this commit builds the clock tree by structure, routed in run r32 with eight sign-off checks passing, and still misses the plan's tree targets.**
+**Status: release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. Release 1.1 is not made yet: RELEASE_STATUS_PLACEHOLDER**
 
 **Release 1.1 work at this commit.** The testbench and the bench cases are
-now locked beside the limits, and the die area is held to 86,200 to 90,000
-um2. Global routing and everything before it repeat byte for byte at a pinned
+locked beside the limits, and the die area is held to 86,200 to 90,000 um2.
+Global routing and everything before it repeat byte for byte at a pinned
 thread count (run r29), after the clock-tree hooks stopped ordering registers
-by object handle. Release 1.0's tree was traced on a rebuild of its commit
-(run r28): the engine's gates set the depth, and every other branch was
-padded to it. The flow now builds the tree in its pre-tree hook (specification,
-section Clocks and resets): `clk_core`'s pin stands in the first right-eye
-ring channel with a root buffer 3.7 um from it, clock gates are cloned by
-place (291 gates and clones on `clk_core`), every register sits one gate and
-one leaf below a trunk of equal levels, and spare flops and macro clocks hang
-at the gates' depth. Four trials (run r30) and two routed runs (r31 at
-commit 1a7c5b8, r32 at f0cc9a2) against the rebuild of release 1.0 (run r28):
+by object handle; on a new machine, run r35's global route read the same
+figures after repair (setup +10.18 ps, hold +9.97 ps, 99 hold buffers) as
+the build of the same commit that a restart had cut short in its detailed
+routing (only these figures were compared). Release 1.0's tree was traced on a rebuild of its
+commit (run r28): the engine's gates set the depth, and every other branch
+was padded to it. The flow now builds the tree in its pre-tree hook
+(specification, section Clocks and resets): `clk_core`'s pin stands in the
+first right-eye ring channel with a root buffer 3.7 um from it, clock gates
+are cloned by place (301 gates and clones on `clk_core` in r35), every
+register sits one gate and one leaf below a trunk of equal levels, and spare
+flops and macro clocks hang at the gates' depth. Four trials (run r30), two
+routed runs (r31, r32), a first release attempt (r34) and a whole build with
+its mends (r35), against the rebuild of release 1.0 (run r28):
 
-| Figure | Release 1.0 | Trial T4 (r31) | Flow of f0cc9a2 (r32) |
-|---|---|---|---|
-| clk_core insertion and skew, slow | 370.2 to 510.3 ps, 140.1 ps (r28) | 298.7 to 436.1 ps, 137.4 ps | 284.5 to 421.4 ps, 136.8 ps |
-| clk_ahb insertion and skew, slow | 232.9 to 324.2 ps, 91.3 ps (r28) | 195.4 to 286.1 ps, 90.7 ps | 195.6 to 290.0 ps, 94.4 ps |
-| Macro lead at the fast corner (window 30 to 36 ps) | -64.8 to 34.0 ps (r28) | -39.0 to 20.7 ps | -35.5 to 21.6 ps |
-| Hold buffers (aim fewer than 1,756) | 3,512 (r28) | 2,037 | 2,043 |
-| Hold at FF, setup at SS (sign-off; aims +3 and +10 ps) | +0.80 ps, +17.7 ps (r24) | +1.61 ps, +11.8 ps | +3.58 ps, +13.7 ps |
-| Clock slew at TT (aim 57 ps), clk_core port skew at SS (bar 50 ps) | 59.98 ps, 41.5 ps (r24) | 50.73 ps, 46.0 ps | 48.95 ps, 48.3 ps |
-| Signal slew (sign-off electrical) | met (r24) | one net at 335.3 ps, over 320 | met |
-| Workload power (sign-off) | 128.42 mW (r28) | 127.79 mW | 127.80 mW |
-| Tree buffers, clock gates, hold buffers (power) | 5.573, 0.048, 0.160 mW (r28) | 4.599, 0.530, 0.189 mW | 4.612, 0.528, 0.189 mW |
-| Placed logic cells | 68,642 (r28) | 67,394 | 67,403 |
+| Figure | Release 1.0 | Trial T4 (r31) | Flow of f0cc9a2 (r32) | Flow of 20b574d (r35) |
+|---|---|---|---|---|
+| clk_core insertion and skew, slow | 370.2 to 510.3 ps, 140.1 ps (r28) | 298.7 to 436.1 ps, 137.4 ps | 284.5 to 421.4 ps, 136.8 ps | 295.4 to 431.5 ps, 136.1 ps |
+| clk_ahb insertion and skew, slow | 232.9 to 324.2 ps, 91.3 ps (r28) | 195.4 to 286.1 ps, 90.7 ps | 195.6 to 290.0 ps, 94.4 ps | 191.5 to 289.9 ps, 98.4 ps |
+| Macro lead at the fast corner (window 30 to 36 ps) | -64.8 to 34.0 ps (r28) | -39.0 to 20.7 ps | -35.5 to 21.6 ps | -31.7 to 27.0 ps |
+| Hold buffers (aim fewer than 1,756) | 3,512 (r28) | 2,037 | 2,043 | 1,966 |
+| Hold at FF, setup at SS (sign-off; aims +3 and +10 ps) | +0.80 ps, +17.7 ps (r24) | +1.61 ps, +11.8 ps | +3.58 ps, +13.7 ps | +0.32 ps, +22.6 ps (+3.97 ps with the ECO aim of c5d04eb) |
+| Clock slew at TT (aim 57 ps), clk_core port skew at SS (bar 50 ps) | 59.98 ps, 41.5 ps (r24) | 50.73 ps, 46.0 ps | 48.95 ps, 48.3 ps | 39.45 ps, 46.1 ps |
+| Signal slew (sign-off electrical, 320 ps) | met (r24) | one net at 335.3 ps | met | one scan hop at 381.7 ps at SS |
+| Workload power (sign-off) | 128.42 mW (r28) | 127.79 mW | 127.80 mW | 127.93 mW |
+| Tree buffers, clock gates, hold buffers (power) | 5.573, 0.048, 0.160 mW (r28) | 4.599, 0.530, 0.189 mW | 4.612, 0.528, 0.189 mW | 4.666, 0.516, 0.190 mW |
+| Placed logic cells | 68,642 (r28) | 67,394 | 67,403 | 68,017 |
 
 Runs r31 and r32 ran a partial sign-off (equiv, slack, clocks, electrical,
-power, routing, parasitics, corners): r31 failed electrical on one inverter's
-net, and r32, whose fanout split also copies inverters, passed all eight.
-r32 meets the flow's hold, setup, clock-slew and power aims, and misses the
-port-register aim (1.7 ps inside the 50 ps bar, against 3 ps). The remaining
-skew sits in the trunk's last level, whose wires differ in length
-(runs/r31_tree_t4_routed.rst, runs/r32_head_flow_routed.rst). The A1 layout
-on r31's database mapped both changes (the overflow bit again on all 30 spare
-gates that a change may take) and passed its route check, and its timing step
-failed on one A0 scan-in hold path at +1.74 ps. The commits after f0cc9a2
-change the view SDC scripts, documents and run records. No release run has
-been made of this flow; runs/r32_clocks.png shows r32's clock nets.
+power, routing, parasitics, corners). Run r34, the first release attempt
+(`make signoff SIGNOFF_ARGS=--release` of 54576b8 from a clean clone),
+failed equiv, rtl and gatesim on a scan restitch that had rewired five
+functional loads, clocks on port registers hung on a gate clone of size 1,
+slack on a gate clone spread over 171 um of wire, electrical on a 41-load
+net, and record on release 1.0's wire length (runs/r34_release_attempt_54576b8.rst).
+Commit 20b574d mended those four causes, and run r35 built it from an empty
+folder: the whole sign-off run passed 28 checks and failed electrical on
+one scan hop of 118 um that global routing's estimate had read at 285 ps
+(runs/r35_mends_of_r34.rst). Commit 7be2762 repairs slew at global routing
+to 70% of the limit and makes the A1 route check leave out a spare group
+whose tie-low net A1 routes again; commit c5d04eb raises the ECO's hold aim
+to 10 ps, which on r35's routed database took the sign-off's hold at FF from
++0.32 to +3.97 ps. The remaining skew sits in the trunk's last level, whose
+wires differ in length (runs r31, r32 and r35), and runs/r32_clocks.png
+shows r32's clock nets.
 
 **A clean `make signoff` of release 1.0's commit can end in SIGNOFF FAIL at
 both levels.** One uninterrupted `make signoff` from a clean clone of commit
@@ -110,7 +119,7 @@ is not signed off against those targets; the sign-off command passes both
 levels.
 
 `make signoff` ran in one piece from a clean clone (run r25). Its A0 rebuild
-differs slightly from r24 (global routing is not bit-repeatable), passed its
+differs slightly from r24 (global routing did not then repeat bit for bit), passed its
 own checks as r24 did, and passed the sign-off command (SIGNOFF PASS, 30
 checks, and 30 with the release bars). Its A1 part stopped in the ECO on a
 spare pad that r25's wiring trapped; commit 39d7d33 mends that, and its A1
@@ -176,7 +185,7 @@ the self-checking testbench with sixteen runs (tb/), constraints for the func
 and shift modes (constraints/), and the flow from RTL to GDS and the hand-off
 views (flow/, `make views`) with spare groups, eight stitched scan chains with
 port buffers, a clock tree of the project's own with leaf span, leaf slew
-and port-register passes, a split of nets of more than 64 loads after the
+and port-register passes, a split of nets of more than 32 loads after the
 tree, a power grid with straps of its own in every narrow macro channel,
 bounded timing repair at global routing and a post-route ECO by
 threshold-voltage swaps (data paths, the clock buffers of macros and flops
@@ -224,25 +233,25 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.1 is not made. Its tree, built by structure, misses the plan's
-  targets on run r32, the flow of f0cc9a2 (check_layout): clk_core skew
-  136.8 ps and insertion up to 421.4 ps (targets 30 and 300), clk_ahb skew
-  94.4 ps, no macro in the lead window of 30 to 36 ps, and 2,043 hold buffers
-  against fewer than 1,756. Structural attempts are recorded in runs r30 to
-  r32; the next step is a trunk whose last level has wires of equal length,
-  and macro clock buffers fed from nearer their taps.
-- r32's clk_core port registers lie 1.7 ps inside their 50 ps bar, against
-  the flow's aim of 3 ps (u_pix_ingress_r.beat_valid, SS); the ECO's own
-  timing reads those registers about 15 ps nearer the mean than the
-  sign-off does.
+- Release 1.1: RELEASE_OPEN_PLACEHOLDER
+- The tree, built by structure, misses the plan's targets (check_layout,
+  signoff/pending): on run r35, clk_core skew 136.1 ps and insertion up to
+  431.5 ps (targets 30 and 300), clk_ahb skew 98.4 ps, no macro in the lead
+  window of 30 to 36 ps, and 1,966 hold buffers against fewer than 1,756.
+  Structural attempts are recorded in runs r30 to r32; the remaining skew
+  sits in the trunk's last level, whose wires differ in length, and the
+  macro clock buffers are fed over long wires from their taps.
 - A clean `make signoff` of release 1.0's commit ended in SIGNOFF FAIL at
-  both levels (status above); no `make signoff` of this commit has run.
-- A1 on the new A0: on r31's database it routed clean and its timing step
-  failed on one A0 scan-in hold path (+1.74 ps); on r32's database its route
-  check found 7 markers that A0 lacks (end-of-line spacing on M4, corner
-  spacing and minimum area on M2), so `make a1-layout` stops there. The
-  overflow bit still takes all 30 spare gates that a change may use (runs
-  r27, r31 and r32), which leaves no spare gate for a hold fix in A1.
+  both levels (status above).
+- A1 on the new A0: on r35's database the route check found, at every
+  attempt, a corner-spacing marker on the tie-low net of a spare group whose
+  spares A1 used; with the route check of 7be2762 the second attempt left
+  that group out and routed clean, and the A1 timing step then failed only on
+  A0's input-port hold path (-0.19 ps at FF, which the ECO aim of c5d04eb
+  raises on A0) and two scan-in paths under its +3 ps margin (+2.09 and
+  +2.69 ps). The overflow bit still takes all 30 spare gates that a change
+  may use (runs r27, r31, r32 and r35), which leaves no spare gate for a
+  hold fix in A1.
 - The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
@@ -278,8 +287,15 @@ the figure that counts). The ECO's own timing reads port-register arrivals
 about 10 ps from the sign-off's (sent at 39.7 against 50.2 ps in r23), so
 its port margin of 35 ps rests on that one reading. In r24 the worst clock
 pin passes its 60 ps by 0.02 ps and the worst hold path by 0.8 ps, and a clean
-rebuild of its commit broke both. The fanout split's bounds (64
-loads, groups of 48) rest on one net of run r21. The A1 overflow bit's
+rebuild of its commit broke both. The fanout split's bounds (above 32
+loads, in groups of 24) rest on one net of run r34, which read 334 ps of
+slew at FF with 41 loads. Global routing's slew margin of 30% rests on one
+scan hop of run r35 (285 ps estimated, 382 ps extracted), and the ECO's hold
+aim of 10 ps on one input-port path of r35 that the ECO read 4.7 ps above
+the sign-off. When the A1 route check finds a marker on a net that A1
+changed, the next attempt leaves out every spare that A1 took off that net,
+so a tie-low marker costs a whole spare group; how many attempts the spares
+can bear was not measured. The A1 overflow bit's
 core-reset rule is exact only for a core reset of at least eight `clk_core`
 cycles, and FRAMING_ERROR is still set after a core reset that clears a
 nonzero count. The A1 ECO's rule for a way out of a spare's pads looks only
@@ -354,7 +370,12 @@ For the A1 stepping: `make a1-sources` (the patched copy in build/a1/src),
 `make a1-timing` (its timing alone; A1_TIMING_ODB, A1_SETUP_MARGIN,
 A1_HOLD_MARGIN and A1_CLOCK_SLEW set the database and margins),
 `make views-a1` (the A1 views in build/a1/views) and
-`make compare-base-layers` (the two GDS below V1).
+`make compare-base-layers` (the two GDS below V1). `make a1-layout` maps and
+routes again, up to `A1_ROUTE_ATTEMPTS` times (4), while its route check finds
+new markers, each time leaving out the spare cells within 2 um of them.
+`make tree-image` draws one level of the routed clock tree (`TREE_LEVEL`, a
+pattern of its drivers' names; by default the taps two levels below
+clk_core's centre buffer) into build/flow/tree_level.png.
 
 The whole sign-off, outside CI, takes about four and a half hours on 8
 threads in one piece: in run r25 the flow to GDS took 1 hour 50 minutes
