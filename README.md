@@ -19,7 +19,7 @@ their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
 shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
 drawn by `make image`.
 
-**Status: release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. Release 1.1 is not made yet: RELEASE_STATUS_PLACEHOLDER**
+**Status: release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. Release 1.1 is not made yet: the flow at this commit builds the clock tree by structure and misses the plan's tree targets; its last whole build (run r35) passed 28 sign-off checks and failed electrical on one net, which commit 7be2762 mends, and a release run of commit c5d04eb was started after it.**
 
 **Release 1.1 work at this commit.** The testbench and the bench cases are
 locked beside the limits, and the die area is held to 86,200 to 90,000 um2.
@@ -233,7 +233,7 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.1: RELEASE_OPEN_PLACEHOLDER
+- Release 1.1 is not made: no release run of this flow has yet ended in SIGNOFF PASS.
 - The tree, built by structure, misses the plan's targets (check_layout,
   signoff/pending): on run r35, clk_core skew 136.1 ps and insertion up to
   431.5 ps (targets 30 and 300), clk_ahb skew 98.4 ps, no macro in the lead
