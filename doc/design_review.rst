@@ -450,7 +450,8 @@ names its latest run. Release 1.0's figures are given for comparison.
        reads -62.9 to 36.2 ps on the placement estimate, and -35.5 to 21.6 ps
        routed and extracted in run r32; the whole build of run r35 reads
        -31.7 to 27.0 ps (23 of 23 outside the window), with macro hold and
-       flop-to-macro setup met in its sign-off run. Open. Release 1.0 read
+       flop-to-macro setup met in its sign-off run, and the release run r36
+       -32.1 to 26.4 ps with both met (SIGNOFF PASS). Open. Release 1.0 read
        -65.3 to 32.0 ps, with 13 of 23 macros not leading (r24).
    * - C2
      - serious
@@ -473,7 +474,8 @@ names its latest run. Release 1.0's figures are given for comparison.
        power: 127.80 mW on run r32 against release 1.0's 128.42 mW (r28), from
        the same sign-off power check; equiv also passed on r31 and r32, failed on
        run r34 (a scan restitch that rewired functional loads, mended in
-       20b574d) and passed on run r35 (127.93 mW).
+       20b574d) and passed on run r35 (127.93 mW) and on the release run r36 at both
+       levels (127.95 mW).
    * - C3
      - serious
      - The south edge nearest the sinks' centre is covered by the right-eye
@@ -489,7 +491,8 @@ names its latest run. Release 1.0's figures are given for comparison.
        of the pin, fails on release 1.0's 58.1 um). In trials T1 to T4 the pin
        stands at x = 148.927 um in the first right-eye ring pair's channel and
        the root buffer 3.3 to 3.7 um from it (r30); the whole builds of runs r34
-       and r35 pass both items (pin at x = 147.948 um, root buffer 3.7 um).
+       and r35 and the release run r36 pass both items (pin at x = 147.948 um,
+       root buffer 3.7 um).
        Run r28 traced 58 um of wire from the pin to the first buffer.
    * - C4
      - serious
@@ -524,4 +527,4 @@ names its latest run. Release 1.0's figures are given for comparison.
        release 1.0's 3,512). Trials T3 and T4 added 1,592 and 1,910 after the
        tree and 1,850 and 2,037 in all by global routing (r30); the routed
        flow of f0cc9a2 holds 2,043 (r32), the build of run r34 1,980 and that of
-       run r35 1,966. Open. Release 1.0 added 2,994 and 518 (r23).
+       run r35 1,966, and the release run r36 1,966. Open. Release 1.0 added 2,994 and 518 (r23).

@@ -21,7 +21,7 @@ North         ``ahb_*``, ``clk_ahb``, west half, 1.1 ns budget each way
 South         ``rst_core_n``,         west part
               ``scan_*``
 South         ``clk_core``            in the channel of the first right-eye ring pair
-                                      (x = 147.9 um on the die in run r31), with the
+                                      (x = 147.9 um on the die in runs r31 to r36), with the
                                       root buffer 3.7 um inside
 ============= ======================= ================================================
 
@@ -46,24 +46,21 @@ synchronizers and need no timing relation to their clocks.
 
 Port budgets count from the mean clock arrival at the registers of the
 port's clock (macros and clock gates left out), so the SoC's clock tree should deliver the block's clocks with the latency
-that its own timing assumes for the neighbours. On the routed block of run
-r24 (extracted, fakeram views typical only, so estimates) that mean arrival
-was:
+that its own timing assumes for the neighbours. On the routed block of
+release 1.1 (run r36; extracted, fakeram views typical only, so estimates),
+with the tree built by structure, the sign-off read that mean arrival as:
 
 ========= ======== ======== ========
 Clock     SS       TT       FF
 ========= ======== ======== ========
-clk_core  410.8 ps 307.0 ps 248.6 ps
-clk_ahb   271.3 ps 205.0 ps 168.3 ps
+clk_core  355.5 ps 273.1 ps 225.3 ps
+clk_ahb   215.7 ps 163.5 ps 133.1 ps
 ========= ======== ======== ========
 
-Every port register lies within 50 ps of its clock's mean at every corner.
-
-From release 1.1 the flow builds the tree by structure, and the trial layout
-of run r31 (same estimate) reads a mean arrival of 351.0 ps (SS), 269.0 ps
-(TT) and 221.6 ps (FF) on ``clk_core`` and 228.8 ps, 172.4 ps and 139.7 ps
-on ``clk_ahb``, with every port register within 46.0 ps of its clock's
-mean. The release run gives the final figures.
+Every ``clk_core`` port register lies within 44.4 ps of its clock's mean at
+SS (budget 50 ps), and every ``clk_ahb`` port register within 59.5 ps
+(budget 125 ps). Release 1.0 (run r24) read 410.8 ps, 307.0 ps and 248.6 ps
+on ``clk_core`` and 271.3 ps, 205.0 ps and 168.3 ps on ``clk_ahb``.
 
 Power
 -----
@@ -74,8 +71,8 @@ the SoC grid's via stacks, with 2.0 mW per 256x128 macro and 1.2 mW per 256x64
 macro (40.4 mW for the 23 macros) on top of the macros' own views. The feed
 points are listed in signoff/stereo_tracker.sources.toml (54 per rail, written
 by ``make sources`` from the grid). The M8 and M9 straps are 2 um wide on a
-16.2 um pitch, and the SoC's vias must land on them. Run r24 read 1.37% on VDD
-and 0.99% on VSS at the typical corner with the
+16.2 um pitch, and the SoC's vias must land on them. Run r36 read 1.27% on VDD
+and 0.98% on VSS at the typical corner with the
 workload's power (an estimate, as the macros' power is). In a hierarchy the drops
 of the levels add, so the remaining 0.5% of the block's design margin is the
 share that the grid above can take, and any more must be agreed.
@@ -134,25 +131,27 @@ shift  fast   ``stereo_tracker_shift_fast.sdc``
 ====== ====== =================================
 
 The port delays in these files are numbers from the ideal clock edge, taken
-from the final database of run r28 (``6_final.odb`` with
-``6_final.spef``). The release run writes them again from its own database,
-and the header of each file names the run. A budget counts from the register
+from the final database of the build (``6_final.odb`` with
+``6_final.spef``); release 1.1's files are those of run r36, whose header
+names the build folder (``VIEWS_RUN``, by default the flow's build folder). A budget counts from the register
 of its clock whose arrival lies nearest the clock's mean, as the sign-off
 times it. An input delay is the budget plus that register's late arrival on
 the setup side and plus its early arrival on the hold side, and an output
 delay is the budget less the same arrivals, with the derates applied. The
 numbers therefore hold for one layout and one corner, which is why each
-corner has a file of its own. On run r28 the functional files count from
-these arrivals:
+corner has a file of its own. On run r36 the functional files count from
+these arrivals (the views' own timing, which reads the means within 0.4 ps
+of the sign-off's):
 
-========= ====== ======== ====================== ========== =========
-Clock     Corner Mean     Reference register     Early      Late
-========= ====== ======== ====================== ========== =========
-clk_core  slow   410.2 ps lane 1 ``difference``  381.6 ps   439.7 ps
-clk_core  fast   248.4 ps lane 0 ``difference``  232.0 ps   265.3 ps
-clk_ahb   slow   270.8 ps ``spare_5_5_flop0``    252.4 ps   289.7 ps
-clk_ahb   fast   168.0 ps ``u_calibration_cdc``  155.9 ps   180.5 ps
-========= ====== ======== ====================== ========== =========
+========= ====== ======== ============================== ========== =========
+Clock     Corner Mean     Reference register             Early      Late
+========= ====== ======== ============================== ========== =========
+clk_core  slow   355.1 ps ``u_disparity_engine.window``  329.9 ps   381.2 ps
+clk_core  fast   225.1 ps ``u_disparity_engine``         210.4 ps   240.2 ps
+                          ``.front_slot``
+clk_ahb   slow   215.4 ps ``u_status_cdc.dst_data``      199.5 ps   232.6 ps
+clk_ahb   fast   133.0 ps ``u_status_cdc.dst_data``      123.4 ps   142.8 ps
+========= ====== ======== ============================== ========== =========
 
 ``flow/write_sdc.tcl`` writes the files, and ``make check-views-sdc`` (run by
 ``make views``) loads the routed block with each file and with its mode's own

@@ -47,6 +47,7 @@ r32 f0cc9a2 sign-off (part)      +13.7 ps 0         +3.6 ps  0        0      38,
 r33 c9dce16 A1 route (trial)                                                            A1 pad spacing and retries; ECO port mean of all registers
 r34 54576b8 sign-off (release)   +34.9 ps 0         -0.6 ps  0        0      38,514     release attempt: equiv fails on a scan restitch; A1 route clean
 r35 6499356 sign-off             +22.6 ps 0         +0.3 ps  0        0      38,624     mends of r34: 28 checks pass; one scan hop at 382 ps of slew; A1 tie net marker
+r36 c5d04eb sign-off (release)   +20.0 ps 0         +4.0 ps  0        0      38,647     release 1.1: SIGNOFF PASS for A0 (30) and A1 (31) with release bars
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -56,11 +57,12 @@ reports it.
 
 runs/signoff.csv holds the sign-off command's figures of run r35 for
 ``stereo_tracker`` and of the A1 layout on run r24 for ``stereo_tracker-a1``, written by its
-``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r24's
+``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r36's
 static drop maps (``make ir-map``). runs/routed.png is the flow's final
-routing picture of run r24 scaled to 900 pixels with ImageMagick, and
-runs/placed.png is r19's placement, which runs r23 and r24 repeat, drawn by
-``make image``.
+routing picture of run r36 (release 1.1) scaled to 900 pixels with
+ImageMagick, runs/placed.png is r36's placement drawn by the script of
+``make image``, and runs/r36_tree_level.png one level of r36's routed clock
+tree drawn by the script of ``make tree-image``.
 
 Runs r26 and r27 are A1 layouts on run r24's A0 database; their slack
 columns are the A1 sign-off's. Run r25's figures are its A0 sign-off's.

@@ -1,5 +1,5 @@
 Run r35: the mends of the first release attempt, built from an empty folder
-=========================================================================
+===========================================================================
 
 Run r35 builds commit 6499356 (the flow of 20b574d, which mends what run r34
 failed on) with ``make final NUM_CORES=8`` from an empty build folder, then
@@ -85,6 +85,28 @@ out the spares still on that net (which did not change the net's new route)
 and, since its list only grew by duplicates, ran all four attempts; the run
 was stopped in the fourth.
 
+With the route check of 7be2762, ``make a1-layout NUM_CORES=6`` on the same
+A0 database listed the whole group ``spare_regs_4`` (its spares on the net
+and those that A1 had taken off it) after the first attempt; the second
+attempt mapped the tie rule on 2 spare tie-lows and the overflow bit on 30
+spare gates and 9 spare flops, routed 70 nets with 0 violations against the
+held wiring, and passed the route check (72 of 72 nets joined, no new
+marker). Its timing step then failed 2 of 22 items, hold at FF in both
+modes: A0's input-port path at -0.19 ps, and two scan-in paths at +2.09 and
++2.69 ps under the +3 ps margin. ``make views-a1`` and
+``compare-base-layers`` passed (20 layers below V1 identical), and
+``signoff run signoff/stereo_tracker_a1.toml -j 4`` (not a release run)
+passed lock, size, placement, structure, design, crossings, frozen (9 of 9),
+grid, equiv, lvs, parasitics, corners, power, coverage, constrained, clocks,
+exceptions, sdc, ir, bench, macros, routing, gatesim, rtl and mutants, and
+failed electrical (A0's net above) and slack (hold -0.195 ps at FF on A0's
+input-port path, which A0's own sign-off read at +0.315 ps).
+
+The same A1 parts on the ECO trial's database (hold aim 10 ps): the first
+attempt's marker again led to ``spare_regs_4`` being left out, the second
+attempt passed the route check, and the timing step passed 22 of 22 items
+(hold +4.27 ps at FF on a scan-in path, +17.69 ps at SS).
+
 The mends (commit 7be2762): global routing repairs slew to 70% of its
 limit; the A1 route check also lists the spares that A1 took off a marker's
 net, so that the whole group whose tie-low net was routed again is left out;
@@ -100,5 +122,5 @@ cells to RVT for hold (371 swaps in all) and read hold +8.2 ps at FF and
 +17.9 ps at SS; the sign-off read hold +3.97 ps at FF, +13.8 ps at TT and
 +17.9 ps at SS, setup +22.65 ps at SS, ``clk_core`` port registers within
 45.7 ps at SS, clock slew 39.4 ps; slack and clocks pass, and electrical
-fails on the same net as before (the ECO does not reach it). Commit 7be2762's
-successor takes the aim of 10 ps.
+fails on the same net as before (the ECO does not reach it). Commit c5d04eb
+takes the aim of 10 ps.

@@ -13,13 +13,15 @@ was the four-lane build.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed two-lane block of run r24, as the flow's final
-report draws it (scaled down with ImageMagick): macros pale green, cells and
-their wiring between them, M4 to M7 wires in blue and red. runs/placed.png
-shows the same placement (run r19's, which runs r23 and r24 repeat exactly)
-drawn by `make image`.
+The picture is the routed two-lane block of release 1.1 (run r36), as the
+flow's final report draws it (scaled to 900 pixels with ImageMagick):
+macros pale green, cells and their wiring between them, M4 to M7 wires in
+blue and red. runs/placed.png shows r36's placement, drawn by the script of
+`make image`, and runs/r36_tree_level.png one level of its routed clock tree,
+drawn by the script of `make tree-image`: the 16 taps two levels below
+`clk_core`'s centre buffer (magenta) with lines to their loads (green).
 
-**Status: release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. Release 1.1 is not made yet: the flow at this commit builds the clock tree by structure and misses the plan's tree targets; its last whole build (run r35) passed 28 sign-off checks and failed electrical on one net, which commit 7be2762 mends, and a release run of commit c5d04eb was started after it.**
+**Status: release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending), which makes the target's exit status non-zero. Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run.**
 
 **Release 1.1 work at this commit.** The testbench and the bench cases are
 locked beside the limits, and the die area is held to 86,200 to 90,000 um2.
@@ -39,20 +41,20 @@ flops and macro clocks hang at the gates' depth. Four trials (run r30), two
 routed runs (r31, r32), a first release attempt (r34) and a whole build with
 its mends (r35), against the rebuild of release 1.0 (run r28):
 
-| Figure | Release 1.0 | Trial T4 (r31) | Flow of f0cc9a2 (r32) | Flow of 20b574d (r35) |
-|---|---|---|---|---|
-| clk_core insertion and skew, slow | 370.2 to 510.3 ps, 140.1 ps (r28) | 298.7 to 436.1 ps, 137.4 ps | 284.5 to 421.4 ps, 136.8 ps | 295.4 to 431.5 ps, 136.1 ps |
-| clk_ahb insertion and skew, slow | 232.9 to 324.2 ps, 91.3 ps (r28) | 195.4 to 286.1 ps, 90.7 ps | 195.6 to 290.0 ps, 94.4 ps | 191.5 to 289.9 ps, 98.4 ps |
-| Macro lead at the fast corner (window 30 to 36 ps) | -64.8 to 34.0 ps (r28) | -39.0 to 20.7 ps | -35.5 to 21.6 ps | -31.7 to 27.0 ps |
-| Hold buffers (aim fewer than 1,756) | 3,512 (r28) | 2,037 | 2,043 | 1,966 |
-| Hold at FF, setup at SS (sign-off; aims +3 and +10 ps) | +0.80 ps, +17.7 ps (r24) | +1.61 ps, +11.8 ps | +3.58 ps, +13.7 ps | +0.32 ps, +22.6 ps (+3.97 ps with the ECO aim of c5d04eb) |
-| Clock slew at TT (aim 57 ps), clk_core port skew at SS (bar 50 ps) | 59.98 ps, 41.5 ps (r24) | 50.73 ps, 46.0 ps | 48.95 ps, 48.3 ps | 39.45 ps, 46.1 ps |
-| Signal slew (sign-off electrical, 320 ps) | met (r24) | one net at 335.3 ps | met | one scan hop at 381.7 ps at SS |
-| Workload power (sign-off) | 128.42 mW (r28) | 127.79 mW | 127.80 mW | 127.93 mW |
-| Tree buffers, clock gates, hold buffers (power) | 5.573, 0.048, 0.160 mW (r28) | 4.599, 0.530, 0.189 mW | 4.612, 0.528, 0.189 mW | 4.666, 0.516, 0.190 mW |
-| Placed logic cells | 68,642 (r28) | 67,394 | 67,403 | 68,017 |
+| Figure | Release 1.0 | Trial T4 (r31) | Flow of f0cc9a2 (r32) | Flow of 20b574d (r35) | Release 1.1 (r36) |
+|---|---|---|---|---|---|
+| clk_core insertion and skew, slow | 370.2 to 510.3 ps, 140.1 ps (r28) | 298.7 to 436.1 ps, 137.4 ps | 284.5 to 421.4 ps, 136.8 ps | 295.4 to 431.5 ps, 136.1 ps | 294.7 to 429.9 ps, 135.2 ps |
+| clk_ahb insertion and skew, slow | 232.9 to 324.2 ps, 91.3 ps (r28) | 195.4 to 286.1 ps, 90.7 ps | 195.6 to 290.0 ps, 94.4 ps | 191.5 to 289.9 ps, 98.4 ps | 191.8 to 289.2 ps, 97.4 ps |
+| Macro lead at the fast corner (window 30 to 36 ps) | -64.8 to 34.0 ps (r28) | -39.0 to 20.7 ps | -35.5 to 21.6 ps | -31.7 to 27.0 ps | -32.1 to 26.4 ps |
+| Hold buffers (aim fewer than 1,756) | 3,512 (r28) | 2,037 | 2,043 | 1,966 | 1,966 |
+| Hold at FF, setup at SS (sign-off; aims +3 and +10 ps) | +0.80 ps, +17.7 ps (r24) | +1.61 ps, +11.8 ps | +3.58 ps, +13.7 ps | +0.32 ps, +22.6 ps (+3.97 ps with the ECO aim of c5d04eb) | +3.95 ps, +20.0 ps |
+| Clock slew at TT (aim 57 ps), clk_core port skew at SS (bar 50 ps) | 59.98 ps, 41.5 ps (r24) | 50.73 ps, 46.0 ps | 48.95 ps, 48.3 ps | 39.45 ps, 46.1 ps | 39.76 ps, 44.37 ps |
+| Signal slew (sign-off electrical, 320 ps) | met (r24) | one net at 335.3 ps | met | one scan hop at 381.7 ps at SS | met, 269.4 ps at worst |
+| Workload power (sign-off) | 128.42 mW (r28) | 127.79 mW | 127.80 mW | 127.93 mW | 127.95 mW |
+| Tree buffers, clock gates, hold buffers (power) | 5.573, 0.048, 0.160 mW (r28) | 4.599, 0.530, 0.189 mW | 4.612, 0.528, 0.189 mW | 4.666, 0.516, 0.190 mW | 4.672, 0.514, 0.190 mW |
+| Placed logic cells | 68,642 (r28) | 67,394 | 67,403 | 68,017 | 68,181 |
 
-Runs r31 and r32 ran a partial sign-off (equiv, slack, clocks, electrical,
+Run r36 is the release run (runs/r36_release_1_1.rst). Runs r31 and r32 ran a partial sign-off (equiv, slack, clocks, electrical,
 power, routing, parasitics, corners). Run r34, the first release attempt
 (`make signoff SIGNOFF_ARGS=--release` of 54576b8 from a clean clone),
 failed equiv, rtl and gatesim on a scan restitch that had rewired five
@@ -88,9 +90,9 @@ and r25, and both levels failed with 28 checks passing:
 
 Release 1.0's verdicts therefore belong to the databases of runs r24 and r27,
 not to its build: bars met by fractions of a picosecond fall either way with
-the routes. Release 1.0 stays tagged as it is. Release 1.1 (in progress)
-rebuilds the clock tree of the same RTL by structure and closes with margin.
-A0 is run r24's layout: run r23 built it from an empty build folder at
+the routes. Release 1.0 stays tagged as it is. Release 1.1 rebuilds the
+clock tree of the same RTL by structure and closes with margin (status
+above). Release 1.0's A0 is run r24's layout: run r23 built it from an empty build folder at
 commit 5af6c63 (RTL of 21d3a7c) through detailed routing, and run r24 ran
 the ECO and final stage of commit c1144e0 on that routed database. Its whole
 sign-off run ended in **SIGNOFF PASS stereo_tracker** with 29 checks (checkout
@@ -140,41 +142,38 @@ since.
 
 ## Targets and results
 
-A0 figures come from run r24 (runs/r24_port_register_eco.rst; sign-off and
-own checks from the checkout of b1d662d) where a row names r24, from run r23
-(runs/r23_clean_rebuild_fanout_split.rst, commit 5af6c63) where it names r23,
-and from run r19 (runs/r19_leaf_span_and_spares.rst, the same placement)
-where it names r19. A1 figures come from run r27, the A1 layout on r24's
-database (`make a1-layout` of commit c9c3a18), and its sign-off run with the
-release bars (runs/r27_a1_patch_free_pins.rst). Timing and
-power figures that rest on the fakeram
-macros use their typical-only views, so they are estimates.
+Figures come from run r36, the release run of release 1.1: one
+uninterrupted `make signoff SIGNOFF_ARGS=--release` of commit c5d04eb from a
+clean clone (runs/r36_release_1_1.rst), its A0 sign-off, own checks and A1
+parts. Release 1.0's figures (runs r23, r24 and r27) are in the README of
+tag 1.0. Timing and power figures that rest on the fakeram macros use their
+typical-only views, so they are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at every corner and mode, routed and extracted | 1.0 ns | met: +17.7 ps func at SS (res_tready to res_tdata), +123.4 ps TT, +180.9 ps FF; shift +738.1 ps at SS | r24 |
-| Hold at every corner and mode | 0 | met: +0.80 ps at FF (feature tracker to result egress), +1.40 ps at TT, +3.12 ps at SS, after the ECO's 30 swaps | r24 |
-| Hold buffers | fewer than 1,756 from release 1.1 on (about 4,000 budgeted for release 1.0) | 2,994 cells after the tree and 518 at global routing; trial r31 1,910 and 127 | r23, r31 |
-| Global routing overflow | none | 0 (808,047 um) | r23 |
-| Detailed routing and DRC | clean | 0 router violations, 674,271 um of wire; the sign-off's DRC deck, routing and LVS pass | r23, r24 |
-| Standard cells | about 51,000 (the lock's ceiling is 102,000) | 62,445 synthesized at two lanes from the RTL of 21d3a7c (63,039 from e27db76 in r16; 76,939 at four lanes); 68,642 placed | r23, r24 |
-| Outline | 1.4:1, 46% utilization; die 86,200 to 90,000 um2 (86,500 to 91,700 for release 1.0) | core 342.954 x 245.160 um, die 349.434 x 251.640 um (87,932 um2); 46.08% routed | r24 |
-| Pin edges, keep-out, macro orientation, routing layers M2-M7 | as specified | pass (check_floorplan, 22 of 22) | r24 |
-| SLVT share | at most 35% of cells | 0.25% (170 of 68,642) | r24 |
-| Spare cells | about 2%, every cell within 25 um of a group | 94 groups, 1,316 cells, 1.92%; farthest cell 23.59 um; 4 groups with both flops on clk_ahb within 25 um of the register file | r24 |
-| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,965 to 1,966 flops on chains 0-6, 452 on chain 7; every chain shifts in simulation of the routed netlist | r24 |
-| Clock slew and port-register skew | 60 ps, 50 ps (clk_ahb 125 ps) | slew 59.98 ps worst at TT (u_calibration_cdc.settle_count[2]); clk_core port registers within 41.5 ps at SS, 40.1 TT, 40.6 FF; clk_ahb within 47.3 ps | r24 |
-| Clock tree | 30 ps skew, 300 ps insertion (the plan's targets) | clk_core 140.6 ps skew, insertion 369.8 to 510.4 ps; clk_ahb 91.3 ps skew; 13 of 23 macros do not lead their flops; trial r31 137.4 ps, 298.7 to 436.1 ps, 90.7 ps, no macro in the lead window | r24, r31 |
-| Power | | 128.4 mW at the typical corner over the workload run (estimate) | r24 |
-| Static IR drop | 2% per rail, grid designed for 1.5% | 1.37% VDD at clkbuf_leaf_11_clk_core, 0.99% VSS at the typical corner (estimate) | r24 |
-| Lanes | 2 to 4 | 2 (4 also simulated) | r24 bench |
-| Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) | r24 bench |
-| Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) | r24 bench |
-| Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) | r24 bench |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.44% lines, 99.07% branches; 29 of 30 and 18 of 20 caught | r24 |
-| A1: at most 30 spare gates a change | 30 | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops | r27 |
-| A1: GDS identical to A0 below V1 | identical | 20 layers below V1 identical; 73 nets routed (1,806.8 um); route check: 75 of 75 nets joined without patches, no check_drc marker that A0 lacks | r27 |
-| A1: the same limits as A0 | as A0 | SIGNOFF PASS with the release bars, 31 checks: frozen 9 of 9, routing 0 violations, drc, setup +17.65 ps at SS, hold +0.80 ps at FF, clk_core port registers within 41.5 ps at SS, clock slew 59.99 ps at TT | r27 |
+| Target | Limit | Measured (run r36) |
+|---|---|---|
+| Setup at every corner and mode, routed and extracted | 1.0 ns; the flow aims at +10 ps | met: +20.0 ps func at SS (sent to feature_count[30]), +182.3 ps TT, +235.1 ps FF; shift +719.4 ps at SS |
+| Hold at every corner and mode | 0; the flow aims at +3 ps | met: +3.95 ps at FF (scan_in[3] to a disparity window register), +12.5 ps at TT, +17.1 ps at SS, after the ECO's 335 swaps for hold |
+| Hold buffers | fewer than 1,756 (the plan's aim) | missed: 1,966 (1,867 after the tree, 99 at global routing) |
+| Global routing overflow | none | 0 (802,181 um) |
+| Detailed routing and DRC | clean | 0 router violations, 668,892 um of wire; the sign-off's DRC deck, routing and LVS pass |
+| Standard cells | about 51,000 (the lock's ceiling is 102,000) | 62,445 synthesized at two lanes from the RTL of 21d3a7c (76,939 at four lanes); 68,181 placed |
+| Outline | 1.4:1, 46% utilization; die 86,200 to 90,000 um2 | core 342.954 x 245.160 um, die 349.434 x 251.640 um (87,932 um2); 45.97% routed |
+| Pin edges, keep-out, macro orientation, core clock pin, routing layers M2-M7 | as specified | pass (check_floorplan, 23 of 23) |
+| SLVT share | at most 35% of cells | 0.07% (46 of 68,181) |
+| Spare cells | about 2%, every cell within 25 um of a group | 95 groups, 1,330 cells, 1.95%; farthest cell 23.39 um; 7 groups with both flops on clk_ahb within 25 um of the register file |
+| Scan | 8 chains, 0-6 on clk_core within 5%, 7 on clk_ahb | 1,966 to 1,969 flops on chains 0-6, 444 on chain 7; every chain shifts in simulation of the routed netlist |
+| Clock slew and port-register skew | 60 ps, 50 ps (clk_ahb 125 ps); the flow aims at 57 ps and 3 ps inside | slew 39.76 ps worst at TT; clk_core port registers within 44.37 ps at SS; clk_ahb within 59.54 ps |
+| Clock tree | 30 ps skew, 300 ps insertion, macro lead 30 to 36 ps at FF (the plan's targets) | missed: clk_core 135.2 ps skew, insertion 294.7 to 429.9 ps; clk_ahb 97.4 ps skew; macro lead -32.1 to 26.4 ps, no macro in the window; root buffer 3.7 um from the pin |
+| Power | at most release 1.0's 128.4 mW | 127.95 mW at the typical corner over the workload run (estimate); tree buffers 4.672 mW, clock gates 0.514 mW, flops 8.864 mW, hold buffers 0.190 mW, spares 0.230 mW |
+| Static IR drop | 2% per rail, grid designed for 1.5% | 1.27% VDD, 0.98% VSS at macro_clock_buffer_20, at the typical corner (estimate) |
+| Lanes | 2 to 4 | 2 (4 also simulated) |
+| Candidate latency (dequeue to result) | at most 256 / lanes + 48 cycles (176 at two lanes) | 155, 27 beyond the lanes' 128 (93 at four lanes) |
+| Lane cycles per candidate | lane cycles x lanes at most 256 | 128 x 2 = 256 (64 at four lanes) |
+| Frame rate at 16,384 candidates and 204,800 beats | at least 120 fps | 261.7 fps (beat 7.06 cycles, candidate 145 cycles) |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.44% lines, 99.08% branches; 29 of 30 and 18 of 20 caught |
+| A1: at most 30 spare gates a change | 30 | tie rule 0 gates and two spare tie-lows; overflow bit 30 gates and 9 spare flops |
+| A1: GDS identical to A0 below V1 | identical | 20 layers below V1 identical; 68 nets routed at the third attempt; route check: 70 of 70 nets joined without patches, no check_drc marker that A0 lacks |
+| A1: the same limits as A0 | as A0 | SIGNOFF PASS with the release bars, 31 checks: frozen 9 of 9, record 25 of 25, routing 0 violations, drc, setup +19.7 ps at SS, hold +3.64 ps at FF, clk_core port registers within 44.37 ps at SS, clock slew 39.76 ps at TT, 127.95 mW |
 
 ## What is closed and what is open
 
@@ -191,19 +190,19 @@ bounded timing repair at global routing and a post-route ECO by
 threshold-voltage swaps (data paths, the clock buffers of macros and flops
 with hold misses, and the own clock buffer of a late port register). The
 design review rows (doc/design_review.rst, R1 to R11, L1 to L9, S1 to S5, T1
-to T5, and C1 to C5 of the clock-tree revision) each name their test or run. A0 passes the sign-off command: SIGNOFF
-PASS in run r24, 29 checks, and 30 with the release bars, with figures in
-runs/signoff.csv; A1 passes it with the release bars in run r27, 31 checks.
-Of the project's own checks on r24, check_floorplan (22 of 22), the
-four-state reset simulation (18 of 18) and the scan shift simulation of the
-routed netlist (10 of 10) pass, and on r25 as well. CI (`.ci/run`, which
-calls `make ci`) passed in a clean clone of commit 3fe2884 with an empty
-HOME and a wiped environment in 17.7 minutes, at its defaults of 8 flow
-threads and 6 function jobs, beside a sign-off run (and at ead5a8d in 19.8
-minutes beside a detailed route); it now includes the assertion bench (45
-runs) and the core clock pin item. The commits since 3fe2884 change the
-clock-tree, fanout-split and ECO hooks, which CI does not reach, the view
-SDC scripts, documents and run records.
+to T5, and C1 to C5 of the clock-tree revision) each name their test or run. In release run r36 (commit c5d04eb, with
+the release bars) A0 passes the sign-off command, SIGNOFF PASS with 30
+checks, and A1 passes it, SIGNOFF PASS with 31 checks; runs/signoff.csv holds the figures
+that its record checks held within 2% (A0's from run r35, A1's from the
+A1 layout on run r24); on r36's
+database the project's own check_floorplan (23 of 23), four-state reset
+simulation (18 of 18) and scan shift simulation of the routed netlist (10
+of 10) pass. CI (`.ci/run`, which calls `make ci`) passed in a clean clone
+of commit b0ece1e with an empty HOME and a wiped environment in 15.9
+minutes at 4 flow threads and 3 function jobs (`CI_THREADS=4
+FUNCTION_JOBS=3`), beside the release run; it includes the assertion bench
+(45 runs) and the core clock pin item. The commits after b0ece1e change
+documents, run records and pictures only.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
 in eco/ that `make a1-sources` applies to a copy. `make a1-layout` maps both
@@ -233,7 +232,9 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.1 is not made: no release run of this flow has yet ended in SIGNOFF PASS.
+- `make signoff` exits with a non-zero status while check_layout misses the
+  plan's tree targets (run r36: status 2 after both SIGNOFF PASS verdicts);
+  the target runs every part regardless and reports each.
 - The tree, built by structure, misses the plan's targets (check_layout,
   signoff/pending): on run r35, clk_core skew 136.1 ps and insertion up to
   431.5 ps (targets 30 and 300), clk_ahb skew 98.4 ps, no macro in the lead
@@ -243,15 +244,13 @@ Open, each with its figure in signoff/pending where a check judges it:
   macro clock buffers are fed over long wires from their taps.
 - A clean `make signoff` of release 1.0's commit ended in SIGNOFF FAIL at
   both levels (status above).
-- A1 on the new A0: on r35's database the route check found, at every
-  attempt, a corner-spacing marker on the tie-low net of a spare group whose
-  spares A1 used; with the route check of 7be2762 the second attempt left
-  that group out and routed clean, and the A1 timing step then failed only on
-  A0's input-port hold path (-0.19 ps at FF, which the ECO aim of c5d04eb
-  raises on A0) and two scan-in paths under its +3 ps margin (+2.09 and
-  +2.69 ps). The overflow bit still takes all 30 spare gates that a change
-  may use (runs r27, r31, r32 and r35), which leaves no spare gate for a
-  hold fix in A1.
+- A1 robustness: in run r36 `make a1-layout` needed three of its four
+  route attempts (5 and then 4 markers that A0 lacks, on spare flops' scan
+  nets and a tie-low net) before its route check passed, and on r35's
+  database two; each attempt leaves spares out, so a database with more such
+  markers could exhaust the attempts. The overflow bit still takes all 30
+  spare gates that a change may use (runs r27, r31, r32, r35 and r36), which
+  leaves no spare gate for a hold fix in A1.
 - The ECO stage cannot add cells: a version that follows the ECO round
   (incremental global routing, wires destroyed only on changed nets) grew
   past 31 GB in detailed routing on run r11's database and was stopped.
@@ -295,7 +294,10 @@ aim of 10 ps on one input-port path of r35 that the ECO read 4.7 ps above
 the sign-off. When the A1 route check finds a marker on a net that A1
 changed, the next attempt leaves out every spare that A1 took off that net,
 so a tie-low marker costs a whole spare group; how many attempts the spares
-can bear was not measured. The A1 overflow bit's
+can bear was not measured. Hold at FF in run r36 is +3.95 ps at sign-off
+and +3.64 ps in the A1 timing step, 0.95 and 0.64 ps above the aim, on
+a scan-in path; the ECO's own timing read hold at FF at +8.0 ps after its
+swaps, short of its 10 ps aim. The A1 overflow bit's
 core-reset rule is exact only for a core reset of at least eight `clk_core`
 cycles, and FRAMING_ERROR is still set after a core reset that clears a
 nonzero count. The A1 ECO's rule for a way out of a spare's pads looks only
@@ -377,12 +379,12 @@ new markers, each time leaving out the spare cells within 2 um of them.
 pattern of its drivers' names; by default the taps two levels below
 clk_core's centre buffer) into build/flow/tree_level.png.
 
-The whole sign-off, outside CI, takes about four and a half hours on 8
-threads in one piece: in run r25 the flow to GDS took 1 hour 50 minutes
-(detailed routing 69 minutes), the A0 sign-off command about an hour, and
-the A1 layout with its views about 30 minutes, beside other runs; the A1
-sign-off command took about 55 minutes alone in run r24 and 80 beside other
-runs in r27:
+The whole sign-off, outside CI, takes about three hours on 8 threads in
+one piece: in run r36 the flow to GDS took 50 minutes (detailed routing 19
+minutes), the views and own checks 11 minutes, the A0 sign-off command 35
+minutes, the A1 synthesis, layout (three route attempts), timing and views
+about 40 minutes, and the A1 sign-off command 30 minutes (2 hours 46
+minutes in all, 00:05 to 02:51 UTC):
 
     make signoff                        # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
