@@ -198,11 +198,12 @@ A1 layout on run r24); on r36's
 database the project's own check_floorplan (23 of 23), four-state reset
 simulation (18 of 18) and scan shift simulation of the routed netlist (10
 of 10) pass. CI (`.ci/run`, which calls `make ci`) passed in a clean clone
-of commit b0ece1e with an empty HOME and a wiped environment in 15.9
-minutes at 4 flow threads and 3 function jobs (`CI_THREADS=4
-FUNCTION_JOBS=3`), beside the release run; it includes the assertion bench
-(45 runs) and the core clock pin item. The commits after b0ece1e change
-documents, run records and pictures only.
+of commit aa0baef with an empty HOME and a wiped environment in 14.9
+minutes at its defaults of 8 flow threads and 6 function jobs on an
+otherwise idle machine (and at b0ece1e in 15.9 minutes at `CI_THREADS=4
+FUNCTION_JOBS=3` beside the release run); it includes the assertion bench
+(45 runs) and the core clock pin item. The commits after aa0baef change
+documents only.
 
 The A1 stepping: its RTL, specification, model and bench changes are patches
 in eco/ that `make a1-sources` applies to a copy. `make a1-layout` maps both
@@ -297,7 +298,8 @@ so a tie-low marker costs a whole spare group; how many attempts the spares
 can bear was not measured. Hold at FF in run r36 is +3.95 ps at sign-off
 and +3.64 ps in the A1 timing step, 0.95 and 0.64 ps above the aim, on
 a scan-in path; the ECO's own timing read hold at FF at +8.0 ps after its
-swaps, short of its 10 ps aim. The A1 overflow bit's
+swaps, short of its 10 ps aim. The stand-alone view SDC files name the
+build folder they were written from (`VIEWS_RUN`), not a run number. The A1 overflow bit's
 core-reset rule is exact only for a core reset of at least eight `clk_core`
 cycles, and FRAMING_ERROR is still set after a core reset that clears a
 nonzero count. The A1 ECO's rule for a way out of a spare's pads looks only
