@@ -601,12 +601,26 @@ CHECKS = [
 ]
 
 
+def pending_rows(path):
+    """Names of the checks that rows keyed check_layout/NAME list as open."""
+    rows = set()
+    if not os.path.isfile(path):
+        print(f"FAIL pending list: no file {path}", flush=True)
+        os._exit(1)
+    for line in open(path):
+        key = line.split(None, 1)[0] if line.strip() else ""
+        if key.startswith("check_layout/"):
+            rows.add(key.split("/", 1)[1])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(prog="check_layout.py")
     parser.add_argument("--odb", default="build/flow/results/6_final.odb")
     parser.add_argument("--spef", default="")
     parser.add_argument("--sdc", default="constraints/stereo_tracker_func.sdc")
     parser.add_argument("--only", default="", help="comma-separated check names, spaces written as '-'")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items, rows keyed check_layout/NAME")
     arguments = parser.parse_args(sys.argv[1:])
     checks = CHECKS
     if arguments.only:
@@ -618,18 +632,29 @@ def main():
             os._exit(1)
     design = Design(arguments)
 
-    passed = failed = 0
+    # a miss that the pending list names is printed as OPEN and does not fail the run, and
+    # a row under which nothing fails is itself a failure, as in the sign-off's own list
+    listed = pending_rows(arguments.pending)
+    passed = failed = opened = 0
     for name, check in checks:
         try:
             good, text = check(design)
+            could_run = True
         except Missing as error:
-            good, text = False, f"cannot check, {error}"
+            good, text, could_run = False, f"cannot check, {error}", False
         except Exception as error:
-            good, text = False, f"cannot check, {type(error).__name__}: {error}"
+            good, text, could_run = False, f"cannot check, {type(error).__name__}: {error}", False
+        key = name.replace(" ", "-")
+        if not good and could_run and key in listed:
+            print(f"OPEN {name}: {text}", flush=True)
+            opened += 1
+            continue
+        if good and key in listed:
+            good, text = False, f"{text}; it passes, so its row in {arguments.pending} must be removed"
         print(f"{'PASS' if good else 'FAIL'} {name}: {text}", flush=True)
         passed += good
         failed += not good
-    print(f"{passed} passed, {failed} failed", flush=True)
+    print(f"{passed} passed, {opened} open, {failed} failed", flush=True)
 
     # sys.exit inside openroad -python reports 1 whatever the code, so leave directly
     os._exit(1 if failed else 0)
