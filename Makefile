@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -62,6 +62,13 @@ test-model:
 function:
 	signoff run signoff/stereo_tracker.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(CI_OUT)/function
 
+# the same checks of release 1.2's patched copy (make eco1-sources)
+function-eco1:
+	signoff run signoff/stereo_tracker_eco1.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(CI_OUT)/function-eco1
+
+test-model-eco1:
+	$(PYTHON_EXE) $(ECO1_SRC)/model/test_model.py
+
 early:
 	signoff run signoff/stereo_tracker.toml --early $(PLACED) -j $(CI_THREADS) --out $(CI_OUT)/early
 
@@ -70,8 +77,11 @@ check-floorplan:
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py --placed $(PLACED) \
 	  $(if $(ROUTED),--routed $(ROUTED)) $(if $(GLOBAL),--global)
 
+# PENDING names the list of open items, whose check_layout rows print as OPEN
+PENDING ?= signoff/pending
 check-layout:
-	openroad -python -no_splash -no_init -threads 1 flow/check_layout.py --odb $(BUILD)/results/6_final.odb --spef $(BUILD)/results/6_final.spef $(if $(LAYOUT_CHECKS),--only $(LAYOUT_CHECKS))
+	openroad -python -no_splash -no_init -threads 1 flow/check_layout.py --odb $(BUILD)/results/6_final.odb --spef $(BUILD)/results/6_final.spef \
+	  --pending $(PENDING) $(if $(LAYOUT_CHECKS),--only $(LAYOUT_CHECKS))
 
 # the clock tree stage by stage on the routed block
 TRACE_ODB ?= $(BUILD)/results/6_final.odb
@@ -93,19 +103,23 @@ mutant-proofs:
 # the same bench and cases from a copy of the top whose LANES default is 4, because
 # Verilator sets parameters of the bench's top module only.
 FOUR_LANES ?= build/four_lanes
-FOUR_LANES_RUNS = "+test=workload +case=tests/cases/workload" \
-  "+test=plain +case=tests/cases/ties +then=tests/cases/edges" \
-  "+test=backpressure +case=tests/cases/random_dots +gaps=20"
-DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# BENCH_ROOT holds the bench, the cell models and the cases, BENCH_DESIGN names the RTL
+BENCH_ROOT ?= .
+BENCH_DESIGN ?= design.json
+CASES = $(BENCH_ROOT)/tests/cases
+FOUR_LANES_RUNS = "+test=workload +case=$(CASES)/workload" \
+  "+test=plain +case=$(CASES)/ties +then=$(CASES)/edges" \
+  "+test=backpressure +case=$(CASES)/random_dots +gaps=20"
+DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 
 bench-four-lanes:
 	rm -rf $(FOUR_LANES) && mkdir -p $(FOUR_LANES)
-	sed 's/parameter int LANES = 2$$/parameter int LANES = 4/' rtl/stereo_tracker.sv > $(FOUR_LANES)/stereo_tracker.sv
+	sed 's/parameter int LANES = 2$$/parameter int LANES = 4/' $(BENCH_ROOT)/rtl/stereo_tracker.sv > $(FOUR_LANES)/stereo_tracker.sv
 	grep -q 'parameter int LANES = 4$$' $(FOUR_LANES)/stereo_tracker.sv
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -O1 -j 4 \
 	  -Wno-fatal -Wno-lint -Wno-style --top-module stereo_tracker_tb --Mdir $(FOUR_LANES)/obj -o bench \
-	  tb/models/*.sv $(filter-out rtl/stereo_tracker.sv,$(DESIGN_FILES)) $(FOUR_LANES)/stereo_tracker.sv \
-	  tb/stereo_tracker_tb.sv > $(FOUR_LANES)/build.log 2>&1 || { tail -20 $(FOUR_LANES)/build.log; exit 1; }
+	  $(BENCH_ROOT)/tb/models/*.sv $(filter-out %rtl/stereo_tracker.sv,$(DESIGN_FILES)) $(FOUR_LANES)/stereo_tracker.sv \
+	  $(BENCH_ROOT)/tb/stereo_tracker_tb.sv > $(FOUR_LANES)/build.log 2>&1 || { tail -20 $(FOUR_LANES)/build.log; exit 1; }
 	status=0; index=0; \
 	for run in $(FOUR_LANES_RUNS); do \
 	  index=$$((index + 1)); \
@@ -124,7 +138,8 @@ ASSERTIONS ?= build/bench_assertions
 ASSERTION_JOBS ?= 4
 
 bench-assertions:
-	$(PYTHON_EXE) tests/bench_assertions.py --build $(ASSERTIONS) --jobs $(ASSERTION_JOBS) --four-lanes $(FOUR_LANES_RUNS)
+	$(PYTHON_EXE) tests/bench_assertions.py --build $(ASSERTIONS) --jobs $(ASSERTION_JOBS) --design $(BENCH_DESIGN) \
+	  --sources $(BENCH_ROOT) --four-lanes $(FOUR_LANES_RUNS)
 
 # the test command: function checks beside the flow through global placement, spares and
 # scan stitch, then the placed checks on that database
@@ -136,19 +151,104 @@ ci:
 	$(MAKE) reset-x
 	$(MAKE) bench-four-lanes
 	$(MAKE) bench-assertions
+	$(MAKE) eco1-sources
+	$(MAKE) test-model-eco1
+	$(MAKE) reset-x-eco1
+	$(MAKE) bench-four-lanes $(ECO1_BENCH)
+	$(MAKE) bench-assertions $(ECO1_BENCH)
 	$(MAKE) function > $(CI_OUT)/function.log 2>&1 & function_job=$$!; \
 	  $(MAKE) global-place NUM_CORES=$(CI_THREADS); place_status=$$?; \
 	  wait $$function_job; function_status=$$?; \
 	  cat $(CI_OUT)/function.log; \
 	  test $$place_status -eq 0 && test $$function_status -eq 0
-	$(MAKE) early PLACED=$(CI_PLACED)
-	$(MAKE) check-floorplan PLACED=$(CI_PLACED) GLOBAL=1
-	$(MAKE) scan-shift PLACED=$(CI_PLACED)
+	$(MAKE) function-eco1 > $(CI_OUT)/function-eco1.log 2>&1 & function_job=$$!; \
+	  { $(MAKE) early PLACED=$(CI_PLACED) && $(MAKE) check-floorplan PLACED=$(CI_PLACED) GLOBAL=1 && \
+	    $(MAKE) scan-shift PLACED=$(CI_PLACED); }; placed_status=$$?; \
+	  wait $$function_job; function_status=$$?; \
+	  cat $(CI_OUT)/function-eco1.log; \
+	  test $$placed_status -eq 0 && test $$function_status -eq 0
+
+ECO1_BENCH = BENCH_ROOT=$(ECO1_SRC) BENCH_DESIGN=designs/stereo_tracker_eco1.json FOUR_LANES=build/eco1/four_lanes \
+  ASSERTIONS=build/eco1/bench_assertions
+
+# Release 1.2: the frame CRC as a change of the finished A0. Its sources are the frozen
+# files with the patches of eco/ applied in order, and A1 applies its own on top.
+ECO1_SRC ?= build/eco1/src
+ECO1_SYNTH ?= build/eco1/synth
+ECO1_FLOW ?= build/eco1/flow
+ECO1_PATCHES = eco/frame_crc.patch eco/frame_crc_cases.patch eco/frame_crc_bench.patch
+ECO1_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stereo_tracker_eco1.json"))["files"]))')
+PATCH = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s
+
+eco1-sources:
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r $(A1_COPIED) $(ECO1_SRC)/
+	find $(ECO1_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO1_PATCHES); do \
+	  $(PATCH) -d $(ECO1_SRC) -i $(CURDIR)/$$patch || { echo "FAIL eco1-sources: $$patch does not apply"; exit 1; }; \
+	done
+
+# frame_crc_cases.patch holds the cases that the patched generator writes
+ECO1_CASES = build/eco1/cases
+
+eco1-cases:
+	rm -rf $(ECO1_CASES) && mkdir -p $(ECO1_CASES)/old $(ECO1_CASES)/new
+	cp -r $(A1_COPIED) $(ECO1_CASES)/new/
+	find $(ECO1_CASES) -name __pycache__ -prune -exec rm -rf {} +
+	$(PATCH) -d $(ECO1_CASES)/new -i $(CURDIR)/eco/frame_crc.patch
+	mkdir -p $(ECO1_CASES)/old/tests && cp -r tests/cases $(ECO1_CASES)/old/tests/
+	$(PYTHON_EXE) $(ECO1_CASES)/new/model/make_cases.py > $(ECO1_CASES)/make_cases.log
+	echo "generated by make eco1-cases from the patched model/make_cases.py" > eco/frame_crc_cases.patch
+	cd $(ECO1_CASES) && git diff --no-index --no-renames --no-prefix old/tests/cases new/tests/cases >> $(CURDIR)/eco/frame_crc_cases.patch; \
+	  test $$? -eq 1
+
+eco1-synth: eco1-sources
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_FILES))" flow/stage.py synth --build $(ECO1_SYNTH)
+
+# the change on the finished A0 database, each step redone when its inputs' content changes
+ECO1_STAGE = flow/eco1_stage.py --start $(BUILD)/results --synth $(ECO1_SYNTH)/results --flow $(ECO1_FLOW)
+
+eco1-netlist: eco1-synth final
+	$(ECO1_STAGE) netlist
+
+# the sign-off's equivalence and RTL checks on the first patched netlist, before anything is placed
+ECO1_FIRST_OUT ?= build/signoff/stereo_tracker-eco1-netlist
+eco1-first-check: eco1-netlist
+	signoff run signoff/stereo_tracker_eco1.toml --only equiv,rtl -D eco1_odb=$(ECO1_FLOW)/eco/eco1_netlist.odb \
+	  -j 8 --out $(ECO1_FIRST_OUT)
+
+eco1-layout: eco1-first-check
+	$(ECO1_STAGE) place
+	$(ECO1_STAGE) route
+	$(ECO1_STAGE) final
+
+# the four-state reset of the changed RTL with its own bench copy
+reset-x-eco1: eco1-sources
+	$(PYTHON_EXE) tests/reset_x.py --design designs/stereo_tracker_eco1.json --sources $(ECO1_SRC) --build build/eco1/reset_x
+
+views-eco1:
+	$(MAKE) --no-print-directory write-views BUILD=$(ECO1_FLOW) VIEWS=build/eco1/views VIEWS_RUN=$(ECO1_FLOW)
+
+# the own checks on the changed database; check_layout gives its figures after the change
+ECO1_OWN_OUT ?= build/own-eco1
+own-checks-eco1:
+	mkdir -p $(ECO1_OWN_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO1_FLOW)/results/6_final.odb ROUTED=$(ECO1_FLOW)/results/6_final.odb \
+	  > $(ECO1_OWN_OUT)/check-floorplan.log 2>&1 || status=1; \
+	tail -n 30 $(ECO1_OWN_OUT)/check-floorplan.log; \
+	$(MAKE) --no-print-directory check-layout BUILD=$(ECO1_FLOW) > $(ECO1_OWN_OUT)/check-layout.log 2>&1 || status=1; \
+	tail -n 20 $(ECO1_OWN_OUT)/check-layout.log; \
+	$(MAKE) --no-print-directory reset-x-eco1 > $(ECO1_OWN_OUT)/reset-x.log 2>&1 || status=1; \
+	tail -n 20 $(ECO1_OWN_OUT)/reset-x.log; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO1_FLOW)/results/6_final.odb > $(ECO1_OWN_OUT)/scan-shift.log 2>&1 || status=1; \
+	tail -n 15 $(ECO1_OWN_OUT)/scan-shift.log; \
+	exit $$status
 
 # A1 stepping: the frozen sources with the patches of eco/ applied in order
 A1_SRC ?= build/a1/src
 A1_FLOW ?= build/a1/flow
-A1_PATCHES = eco/queue_overflow.patch eco/tie_break.patch eco/tie_cases.patch
+A1_PATCHES = $(ECO1_PATCHES) eco/queue_overflow.patch eco/tie_break.patch eco/tie_cases.patch
 A1_COPIED = rtl tb tests model doc
 
 a1-sources:
@@ -176,11 +276,11 @@ a1-cases:
 	cd $(A1_CASES) && git diff --no-index --no-renames --no-prefix old/tests/cases new/tests/cases >> $(CURDIR)/eco/tie_cases.patch; test $$? -eq 1
 
 a1-synth: a1-sources
-	VERILOG_FILES="$(addprefix $(CURDIR)/$(A1_SRC)/,$(DESIGN_FILES))" flow/stage.py synth --build $(A1_FLOW)
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(subst $(ECO1_SRC)/,$(A1_SRC)/,$(ECO1_FILES)))" flow/stage.py synth --build $(A1_FLOW)
 
 # A1 layout: the netlist change on the A0 database in spare cells, its nets routed alone
 # with every other wire held, then the flow's final stage and GDS
-A0_ODB ?= $(BUILD)/results/6_final.odb
+A0_ODB ?= $(ECO1_FLOW)/results/6_final.odb
 A1_ECO = $(A1_FLOW)/eco
 A1_ORFS_DIRS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(A1_FLOW)) \
   RESULTS_DIR=$(abspath $(A1_FLOW))/results LOG_DIR=$(abspath $(A1_FLOW))/logs \
@@ -280,7 +380,7 @@ check-views-sdc:
 	$(PYTHON_EXE) flow/views_sdc.py check $(VIEWS_SDC_ARGS) --out $(VIEWS)
 
 # the metal stepping may change V1 and above only
-A0_GDS ?= $(BUILD)/results/6_final.gds
+A0_GDS ?= $(ECO1_FLOW)/results/6_final.gds
 A1_GDS ?= build/a1/flow/results/6_final.gds
 
 compare-base-layers:
@@ -328,14 +428,23 @@ own-checks:
 	tail -n 15 $(OWN_OUT)/scan-shift.log; \
 	exit $$status
 
-# A1 follows on A0's database: the patched RTL's netlist for its equivalence, the
-# spare-cell ECO, its views and the comparison below V1
+# Release 1.2 follows on A0's finished database and A1 on release 1.2's. Each sign-off run
+# goes beside the next part's build, and every part runs whatever an earlier one reports;
+# the logs of the parts that go beside another are in build/.
+ECO1_SIGNOFF_OUT ?= build/signoff/stereo_tracker-eco1
 A1_SIGNOFF_OUT ?= build/signoff/stereo_tracker-a1
 signoff: check-sources views
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/stereo_tracker.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	{ $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  signoff run signoff/stereo_tracker.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); test $$own -eq 0 -a $$? -eq 0; } \
+	  > build/signoff_a0.log 2>&1 & a0_job=$$!; \
+	{ $(MAKE) --no-print-directory eco1-layout && $(MAKE) --no-print-directory views-eco1; } || status=1; \
+	{ $(MAKE) --no-print-directory own-checks-eco1; own=$$?; \
+	  signoff run signoff/stereo_tracker_eco1.toml -j 8 --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS); test $$own -eq 0 -a $$? -eq 0; } \
+	  > build/signoff_eco1.log 2>&1 & eco1_job=$$!; \
 	{ $(MAKE) --no-print-directory a1-synth && $(MAKE) --no-print-directory a1-layout && \
 	  $(MAKE) --no-print-directory views-a1 && $(MAKE) --no-print-directory compare-base-layers; } || status=1; \
 	signoff run signoff/stereo_tracker_a1.toml -j 8 --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$a0_job || status=1; cat build/signoff_a0.log; \
+	wait $$eco1_job || status=1; cat build/signoff_eco1.log; \
 	exit $$status

@@ -31,11 +31,12 @@ class Missing(Exception):
     pass
 
 
-def build(folder, design, lanes, jobs):
+def build(folder, design, root, lanes, jobs):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    top = PROJECT / TOP_FILE
+    top = PROJECT / root / TOP_FILE
+    top_name = top
     if lanes is not None:
         text = top.read_text()
         pattern = re.compile(r"parameter int LANES = \d+$", re.M)
@@ -43,8 +44,8 @@ def build(folder, design, lanes, jobs):
             raise Missing(f"{TOP_FILE} has no single LANES default to set")
         top = folder / "stereo_tracker.sv"
         top.write_text(pattern.sub(f"parameter int LANES = {lanes}", text))
-    sources = [PROJECT / name for name in MODELS]
-    sources += [PROJECT / name if name != TOP_FILE else top for name in design["files"]]
+    sources = [PROJECT / root / name for name in MODELS]
+    sources += [PROJECT / name if (PROJECT / name).resolve() != top_name.resolve() else top for name in design["files"]]
     sources += [PROJECT / name for name in design["bench"]["files"]]
     absent = [str(path) for path in sources if not path.is_file()]
     if absent:
@@ -96,13 +97,15 @@ def main():
     parser = argparse.ArgumentParser(prog="bench_assertions.py")
     parser.add_argument("--build", default="build/bench_assertions")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design whose RTL files and bench runs are used")
+    parser.add_argument("--sources", default=".", help="folder that holds the cell models and the top's RTL")
     parser.add_argument("--four-lanes", nargs="*", default=[], metavar="PLUSARGS",
                         help="runs of a second bench whose top has four lanes")
     arguments = parser.parse_args()
     started = time.time()
     folder = (PROJECT / arguments.build).resolve()
 
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads((PROJECT / arguments.design).read_text())
     period_ns = design["clocks"][0]["period_ns"]
     variants = {"two lanes": (None, design["bench"]["plusargs"])}
     if arguments.four_lanes:
@@ -113,7 +116,7 @@ def main():
     benches = {}
     failures = []
     with ThreadPoolExecutor(len(variants)) as pool:
-        futures = {name: pool.submit(build, folder / name.replace(" ", "_"), design, lanes, build_jobs)
+        futures = {name: pool.submit(build, folder / name.replace(" ", "_"), design, arguments.sources, lanes, build_jobs)
                    for name, (lanes, _) in variants.items()}
         for name, future in futures.items():
             try:

@@ -32,12 +32,12 @@ def run(command, log):
     return text
 
 
-def simulate(build):
+def simulate(build, design_file, sources_root):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise Missing(f"{tool} is not installed")
-    design = json.loads((PROJECT / "design.json").read_text())
-    sources = design["files"] + MODELS + [BENCH]
+    design = json.loads((PROJECT / design_file).read_text())
+    sources = design["files"] + [f"{sources_root}/{name}" for name in MODELS + [BENCH]]
     absent = [name for name in sources if not (PROJECT / name).is_file()]
     if absent:
         raise Missing(f"{', '.join(absent)} not found")
@@ -53,6 +53,8 @@ def simulate(build):
 def main():
     parser = argparse.ArgumentParser(prog="reset_x.py")
     parser.add_argument("--build", default="build/reset_x")
+    parser.add_argument("--design", default="design.json", help="design whose RTL files are simulated")
+    parser.add_argument("--sources", default=".", help="folder that holds the bench and cell models")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -61,7 +63,7 @@ def main():
     notes = []
     broken = False
     try:
-        for line in simulate((PROJECT / arguments.build).resolve()).splitlines():
+        for line in simulate((PROJECT / arguments.build).resolve(), arguments.design, arguments.sources).splitlines():
             if line.startswith("note:"):
                 notes.append(line)
             elif line.startswith(("PASS ", "FAIL ")):

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Run one step of the release 1.2 change when the content of its inputs has changed.
+
+A step's key hashes the previous step's key, the thread count, and the content of
+every file that it reads: the start database and netlists, and its scripts.
+"""
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stage import FLOW_HOME, PROJECT, log_summary, num_cores  # noqa: E402
+
+LIBERTY = "asap7sc7p5t_*_LVT_TT_nldm_*.lib*"
+
+
+def steps(start, synth, flow):
+    eco = flow / "eco"
+    results = flow / "results"
+    orfs = [
+        "make", "--no-print-directory", "-f", str(FLOW_HOME / "Makefile"),
+        f"DESIGN_CONFIG={PROJECT / 'flow' / 'config.mk'}", f"WORK_HOME={flow}", f"RESULTS_DIR={results}",
+        f"LOG_DIR={flow / 'logs'}", f"REPORTS_DIR={flow / 'reports'}", f"OBJECTS_DIR={flow / 'objects'}",
+        f"NUM_CORES={num_cores()}", "DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)",
+    ]
+    return {
+        "netlist": {
+            "previous": None,
+            "inputs": [start / "6_final.odb", start / "1_2_yosys.v", synth / "1_2_yosys.v"],
+            "scripts": ["flow/eco1_netlist.py", "flow/eco1_keep.txt", "flow/a1_eco.py", "flow/check_layout.py",
+                        "flow/wire_shapes.py"],
+            "command": ["openroad", "-python", "-no_init", "-no_splash", "-exit", "flow/eco1_netlist.py",
+                        "--odb", start / "6_final.odb", "--old", start / "1_2_yosys.v",
+                        "--new", synth / "1_2_yosys.v", "--keep", "flow/eco1_keep.txt",
+                        "--liberty", str(FLOW_HOME / "platforms/asap7/lib/NLDM" / LIBERTY),
+                        "--out", eco / "eco1_netlist.odb", "--changes", eco / "eco1_changes.json"],
+            "results": [eco / "eco1_netlist.odb", eco / "eco1_changes.json"],
+        },
+        "place": {
+            "previous": "netlist",
+            "inputs": [start / "6_final.spef", start / "6_final.sdc"],
+            "scripts": ["flow/eco1_place.py"],
+            "command": ["openroad", "-python", "-no_init", "-no_splash", "-threads", num_cores(), "-exit",
+                        "flow/eco1_place.py", "--odb", eco / "eco1_netlist.odb",
+                        "--changes", eco / "eco1_changes.json", "--start", start / "6_final.odb",
+                        "--spef", start / "6_final.spef", "--out", eco / "eco1_placed.odb",
+                        "--report", eco / "eco1_placed.rpt"],
+            "results": [eco / "eco1_placed.odb"],
+        },
+        "route": {
+            "previous": "place",
+            "inputs": [start / "6_final.sdc"],
+            "scripts": ["flow/eco1_route.tcl", "flow/eco.mk", "flow/config.mk"],
+            "command": [*orfs, f"ECO1_WORK={eco}", f"ECO1_START_SDC={start / '6_final.sdc'}",
+                        f"ECO1_RESULT={results / '5_route.odb'}", "run",
+                        f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
+            "results": [results / "5_route.odb", results / "5_route.sdc"],
+        },
+        "final": {
+            "previous": "route",
+            "inputs": [],
+            "scripts": ["flow/final.mk", "flow/final_report_pre.tcl", "flow/config.mk"],
+            "command": [*orfs, "do-final", "do-gds"],
+            "results": [results / "6_final.odb", results / "6_final.gds"],
+        },
+    }
+
+
+def key_path(flow, step):
+    return flow / "keys" / f"eco1_{step}.sha256"
+
+
+def step_key(step, table, flow):
+    digest = hashlib.sha256()
+    previous = table[step]["previous"]
+    if previous:
+        path = key_path(flow, previous)
+        digest.update(path.read_text().encode() if path.is_file() else b"no previous key")
+    for path in table[step]["inputs"] + [PROJECT / name for name in table[step]["scripts"]]:
+        digest.update(str(path).encode())
+        digest.update(Path(path).read_bytes() if Path(path).is_file() else b"missing")
+    digest.update(" ".join(str(part) for part in table[step]["command"]).encode())
+    digest.update(f"NUM_CORES={num_cores()}".encode())
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["netlist", "place", "route", "final"])
+    parser.add_argument("--start", default="build/flow/results", help="results of the finished start build")
+    parser.add_argument("--synth", default="build/eco1/synth/results", help="results of the changed netlist's synthesis")
+    parser.add_argument("--flow", default="build/eco1/flow")
+    parser.add_argument("--force", action="store_true")
+    arguments = parser.parse_args()
+    start = (PROJECT / arguments.start).resolve()
+    synth = (PROJECT / arguments.synth).resolve()
+    flow = (PROJECT / arguments.flow).resolve()
+    table = steps(start, synth, flow)
+    step = arguments.step
+
+    key = step_key(step, table, flow)
+    stored = key_path(flow, step).read_text().strip() if key_path(flow, step).is_file() else ""
+    if not arguments.force and key == stored and all(Path(path).is_file() for path in table[step]["results"]):
+        print(f"eco1 {step}: up to date")
+        return
+    order = list(table)
+    for later in order[order.index(step):]:
+        key_path(flow, later).unlink(missing_ok=True)
+    for folder in ("eco", "results", "logs", "reports", "objects", "keys"):
+        (flow / folder).mkdir(parents=True, exist_ok=True)
+    if step == "route":
+        # the flow's final stage starts from the start build's constraints
+        (flow / "results" / "5_route.sdc").write_bytes((start / "6_final.sdc").read_bytes())
+    print(f"eco1 {step}: running")
+    begin = time.time()
+    done = subprocess.run([str(part) for part in table[step]["command"]], cwd=PROJECT)
+    print(f"eco1 {step}: {time.time() - begin:.0f} s")
+    log_summary(flow / "logs", begin)
+    if done.returncode != 0:
+        sys.exit(done.returncode)
+    key_path(flow, step).write_text(key + "\n")
+    for path in table[step]["results"]:
+        digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+        print(f"  {Path(path).name} sha256 {digest[:20]}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,3 @@
+[frozen]
+start = "build/flow/results/6_final.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
