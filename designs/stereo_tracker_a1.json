@@ -21,6 +21,7 @@
     "build/a1/src/rtl/feature_tracker.sv",
     "build/a1/src/rtl/triangulate.sv",
     "build/a1/src/rtl/result_egress.sv",
+    "build/a1/src/rtl/result_crc.sv",
     "build/a1/src/rtl/ahb_regs.sv",
     "build/a1/src/rtl/stereo_tracker.sv"
   ],
@@ -58,19 +59,20 @@
     "data": [
       "build/a1/src/tests/cases"
     ],
-    "seconds": 22,
+    "seconds": 29,
     "plusargs": [
       "+test=workload +case=build/a1/src/tests/cases/workload",
       "+test=registers +case=build/a1/src/tests/cases/framing",
-      "+test=density +case=build/a1/src/tests/cases/dense_rows",
+      "+test=density +case=build/a1/src/tests/cases/dense_rows +then=build/a1/src/tests/cases/half_pixel",
+      "+test=reset_status +case=build/a1/src/tests/cases/dropped",
       "+test=overflow +case=build/a1/src/tests/cases/dropped",
       "+test=backpressure +case=build/a1/src/tests/cases/random_dots +gaps=20 +then=build/a1/src/tests/cases/edges",
       "+test=reset_core +case=build/a1/src/tests/cases/workload +stall=30",
       "+test=reset_ahb +case=build/a1/src/tests/cases/calibration +stall=30",
       "+test=plain +case=build/a1/src/tests/cases/empty_band +gaps=10 +stall=10 +then=build/a1/src/tests/cases/restart",
       "+test=plain +case=build/a1/src/tests/cases/borders +gaps=10 +stall=10 +then=build/a1/src/tests/cases/row_tags",
-      "+test=plain +case=build/a1/src/tests/cases/ties +then=build/a1/src/tests/cases/texture",
-      "+test=plain +case=build/a1/src/tests/cases/tall +then=build/a1/src/tests/cases/tracks",
+      "+test=crc_resets +case=build/a1/src/tests/cases/ties +frames=300 +then=build/a1/src/tests/cases/texture",
+      "+test=crc_holds +case=build/a1/src/tests/cases/tracks +then=build/a1/src/tests/cases/tall",
       "+test=gaps +case=build/a1/src/tests/cases/random_dots +gaps=30 +stall=30 +seed=2"
     ]
   },

@@ -2,61 +2,72 @@ A1 stepping sources
 ===================
 
 A1 is the metal stepping of A0. The larger disparity wins on an equal cost,
-and ``STATUS.QUEUE_OVERFLOW`` records dropped candidates. The A0 sources stay
-as they are, and the A1 sources are the A0 files with the patches of this
-folder applied in order.
+and ``STATUS.QUEUE_OVERFLOW`` records dropped candidates. A1 is made on the
+changed A0 of release 1.2, so the A0 sources stay as they are, and the A1
+sources are the A0 files with release 1.2's patches and then the three below
+applied in order.
 
 ====================== ==========================================================
 Patch                  Contents
 ====================== ==========================================================
 queue_overflow.patch   ``ahb_regs`` sets the overflow bit from the snapshots and
-                       takes the first snapshot after a core reset only as the
-                       reference, ``cdc_handshake`` gives it the status
-                       acknowledge, the interface specification and specification
-                       describe it, and the testbench checks it in every run and
-                       in the ``overflow`` test
+                       takes the first snapshot after a core reset, which
+                       carries the restart mark, only as the reference, the
+                       interface specification and specification describe it,
+                       and the testbench checks it in every run, in the
+                       ``overflow`` test and across the core resets of the
+                       ``reset_status`` test
 tie_break.patch        every ``tie_carry`` of the disparity engine is 0, the model
                        and case generator take the larger disparity by default, and
                        the ``ties`` case gains a second band with plateaus that end at
                        both search edges
-tie_cases.patch        the cases that the patched generator writes, made by
-                       ``make a1-cases``
+tie_cases.patch        the cases that the patched generator writes, the frame
+                       CRCs of ``ties`` included, made by ``make a1-cases``
 ====================== ==========================================================
 
 ``make a1-sources`` writes the patched copy to ``build/a1/src`` and fails when
-a patch does not apply exactly. ``make a1-synth`` synthesizes that copy into
-``build/a1/flow``. ``signoff/stereo_tracker_a1.toml`` signs off A1 from the
-copy, with ``designs/stereo_tracker_a1.json`` naming its sources and its
-testbench runs. The ``overflow`` run takes the place of the A0 run of
-``density`` on the ``dropped`` case, whose checks it repeats.
+a patch, release 1.2's included, does not apply exactly. ``make a1-synth``
+synthesizes that copy into ``build/a1/flow``.
+``signoff/stereo_tracker_a1.toml`` signs off A1 from the copy, with
+``designs/stereo_tracker_a1.json`` naming its sources and its testbench runs.
+These are release 1.2's runs with the ``overflow`` run added on the
+``dropped`` case.
 
-A patch is written again with ``git diff`` against the A0 files after the
-copy has been edited, and ``tie_cases.patch`` with ``make a1-cases`` after any
-change to the generator.
+A patch is written again with ``git diff`` between the copy with the patches
+before it and that copy once edited, and ``tie_cases.patch`` with ``make
+a1-cases``, which compares the cases with release 1.2's, after any change to
+the generator or to release 1.2's cases.
 
-Built with the A0 ``ahb_regs.sv`` and ``disparity_engine.sv`` in place of the
-patched files, the ``overflow`` run fails at the first ``STATUS`` read after a
-drop, and the ``ties`` case at its first record. Without the core reset rule
-in ``ahb_regs`` the ``overflow`` run fails at the ``STATUS`` read that follows
-the first snapshot after an idle core reset.
+Built with release 1.2's ``ahb_regs.sv`` and ``disparity_engine.sv`` in place
+of the patched files, the ``overflow`` and ``reset_status`` runs fail at the
+first ``STATUS`` read after a drop, and the ``ties`` case at its first record.
+Without the restart mark in the overflow rule of ``ahb_regs`` the ``overflow``
+run fails at the ``STATUS`` read that follows the first snapshot after an idle
+core reset of one cycle, and the ``reset_status`` run at its first ``STATUS``
+read across the core reset that clears the drops.
 
 A1 layout
 ---------
 
-``make a1-layout`` makes the same two changes on the signed-off A0 database
-(``A0_ODB``, by default ``build/flow/results/6_final.odb``) with spare cells
-only, and writes ``build/a1/flow/results/6_final.*`` through the flow's final
+``make a1-layout`` makes the same two changes on the changed A0 database of
+release 1.2 (``A0_ODB``, by default ``build/eco1/flow/results/6_final.odb``)
+with spare cells only, and writes ``build/a1/flow/results/6_final.*`` through the flow's final
 stage. ``flow/a1_eco.py`` moves each ``tie_carry`` load to the nearest spare
 tie-low net, maps the overflow logic onto spare gates and ``clk_ahb`` spare
 flops, and prints the spare cells of each change. It fails when a change uses
 more than 30 spare gates, when a net of the register file is not found, and
 when a simulation of the mapped gates differs from the patched register
-equations. The spare groups are those of the grid (``spare_<column>_<row>``)
+equations. It also fails, after printing the mapping, when a cell of the
+database is not placed. A trial on release 1.2's patched netlist before
+placement therefore shows the mapping alone, with ``--clock-odb`` naming A0
+for the clock arrivals of the hold rule, because the new registers of that
+netlist hang on their clock's root net. The spare groups are those of the grid (``spare_<column>_<row>``)
 and those added beside the register file (``spare_regs_<n>``) and beside the
 ``tie_carry`` loads (``spare_carry_<n>``). The register file's nets are found
 by their flop names and, for the read enable, the ``STATUS`` address and the
 write data, by simulating the read-data cones, because synthesis does not keep
-those names.
+those names. On the changed A0 the read-data cones and the ``STATUS`` cone are
+release 1.2's copies (``eco1_cell_*``), and the nets are found there.
 
 A spare gate is reached on the pads of the A0 VIA12s that tie its inputs low,
 which stay, and on a new VIA12 on its output, so it is left out when that via
@@ -112,8 +123,8 @@ would meet the port with no buffer between. The script prints every new net and
 every A0 net that the change taps with its HPWL and a rough load (0.2 fF/um of
 HPWL and the input pins), the total and the longest net.
 
-The overflow logic takes 30 spare gates and 9 spare flops on the two-lane
-database.
+The overflow logic takes 22 spare gates and 6 spare flops on release 1.2's
+patched netlist before placement.
 
 ============================== ======= ===== ===========================================
 Part                           Gates   Flops Mapping
@@ -121,15 +132,21 @@ Part                           Gates   Flops Mapping
 copy of the drop count          10       5   five NOR2 for valid and count, five XNOR2
 change of the count             5        0   NOR2 and NAND2 tree, gated by
                                              ``snapshot_seen``
-acknowledge low count           7        3   saturating count of three bits, bits 0
-                                             and 1 kept true and bit 2 kept inverted
-sticky bit                      3        1   set, clear by writing one, reset
-read of ``STATUS`` bit 1        5        0   read enable and address bits 1 and 0
-                                             from A0, with the largest product of
-                                             upper address bits that A0 decodes with
-                                             them, the other upper address bits from
-                                             the largest A0 products that cover them
+sticky bit                      3        1   set unless the snapshot carries the
+                                             restart mark (its flop's QN taken as it
+                                             is), clear by writing one, reset
+read of ``STATUS`` bit 1        4        0   read enable, address bits 1 and 0 and
+                                             upper address bits from the changed A0,
+                                             two NOR2 with the bit's next value, and
+                                             an AOI21 and inverter onto the read data
 ============================== ======= ===== ===========================================
+
+The read takes the read enable from the changed A0, and the ``STATUS`` address
+from its whole decode where one net carries it. Otherwise it takes address
+bits 1 and 0 with the largest product of upper address bits that the changed
+A0 decodes with them, and the other upper address bits from the largest
+products that cover them. Two to four such terms are mapped, at three to five
+gates.
 
 ``flow/a1_route.py`` routes the changed nets in a scratch session read from
 the DEF, in which every other net is special wiring, and adds their wires to

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index aecf8f0..206a359 100644
+index eaaa631..8b84e62 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -148,7 +148,8 @@ read-only register changes nothing.
@@ -12,16 +12,18 @@ index aecf8f0..206a359 100644
  0x008   LANES             RO     2             bits 2-0, disparity lanes of the build
                                                 (2, or 4 in the four-lane build)
  0x010   FAST_THRESHOLD    RW     20            bits 7-0
-@@ -176,8 +177,14 @@ core sends continuously, so a count reaches the register file within 40
+@@ -180,9 +181,15 @@ core sends continuously, so a count reaches the register file within 40
  ``clk_core`` cycles and 10 ``clk_ahb`` cycles of the event.
  
  ``STATUS.FRAMING_ERROR`` is set when a snapshot's ``FRAMING_ERRORS`` differs
--from the one before it, and cleared by writing 1. When a new difference
--arrives in the cycle of the write, the bit stays set.
+-from the one before it, except for the first snapshot after a core reset
+-(section Resets), and cleared by writing 1. When a new difference arrives in
+-the cycle of the write, the bit stays set.
 +from the one before it. ``STATUS.QUEUE_OVERFLOW`` is set when the low five bits
 +of a snapshot's ``DROP_COUNT`` differ from those of the one before it. Fewer
 +than 32 candidates can be dropped between two snapshots, so the bit is set
-+exactly when a candidate has been dropped since the previous snapshot. Both
++exactly when a candidate has been dropped since the previous snapshot. The
++first snapshot after a core reset sets neither bit (section Resets). Both
 +bits stay set across frames until firmware writes 1 to them, and each is
 +cleared on its own, so a write of 1 to one bit leaves the other as it is. A
 +write of 0 changes nothing. When a new difference arrives in the cycle of the
@@ -29,32 +31,37 @@ index aecf8f0..206a359 100644
  
  The average interval between candidates is ``ENGINE_BUSY`` /
  ``CANDIDATE_COUNT`` and the average lane time per candidate is ``LANE_BUSY``
-@@ -204,10 +211,23 @@ a calibration copy has arrived from the register file. The register file goes
- on answering, with the counters frozen at the last snapshot until the core
- sends a new one.
+@@ -239,18 +246,23 @@ on answering, with the counters frozen at the last snapshot until the core
+ sends a new one. ``FRAME_CRC`` and ``CRC_FRAME`` are frozen in the same way,
+ and the first snapshot after the reset returns them to zero.
  
-+``STATUS`` keeps its bits through a core reset. The first snapshot taken
-+after the reset arrives at least 20 ``clk_core`` cycles after it ends, so a
-+read of ``STATUS`` in the first cycle after a core reset is not yet affected
-+by it. When ``rst_core_n`` was low for at least eight ``clk_core`` cycles,
-+that snapshot only becomes the reference for ``QUEUE_OVERFLOW``, so the
-+restarted ``DROP_COUNT`` leaves the bit as it was. After a shorter core reset
-+it sets ``QUEUE_OVERFLOW`` when the low five bits of the last ``DROP_COUNT``
-+before the reset were not zero. Because the counters restart from zero, it
-+sets ``FRAMING_ERROR`` when the last ``FRAMING_ERRORS`` was not zero.
-+
+-That snapshot only becomes the reference for ``STATUS.FRAMING_ERROR``, so a
+-core reset that clears a nonzero ``FRAMING_ERRORS`` leaves the bit as it
+-was. The snapshot is taken 15 ``clk_core`` cycles after the reset ends, and
+-framing errors counted in those cycles count in ``FRAMING_ERRORS`` without
+-setting the bit.
++``STATUS`` keeps its bits through a core reset. The first snapshot after the
++reset only becomes the reference for ``STATUS.FRAMING_ERROR`` and
++``STATUS.QUEUE_OVERFLOW``, so a core reset that clears a nonzero
++``FRAMING_ERRORS`` or ``DROP_COUNT`` leaves both bits as they were. The
++snapshot is taken 15 ``clk_core`` cycles after the reset ends, and framing
++errors counted in those cycles count in ``FRAMING_ERRORS`` without setting the
++bit. No candidate can be dropped in those cycles.
+ 
  A register reset (``rst_ahb_n`` alone) returns the registers to their reset
  values and clears ``STATUS``. The core keeps its last calibration copy during
  the reset and receives the reset values after it, so firmware always reads
--the values that the core uses.
-+the values that the core uses. The first snapshot after a register reset only
-+becomes the reference for later comparisons. Drops and framing errors counted
-+before it therefore leave ``STATUS`` clear, and a read of ``STATUS`` in the
-+first cycle after the reset returns zero.
+ the values that the core uses. ``FRAME_CRC`` and ``CRC_FRAME`` read zero
+ until the first snapshot after the reset, which carries the core's last
+-captured CRC and frame number again, as it carries the counts.
++captured CRC and frame number again, as it carries the counts. That snapshot
++only becomes the reference for later comparisons. Drops and framing errors
++counted before it therefore leave ``STATUS`` clear, and a read of ``STATUS``
++in the first cycle after the reset returns zero.
  
  The register reset is asserted in the ``clk_ahb`` cycles from the second edge
  after the pin falls to the second edge after it rises. While no transfer is
-@@ -238,8 +258,12 @@ Calibration written while a frame runs    the frame finishes with the old values
+@@ -281,8 +293,12 @@ Calibration written while a frame runs    the frame finishes with the old values
                                            new ones apply from a later frame start
  A drop and a status read together         the read returns the last snapshot, and the drop
                                            shows within the snapshot delay
@@ -70,12 +77,25 @@ index aecf8f0..206a359 100644
                                            candidates wait in the queue, and pixel input
                                            stalls once the search needs the census rows
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 74199de..488e322 100644
+index 2c037f9..e82115e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -723,6 +723,62 @@ after a core reset. ``row_align`` takes the working copy at each frame start.
- The status snapshot (the counters of the register map) crosses back the same
- way.
+@@ -855,9 +855,9 @@ tied through a low tie cell in each group. The A1 stepping changes only V1 and
+ above, and each change uses at most 30 spare gates.
+ 
+ The grid is supplemented where the two late changes need more spares than it
+-gives. The sticky overflow bit with its core-reset rule maps onto nine
+-``clk_ahb`` flops beside the status register, so at least four groups with
+-both flops on ``clk_ahb`` must lie within 25 um of the register file's cells.
++gives. The spares of the sticky overflow bit were sized for nine ``clk_ahb``
++flops beside the status register, so at least four groups with both flops on
++``clk_ahb`` must lie within 25 um of the register file's cells.
+ Six are placed within 15 um of them after global placement, because
+ legalization and repair move the register file's cells by several
+ micrometres, and because a group whose nearest register is on ``clk_core``
+@@ -957,6 +957,32 @@ The status snapshot crosses back the same way, 258 bits from bit 0: the eight
+ counters of the register map (208 bits), ``frame_crc`` (32), ``crc_frame``
+ (16), ``crc_valid`` and ``status_restarted``.
  
 +Status bits
 +~~~~~~~~~~~
@@ -84,73 +104,35 @@ index 74199de..488e322 100644
 +previous snapshot's, so no event of the core is ever sampled by a ``clk_ahb``
 +flop. ``FRAMING_ERROR`` compares all eight bits of ``FRAMING_ERRORS``.
 +``QUEUE_OVERFLOW`` compares only the low five bits of ``DROP_COUNT``, which is
-+exact while fewer than 32 candidates are dropped between two snapshots.
-+
-+The status channel of ``cdc_handshake`` loads its next snapshot as soon as the
-+previous one has been acknowledged and its request has fallen. From one load
-+to the next, the request rises one ``clk_core`` cycle after the load, reaches
-+the second ``sync_2ff`` stage within three ``clk_ahb`` cycles and one crossing
-+path, and the acknowledge follows at the next ``clk_ahb`` edge. The
-+acknowledge lowers the request within three ``clk_core`` cycles and one
-+crossing path, the falling request lowers the acknowledge within three
-+``clk_ahb`` cycles and one path, and the source loads again within three
-+``clk_core`` cycles and one path after that. With crossing paths of at most
-+1.0 ns the round trip is at most 7 x 1.0 + 6 x 2.5 + 4 x 1.0 = 26 ns, or 26
-+``clk_core`` cycles. The queue takes at most one corner a cycle, so at most 26
-+candidates are dropped between two snapshots, and any drop changes the low five
-+bits of the count.
++exact while fewer than 32 candidates are dropped between two snapshots. The
++status channel loads a new snapshot within 26 ns of the previous one (section
++Clocks and resets), which is 26 ``clk_core`` cycles, and the queue takes at
++most one corner a cycle, so at most 26 candidates are dropped between two
++snapshots and any drop changes the low five bits of the count.
 +
 +``ahb_regs`` keeps those five bits of the current snapshot in a copy that is
 +loaded every cycle. The snapshot changes only at a capture, so the copy
 +differs from it only in the cycle after one, and that difference sets the bit
-+unless it is the first snapshot after a register reset or after a core reset.
-+A clear by a write of 1 and a new difference in the same cycle leave the bit
-+set.
-+
-+A core reset restarts ``DROP_COUNT`` from zero, so the first snapshot after it
-+differs from the last one before it without any drop. ``ahb_regs`` recognizes
-+that snapshot by how long the status acknowledge was low before it. While the
-+core runs, the acknowledge falls one ``clk_ahb`` cycle after the request
-+reaches the second stage low, the source loads within three ``clk_core``
-+cycles and one path, the request rises one cycle after the load, and it
-+reaches the second stage within three ``clk_ahb`` cycles and one path. The
-+acknowledge is therefore low for at most 2.5 + 4.0 + 1.0 + 8.5 = 16 ns, which
-+is six ``clk_ahb`` cycles. A core reset of r cycles holds the request low
-+from its first cycle until the source has counted down its settle time,
-+loaded and raised the request 17 cycles after its last, which is r + 16 ns. The synchronizers pass an
-+edge after one to three ``clk_ahb`` cycles and one path, so the acknowledge
-+is then low for at least r + 16 - 6 ns, which is seven ``clk_ahb`` cycles or
-+more when r is at least 8.
-+
-+A three-bit count of the cycles in which the acknowledge is low, held at seven
-+and cleared while the acknowledge is high, tells the two cases apart. A
-+snapshot that arrives while the count stands at seven becomes the reference
-+and sets nothing. It was loaded 17 ``clk_core`` cycles after the reset, and
-+the first candidate of a frame is found while pixel row 9 arrives, at least
-+2,304 beats after the frame start, so that snapshot always carries a zero
-+``DROP_COUNT`` and no drop is lost. After a core reset of fewer than eight
-+cycles the count can stay below seven, and the bit is then set when the low
-+five bits of the last ``DROP_COUNT`` before the reset were not zero.
-+``FRAMING_ERROR`` keeps the comparison without the count.
++unless the snapshot is the first after a register reset (``snapshot_seen``
++low) or carries the restart mark of a core reset. ``snapshot_seen`` rises
++only after a capture has set ``status_valid``, so the mark is read from the
++snapshot register without it, which saves spare gates in A1. The marked
++snapshot is loaded at least 15 ``clk_core`` cycles after the reset, and the
++first candidate of a frame is found while pixel row 9 arrives, at least 2,304
++beats after the frame start, so that snapshot always carries a zero
++``DROP_COUNT`` and no drop is lost. A clear by a write of 1 and a new
++difference in the same cycle leave the bit set.
 +
  ``cost_compare``
  ~~~~~~~~~~~~~~~~
  
 diff --git a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
-index 056c3ee..8cb30a7 100644
+index c5af65c..3704b1b 100644
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
-@@ -25,6 +25,7 @@ module ahb_regs #(
-   output logic [9:0]   center_y,
+@@ -221,15 +221,28 @@ module ahb_regs #(
  
-   input  logic         status_capture,
-+  input  logic         status_acknowledge,
-   input  logic         status_valid,
-   input  logic [207:0] status_snapshot
- );
-@@ -211,15 +212,41 @@ module ahb_regs #(
- 
-   assign framing_errors_changed = status_capture & snapshot_seen & (framing_errors != framing_errors_previous);
+   assign framing_errors_changed = status_capture & snapshot_seen & ~snapshot_restarted & (framing_errors != framing_errors_previous);
  
 +  // at most 26 candidates are dropped between two snapshots, so the low five bits of the count show
 +  // every change. the copy follows the snapshot each cycle and differs from it only in a capture cycle.
@@ -161,22 +143,9 @@ index 056c3ee..8cb30a7 100644
 +    drops_previous <= drop_count[4:0];
 +  end
 +
-+  // a status acknowledge low for seven cycles or more means the core was reset, because a handshake
-+  // leaves it low for at most five. the snapshot that ends such a gap only restarts the comparison.
-+  logic [2:0] acknowledge_low;
-+  logic       core_restarted;
-+
-+  assign core_restarted = &acknowledge_low;
-+
-+  always_ff @(posedge clk) begin
-+    if (status_acknowledge) begin
-+      acknowledge_low <= 3'd0;
-+    end else if (!core_restarted) begin
-+      acknowledge_low <= acknowledge_low + 3'd1;
-+    end
-+  end
-+
-+  assign drops_changed = snapshot_seen & ~core_restarted & (drop_count[4:0] != drops_previous);
++  // snapshot_seen rises only after a capture has set status_valid, so the restart mark is read from the snapshot
++  // register without it
++  assign drops_changed = snapshot_seen & ~status_snapshot[257] & (drop_count[4:0] != drops_previous);
 +
    // sticky status, a new change wins over a clear in the same cycle
 -  localparam int STATUS_BITS = 1;
@@ -192,73 +161,11 @@ index 056c3ee..8cb30a7 100644
    assign status_clear = write_status ? hwdata[STATUS_BITS-1:0] : '0;
    assign status_next = status_set | (status & ~status_clear);
  
-diff --git a/rtl/cdc_handshake.sv b/rtl/cdc_handshake.sv
-index 4d0c7fb..9421e7e 100644
---- a/rtl/cdc_handshake.sv
-+++ b/rtl/cdc_handshake.sv
-@@ -12,7 +12,8 @@ module cdc_handshake #(
-   input  logic             dst_reset,
-   output logic [WIDTH-1:0] dst_data,
-   output logic             dst_valid,
--  output logic             dst_capture
-+  output logic             dst_capture,
-+  output logic             dst_acknowledge
- );
- 
-   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
-@@ -80,6 +81,7 @@ module cdc_handshake #(
-   end
- 
-   assign capture = request_sync & ~acknowledge & ~dst_reset;
-+  assign dst_acknowledge = acknowledge;
- 
-   logic data_clk;
- 
-diff --git a/rtl/stereo_tracker.sv b/rtl/stereo_tracker.sv
-index 9374f9f..7e343d2 100644
---- a/rtl/stereo_tracker.sv
-+++ b/rtl/stereo_tracker.sv
-@@ -150,6 +150,7 @@ module stereo_tracker #(
-   // status snapshot, register side
-   logic         status_capture;
-   logic         status_valid;
-+  logic         status_acknowledge;
-   logic [207:0] status_snapshot;
- 
-   // front end
-@@ -553,6 +554,7 @@ module stereo_tracker #(
-     .center_x        (reg_center_x),
-     .center_y        (reg_center_y),
-     .status_capture  (status_capture),
-+    .status_acknowledge(status_acknowledge),
-     .status_valid    (status_valid),
-     .status_snapshot (status_snapshot)
-   );
-@@ -569,7 +571,8 @@ module stereo_tracker #(
-     .dst_reset  (core_reset),
-     .dst_data   ({cal_fast_threshold, cal_match_distance, cal_frame_rows, cal_focal, cal_baseline, cal_center_x, cal_center_y}),
-     .dst_valid  (cal_valid),
--    .dst_capture(cal_capture)
-+    .dst_capture(cal_capture),
-+    .dst_acknowledge()
-   );
- 
-   cdc_handshake #(
-@@ -583,7 +586,8 @@ module stereo_tracker #(
-     .dst_reset  (ahb_reset),
-     .dst_data   (status_snapshot),
-     .dst_valid  (status_valid),
--    .dst_capture(status_capture)
-+    .dst_capture(status_capture),
-+    .dst_acknowledge(status_acknowledge)
-   );
- 
-   // chains are stitched in the layout
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 34558df..aa81b54 100644
+index 7531d44..556af44 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
-@@ -238,6 +238,17 @@ module stereo_tracker_tb;
+@@ -249,6 +249,17 @@ module stereo_tracker_tb;
    int extra_frames = 0;
    real status_clear_ns = -1.0e9;
  
@@ -276,7 +183,7 @@ index 34558df..aa81b54 100644
    function automatic bit is_calibration(logic [11:0] address);
      return address >= REG_FAST_THRESHOLD && address <= REG_CENTER_Y && address[1:0] == 2'b00;
    endfunction
-@@ -386,6 +397,7 @@ module stereo_tracker_tb;
+@@ -504,6 +515,7 @@ module stereo_tracker_tb;
        ahb_reset_start_ns = $realtime;
        reset_register_image();
        forget_counters();
@@ -284,7 +191,7 @@ index 34558df..aa81b54 100644
      end
      if (!ahb_in_reset && ahb_was_in_reset)
        ahb_reset_end_ns = $realtime;
-@@ -767,15 +779,55 @@ module stereo_tracker_tb;
+@@ -913,15 +925,55 @@ module stereo_tracker_tb;
      if (transfers[slot].error || in_reset)
        return;
      if (transfers[slot].write)
@@ -342,7 +249,7 @@ index 34558df..aa81b54 100644
      end else if (is_calibration(address)) begin
        register_image[address[11:2]] = written_value(address, data);
        calibration_writes++;
-@@ -832,13 +884,6 @@ module stereo_tracker_tb;
+@@ -1031,13 +1083,6 @@ module stereo_tracker_tb;
          lanes = int'(value);
        return;
      end
@@ -356,7 +263,7 @@ index 34558df..aa81b54 100644
      counter = int'((address - REG_FRAME_COUNT) >> 2);
      if ((counter == LATENCY_MAX || counter == FRAMING_ERRORS) && value[31:8] != 0)
        fail($sformatf("counter 0x%03h read 0x%08h, bits 31-8 must be zero", address, value));
-@@ -852,6 +897,16 @@ module stereo_tracker_tb;
+@@ -1051,6 +1096,16 @@ module stereo_tracker_tb;
                       && to_ns <= ahb_reset_end_ns + 2.0 * snapshot_delay_ns();
      if (near_core_reset && core_reset_start_ns - snapshot_delay_ns() < from_ns)
        from_ns = core_reset_start_ns - snapshot_delay_ns();
@@ -373,7 +280,7 @@ index 34558df..aa81b54 100644
  
      // while the core reset acts, the registers hold the last snapshot taken before it
      if (to_ns >= core_reset_start_ns && (core_reset_end_ns < core_reset_start_ns || to_ns < core_reset_end_ns))
-@@ -972,6 +1027,7 @@ module stereo_tracker_tb;
+@@ -1203,6 +1258,7 @@ module stereo_tracker_tb;
        if (left_beats[index][33])
          last_frame_start = index;
      framing_possible = counts[COUNT_FRAMING_ERRORS] != 0;
@@ -381,7 +288,7 @@ index 34558df..aa81b54 100644
      $display("case %s: %0d beats per eye, %0d records, %0d frames of %0d rows, %0d candidates, %0d drops, %0d framing errors",
               case_folder, case_beats, record_total, counts[COUNT_FRAMES], counts[COUNT_FRAME_ROWS], counts[COUNT_CANDIDATES],
               counts[COUNT_DROPS], counts[COUNT_FRAMING_ERRORS]);
-@@ -1130,9 +1186,12 @@ module stereo_tracker_tb;
+@@ -1361,9 +1417,12 @@ module stereo_tracker_tb;
      if (final_counter[FRAMING_ERRORS] != (counts[COUNT_FRAMING_ERRORS] + extra_framing_errors) % 256)
        fail($sformatf("%s: FRAMING_ERRORS %0d, expected %0d", label, final_counter[FRAMING_ERRORS],
                       (counts[COUNT_FRAMING_ERRORS] + extra_framing_errors) % 256));
@@ -395,7 +302,7 @@ index 34558df..aa81b54 100644
      if ((counts[COUNT_CANDIDATES] != 0) != (final_counter[LATENCY_MAX] != 0))
        fail($sformatf("%s: LATENCY_MAX %0d with %0d candidates", label, final_counter[LATENCY_MAX], counts[COUNT_CANDIDATES]));
      if (final_counter[LATENCY_MAX] > lane_cycles + LATENCY_BEYOND_LANES)
-@@ -1707,6 +1766,147 @@ module stereo_tracker_tb;
+@@ -2119,6 +2178,147 @@ module stereo_tracker_tb;
      sweep_in_traffic();
    endtask
  
@@ -486,9 +393,8 @@ index 34558df..aa81b54 100644
 +      fail("a write of 0 to STATUS.QUEUE_OVERFLOW cleared it");
 +    clear_overflow();
 +
-+    // a core reset alone leaves the bit clear, although the restarted DROP_COUNT differs in its low bits
++    // a core reset of one cycle alone leaves the bit clear, although the restarted DROP_COUNT differs in its low bits
 +    core_reset_pin(1'b0);
-+    wait_core(12);
 +    core_reset_pin(1'b1);
 +    while (core_in_reset)
 +      @(posedge clk_core);
@@ -517,10 +423,11 @@ index 34558df..aa81b54 100644
 +    check_counters("after a core reset among drops");
 +    read_registers('{REG_DROP_COUNT, REG_STATUS, REG_DROP_COUNT});
 +
-+    // a register reset alone while drops arrive
++    // a longer idle core reset after the drops of the whole case, then a register reset alone while drops arrive
 +    source_on = '{1'b0, 1'b0};
-+    core_reset_idle();
 +    clear_overflow();
++    core_reset_idle();
++    read_status_expect(1'b0, "after an idle core reset of twelve cycles");
 +    begin_pass();
 +    source_on = '{1'b1, 1'b1};
 +    fork
@@ -543,7 +450,22 @@ index 34558df..aa81b54 100644
    // calibration written while the last frame runs applies from the next frame start. A threshold of 255
    // leaves that frame without corners, so its trailer is known without the model.
    task automatic write_late_calibration();
-@@ -1795,6 +1995,7 @@ module stereo_tracker_tb;
+@@ -2387,11 +2587,12 @@ module stereo_tracker_tb;
+                          transfers[1].read_data, garbage[step]));
+       end
+ 
+-      // the bit is cleared before the reset, except in the last step
++      // both bits are cleared before the reset, except FRAMING_ERROR in the last step, so the first reset, which
++      // clears the drops, must leave QUEUE_OVERFLOW clear as well
+       expected = step == 2;
+       if (step < 2) begin
+         ahb_begin();
+-        ahb_write(REG_STATUS, 32'h0000_0001);
++        ahb_write(REG_STATUS, 32'h0000_0003);
+         ahb_read(REG_STATUS);
+         ahb_run();
+         ahb_end();
+@@ -2521,6 +2722,7 @@ module stereo_tracker_tb;
          "workload":     test_workload();
          "registers":    test_registers();
          "density":      test_density();

@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 7deee16..c71b988 100644
+index e82115e..eb0f8f5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -118,10 +118,10 @@ the partial census of the three edge columns, could cost little against a
@@ -17,7 +17,7 @@ index 7deee16..c71b988 100644
  
  The right-to-left search starts from the right pixel x_r = x - d_lr:
  
-@@ -363,7 +363,7 @@ The lane minimum takes the lowest cost of the step, and the running best-cost
+@@ -408,7 +408,7 @@ The lane minimum takes the lowest cost of the step, and the running best-cost
  loop keeps the lowest cost over the search with its disparity and the costs of
  its two neighbours, which the sub-pixel fit needs. Both use ``cost_compare``
  instances, each with the cost of the smaller disparity as ``low_cost`` and
@@ -26,7 +26,7 @@ index 7deee16..c71b988 100644
  in the lane minimum and in the best-cost loop alike.
  
  ========= ==================================================== ============
-@@ -694,6 +694,15 @@ inside the best-cost loop, so a group's low tie cell and a spare gate lie
+@@ -867,6 +867,15 @@ inside the best-cost loop, so a group's low tie cell and a spare gate lie
  within 10 um of every ``tie_carry`` load. Groups are added beside the register
  file and beside the ``tie_carry`` loads wherever the grid leaves these short.
  
@@ -34,15 +34,15 @@ index 7deee16..c71b988 100644
 +moves the ``tie_carry`` net of each ``cost_compare`` instance from its tie-high
 +cell to a tie-low cell and needs no gate (section ``cost_compare``).
 +``STATUS.QUEUE_OVERFLOW`` is added beside ``STATUS.FRAMING_ERROR`` (section
-+Status bits). It takes nine ``clk_ahb`` flops (five for the copy of the drop
-+count, three for the acknowledge count and the bit itself) from spare groups
-+near ``ahb_regs``, and about 23 spare gates, seven of them XNOR2. It needs no
-+new crossing, because the acknowledge is already a ``clk_ahb`` flop.
++Status bits). It takes six ``clk_ahb`` flops (five for the copy of the drop
++count and the bit itself) from spare groups near ``ahb_regs``, and about 22
++spare gates, five of them XNOR2. It needs no new crossing, because the status
++snapshot already carries the drop count and the restart mark.
 +
  Unit interfaces
  ---------------
  
-@@ -847,9 +856,12 @@ cost ``high_cost`` at the larger one and sets ``take_high`` when the larger
+@@ -991,9 +1000,12 @@ cost ``high_cost`` at the larger one and sets ``take_high`` when the larger
  disparity wins. ``take_high`` is the inverse of the carry out of
  ``high_cost`` + not ``low_cost`` + ``tie_carry``, so that ``tie_carry`` = 1
  takes the larger disparity only at a strictly lower cost and ``tie_carry`` = 0
@@ -59,7 +59,7 @@ index 7deee16..c71b988 100644
  Verification
  ------------
 diff --git a/model/make_cases.py b/model/make_cases.py
-index bd03f5d..1348352 100644
+index 095a3c8..aaeac66 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -515,6 +515,12 @@ TIE_DISPARITIES = [0, 1, 3, 4, 40, 63, 64, 67, 100, 125]
@@ -169,7 +169,7 @@ index bd03f5d..1348352 100644
      tracker = model.StereoTracker(prefer_larger_on_tie)
      for address, data in case.registers:
          tracker.write_register(address, data)
-@@ -1122,8 +1151,8 @@ def main():
+@@ -1131,8 +1160,8 @@ def main():
      root = Path(__file__).resolve().parent.parent
      parser.add_argument("--out", default=str(root / "tests" / "cases"))
      parser.add_argument("--only", action="append", default=[], help="case name")
@@ -181,7 +181,7 @@ index bd03f5d..1348352 100644
  
      out = Path(arguments.out)
 diff --git a/model/stereo_model.py b/model/stereo_model.py
-index b18c73d..4551579 100644
+index 068cbd6..8ba5916 100644
 --- a/model/stereo_model.py
 +++ b/model/stereo_model.py
 @@ -13,6 +13,7 @@ BEATS_PER_ROW = 256
@@ -210,7 +210,7 @@ index b18c73d..4551579 100644
      x = candidate.x
      y = candidate.y
  
-@@ -539,7 +540,7 @@ def split_frames(left_beats, right_beats, frame_rows):
+@@ -593,7 +594,7 @@ def split_frames(left_beats, right_beats, frame_rows):
  # block
  
  class StereoTracker:
@@ -219,7 +219,7 @@ index b18c73d..4551579 100644
          self.prefer_larger_on_tie = prefer_larger_on_tie
          self.registers = Calibration()
          self.core_reset()
-@@ -655,7 +656,7 @@ def load_case(folder):
+@@ -709,7 +710,7 @@ def load_case(folder):
      return writes, left, right
  
  
@@ -228,7 +228,7 @@ index b18c73d..4551579 100644
      writes, left, right = load_case(folder)
      tracker = StereoTracker(prefer_larger_on_tie)
      for address, data in writes:
-@@ -686,7 +687,7 @@ def main():
+@@ -740,7 +741,7 @@ def main():
                          help="index among the candidates that entered the queue")
      parser.add_argument("--census-row", type=int, action="append", default=[],
                          help="print the census words of this row of both eyes")
@@ -238,10 +238,10 @@ index b18c73d..4551579 100644
  
      tracker, frames = run_case(arguments.case, arguments.prefer_larger_on_tie)
 diff --git a/model/test_model.py b/model/test_model.py
-index dc4bbf9..1ccb92f 100644
+index bcd334f..ffb2a52 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -115,14 +115,14 @@ def test_search_tie_rule():
+@@ -116,14 +116,14 @@ def test_search_tie_rule():
      for trial in range(200):
          costs = rng.integers(0, 6, model.DISPARITIES)
          for lanes in (2, 4):
@@ -259,10 +259,10 @@ index dc4bbf9..1ccb92f 100644
  
  
 diff --git a/rtl/disparity_engine.sv b/rtl/disparity_engine.sv
-index 63f321d..7340ced 100644
+index dbda84f..f244bea 100644
 --- a/rtl/disparity_engine.sv
 +++ b/rtl/disparity_engine.sv
-@@ -544,7 +544,7 @@ module disparity_engine #(
+@@ -552,7 +552,7 @@ module disparity_engine #(
    cost_compare u_lane_min_0 (
      .low_cost     (lane_cost[0]),
      .high_cost    (lane_cost[1]),
@@ -271,7 +271,7 @@ index 63f321d..7340ced 100644
      .take_high    (take_lane_1),
      .selected_cost(pair_low_select)
    );
-@@ -580,7 +580,7 @@ module disparity_engine #(
+@@ -588,7 +588,7 @@ module disparity_engine #(
      cost_compare u_lane_min_1 (
        .low_cost     (lane_cost[2]),
        .high_cost    (lane_cost[3]),
@@ -280,7 +280,7 @@ index 63f321d..7340ced 100644
        .take_high    (take_lane_3),
        .selected_cost(pair_high_select)
      );
-@@ -602,7 +602,7 @@ module disparity_engine #(
+@@ -610,7 +610,7 @@ module disparity_engine #(
      cost_compare u_lane_min_2 (
        .low_cost     (pair_low_cost),
        .high_cost    (pair_high_cost),
@@ -289,7 +289,7 @@ index 63f321d..7340ced 100644
        .take_high    (take_pair_high),
        .selected_cost(winner_select)
      );
-@@ -635,7 +635,7 @@ module disparity_engine #(
+@@ -643,7 +643,7 @@ module disparity_engine #(
    cost_compare u_best_cost (
      .low_cost     (best_cost),
      .high_cost    (winner_cost),

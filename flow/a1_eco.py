@@ -25,9 +25,10 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fakeram)")
 SPARE_GROUP = re.compile(r"^(spare_(?:\d+_\d+|regs_\d+|carry_\d+))_")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
-# drop_count is bits 95-64 of the status snapshot
+# drop_count is bits 95-64 of the status snapshot, and bit 257 marks the first snapshot after a core reset
 DROP_COUNT_LSB = 64
 DROP_BITS = 5
+RESTART_BIT = 257
 # M2 and M3 spacing to other wiring beside, at a corner and end to end, and the reach of
 # the end-of-line keep-out beside a line end, in database units
 SPACING = 18
@@ -416,8 +417,11 @@ def change_nets(cells):
     return [nets[name] for name in sorted(nets)]
 
 
+# Cells that a change of A0 added and that are not placed yet have no place, so their
+# pins are left out of every wire estimate.
 def net_points(net):
-    return [centre(iterm.getBBox()) for iterm in net.getITerms()] + [centre(bterm.getBBox()) for bterm in net.getBTerms()]
+    return [centre(iterm.getBBox()) for iterm in net.getITerms() if iterm.getInst().isPlaced()] + \
+        [centre(bterm.getBBox()) for bterm in net.getBTerms()]
 
 
 def report_nets(change, cells, capacitance, dbu):
@@ -463,7 +467,7 @@ def place_spares(cells, pools, gained, taps, reaches, holds, arrivals, dbu):
         if inst.getName() not in scan_loads:
             net = inst.findITerm("QN").getNet()
             scan_loads[inst.getName()] = [centre(iterm.getBBox()) for iterm in net.getITerms()
-                                          if iterm.getInst().getName() != inst.getName()
+                                          if iterm.getInst().getName() != inst.getName() and iterm.getInst().isPlaced()
                                           and pin_name(iterm) not in gained.get(net.getName(), ())]
             scan_loads[inst.getName()] += [centre(bterm.getBBox()) for bterm in net.getBTerms()]
         return scan_loads[inst.getName()]
@@ -484,7 +488,8 @@ def place_spares(cells, pools, gained, taps, reaches, holds, arrivals, dbu):
             if carrier is not None and number != carrier and pin_name(iterm) not in gained.get(net.getName(), ()):
                 continue
             if number is None:
-                fixed.append(centre(iterm.getBBox()))
+                if iterm.getInst().isPlaced():
+                    fixed.append(centre(iterm.getBBox()))
             else:
                 movable.append((number, iterm.getMTerm().getName()))
         nets.append((movable, (fixed, carrier, reaches[net.getName()]), None, None))
@@ -609,8 +614,13 @@ def place_spares(cells, pools, gained, taps, reaches, holds, arrivals, dbu):
     return [placed[number].getName() for number in range(len(cells))], total(nearest), total(placed), skews
 
 
-def clock_arrivals(path, block):
-    """Early clock arrival of every register at the fast corner, in ps, with A0's SPEF."""
+def clock_arrivals(path, block=None):
+    """Early clock arrival of every register at the fast corner, in ps, with the SPEF
+    beside the database."""
+    if block is None:
+        db = odb.dbDatabase.create()
+        odb.read_db(db, path)
+        block = db.getChip().getBlock()
     design = argparse.Namespace(arguments=argparse.Namespace(odb=path, sdc=HOLD_SDC,
                                                              spef=os.path.join(os.path.dirname(path), "6_final.spef")),
                                 block=lambda: block)
@@ -875,7 +885,7 @@ def map_changes(args, functions, capacitance, placement=None):
     write_status = find_one(block, r"u_ahb_regs\.write_status\$\S*")
     snapshot_seen = find_one(block, r"u_ahb_regs\.snapshot_seen\$\S*")
     status_valid = find_one(block, r"u_status_cdc\.dst_valid\$\S*")
-    acknowledge_flop = find_one(block, r"u_status_cdc\.acknowledge\$\S*")
+    restart_mark = find_one(block, rf"u_status_cdc\.dst_data\[{RESTART_BIT}\]\$\S*")
     reset_stage = find_one(block, r"u_ahb_reset_sync\.stage2\$\S*")
     snapshot = [find_one(block, rf"u_status_cdc\.dst_data\[{DROP_COUNT_LSB + bit}\]\$\S*") for bit in range(DROP_BITS)]
     ahb_clock = clock_port(status.findITerm("CLK"))
@@ -892,7 +902,10 @@ def map_changes(args, functions, capacitance, placement=None):
         return net
 
     reset = qn(reset_stage)
-    anchor_cells = [status, read_data, write_status, snapshot_seen, status_valid, acknowledge_flop, *snapshot]
+    anchor_cells = [inst for inst in (status, read_data, write_status, snapshot_seen, status_valid, restart_mark, *snapshot)
+                    if inst.isPlaced()]
+    if not anchor_cells:
+        fail("no register of the status logic is placed")
     anchor = (sum(location(inst)[0] for inst in anchor_cells) / len(anchor_cells),
               sum(location(inst)[1] for inst in anchor_cells) / len(anchor_cells))
     print(f"a1_eco: register file anchor ({anchor[0] / dbu:.1f}, {anchor[1] / dbu:.1f}) um")
@@ -1018,18 +1031,6 @@ def map_changes(args, functions, capacitance, placement=None):
         connect(inst.findITerm("D"), nets[data])
         return qn(inst)
 
-    def positive(inst):
-        """The output of an A0 inverter on a flop's QN, else a spare inverter."""
-        net = qn(inst)
-        for iterm in net.getITerms():
-            if iterm.isInputSignal() and base_name(iterm.getInst()).startswith("INV"):
-                found = output_net(iterm.getInst())
-                if found is not None:
-                    return found
-        name = plain(inst.getName()).split("$")[0].replace(".", "_").replace("[", "_").replace("]", "")
-        gate("INV", name, A=net)
-        return nets[name]
-
     def nearby(target, sources):
         """An A0 net within two gates of the sources that carries the target, and its polarity."""
         candidates = []
@@ -1071,23 +1072,11 @@ def map_changes(args, functions, capacitance, placement=None):
     gate("NOR2", "drops_same23", A="drops_differ2", B="drops_differ3")
     gate("NAND2", "drops_differ03", A="drops_same01", B="drops_same23")
     gate("NOR2", "drops_same", A="drops_differ03", B="drops_differ4")
-    gate("NOR2", "drops_seen", A=qn(snapshot_seen), B="drops_same")
 
-    # Cycles with the status acknowledge low, counted to seven. Bits 0 and 1 are kept
-    # true, so their QN is inverted, and bit 2 is kept inverted, so its QN is true.
-    acknowledge = positive(acknowledge_flop)
-    acknowledge_n = qn(acknowledge_flop)
-    low = [take(change, "SDFH", anchor, ahb_clock) for bit in range(3)]
-    low0_n, low1_n, low2 = (qn(inst) for inst in low)
-    gate("NOR2", "low01", A=low0_n, B=low1_n)
-    gate("NAND2", "restarted_n", A="low01", B=low2)
-    gate("XNOR2", "low01_same", A=low0_n, B=low1_n)
-    gate("INV", "low0", A=low0_n)
-    gate("AOI21", "low0_next", A1="low0", A2="restarted_n", B=acknowledge)
-    gate("AOI21", "low1_next", A1="low01_same", A2="restarted_n", B=acknowledge)
-    gate("OAI21", "low2_next_n", A1=low2, A2="low01", B=acknowledge_n)
-    for inst, name in zip(low, ("low0_next", "low1_next", "low2_next_n")):
-        connect(inst.findITerm("D"), nets[name])
+    # The first snapshot after a register reset finds snapshot_seen low, and the first
+    # after a core reset carries the restart mark, whose QN is taken as it is.
+    gate("NOR2", "drops_seen", A=qn(snapshot_seen), B="drops_same")
+    mark_n = qn(restart_mark)
 
     # sticky overflow bit, a new change wins over a clear
     write_status_n = qn(write_status)
@@ -1103,7 +1092,7 @@ def map_changes(args, functions, capacitance, placement=None):
     overflow_inst = take(change, "SDFH", anchor, ahb_clock)
     overflow_n = qn(overflow_inst)
     gate("AOI21", "overflow_kept", A1=write_status_net, A2=write_data_net, B=overflow_n)
-    gate("AOI21", "overflow_next_n", A1="drops_seen", A2="restarted_n", B="overflow_kept")
+    gate("AOI21", "overflow_next_n", A1="drops_seen", A2=mark_n, B="overflow_kept")
     gate("NOR2", "overflow_d", A=reset, B="overflow_next_n")
     connect(overflow_inst.findITerm("D"), nets["overflow_d"])
 
@@ -1112,19 +1101,25 @@ def map_changes(args, functions, capacitance, placement=None):
     def low_net(name):
         if existing("~" + name) is not None:
             return existing("~" + name)
+        if name + "_n" in nets:
+            return nets[name + "_n"]
         if existing(name) is not None:
             gate("INV", name + "_n", A=existing(name))
             return nets[name + "_n"]
         return None
 
+    def formed(name):
+        return existing(name) is not None or existing("~" + name) is not None
+
     read_status = existing("read_status")
     if read_status is None and existing("~read_status") is not None:
         gate("INV", "read_status", A=existing("~read_status"))
         read_status = nets["read_status"]
-    if read_status is None and low_net("read") is not None and low_net("status_word") is not None:
+    if read_status is None and formed("read") and formed("status_word"):
         gate("NOR2", "read_status", A=low_net("read"), B=low_net("status_word"))
         read_status = nets["read_status"]
     read_data_n = None
+    read_pair = None
     if read_status is None:
         # The read enable and bits 1 and 0 of the word address come from A0, bits 1 and 0
         # with the largest product of address terms that A0 decodes with them, and the
@@ -1147,16 +1142,26 @@ def map_changes(args, functions, capacitance, placement=None):
             names = max(covering, key=len)
             terms.append(existing("~zero_" + "_".join(names)))
             left -= set(names)
-        if len(terms) != 4:
-            fail(f"the STATUS read needs {len(terms)} terms, the mapping takes four")
-        gate("NOR2", "read_status_low", A=terms[0], B=terms[1])
-        gate("NOR2", "status_word_upper", A=terms[2], B=terms[3])
-        gate("NAND2", "read_status_n", A="read_status_low", B="status_word_upper")
-        read_data_n = nets["read_status_n"]
+        if len(terms) == 2:
+            gate("NOR2", "read_status", A=terms[0], B=terms[1])
+            read_status = nets["read_status"]
+        elif len(terms) == 3:
+            # the third term goes with the bit's next value, so that each AOI21 input is one NOR2
+            gate("NOR2", "read_status_low", A=terms[0], B=terms[1])
+            gate("NOR2", "status_word_upper_next", A=terms[2], B="overflow_next_n")
+            read_pair = ("read_status_low", "status_word_upper_next")
+        elif len(terms) == 4:
+            gate("NOR2", "read_status_low", A=terms[0], B=terms[1])
+            gate("NOR2", "status_word_upper", A=terms[2], B=terms[3])
+            gate("NAND2", "read_status_n", A="read_status_low", B="status_word_upper")
+            read_data_n = nets["read_status_n"]
+        else:
+            fail(f"the STATUS read needs {len(terms)} terms, the mapping takes two to four")
     data = read_data.findITerm("D")
     old_data = data.getNet()
     if read_data_n is None:
-        gate("AOI21", "read_data1_n", A1=read_status, A2="overflow_d", B=old_data)
+        first, second = read_pair or (read_status, "overflow_d")
+        gate("AOI21", "read_data1_n", A1=first, A2=second, B=old_data)
         gate("INV", "read_data1", A="read_data1_n")
     else:
         gate("INV", "old_read_data1_n", A=old_data)
@@ -1173,13 +1178,16 @@ def map_changes(args, functions, capacitance, placement=None):
                 and driver.getInst().getName() not in spares)
 
     def copy_pins(net):
-        return [centre(iterm.getBBox()) for iterm in net.getITerms() if iterm.getInst().getName() not in spares]
+        return [centre(iterm.getBBox()) for iterm in net.getITerms()
+                if iterm.getInst().getName() not in spares and iterm.getInst().isPlaced()]
 
     for name in sorted(gained):
         net = block.findNet(name)
         if not tapped(net):
             continue
-        group = copies(net)
+        group = [copy for copy in copies(net) if copy_pins(copy)]
+        if not group:
+            continue
         for iterm in [item for item in gained[name] if item.getInst().getName() in spares]:
             load = centre(iterm.getBBox())
             nearest = min(group, key=lambda copy: min(manhattan(load, other) for other in copy_pins(copy)))
@@ -1190,37 +1198,26 @@ def map_changes(args, functions, capacitance, placement=None):
     # the mapped gates against the patched register equations, by simulation
     simulator = Simulator(functions, vectors, width)
     old_value = simulator.value(old_data)
-    value = {name: simulator.value(nets[name]) for name in
-             ("overflow_d", "read_data1", "low0_next", "low1_next", "low2_next_n")}
-    start = simulator.vectors
+    value = {name: simulator.value(nets[name]) for name in ("overflow_d", "read_data1")}
 
+    # a register that the mapped gates do not read gets a vector of its own here
     def true(net):
-        return start[net.getName()] & mask
+        return simulator.value(net) & mask
 
     def inverted(net):
-        return ~start[net.getName()] & mask
+        return ~simulator.value(net) & mask
 
     drop_count = [inverted(valid_n) & inverted(qn(snapshot[bit])) for bit in range(DROP_BITS)]
     drops_previous = [true(net) if stored_inverted else inverted(net) for net, stored_inverted in zip(previous, previous_true)]
     differ = 0
     for bit in range(DROP_BITS):
         differ |= drop_count[bit] ^ drops_previous[bit]
-    acknowledge_value = inverted(acknowledge_n)
-    acknowledge_low = [inverted(low0_n), inverted(low1_n), true(low2)]
-    core_restarted = acknowledge_low[0] & acknowledge_low[1] & acknowledge_low[2]
-    counted = [~acknowledge_low[0] & mask, acknowledge_low[1] ^ acknowledge_low[0],
-               acknowledge_low[2] ^ (acknowledge_low[1] & acknowledge_low[0])]
-    acknowledge_next = [~acknowledge_value & ((core_restarted & held) | (~core_restarted & step)) & mask
-                        for held, step in zip(acknowledge_low, counted)]
-    drops_changed = inverted(qn(snapshot_seen)) & ~core_restarted & differ
+    drops_changed = inverted(qn(snapshot_seen)) & true(mark_n) & differ
     clear = inverted(write_status_n) & write_data
     status_next = (drops_changed | (inverted(overflow_n) & ~clear)) & mask
     expected = {
         "overflow_d": ~reset_value & status_next & mask,
         "read_data1": (old_value | (read_enabled & status_word & status_next)) & mask,
-        "low0_next": acknowledge_next[0],
-        "low1_next": acknowledge_next[1],
-        "low2_next_n": ~acknowledge_next[2] & mask,
     }
     for bit in range(DROP_BITS):
         value[f"drops{bit}"] = simulator.value(nets[f"drops{bit}"])
@@ -1262,12 +1259,15 @@ def map_changes(args, functions, capacitance, placement=None):
             if not tapped(net):
                 reaches[net.getName()] = reach(net, dbu)
                 continue
-            group = copies(net)
+            group = [copy for copy in copies(net) if copy_pins(copy)]
+            if not group:
+                reaches[net.getName()] = reach(net, dbu)
+                continue
             taps[net.getName()] = (min(copy.getName() for copy in group),
                                    [(copy_pins(copy), copy.getWire().getLength() if copy.getWire() else hpwl(copy_pins(copy)),
                                      reach(copy, dbu)) for copy in group])
         # flops one gate from a register, and the clock arrivals of A0
-        arrivals = clock_arrivals(args.odb, block)
+        arrivals = clock_arrivals(args.odb, block) if args.clock_odb is None else clock_arrivals(args.clock_odb)
         index = {inst.getName(): number for number, inst in enumerate(used[change])}
         holds = []
         for number, inst in enumerate(used[change]):
@@ -1294,6 +1294,13 @@ def map_changes(args, functions, capacitance, placement=None):
     print("a1_eco: new nets by HPWL, with a load of 0.2 fF/um and the input pins")
     for name in ("tie-break", change):
         report_nets(name, used[name], capacitance, dbu)
+
+    # The pins of cells without a place have no VIA12 to keep or to add, so such a
+    # database gets the mapping above and nothing is written.
+    unplaced = sorted(plain(inst.getName()) for inst in block.getInsts() if not inst.isPlaced())
+    if unplaced:
+        fail(f"{len(unplaced)} cells of the database are not placed ({', '.join(unplaced[:3])} ...), "
+             "so the mapping is not routed")
 
     # An A0 net that only gains loads keeps its wiring and gets a branch. Nets that lose
     # a pin, and new nets, are routed whole.
@@ -1424,6 +1431,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=int, default=30)
     parser.add_argument("--exclude-file", help="spare cells to leave out, one a line (the route check's list)")
+    parser.add_argument("--clock-odb", help="database whose clock tree and SPEF give the clock arrivals of the hold "
+                        "rule, for a trial on a change of A0 that has no tree for its new registers yet")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
                                                           "lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*"))
     args = parser.parse_args()

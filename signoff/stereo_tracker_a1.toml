@@ -3,15 +3,15 @@ name = "stereo_tracker-a1"
 design = "designs/stereo_tracker_a1.json"
 patience = 4
 
-# make a1-sources writes build/a1/src, and make a1-synth its netlist
+# make a1-sources writes build/a1/src from release 1.2's patches and A1's, and make a1-synth its netlist
 [files]
 synth = "build/a1/flow/results/1_2_yosys.v"
 odb = "build/a1/flow/results/6_final.odb"
 gds = "build/a1/flow/results/6_final.gds"
 
-# the metal stepping of the A0 database
+# the metal stepping of the changed A0 database of release 1.2
 [frozen]
-start = "build/flow/results/6_final.odb"
+start = "build/eco1/flow/results/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 # The queue overflow change puts one new VIA12 on the output pin of each spare gate
@@ -20,10 +20,8 @@ layers = ["M1"]
 except = ["a1_drops0", "a1_drops1", "a1_drops2", "a1_drops3", "a1_drops4", "a1_drops_differ0",
           "a1_drops_differ03", "a1_drops_differ1", "a1_drops_differ2", "a1_drops_differ3",
           "a1_drops_differ4", "a1_drops_same", "a1_drops_same01", "a1_drops_same23",
-          "a1_drops_seen", "a1_low0", "a1_low01", "a1_low01_same", "a1_low0_next", "a1_low1_next",
-          "a1_low2_next_n", "a1_old_read_data1_n", "a1_overflow_d", "a1_overflow_kept",
-          "a1_overflow_next_n", "a1_read_data1", "a1_read_status_low", "a1_read_status_n",
-          "a1_restarted_n", "a1_status_word_upper"]
+          "a1_drops_seen", "a1_overflow_d", "a1_overflow_kept", "a1_overflow_next_n",
+          "a1_read_data1", "a1_read_data1_n", "a1_read_status_low", "a1_status_word_upper_next"]
 reason = "new VIA12s on the output pins of the spare gates of the queue overflow change, each inside its pin on M1"
 
 [[macro]]
@@ -123,4 +121,4 @@ name = "gds_m1_shape"
 build = "python3 tests/faults/gds_m1_shape.py build/a1/flow/results/6_final.gds"
 command = "make compare-base-layers"
 says = "FAIL base layers"
-needs = ["build/flow/results/6_final.gds", "build/a1/flow/results/6_final.gds"]
+needs = ["build/eco1/flow/results/6_final.gds", "build/a1/flow/results/6_final.gds"]
