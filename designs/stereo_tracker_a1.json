@@ -65,7 +65,6 @@
       "+test=registers +case=build/a1/src/tests/cases/framing",
       "+test=density +case=build/a1/src/tests/cases/dense_rows +then=build/a1/src/tests/cases/half_pixel",
       "+test=reset_status +case=build/a1/src/tests/cases/dropped",
-      "+test=overflow +case=build/a1/src/tests/cases/dropped",
       "+test=backpressure +case=build/a1/src/tests/cases/random_dots +gaps=20 +then=build/a1/src/tests/cases/edges",
       "+test=reset_core +case=build/a1/src/tests/cases/workload +stall=30",
       "+test=reset_ahb +case=build/a1/src/tests/cases/calibration +stall=30",

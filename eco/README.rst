@@ -15,8 +15,8 @@ queue_overflow.patch   ``ahb_regs`` sets the overflow bit from the snapshots and
                        carries the restart mark, only as the reference, the
                        interface specification and specification describe it,
                        and the testbench checks it in every run, in the
-                       ``overflow`` test and across the core resets of the
-                       ``reset_status`` test
+                       ``overflow`` pass and across the core resets of the
+                       ``reset_status`` test that follows it
 tie_break.patch        every ``tie_carry`` of the disparity engine is 0, the model
                        and case generator take the larger disparity by default, and
                        the ``ties`` case gains a second band with plateaus that end at
@@ -30,8 +30,10 @@ a patch, release 1.2's included, does not apply exactly. ``make a1-synth``
 synthesizes that copy into ``build/a1/flow``.
 ``signoff/stereo_tracker_a1.toml`` signs off A1 from the copy, with
 ``designs/stereo_tracker_a1.json`` naming its sources and its testbench runs.
-These are release 1.2's runs with the ``overflow`` run added on the
-``dropped`` case.
+These are release 1.2's runs, except that the ``reset_status`` run on the
+``dropped`` case starts with the ``overflow`` pass, which repeats the density
+pass's checks, in place of the density pass, because the sign-off takes at
+most 12 runs.
 
 A patch is written again with ``git diff`` between the copy with the patches
 before it and that copy once edited, and ``tie_cases.patch`` with ``make
@@ -39,12 +41,11 @@ a1-cases``, which compares the cases with release 1.2's, after any change to
 the generator or to release 1.2's cases.
 
 Built with release 1.2's ``ahb_regs.sv`` and ``disparity_engine.sv`` in place
-of the patched files, the ``overflow`` and ``reset_status`` runs fail at the
-first ``STATUS`` read after a drop, and the ``ties`` case at its first record.
-Without the restart mark in the overflow rule of ``ahb_regs`` the ``overflow``
-run fails at the ``STATUS`` read that follows the first snapshot after an idle
-core reset of one cycle, and the ``reset_status`` run at its first ``STATUS``
-read across the core reset that clears the drops.
+of the patched files, the ``reset_status`` run fails at the first ``STATUS``
+read after a drop in its ``overflow`` pass, and the ``ties`` case at its first
+record. Without the restart mark in the overflow rule of ``ahb_regs`` the
+``reset_status`` run fails in its ``overflow`` pass at the ``STATUS`` read
+that follows the first snapshot after an idle core reset of one cycle.
 
 A1 layout
 ---------

@@ -162,7 +162,7 @@ index c5af65c..3704b1b 100644
    assign status_next = status_set | (status & ~status_clear);
  
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 7531d44..556af44 100644
+index 7531d44..dab4327 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -249,6 +249,17 @@ module stereo_tracker_tb;
@@ -450,7 +450,17 @@ index 7531d44..556af44 100644
    // calibration written while the last frame runs applies from the next frame start. A threshold of 255
    // leaves that frame without corners, so its trailer is known without the model.
    task automatic write_late_calibration();
-@@ -2387,11 +2587,12 @@ module stereo_tracker_tb;
+@@ -2370,7 +2570,8 @@ module stereo_tracker_tb;
+     settle();
+   endtask
+ 
+-  // after the density pass: a core reset that clears a count sets no status bit
++  // after the overflow pass, which repeats the density pass's checks: a core reset that clears a count sets no
++  // status bit
+   task automatic test_reset_status();
+     string labels [3];
+     int garbage [3];
+@@ -2387,11 +2588,12 @@ module stereo_tracker_tb;
                           transfers[1].read_data, garbage[step]));
        end
  
@@ -465,7 +475,16 @@ index 7531d44..556af44 100644
          ahb_read(REG_STATUS);
          ahb_run();
          ahb_end();
-@@ -2521,6 +2722,7 @@ module stereo_tracker_tb;
+@@ -2510,7 +2712,7 @@ module stereo_tracker_tb;
+       if (extension == "crc_holds" || extension == "crc_resets" || extension == "frame_wrap")
+         test_name = "plain";
+       else if (extension == "reset_status")
+-        test_name = "density";
++        test_name = "overflow";
+       case (test_name)
+         "plain": begin
+           source_gaps = '{gap_percent, gap_percent};
+@@ -2521,6 +2723,7 @@ module stereo_tracker_tb;
          "workload":     test_workload();
          "registers":    test_registers();
          "density":      test_density();
