@@ -1,5 +1,5 @@
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 34558df..7531d44 100644
+index 34558df..2c7dd2c 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -8,6 +8,8 @@ module stereo_tracker_tb;
@@ -536,7 +536,7 @@ index 34558df..7531d44 100644
      mapped = '{REG_ID, REG_STATUS, REG_LANES, REG_FAST_THRESHOLD, REG_MATCH_DISTANCE, REG_FRAME_ROWS, REG_FOCAL, REG_BASELINE,
                 REG_CENTER_X, REG_CENTER_Y, REG_FRAME_COUNT, REG_CANDIDATE_COUNT, REG_DROP_COUNT, REG_LATENCY_MAX,
                 REG_LANE_BUSY, REG_ENGINE_BUSY, REG_FEATURE_COUNT, REG_FRAMING_ERRORS};
-@@ -1773,6 +2185,315 @@ module stereo_tracker_tb;
+@@ -1773,6 +2185,373 @@ module stereo_tracker_tb;
      check_counters("frame after the late calibration");
    endtask
  
@@ -725,12 +725,14 @@ index 34558df..7531d44 100644
 +    settle();
 +  endtask
 +
-+  // after the density pass: a core reset that clears a count sets no status bit
++  // after the density pass: a core reset that clears a count and a register reset that keeps one set no status bit,
++  // and every framing error after them sets it
 +  task automatic test_reset_status();
 +    string labels [3];
 +    int garbage [3];
 +    logic [31:0] expected;
 +    bit resetting;
++    real periods [3];
 +    labels = '{"after drops", "after framing errors", "with FRAMING_ERROR set"};
 +    garbage = '{0, 100, 37};
 +    for (int step = 0; step < 3; step++) begin
@@ -779,6 +781,62 @@ index 34558df..7531d44 100644
 +        fail($sformatf("%s: FRAMING_ERRORS %0d and DROP_COUNT %0d after a core reset, STATUS 0x%08h after a write of 1", labels[step],
 +                       transfers[0].read_data, transfers[1].read_data, transfers[3].read_data));
 +    end
++
++    // single framing errors with the core clock slowed, so that its phase against the register clock drifts and
++    // snapshots load at every offset. Only the first snapshot after a core reset may pass a change unflagged.
++    periods = '{1.01, 1.04, 1.1};
++    foreach (periods[index]) begin
++      core_period_ns = periods[index];
++      core_reset_idle();
++      read_registers('{REG_STATUS, REG_FRAMING_ERRORS});
++      if (transfers[0].read_data != 0 || transfers[1].read_data != 0)
++        fail($sformatf("core clock of %0.2f ns: STATUS 0x%08h and FRAMING_ERRORS %0d after a core reset", core_period_ns,
++                       transfers[0].read_data, transfers[1].read_data));
++      for (int error = 1; error <= 8; error++) begin
++        wait_core(int'(draw(3, 40)));
++        discard_beats(1);
++        ahb_begin();
++        ahb_read(REG_STATUS);
++        ahb_read(REG_FRAMING_ERRORS);
++        ahb_write(REG_STATUS, 32'h0000_0001);
++        ahb_read(REG_STATUS);
++        ahb_run();
++        ahb_end();
++        if (transfers[0].read_data != 1 || transfers[1].read_data != error || transfers[3].read_data != 0)
++          fail($sformatf("core clock of %0.2f ns: STATUS 0x%08h and FRAMING_ERRORS %0d after framing error %0d, STATUS 0x%08h after a write of 1",
++                         core_period_ns, transfers[0].read_data, transfers[1].read_data, error, transfers[3].read_data));
++      end
++      $display("core clock of %0.2f ns: 8 single framing errors read back in STATUS", core_period_ns);
++    end
++    core_period_ns = 1.0;
++
++    // a register reset alone, with FRAMING_ERRORS at 8 and the bit clear
++    ahb_begin();
++    ahb_reset_pin(1'b0);
++    wait_ahb(6);
++    ahb_reset_pin(1'b1);
++    while (ahb_in_reset)
++      @(posedge clk_ahb);
++    ahb_end();
++    $display("register reset released at %0.3f ns with FRAMING_ERRORS at 8", $realtime);
++    repeat (12) begin
++      read_registers('{REG_STATUS});
++      if (transfers[0].read_data != 0)
++        fail($sformatf("STATUS read 0x%08h %0.3f ns after a register reset with FRAMING_ERRORS unchanged", transfers[0].read_data,
++                       transfers[0].address_ns - ahb_reset_end_ns));
++      wait_ahb(3);
++    end
++    discard_beats(1);
++    read_registers('{REG_STATUS, REG_FRAMING_ERRORS});
++    if (transfers[0].read_data != 1 || transfers[1].read_data != 9)
++      fail($sformatf("STATUS 0x%08h and FRAMING_ERRORS %0d after a framing error that followed a register reset", transfers[0].read_data,
++                     transfers[1].read_data));
++    write_case_registers();
++    ahb_begin();
++    ahb_write(REG_STATUS, 32'h0000_0001);
++    ahb_run();
++    ahb_end();
++    core_reset_idle();
 +    status_clear_ns = $realtime;
 +    framing_possible = 1'b0;
 +    run_pass("after core resets that cleared drops and framing errors");
@@ -852,7 +910,7 @@ index 34558df..7531d44 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("case=%s", case_folder));
-@@ -1785,6 +2506,11 @@ module stereo_tracker_tb;
+@@ -1785,6 +2564,11 @@ module stereo_tracker_tb;
               gap_percent, stall_percent, core_period_ns);
      load_case();
      if (error_count == 0) begin
@@ -864,7 +922,7 @@ index 34558df..7531d44 100644
        case (test_name)
          "plain": begin
            source_gaps = '{gap_percent, gap_percent};
-@@ -1802,6 +2528,8 @@ module stereo_tracker_tb;
+@@ -1802,6 +2586,8 @@ module stereo_tracker_tb;
          "gaps":         test_gaps();
          default:        fail($sformatf("unknown test %s", test_name));
        endcase
@@ -873,7 +931,7 @@ index 34558df..7531d44 100644
  
        // a second case in the same run, after a reset of both domains
        if (error_count == 0 && $value$plusargs("then=%s", case_folder)) begin
-@@ -1813,6 +2541,7 @@ module stereo_tracker_tb;
+@@ -1813,6 +2599,7 @@ module stereo_tracker_tb;
            test_plain();
        end
        wait_core(200);

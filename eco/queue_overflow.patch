@@ -162,7 +162,7 @@ index c5af65c..3704b1b 100644
    assign status_next = status_set | (status & ~status_clear);
  
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 7531d44..dab4327 100644
+index 2c7dd2c..ebb76c5 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -249,6 +249,17 @@ module stereo_tracker_tb;
@@ -450,17 +450,18 @@ index 7531d44..dab4327 100644
    // calibration written while the last frame runs applies from the next frame start. A threshold of 255
    // leaves that frame without corners, so its trailer is known without the model.
    task automatic write_late_calibration();
-@@ -2370,7 +2570,8 @@ module stereo_tracker_tb;
+@@ -2370,8 +2570,8 @@ module stereo_tracker_tb;
      settle();
    endtask
  
--  // after the density pass: a core reset that clears a count sets no status bit
-+  // after the overflow pass, which repeats the density pass's checks: a core reset that clears a count sets no
-+  // status bit
+-  // after the density pass: a core reset that clears a count and a register reset that keeps one set no status bit,
+-  // and every framing error after them sets it
++  // after the overflow pass, which repeats the density pass's checks: a core reset that clears a count and a register
++  // reset that keeps one set no status bit, and every framing error after them sets it
    task automatic test_reset_status();
      string labels [3];
      int garbage [3];
-@@ -2387,11 +2588,12 @@ module stereo_tracker_tb;
+@@ -2389,11 +2589,12 @@ module stereo_tracker_tb;
                           transfers[1].read_data, garbage[step]));
        end
  
@@ -475,7 +476,7 @@ index 7531d44..dab4327 100644
          ahb_read(REG_STATUS);
          ahb_run();
          ahb_end();
-@@ -2510,7 +2712,7 @@ module stereo_tracker_tb;
+@@ -2568,7 +2769,7 @@ module stereo_tracker_tb;
        if (extension == "crc_holds" || extension == "crc_resets" || extension == "frame_wrap")
          test_name = "plain";
        else if (extension == "reset_status")
@@ -484,7 +485,7 @@ index 7531d44..dab4327 100644
        case (test_name)
          "plain": begin
            source_gaps = '{gap_percent, gap_percent};
-@@ -2521,6 +2723,7 @@ module stereo_tracker_tb;
+@@ -2579,6 +2780,7 @@ module stereo_tracker_tb;
          "workload":     test_workload();
          "registers":    test_registers();
          "density":      test_density();
