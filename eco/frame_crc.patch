@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index aecf8f0..eaaa631 100644
+index aecf8f0..4839031 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -168,16 +168,21 @@ Address Name              Access Reset         Contents
@@ -47,9 +47,9 @@ index aecf8f0..eaaa631 100644
 +and ``CRC_FRAME`` bit 16 is set. Both registers are read from the status
 +snapshot, so they change in the same ``clk_ahb`` cycle, and a trailer's CRC
 +reaches them within the counters' bound, counted from the cycle in which the
-+trailer is taken. The CRC is captured one cycle before ``FRAME_COUNT`` counts
-+the trailer, so one snapshot can show the new ``CRC_FRAME`` while
-+``FRAME_COUNT`` does not yet include its trailer. From the first snapshot
++trailer is taken. The CRC is captured in the cycle in which ``FRAME_COUNT``
++counts the trailer, so a snapshot that shows a new ``CRC_FRAME`` also counts
++its trailer in ``FRAME_COUNT``. From the first snapshot
 +after a core reset until the next trailer's CRC arrives, both registers read
 +zero.
 +
@@ -101,7 +101,7 @@ index aecf8f0..eaaa631 100644
 +                                          reset
  ======================================== ==================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 804b4cb..2c037f9 100644
+index 804b4cb..9bc312a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -204,6 +204,49 @@ where >>> is an arithmetic shift (rounding toward minus infinity) and sat16
@@ -163,28 +163,29 @@ index 804b4cb..2c037f9 100644
  ahb_regs                                         AHB-Lite slave, calibration, status, counters
  =================== ============================ ================================================
  
-@@ -459,6 +504,28 @@ band, and the engine waits for room in the tracker meanwhile, so neither is on
+@@ -459,6 +504,29 @@ band, and the engine waits for room in the tracker meanwhile, so neither is on
  a critical path and no candidate's latency grows. ``result_egress``
  registers the stream at the block edge with a two-entry skid buffer.
  
-+``result_crc`` takes each record from the egress port register in the cycle
-+in which the port takes it (``res_tvalid`` and ``res_tready`` high), so a
-+record held by ``res_tready`` low is counted once. It updates the 32-bit CRC
-+register with all 128 bits of the record in that cycle, at most one record a
-+cycle. Each bit of the next CRC is the exclusive or of 70 to 89 of the 160 CRC
-+and record bits, about 2,500 two-input gates before synthesis shares terms,
-+seven levels deep. The record bits are taken behind the port register
++``result_crc`` reads each record from the egress port register and folds it
++into a candidate CRC in every cycle, from the CRC of the records taken before
++it. The egress's own registered take (``sent``, which counts the records a
++cycle after the port takes them) tells it in the next cycle whether the
++record was taken and whether it was the trailer, so a record held by
++``res_tready`` low is counted once and ``res_tready`` reaches no register of
++the CRC. The candidate then becomes the running CRC, at most one record a
++cycle. Each bit of the next candidate is the exclusive or of 70 to 89 of the
++160 CRC and record bits, about 2,500 two-input gates before synthesis shares
++terms, seven levels deep. The record bits are taken behind the port register
 +through buffers of their own, so no port register drives more than one more
-+input. ``res_tready`` enables the CRC register and the capture in the cycle
-+in which it arrives, as it loads the port register, so their 81 flops end
-+input paths of the result port. When the trailer is taken, the inverted CRC (``frame_crc``) and the
-+trailer's frame field (``crc_frame``, bits 71-56) are registered together and
-+``crc_valid`` is set, and the CRC register returns to all ones. The core
-+reset clears all three and sets the CRC register to all ones. The capture is
-+one cycle ahead of ``FRAME_COUNT``, which ``result_egress`` counts a cycle
-+after the port takes the trailer.
++input. A cycle after the trailer is taken, the inverted candidate
++(``frame_crc``) and the trailer's frame field (``crc_frame``, bits 71-56,
++held from the port in a register of its own) are registered together and
++``crc_valid`` is set, and the running CRC returns to all ones. The core reset
++clears all three and sets the running CRC to all ones. The capture falls in
++the cycle in which ``result_egress`` counts the trailer in ``FRAME_COUNT``.
 +
-+The change adds 182 flops. ``result_crc`` holds 81 and the restart mark one,
++The change adds 230 flops. ``result_crc`` holds 129 and the restart mark one,
 +all on ``clk_core``, and the status channel of ``cdc_handshake`` grows by 50
 +bits in its ``clk_core`` hold register and 50 in its ``clk_ahb`` destination
 +register.
@@ -192,7 +193,7 @@ index 804b4cb..2c037f9 100644
  Memories
  --------
  
-@@ -480,8 +547,8 @@ estimate.
+@@ -480,8 +548,8 @@ estimate.
  Clocks and resets
  -----------------
  
@@ -203,7 +204,7 @@ index 804b4cb..2c037f9 100644
  asynchronous to ``clk_core``. In scan shift both run at 10 ns.
  
  Each unit's registers sit behind a ``clock_gate`` (an ICG cell with its test
-@@ -572,6 +639,41 @@ data and captures only on a rising request. Both channels cycle continuously,
+@@ -572,6 +640,41 @@ data and captures only on a rising request. Both channels cycle continuously,
  so a reset of either side is followed by a fresh transfer within about 20
  cycles. Each crossing path is bounded by 1.0 ns.
  
@@ -220,9 +221,9 @@ index 804b4cb..2c037f9 100644
 +the edge of a load misses it and goes with the next load, which reaches the
 +register file one ``clk_core`` cycle, one path and three ``clk_ahb`` cycles
 +later (9.5 ns), so the value arrives within 35.5 ns. A trailer's CRC,
-+registered in the cycle in which the port takes the trailer, therefore reaches
-+``FRAME_CRC`` and ``CRC_FRAME`` within 35.5 ns, and ``FRAME_COUNT`` within
-+36.5 ns, both inside the interface specification's bound of 40 ``clk_core``
++registered a cycle after the port takes the trailer, as ``FRAME_COUNT`` is,
++therefore reaches ``FRAME_CRC``, ``CRC_FRAME`` and ``FRAME_COUNT`` within
++36.5 ns, inside the interface specification's bound of 40 ``clk_core``
 +and 10 ``clk_ahb`` cycles (65 ns). The crossing is unchanged apart from its
 +width of 258 bits. The capture comes at least one ``clk_core`` and two
 +``clk_ahb`` cycles (6 ns) after the load of the held data, which stay until
@@ -245,7 +246,7 @@ index 804b4cb..2c037f9 100644
  Scan
  ----
  
-@@ -851,8 +953,9 @@ The calibration bundle (``cal_fast_threshold`` 8, ``cal_match_distance`` 7,
+@@ -851,8 +954,9 @@ The calibration bundle (``cal_fast_threshold`` 8, ``cal_match_distance`` 7,
  ``cal_center_x`` 10, ``cal_center_y`` 10) crosses to the core through
  ``cdc_handshake``, which also gives ``cal_valid`` once a copy has arrived
  after a core reset. ``row_align`` takes the working copy at each frame start.
@@ -542,17 +543,17 @@ index 4d0c7fb..10fe635 100644
    clock_gate u_hold_gate (
 diff --git a/rtl/result_crc.sv b/rtl/result_crc.sv
 new file mode 100644
-index 0000000..f322cfb
+index 0000000..93e41fb
 --- /dev/null
 +++ b/rtl/result_crc.sv
-@@ -0,0 +1,81 @@
+@@ -0,0 +1,102 @@
 +module result_crc (
 +  input  logic         clk,
 +  input  logic         reset,
 +
-+  input  logic         record_taken,
 +  input  logic [127:0] record_data,
-+  input  logic         record_last,
++  input  logic         taken_feature,
++  input  logic         taken_trailer,
 +
 +  output logic [31:0]  frame_crc,
 +  output logic [15:0]  crc_frame,
@@ -594,23 +595,44 @@ index 0000000..f322cfb
 +    return taps;
 +  endfunction
 +
++  // the record on the port is folded into a candidate every cycle, from the crc of the
++  // records taken before it, and the egress tells a cycle later whether it was taken, so
++  // that res_tready reaches no register here
 +  logic [31:0] running;
-+  logic [31:0] running_next;
++  logic [31:0] candidate;
++  logic [31:0] before_port;
++  logic [31:0] candidate_next;
++  logic [15:0] port_frame;
++
++  always_comb begin
++    if (taken_trailer) begin
++      before_port = CRC_START;
++    end else if (taken_feature) begin
++      before_port = candidate;
++    end else begin
++      before_port = running;
++    end
++  end
 +
 +  for (genvar j = 0; j < 32; j++) begin : g_parity
 +    localparam logic [31:0] STATE_TAPS = state_taps(j);
 +    localparam logic [127:0] RECORD_TAPS = record_taps(j);
 +
-+    assign running_next[j] = ^(running & STATE_TAPS) ^ ^(record_data & RECORD_TAPS);
++    assign candidate_next[j] = ^(before_port & STATE_TAPS) ^ ^(record_data & RECORD_TAPS);
 +  end
 +
 +  // running crc of the frame, cleared by the reset and after each trailer
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      running <= CRC_START;
-+    end else if (record_taken) begin
-+      running <= record_last ? CRC_START : running_next;
++    end else begin
++      running <= before_port;
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    candidate <= candidate_next;
++    port_frame <= record_data[71:56];
 +  end
 +
 +  // the crc and frame number of the last trailer, taken together
@@ -619,23 +641,52 @@ index 0000000..f322cfb
 +      frame_crc <= 32'd0;
 +      crc_frame <= 16'd0;
 +      crc_valid <= 1'b0;
-+    end else if (record_taken & record_last) begin
-+      frame_crc <= ~running_next;
-+      crc_frame <= record_data[71:56];
++    end else if (taken_trailer) begin
++      frame_crc <= ~candidate;
++      crc_frame <= port_frame;
 +      crc_valid <= 1'b1;
 +    end
 +  end
 +
 +endmodule
+diff --git a/rtl/result_egress.sv b/rtl/result_egress.sv
+index 1f700ff..feef069 100644
+--- a/rtl/result_egress.sv
++++ b/rtl/result_egress.sv
+@@ -13,7 +13,10 @@ module result_egress (
+   input  logic         res_tready,
+ 
+   output logic [31:0]  frame_count,
+-  output logic [31:0]  feature_count
++  output logic [31:0]  feature_count,
++
++  output logic         taken_feature,
++  output logic         taken_trailer
+ );
+ 
+   logic         port_valid;
+@@ -74,6 +77,10 @@ module result_egress (
+     end
+   end
+ 
++  // the record that the port took in the previous cycle
++  assign taken_feature = sent & ~sent_last;
++  assign taken_trailer = sent & sent_last;
++
+   // valid is cut by the reset after its register, so nothing is offered in the cycle reset asserts
+   assign res_tvalid = port_valid & ~reset;
+   assign res_tdata = port_data;
 diff --git a/rtl/stereo_tracker.sv b/rtl/stereo_tracker.sv
-index 9374f9f..d61b2c6 100644
+index 9374f9f..aa958a9 100644
 --- a/rtl/stereo_tracker.sv
 +++ b/rtl/stereo_tracker.sv
-@@ -147,10 +147,17 @@ module stereo_tracker #(
+@@ -147,10 +147,19 @@ module stereo_tracker #(
    logic [31:0] frame_count;
    logic [31:0] feature_count;
  
 +  // frame crc and the first snapshot after a core reset
++  logic         taken_feature;
++  logic         taken_trailer;
 +  logic [31:0]  frame_crc;
 +  logic [15:0]  crc_frame;
 +  logic         crc_valid;
@@ -650,25 +701,29 @@ index 9374f9f..d61b2c6 100644
  
    // front end
    logic         beat_l_valid;
-@@ -528,6 +535,17 @@ module stereo_tracker #(
-     .feature_count (feature_count)
-   );
- 
-+  result_crc u_result_crc (
-+    .clk         (clk_core),
-+    .reset       (core_reset),
-+    .record_taken(res_tvalid & res_tready),
-+    .record_data (res_tdata),
-+    .record_last (res_tlast),
-+    .frame_crc   (frame_crc),
-+    .crc_frame   (crc_frame),
-+    .crc_valid   (crc_valid)
+@@ -525,7 +534,20 @@ module stereo_tracker #(
+     .res_tlast (res_tlast),
+     .res_tready(res_tready),
+     .frame_count   (frame_count),
+-    .feature_count (feature_count)
++    .feature_count (feature_count),
++    .taken_feature (taken_feature),
++    .taken_trailer (taken_trailer)
 +  );
 +
++  result_crc u_result_crc (
++    .clk          (clk_core),
++    .reset        (core_reset),
++    .record_data  (res_tdata),
++    .taken_feature(taken_feature),
++    .taken_trailer(taken_trailer),
++    .frame_crc    (frame_crc),
++    .crc_frame    (crc_frame),
++    .crc_valid    (crc_valid)
+   );
+ 
    // register file
-   ahb_regs #(
-     .LANES(LANES)
-@@ -569,21 +587,32 @@ module stereo_tracker #(
+@@ -569,21 +591,32 @@ module stereo_tracker #(
      .dst_reset  (core_reset),
      .dst_data   ({cal_fast_threshold, cal_match_distance, cal_frame_rows, cal_focal, cal_baseline, cal_center_x, cal_center_y}),
      .dst_valid  (cal_valid),

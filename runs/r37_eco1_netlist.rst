@@ -26,21 +26,28 @@ The CRC was first written as the 128-step loop of the bitwise definition. It
 is now one parity per result bit over fixed state and record bits, computed
 from the same loop at elaboration, so the logic is 32 shallow trees. Both forms
 gave the same CRC, frame number and valid bit on 20,000 random cycles with
-1,456 frames (Icarus). The figures below are of the parity form.
+1,456 frames (Icarus). The first column below is of the parity form; the
+second of the RTL that run r38 led to, whose CRC no longer takes
+``res_tready`` (runs/r38_eco1_layout_trials.rst).
 
-=========================================== =========
-Figure (r36's database, patched netlist)    Value
-=========================================== =========
-end points that differ in structure          2,613
-of those proved unchanged by ABC             2,581
-registers whose next state changed           33 (``hrdata`` 32, ``status``)
-new registers                                182
-cells added                                  2,437
-of those port taps (one buffer per register) 129
-start gates removed (no loads left)          385
-start nets with changed pins                 714
-step time                                    46 s
-=========================================== =========
+============================================ ========= ===========
+Figure (r36's database, patched netlist)     Parity    Registered
+                                                       take (r38)
+============================================ ========= ===========
+end points that differ in structure          2,613     3,254
+of those proved unchanged by ABC             2,581     3,222
+registers whose next state changed           33        33
+new registers                                182       230
+cells added                                  2,437     2,560
+of those port taps (one buffer per register) 129       128
+start gates removed (no loads left)          385       385
+start nets with changed pins                 714       718
+step time                                    46 s      38 s
+============================================ ========= ===========
+
+The 33 changed registers are ``u_ahb_regs.hrdata`` (32) and
+``u_ahb_regs.status``. No spare, tie cell or register is among the removed
+cells.
 
 Two runs of the step at the same inputs wrote the same database
 (sha256 95c051d01ed3c6e45e5f...) and the same change list.

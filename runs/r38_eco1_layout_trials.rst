@@ -1,0 +1,60 @@
+Run r38: layout trials of the release 1.2 change on release 1.1's A0
+====================================================================
+
+The placement and routing steps of the change (``flow/eco1_place.py``,
+``flow/eco1_route.tcl``) were first run on a made-up change of the same size
+and then on the real one, the netlist of run r37 on run r36's database, at 4
+threads (detailed routing at 6 in the last trial). These are trials of the
+steps, not a build of the stage.
+
+Placement removes the fillers alone (193,479 filler and decap cells), locks
+every start cell, spreads the new cells near their loads and legalizes them.
+On the first real change no start cell moved; the largest displacement of a
+new cell from its start point was 20.1 um (mean 7.2 um), and local density
+rose most in the 20 um bins of the register file (31.4% to 81.1%) and of the
+egress (43.1% to 67.1%). Chains 0 to 6 went from within 0.05% to within 1.37%
+of each other (132 new ``clk_core`` flops; 50 ``clk_ahb`` flops on chain 7).
+The step added 29 leaf drivers where a leaf had no room within the margins,
+and failed its own skew item: two new leaves read 33.5 and 36.7 ps from the
+flops around them and ten new flops more than 30 ps from their neighbours.
+
+Detailed routing of the 3,120 changed nets, with the wires of 1,724
+untouched nets over the new cells destroyed as well, converged from 11,616
+violations in its first pass to none in about 25 minutes (722,551 um of wire,
+against 668,892 um in r36). Timing of the routed change, extracted, before
+any repair::
+
+    eco1_route: routed   slow setup WNS   -200.1 ps  TNS    -8535.0 ps
+    eco1_route: routed   slow hold  WNS    -32.9 ps  TNS     -205.5 ps
+    eco1_route: routed   fast hold  WNS    -44.1 ps  TNS     -422.9 ps
+
+Every setup miss ended at the CRC's capture and running registers, from the
+``res_tready`` input (550 ps of input delay)::
+
+    Startpoint: res_tready (input port clocked by clk_core)
+    Endpoint: u_result_crc.crc_frame[13]$_SDFFE_PN0P_
+      394.1  clock network delay (propagated)    launch, the port registers' mean
+      944.1  input external delay
+     1021.8  input254/Y (BUFx2)                   7 loads
+     1160.7  eco1_cell_11/Y (AND3x1)              220.7 ps slew
+     1469.8  data arrival time
+     1318.7  capture clock at the new flop        75 ps before the mean
+     -200.1  slack (VIOLATED)
+
+The RTL of the first version enabled the 81 CRC flops with the take itself
+(``res_tvalid & res_tready``), so they were registers of the result port with
+most of the port's budget spent before them. The RTL was changed: the CRC
+folds the record on the port into a candidate in every cycle, and the
+egress's registered take (``sent``, which release 1.1 already keeps a cycle
+after the port so that ``res_tready`` drives only flops) selects a cycle later
+whether the candidate becomes the running CRC. ``res_tready`` reaches no CRC
+register, and no new flop is a port register. That costs 48 flops more
+(candidate 32, the trailer's frame field 16): 230 new registers, 2,560 cells
+added, 385 removed (netlist step again, r37's method), equiv passing on the
+first patched netlist. The bench, coverage and mutants of the patched copy
+pass with the new RTL.
+
+The first routed trial's repair step stopped on a start net without a global
+route (``RSZ-0074`` on ``net10707``), so no repaired, filled or final
+database of the change exists from this run, and the sign-off command has
+not been run on one.
