@@ -528,3 +528,127 @@ names its latest run. Release 1.0's figures are given for comparison.
        tree and 1,850 and 2,037 in all by global routing (r30); the routed
        flow of f0cc9a2 holds 2,043 (r32), the build of run r34 1,980 and that of
        run r35 1,966, and the release run r36 1,966. Open. Release 1.0 added 2,994 and 518 (r23).
+
+Review of the late functional change for release 1.2
+----------------------------------------------------
+
+After release 1.1 the plan was revised to add a CRC of each frame's result
+records, made as an engineering change on release 1.1's routed A0, with A1
+made again on the changed A0. The revision was read against the whole plan,
+the requirements and the earlier rows alone. Each row names the test or run
+that covers it; bench tests are those of the patched bench
+(``eco/frame_crc_bench.patch``), run by the sign-off configuration
+``stereo_tracker_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A core reset cuts a frame after 120 records and clears the running
+       CRC. The next frame sends 30 records and its trailer. Firmware that
+       counts from the first record after the previous trailer runs the
+       routine over 151 records and reports a delivery error after every
+       core reset in mid-frame.
+     - The CRC covers a frame's feature records and its trailer, which are
+       the trailer and the ``features`` records just before it, so firmware
+       finds them from the trailer. Records sent before a core reset belong
+       to a cut frame that no CRC covers.
+     - Bench: every trailer's pair is checked against ``crc.hex`` and against
+       the CRC of the trailer and the feature records just before it as
+       taken, in every run; ``crc_resets`` cuts frames by core resets in
+       mid-frame pixels, after 9 of a frame's records and with a record or
+       trailer waiting at the port, and resets 0 to 300 cycles after a
+       trailer. A running CRC kept through a core reset fails ``reset_core``
+       and ``crc_resets``.
+   * - E2
+     - serious
+     - With release 1.2's RTL in rtl/, a clean ``make`` would build the start
+       database with the CRC in it, the ECO would find no changed register,
+       and the frozen check would compare against a layout that was never
+       released.
+     - Release 1.1's RTL, bench and flow scripts stay as they are, so make
+       rebuilds ``stereo_tracker``. Release 1.2's changes are patches in eco/
+       applied to a copy (``make eco1-sources``), A1's patches apply on top
+       of them, and the change has its own configuration
+       ``stereo_tracker_eco1`` with the same limits, a ``[frozen]`` table and
+       its own goals.
+     - ``make signoff`` builds ``stereo_tracker``, then
+       ``stereo_tracker-eco1`` on its finished database, then A1, and signs
+       off all three. Open: no such run yet; the netlist step (run r37) and
+       the layout steps were run on release 1.1's database of run r36.
+   * - E3
+     - serious
+     - The finished start database has a filler in every empty site, so with
+       every start cell locked the new cells find no free site.
+     - Fillers alone are removed before legalization and placed again after
+       repair.
+     - The ECO's placement step (``flow/eco1_place.py``) and the frozen
+       check's placement item.
+   * - E4
+     - serious
+     - Eighty new flops on the free-running leaf beside the egress add about
+       100 fF to a leaf, break the 57 ps clock slew, move its arrival by tens
+       of picoseconds and, if it drives port registers, their mean.
+     - New flops never go onto a leaf that drives port registers and take a
+       leaf only within release 1.1's margins. Otherwise a leaf driver is
+       added beside an existing one at the same depth from the same parent,
+       listed by name as an exception to the frozen clock tree.
+     - The placement step's report (leaf loads, slew, skew to neighbours,
+       port-register mean) and check_layout and the sign-off's clocks check
+       on the routed change.
+   * - E5
+     - serious
+     - A core reset restarts the drop and framing counts at 0, so the first
+       snapshot after it differs from the previous one and a sticky bit sets
+       with nothing dropped or framed wrong.
+     - The snapshot gains a mark for the first snapshot after a core reset.
+       ``STATUS.FRAMING_ERROR`` loads the count without comparing on a marked
+       snapshot, and A1's overflow bit does the same (22 spare gates and 6
+       flops, against 29 and 9 with its earlier rule).
+     - Bench ``reset_status``: core resets after drops, after framing errors
+       with the bit cleared and with it set, STATUS polled across each reset.
+       With the mark ignored the run fails. A1's ``reset_status`` run, which
+       starts with its ``overflow`` pass, fails without the mark in the
+       overflow rule.
+   * - E6
+     - lesser
+     - ``CRC_FRAME`` and ``FRAME_CRC`` read zero before the first trailer,
+       and 0 is also a frame number, so firmware reads a consistent pair
+       claiming that frame 0 had CRC 0.
+     - ``CRC_FRAME`` bit 16 is a valid bit, set with each captured pair and
+       cleared by either reset.
+     - Bench: a read of the pair one snapshot delay after every reset in every
+       run (zero after a core reset), and reads in the first cycle after each
+       register reset in ``crc_resets``. With the valid bit not cleared by a
+       core reset, 9 of the 12 runs fail.
+   * - E7
+     - lesser
+     - About 128 new ``clk_core`` flops joining the nearest chain grow it by
+       about 6%, past the 5% balance.
+     - New flops join the chains whose flops are nearest, shortest chains
+       first, so chains 0 to 6 stay within 5%.
+     - The placement step's chain lengths and the scan shift simulation on
+       the changed database.
+   * - E8
+     - lesser
+     - The new addresses change the ``ahb_hrdata`` registers' next state, so
+       their decode is copied under new names and the old gates removed,
+       which takes the nets that A1's overflow bit taps. A sweep for gates
+       without loads also takes every spare gate.
+     - Spare cells, tie cells, registers and the instances that A1 maps onto
+       (``flow/eco1_keep.txt``) are never removed. The ECO copies the
+       ``STATUS`` next state and the read decode whole, so A1 finds the read
+       enable, the ``STATUS`` address and the clear among the copies; the
+       old gates, which would drive nothing, are removed.
+     - The netlist step's count of removed cells by kind (run r37: 385 gates,
+       no spare, tie or register) and ``make a1-layout`` on the changed A0.
+       On the changed netlist, before placement, A1 maps both changes (2
+       spare tie-lows; 22 gates and 6 flops for the overflow bit). Open: A1
+       on the routed change.

@@ -102,6 +102,51 @@ in both steppings, so the SoC sees only the new register bit and the tie
 rule. The A1 sources are the A0 sources with the patches of eco/ applied
 (``make a1-sources``).
 
+Release 1.2
+-----------
+
+Release 1.2 adds a CRC of each frame's result records, so that firmware can
+check what the NoC delivered against what the block sent. It is made as an
+engineering change on release 1.1's routed A0 (``stereo_tracker-eco1``), and
+A1 is made again on that changed A0, which is the one that tapes out. The
+interface specification of release 1.2 (``make eco1-sources``, then
+``build/eco1/src/doc/interface.rst``) defines the registers.
+
+======= ============ ====== ===== ============================================
+Address Name         Access Reset Contents
+======= ============ ====== ===== ============================================
+0x060   FRAME_CRC    RO     0     CRC-32 of the last frame whose trailer was
+                                  taken
+0x064   CRC_FRAME    RO     0     bits 15-0 that frame's number, bit 16 valid
+======= ============ ====== ===== ============================================
+
+The CRC is CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected input and
+output, initial value 0xFFFFFFFF, final inversion), the routine of zlib and
+Ethernet. It runs over the 16 bytes of each record as taken on the result
+port, byte 0 being ``res_tdata[7:0]``, and covers a frame's trailer and the
+``features`` feature records just before it, which is how firmware finds
+them in the stream. Records sent before a core reset belong to a frame that
+the reset cut short, and no CRC covers them. For example, the first frame
+of the ``tracks`` case (three feature records and the trailer, 64 bytes)
+gives ``FRAME_CRC`` 0x37BA0EBF and ``CRC_FRAME`` 0x00010000 (frame 0,
+valid), as zlib's ``crc32`` of those bytes does; a frame with only its
+trailer (``empty_band``, frame 1) gives 0x1678DC36.
+
+Firmware reads ``CRC_FRAME``, then ``FRAME_CRC``, then ``CRC_FRAME`` again,
+and repeats the three reads when the two frame numbers differ. Both
+registers come with the status snapshot, so a trailer's pair reaches them
+within the bound of the other counters (40 ``clk_core`` and 10 ``clk_ahb``
+cycles). A register reset clears both at once. A core reset clears them
+from the first snapshot after it, until which the register file keeps its
+last snapshot, as it does for the counters. The first snapshot after a core
+reset carries a mark, and ``STATUS.FRAMING_ERROR`` takes its count without
+comparing, so a core reset that clears a nonzero framing count no longer
+sets the bit. A1's ``STATUS.QUEUE_OVERFLOW`` follows the same rule.
+
+The ID register still reads 0x5354_0100, so firmware tells release 1.2 from
+1.1 only by ``CRC_FRAME``'s valid bit after a frame. Pins, pin order,
+outline and port budgets are those of release 1.1.
+
 Views
 -----
 

@@ -43,21 +43,19 @@ def steps(start, synth, flow):
         },
         "place": {
             "previous": "netlist",
-            "inputs": [start / "6_final.spef", start / "6_final.sdc"],
-            "scripts": ["flow/eco1_place.py"],
-            "command": ["openroad", "-python", "-no_init", "-no_splash", "-threads", num_cores(), "-exit",
-                        "flow/eco1_place.py", "--odb", eco / "eco1_netlist.odb",
-                        "--changes", eco / "eco1_changes.json", "--start", start / "6_final.odb",
-                        "--spef", start / "6_final.spef", "--out", eco / "eco1_placed.odb",
-                        "--report", eco / "eco1_placed.rpt"],
-            "results": [eco / "eco1_placed.odb"],
+            "inputs": [start / "6_final.sdc"],
+            "scripts": ["flow/eco1_place.py", "flow/config.mk", "flow/set_rc.tcl"],
+            "command": [*orfs, f"ECO1_NETLIST_ODB={eco / 'eco1_netlist.odb'}",
+                        f"ECO1_CHANGES={eco / 'eco1_changes.json'}", f"ECO1_SDC={start / '6_final.sdc'}",
+                        f"ECO1_WORK={results}", "run", f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_place.py'}",
+                        "RUN_LOG_NAME_STEM=5_eco1_place"],
+            "results": [results / "eco1_place.odb", results / "eco1_cells.txt", results / "eco1_nets.txt"],
         },
         "route": {
             "previous": "place",
-            "inputs": [start / "6_final.sdc"],
-            "scripts": ["flow/eco1_route.tcl", "flow/eco.mk", "flow/config.mk"],
-            "command": [*orfs, f"ECO1_WORK={eco}", f"ECO1_START_SDC={start / '6_final.sdc'}",
-                        f"ECO1_RESULT={results / '5_route.odb'}", "run",
+            "inputs": [],
+            "scripts": ["flow/eco1_route.tcl", "flow/eco.mk", "flow/config.mk", "flow/global_route_pre.tcl"],
+            "command": [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
                         f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
             "results": [results / "5_route.odb", results / "5_route.sdc"],
         },
@@ -113,9 +111,6 @@ def main():
         key_path(flow, later).unlink(missing_ok=True)
     for folder in ("eco", "results", "logs", "reports", "objects", "keys"):
         (flow / folder).mkdir(parents=True, exist_ok=True)
-    if step == "route":
-        # the flow's final stage starts from the start build's constraints
-        (flow / "results" / "5_route.sdc").write_bytes((start / "6_final.sdc").read_bytes())
     print(f"eco1 {step}: running")
     begin = time.time()
     done = subprocess.run([str(part) for part in table[step]["command"]], cwd=PROJECT)

@@ -48,6 +48,8 @@ r33 c9dce16 A1 route (trial)                                                    
 r34 54576b8 sign-off (release)   +34.9 ps 0         -0.6 ps  0        0      38,514     release attempt: equiv fails on a scan restitch; A1 route clean
 r35 6499356 sign-off             +22.6 ps 0         +0.3 ps  0        0      38,624     mends of r34: 28 checks pass; one scan hop at 382 ps of slew; A1 tie net marker
 r36 c5d04eb sign-off (release)   +20.0 ps 0         +4.0 ps  0        0      38,647     release 1.1: SIGNOFF PASS for A0 (30) and A1 (31) with release bars
+r37 044e839 ECO netlist (trial)                                                          release 1.2 cones copied into r36's A0: 33 changed, 182 new registers; equiv passes, rtl fails on the synthesis too
+r38 8dbbfcf ECO route (trial)    -200.1 ps -8,535 ps -44.1 ps 0       0                 change routed clean; res_tready into the CRC enables misses setup, CRC moved behind the registered take
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -68,6 +70,11 @@ Runs r26 and r27 are A1 layouts on run r24's A0 database; their slack
 columns are the A1 sign-off's. Run r25's figures are its A0 sign-off's.
 Run r28's slack columns are the post-route ECO's own timing, since the
 sign-off command was not run on it.
+
+Run r38's slack columns are the routing step's own extracted timing of the
+first RTL's change before any repair; the placement and routing scripts of
+that trial were those of ``flow/`` at a later commit, and r38 ran them on the
+netlist of run r37.
 
 Runs r17 and r18 used trial scripts that were not taken into the project, so
 they name no commit. Run r22 was lost with its machine during detailed routing and has no

@@ -21,7 +21,38 @@ blue and red. runs/placed.png shows r36's placement, drawn by the script of
 drawn by the script of `make tree-image`: the 16 taps two levels below
 `clk_core`'s centre buffer (magenta) with lines to their loads (green).
 
-**Status: release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending), which makes the target's exit status non-zero. Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run.**
+**Status: release 1.2 is in progress and not made. Release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending). Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run; release 1.2's come from runs r37 and r38 and from the function checks of commit 8dbbfcf.**
+
+**Release 1.2 work at this commit.** Release 1.2 adds a CRC-32 of each
+frame's result records, readable at 0x060 (`FRAME_CRC`) and 0x064
+(`CRC_FRAME`), and a mark on the first status snapshot after a core reset,
+which `STATUS.FRAMING_ERROR` and A1's overflow bit use (integration notes,
+section Release 1.2). It is made as an engineering change of release 1.1's
+finished A0, `stereo_tracker-eco1`, and A1 is made again on the changed A0.
+Release 1.1's RTL, bench, cases and flow scripts are unchanged, so make
+still builds `stereo_tracker`; release 1.2's RTL, specification, model,
+cases and bench are the patches `eco/frame_crc.patch`,
+`eco/frame_crc_cases.patch` and `eco/frame_crc_bench.patch`, which `make
+eco1-sources` applies to a copy, and A1's patches apply on top of them.
+Done and passing: the patched copy's function checks in the sign-off
+configuration `signoff/stereo_tracker_eco1.toml` (bench 12 runs, coverage
+99.46% of lines and 99.11% of branches, mutants 29 of 30 and 18 of 20; with
+the draw of `--seed 2` 30 of 30 and 17 of 20), the model's self-checks with
+the CRC (check value 0xCBF43926, every frame of every case against zlib),
+the four-state reset, the four-lane bench and the assertion bench (45 runs)
+of the patched copy, and A1's function checks on top of it (bench 12 runs,
+coverage, mutants). The ECO's netlist step (`flow/eco1_netlist.py`, run r37)
+copies the cones of the 33 changed and 230 new registers into r36's finished
+database (2,560 cells added, 385 removed, no spare, tie cell or register
+among them) and the sign-off's equivalence check passes on that first patched
+netlist. Trials of the placement and routing steps on it (run r38) placed the
+change without moving a start cell and routed the 3,120 changed nets to no
+violation, and found 200 ps of setup lost from `res_tready` into the first
+RTL's CRC enables, which the RTL no longer has. Not done: a repaired and
+finished database of the change, its sign-off run and own checks, A1 on it,
+`make signoff` of all three levels, and the release. The sign-off's rtl
+check fails on the synthesized netlist of release 1.2's RTL itself and is
+listed as a fault of the command in signoff/pending (run r37).
 
 **Release 1.1 work at this commit.** The testbench and the bench cases are
 locked beside the limits, and the die area is held to 86,200 to 90,000 um2.
@@ -233,9 +264,30 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- `make signoff` exits with a non-zero status while check_layout misses the
-  plan's tree targets (run r36: status 2 after both SIGNOFF PASS verdicts);
-  the target runs every part regardless and reports each.
+- Release 1.2 is not made. The change has no repaired and finished database
+  yet: the first routed trial's repair step stopped on a start net without a
+  global route (RSZ-0074, run r38), so the change's sign-off run, its own
+  checks (check_floorplan, check_layout before and after, four-state reset,
+  scan shift), its frozen figures and per-layer wiring, its views, A1 on the
+  changed A0 and one uninterrupted `make signoff` of all three levels have
+  not run. The placement step's own skew item failed in that trial (two new
+  leaves 33.5 and 36.7 ps from the flops around them, ten new flops more than
+  30 ps from their neighbours), and it added 29 leaf drivers.
+- The sign-off's rtl check cannot judge release 1.2 (`stereo_tracker-eco1:rtl`
+  in signoff/pending, a fault of the command): it fails on the synthesized
+  netlist of release 1.2's RTL as on the change, and passes on the same RTL
+  with the CRC's record input tied to zero (run r37). The equivalence check
+  and the gate-level simulation stand in; no own check was written for it.
+  A1, made on release 1.2, will meet the same.
+- The ECO keeps no old `STATUS` select and clear gates by name, as the plan
+  says: it copies the `STATUS` next state and the read decode whole, A1 finds
+  its nets among the copies, and the old gates, which would drive nothing,
+  are removed (design review E8).
+- `make signoff` now ends with status 0 only when every failure that a part
+  reports is listed in signoff/pending (check_layout prints listed misses as
+  OPEN); with a scratch list that lacks the `clk_ahb` tree row, check_layout
+  failed that item and ended with status 2. This was run on r36's database,
+  not in a whole `make signoff`.
 - The tree, built by structure, misses the plan's targets (check_layout,
   signoff/pending): on run r35, clk_core skew 136.1 ps and insertion up to
   431.5 ps (targets 30 and 300), clk_ahb skew 98.4 ps, no macro in the lead
@@ -334,7 +386,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/stereo_tracker.toml` signs the block off.
 It also needs OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`),
 OpenROAD, Yosys with read_slang, SymbiYosys with yosys-abc, Verilator 5, Icarus Verilog, KLayout's Python
-module, GNU make and Python 3 with NumPy.
+module, GNU make, GNU patch (release 1.2 and A1 are patches on a copy) and Python 3 with NumPy.
 
 ## Commands
 
@@ -349,7 +401,10 @@ bench, coverage and mutants checks beside the flow through global placement
 with the spare groups and the scan stitch that follow it. On that database it then runs the early sign-off run, the
 floorplan and scan check (without the items that need a legal placement) and
 the scan shift simulation through every chain. The goals wait for the whole
-run, which has the routed block's die area.
+run, which has the routed block's die area. It runs the model's self-checks,
+the four-state reset, the four-lane bench, the assertion bench and the sign-off
+command's function checks of release 1.2's patched copy as well
+(`make eco1-sources`, `signoff/stereo_tracker_eco1.toml`).
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`,
@@ -377,6 +432,15 @@ A1_HOLD_MARGIN and A1_CLOCK_SLEW set the database and margins),
 `make compare-base-layers` (the two GDS below V1). `make a1-layout` maps and
 routes again, up to `A1_ROUTE_ATTEMPTS` times (4), while its route check finds
 new markers, each time leaving out the spare cells within 2 um of them.
+For release 1.2: `make eco1-sources` (the patched copy in build/eco1/src),
+`make eco1-cases` (the CRC expectations, written into
+eco/frame_crc_cases.patch), `make eco1-synth`, `make eco1-netlist` (the
+changed registers' cones copied into the finished A0, `flow/eco1_netlist.py`),
+`make eco1-first-check` (the sign-off's equiv and rtl checks on that first
+patched netlist), `make eco1-layout` (placement, routing of the changed nets,
+repair, fill and the final stage, each step redone by `flow/eco1_stage.py`
+when its inputs' content changes), `make views-eco1`, `make own-checks-eco1`
+and `make reset-x-eco1`.
 `make tree-image` draws one level of the routed clock tree (`TREE_LEVEL`, a
 pattern of its drivers' names; by default the taps two levels below
 clk_core's centre buffer) into build/flow/tree_level.png.
@@ -415,3 +479,5 @@ on r25's database, mended (runs/r25_make_signoff_clean_clone.rst).
 | flow/ | ORFS settings by stage, hooks, and the project's layout checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | table of runs and a record of each run that decided something |
+| eco/ | patches of release 1.2 and of the A1 stepping, applied in order to a copy |
+| designs/ | design files of the release 1.2 and A1 sign-off configurations |
