@@ -44,7 +44,7 @@ def steps(start, synth, flow):
         "place": {
             "previous": "netlist",
             "inputs": [start / "6_final.sdc"],
-            "scripts": ["flow/eco1_place.py", "flow/config.mk", "flow/set_rc.tcl"],
+            "scripts": ["flow/eco1_place.py", "flow/wire_shapes.py", "flow/config.mk", "flow/set_rc.tcl"],
             "command": [*orfs, f"ECO1_NETLIST_ODB={eco / 'eco1_netlist.odb'}",
                         f"ECO1_CHANGES={eco / 'eco1_changes.json'}", f"ECO1_SDC={start / '6_final.sdc'}",
                         f"ECO1_WORK={results}", "run", f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_place.py'}",
@@ -54,7 +54,8 @@ def steps(start, synth, flow):
         "route": {
             "previous": "place",
             "inputs": [],
-            "scripts": ["flow/eco1_route.tcl", "flow/eco.mk", "flow/config.mk", "flow/global_route_pre.tcl"],
+            "scripts": ["flow/eco1_route.tcl", "flow/eco.mk", "flow/config.mk", "flow/global_route.mk",
+                        "flow/global_route_pre.tcl", "flow/route.mk"],
             "command": [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
                         f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
             "results": [results / "5_route.odb", results / "5_route.sdc"],
