@@ -208,7 +208,11 @@ eco1-synth: eco1-sources
 # the change on the finished A0 database, each step redone when its inputs' content changes
 ECO1_STAGE = flow/eco1_stage.py --start $(BUILD)/results --synth $(ECO1_SYNTH)/results --flow $(ECO1_FLOW)
 
-eco1-netlist: eco1-synth final
+# The change reads the finished A0 in $(BUILD)/results, which make signoff builds first, and
+# does not depend on the target final: a thread count other than the A0 build's would
+# otherwise build A0 again. The netlist step hashes the A0 database, so a new A0 redoes it.
+eco1-netlist: eco1-synth
+	test -f $(BUILD)/results/6_final.odb || { echo "FAIL eco1-netlist: no finished A0 in $(BUILD)/results"; exit 1; }
 	$(ECO1_STAGE) netlist
 
 # the sign-off's equivalence and RTL checks on the first patched netlist, before anything is placed
