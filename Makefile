@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -225,6 +225,12 @@ eco1-layout: eco1-first-check
 	$(ECO1_STAGE) place
 	$(ECO1_STAGE) route
 	$(ECO1_STAGE) final
+
+# the change's new cells (red, leaf drivers magenta) over the start block's cells and macros
+eco1-image:
+	openroad -python -no_init -no_splash -exit flow/eco1_image.py --odb $(ECO1_FLOW)/results/eco1_place.odb \
+	  --cells $(ECO1_FLOW)/results/eco1_cells.txt --out build/eco1/eco1_boxes.txt
+	$(PYTHON_EXE) flow/layout_image.py build/eco1/eco1_boxes.txt build/eco1/eco1_placed.png --width 900
 
 # the four-state reset of the changed RTL with its own bench copy
 reset-x-eco1: eco1-sources

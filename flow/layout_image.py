@@ -17,6 +17,8 @@ COLORS = {
     "wire": 0x20a020,
     "sink": 0x008000,
     "driver": 0xe000e0,
+    "change": 0xe02020,
+    "change_clock": 0xe000e0,
 }
 
 # drawn larger than they are, to be seen at a thousand pixels

@@ -55,6 +55,45 @@ first patched netlist. The bench, coverage and mutants of the patched copy
 pass with the new RTL.
 
 The first routed trial's repair step stopped on a start net without a global
-route (``RSZ-0074`` on ``net10707``), so no repaired, filled or final
-database of the change exists from this run, and the sign-off command has
+route (``RSZ-0074`` on ``net10707``). A second routed trial of the new RTL
+stopped in detailed routing on a pin without an access point (``DRT-1231`` at
+``u_census_ring_l.captured_4[39]``), destroyed the wires of that cell's five
+nets as the step provides, and was ended by a signal in its second pass.
+
+The stage itself was then run on the new RTL from commit 4895338
+(``make eco1-layout NUM_CORES=6``): the netlist step (37 s), the first check
+(``PASS equiv`` in 28 s, ``OPEN rtl`` in 173 s through its pending row) and
+the placement step (174 s), which failed its own skew items and so stopped
+the stage. Its report:
+
+=============================================== ==========================
+Figure                                          Value
+=============================================== ==========================
+new cells, new registers                        2,560; 230 (180 clk_core,
+                                                50 clk_ahb)
+start cells moved                               0
+largest and mean displacement of new cells      19.34 um, 6.79 um
+local density of the 34 bins with new cells     mean 39.6% before, 45.5% after;
+                                                register file 31.4% to 79.8%,
+                                                egress 43.1% to 67.9%
+new registers that are port registers           0
+port registers' mean arrival at SS              clk_core 373.77 ps and
+                                                clk_ahb 234.58 ps, unchanged
+leaf drivers added                              41
+chains 0 to 6                                   within 0.05% before, 1.88% after
+=============================================== ==========================
+
+::
+
+    FAIL eco1_clock_copy_24 on clk_core_free_18_net, the best of 7 parents: 23.2 ps of slew,
+         +37.8 ps from the flops around
+    FAIL 34 new flops more than 30 ps from their neighbours (u_result_crc.running[17], ...)
+
+Nine added leaf drivers arrive 30.2 to 38.2 ps after the flops around them,
+and 34 new flops lie more than 30 ps from their neighbours, at placement's
+estimate. runs/r38_eco1_placed.png shows the change's cells (red, leaf drivers
+magenta) over release 1.1's block (``make eco1-image``): the register file's
+read logic and status bits north-west of the left rings, the crossing's bits
+along the rings, and the CRC beside the egress in the east. No repaired,
+filled or final database of the change exists, and the sign-off command has
 not been run on one.

@@ -40,12 +40,18 @@ configuration `signoff/stereo_tracker_eco1.toml` (bench 12 runs, coverage
 the draw of `--seed 2` 30 of 30 and 17 of 20), the model's self-checks with
 the CRC (check value 0xCBF43926, every frame of every case against zlib),
 the four-state reset, the four-lane bench and the assertion bench (45 runs)
-of the patched copy, and A1's function checks on top of it (bench 12 runs,
-coverage, mutants). The ECO's netlist step (`flow/eco1_netlist.py`, run r37)
+of the patched copy, and A1's function checks on release 1.2's copy with A1's
+patches on top (bench 12 runs, coverage 99.46% and 99.11%, mutants 29 of 30
+and 18 of 20). CI passed in a clean clone of commit 0119c64 with an empty
+HOME and a wiped environment in 25.8 minutes at `CI_THREADS=4
+FUNCTION_JOBS=3`, beside a routing trial, with the release 1.2 parts
+included; the later commits change the layout steps of the change, the
+Makefile's ECO targets and documents, none of which CI runs. The ECO's netlist step (`flow/eco1_netlist.py`, run r37)
 copies the cones of the 33 changed and 230 new registers into r36's finished
 database (2,560 cells added, 385 removed, no spare, tie cell or register
 among them) and the sign-off's equivalence check passes on that first patched
-netlist. Trials of the placement and routing steps on it (run r38) placed the
+netlist (`make eco1-first-check`, which also runs the rtl check and reads it
+as OPEN through its pending row). Trials of the placement and routing steps on it (run r38) placed the
 change without moving a start cell and routed the 3,120 changed nets to no
 violation, and found 200 ps of setup lost from `res_tready` into the first
 RTL's CRC enables, which the RTL no longer has. Not done: a repaired and
