@@ -590,7 +590,11 @@ that covers it; bench tests are those of the patched bench
      - Fillers alone are removed before legalization and placed again after
        repair.
      - The ECO's placement step (``flow/eco1_place.py``) and the frozen
-       check's placement item.
+       check's placement item. Run r38: 193,479 fillers and decaps removed,
+       every start cell locked, the 2,560 new cells legalized with none of
+       the start cells moved (largest displacement of a new cell 19.34 um).
+       Open: fillers placed again and the frozen check, which need a
+       finished database of the change.
    * - E4
      - serious
      - Eighty new flops on the free-running leaf beside the egress add about
@@ -602,7 +606,12 @@ that covers it; bench tests are those of the patched bench
        listed by name as an exception to the frozen clock tree.
      - The placement step's report (leaf loads, slew, skew to neighbours,
        port-register mean) and check_layout and the sign-off's clocks check
-       on the routed change.
+       on the routed change. Run r38: no new register on a port-register
+       leaf and none is a port register, the port registers' mean arrival
+       unchanged (373.77 ps on ``clk_core``, 234.58 ps on ``clk_ahb`` at
+       SS), leaf slew at most 46.8 ps, 41 leaf drivers added; the step's
+       skew items fail (nine leaf drivers 30.2 to 38.2 ps and 34 new flops
+       more than 30 ps from their neighbours). Open.
    * - E5
      - serious
      - A core reset restarts the drop and framing counts at 0, so the first
@@ -635,7 +644,9 @@ that covers it; bench tests are those of the patched bench
      - New flops join the chains whose flops are nearest, shortest chains
        first, so chains 0 to 6 stay within 5%.
      - The placement step's chain lengths and the scan shift simulation on
-       the changed database.
+       the changed database. Run r38: chains 0 to 6 within 1.88% after the
+       change (0.05% before), 50 ``clk_ahb`` flops on chain 7. Open: the
+       scan shift simulation of the changed database.
    * - E8
      - lesser
      - The new addresses change the ``ahb_hrdata`` registers' next state, so
