@@ -47,6 +47,43 @@ record. Without the restart mark in the overflow rule of ``ahb_regs`` the
 ``reset_status`` run fails in its ``overflow`` pass at the ``STATUS`` read
 that follows the first snapshot after an idle core reset of one cycle.
 
+Release 1.2 sources
+-------------------
+
+Release 1.2 adds a CRC of each frame's result records as a change of the
+finished A0 (``stereo_tracker-eco1``). Its patches apply first, in this
+order, and A1's apply on top of them.
+
+======================= =========================================================
+Patch                   Contents
+======================= =========================================================
+frame_crc.patch         ``result_crc`` (the CRC as 32 parity trees, folding the
+                        port's record into a candidate every cycle and taking it
+                        a cycle later on the egress's registered take), the
+                        status crossing widened to 258 bits with the CRC, its
+                        frame number, a valid bit and the restart mark,
+                        ``FRAME_CRC`` and ``CRC_FRAME`` in ``ahb_regs``,
+                        ``STATUS.FRAMING_ERROR`` taking a marked snapshot
+                        without comparing, the model's CRC and self-checks, and
+                        the specification and interface specification
+frame_crc_cases.patch   ``crc.hex`` of every case, made by ``make eco1-cases``
+frame_crc_bench.patch   the bench's CRC checks after every trailer and reset, and
+                        the tests ``crc_holds``, ``crc_resets``, ``reset_status``
+                        and ``frame_wrap``
+======================= =========================================================
+
+``make eco1-sources`` writes the patched copy to ``build/eco1/src``,
+``make eco1-synth`` synthesizes it into ``build/eco1/synth`` with A0's
+script, and ``designs/stereo_tracker_eco1.json`` with
+``signoff/stereo_tracker_eco1.toml`` signs it off. The change itself is the
+stage of ``flow/eco1_stage.py`` (``make eco1-layout``): ``flow/eco1_netlist.py``
+copies the fan-in cones of the registers whose next state changed and of the
+new ones from the changed netlist into the finished A0 database and removes
+the start gates left without loads, the sign-off's equivalence and RTL
+checks run on that first patched netlist, and ``flow/eco1_place.py`` and
+``flow/eco1_route.tcl`` place, clock, stitch and route the new cells with
+every start cell held.
+
 A1 layout
 ---------
 
