@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO1_FROM_ROUTED=1 takes up again after the first detailed routing
+set ::eco1_dir [expr {[info script] ne "" ? [file dirname [file normalize [info script]]] : $::env(FLOW_DIR)}]
+# ECO1_FROM_ROUTED=1 takes up again after the first detailed routing, and
+# ECO1_FROM_REPAIRED=1 after the routing of the repair
 set from_routed [env_var_equals ECO1_FROM_ROUTED 1]
-load_design [expr {$from_routed ? "eco1_routed.odb" : "eco1_place.odb"}] eco1_place.sdc
+set from_repaired [env_var_equals ECO1_FROM_REPAIRED 1]
+load_design [expr {$from_repaired ? "eco1_repaired.odb" : $from_routed ? "eco1_routed.odb" : "eco1_place.odb"}] eco1_place.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -72,14 +75,39 @@ proc route_changed {label} {
     puts "eco1_route: $label attempt $attempt stopped on DRT-1231 at [join [lmap {all pin} $pins {set pin}] {, }]; wires of [destroy_wires $nets] nets of those cells destroyed"
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_$label$attempt.rpt
   }
-  set violations 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set violations [regexp -all -line {^violation type} [read $stream]]
-    close $stream
-  }
+  set violations [violations_in $report]
   puts "eco1_route: $label detailed routing left $violations violations; [llength [lsort -unique $cleared]] nets routed again for pin access"
   return $violations
+}
+
+# Threshold swaps of start cells, within their footprints, follow in the flow's own ECO
+# stage (flow/eco.tcl with flow/eco.mk), which reads the filled database under the name
+# that the routing stage gives it. Its path queries crashed in this session once the
+# resizer had edited the netlist (an assertion in Path::prevArc).
+proc finish {violations} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  file copy -force $::env(RESULTS_DIR)/eco1_place.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  if {$violations} {
+    error "eco1_route: $violations routing violations left"
+  }
+}
+
+proc violations_in {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+if {$from_repaired} {
+  finish [violations_in $::env(REPORTS_DIR)/eco1_route_drc_repaired.rpt]
+  exit
 }
 
 set ::pin_access_nets {}
@@ -121,12 +149,25 @@ if {!$from_routed} {
   set violations 0
 }
 
+# Extraction rewrites the encoding of every wire, and the detailed router then reads
+# the untouched nets as broken (checkConnectivity, then a crash in its first pass), so
+# each extraction runs in a session of its own on the written database.
+proc extract {odb spef} {
+  set ::env(ECO1_EXTRACT_ODB) $odb
+  set ::env(ECO1_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads 1 -exit $::eco1_dir/eco1_extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # routed timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco1_routed.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco1_routed.spef
+if {!$from_routed} {
+  extract $::env(RESULTS_DIR)/eco1_routed.odb $::env(RESULTS_DIR)/eco1_routed.spef
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco1_routed.spef
+  }
 }
 
 proc report_slack {label} {
@@ -249,138 +290,11 @@ if {[llength $repaired]} {
   }
   puts "eco1_route: guides of [clear_guides $is_repaired] nets that keep their wires cleared"
   set violations [route_changed repaired]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco1_routed.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco1_routed.spef
-  }
+  write_db $::env(RESULTS_DIR)/eco1_repaired.odb
+  extract $::env(RESULTS_DIR)/eco1_repaired.odb $::env(RESULTS_DIR)/eco1_repaired.spef
 }
 report_slack repaired
 
-# threshold swaps on the changed paths
-# A hold miss that the new cells could not mend is mended by slowing the LVT cells of its
-# path to RVT, latest first, while each keeps ECO_SETUP_ROOM of setup slack, as the
-# flow's own ECO does; the flavours share footprint and pins, so nothing is rerouted. A
-# changed path passes a new cell or a changed net, or starts or ends at a register whose
-# clock passes a changed clock net.
-proc flavour {master suffix} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
-    return ""
-  }
-  return [lindex [get_lib_cells -quiet $stem$suffix] 0]
-}
-
-proc worst {min_max} {
-  set worst 1.0
-  foreach corner $::env(CORNERS) {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $min_max])}]
-  }
-  return [expr {$worst * 1e12}]
-}
-
-proc setup_room {cell} {
-  set room 1e9
-  foreach pin [get_pins -of_objects $cell] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $room} {
-      set room $slack
-    }
-  }
-  return $room
-}
-
-set shifted {}
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } else {
-        dict set shifted [$inst getName] 1
-      }
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    dict set is_new [$inst getName] 1
-  }
-}
-
-proc changed_path {path} {
-  upvar is_new is_new is_changed is_changed shifted shifted
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set name [[$iterm getInst] getName]
-    if {[dict exists $is_new $name] || [dict exists $shifted $name]} {
-      return 1
-    }
-    if {[$iterm getNet] ne "NULL" && [dict exists $is_changed [[$iterm getNet] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set swapped 0
-set misses 0
-foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
-  if {![changed_path $path]} {
-    continue
-  }
-  incr misses
-  set pin [get_property $path endpoint]
-  set cells {}
-  foreach point [get_property $path points] {
-    set point_pin [get_property $point pin]
-    if {[get_property $point_pin direction] eq "output" && ![get_property $point_pin is_port]} {
-      lappend cells [get_cells -of_objects $point_pin]
-    }
-  }
-  foreach cell [lreverse $cells] {
-    if {[get_property $pin slack_min] >= $::env(ECO_HOLD_MARGIN)} {
-      break
-    }
-    set master [get_property $cell ref_name]
-    set slower [flavour $master R]
-    if {![string match *_L $master] || $slower eq "" || [setup_room $cell] < $::env(ECO_SETUP_ROOM)} {
-      continue
-    }
-    replace_cell $cell $slower
-    if {[worst max] < 0} {
-      replace_cell $cell [flavour $master L]
-      continue
-    }
-    incr swapped
-  }
-}
-puts "eco1_route: $misses changed paths under the hold aim of $::env(ECO_HOLD_MARGIN) ps, $swapped cells swapped to RVT"
-report_slack swapped
 report_check_types -max_slew -max_capacitance -violators
 
-# fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/eco1_place.sdc $::env(RESULTS_DIR)/5_route.sdc
-if {$violations} {
-  error "eco1_route: $violations routing violations left"
-}
+finish $violations

@@ -54,17 +54,22 @@ def steps(start, synth, flow):
         "route": {
             "previous": "place",
             "inputs": [],
-            "scripts": ["flow/eco1_route.tcl", "flow/eco.mk", "flow/config.mk", "flow/global_route.mk",
+            "scripts": ["flow/eco1_route.tcl", "flow/eco1_extract.tcl", "flow/eco.mk", "flow/config.mk", "flow/global_route.mk",
                         "flow/global_route_pre.tcl", "flow/route.mk"],
             "command": [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
                         f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
-            "results": [results / "5_route.odb", results / "5_route.sdc"],
+            "results": [results / "5_3_fillcell.odb", results / "5_1_grt.sdc"],
         },
         "final": {
             "previous": "route",
             "inputs": [],
-            "scripts": ["flow/final.mk", "flow/final_report_pre.tcl", "flow/config.mk"],
-            "command": [*orfs, "do-final", "do-gds"],
+            "scripts": ["flow/eco.tcl", "flow/eco.mk", "flow/netlist_procs.tcl", "flow/final.mk",
+                        "flow/final_report_pre.tcl", "flow/config.mk"],
+            # the flow's own post-route stage (threshold swaps), then the final stage and GDS
+            "command": ["sh", "-c", " ".join(f"'{part}'" for part in
+                        [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
+                         f"RUN_SCRIPT={PROJECT / 'flow' / 'eco.tcl'}", "RUN_LOG_NAME_STEM=5_4_eco"])
+                        + " && " + " ".join(f"'{part}'" for part in [*orfs, "do-final", "do-gds"])],
             "results": [results / "6_final.odb", results / "6_final.gds"],
         },
     }

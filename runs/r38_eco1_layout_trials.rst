@@ -94,6 +94,15 @@ and 34 new flops lie more than 30 ps from their neighbours, at placement's
 estimate. runs/r38_eco1_placed.png shows the change's cells (red, leaf drivers
 magenta) over release 1.1's block (``make eco1-image``): the register file's
 read logic and status bits north-west of the left rings, the crossing's bits
-along the rings, and the CRC beside the egress in the east. No repaired,
-filled or final database of the change exists, and the sign-off command has
-not been run on one.
+along the rings, and the CRC beside the egress in the east. The routing script of that commit, run by hand on the stage's placement,
+met the same pin without access point, routed a second full pass and left 311
+violations; its extracted timing before repair read setup -60.6 ps at SS and
+hold -48.0 ps at FF, and its repair added 142 cells. That run was stopped at
+landing during the repair's routing. The later routing script (commit after
+this record's) extracts in a session of its own, reroutes untouched wiring
+over the new cells, and leaves the threshold swaps to the flow's own ECO stage;
+on the made-up change it ended with 5 router violations after repair (2 M2
+shorts, 3 M4 end-of-line keep-outs against untouched nets), hold +9.9 ps at
+FF and setup +20.4 ps at SS after that stage. It has not run on the real
+change. No repaired, filled or final database of the real change exists, and
+the sign-off command has not been run on one.

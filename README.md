@@ -279,6 +279,13 @@ Open, each with its figure in signoff/pending where a check judges it:
   not run. The placement step's own skew item failed in that trial (two new
   leaves 33.5 and 36.7 ps from the flops around them, ten new flops more than
   30 ps from their neighbours), and it added 29 leaf drivers.
+- Routing of the real change: the stage's routing script of 4895338 left 311
+  violations after its second full pass (a census-ring flop's pin without
+  access point stopped the first, DRT-1231), with setup -60.6 ps at SS and
+  hold -48.0 ps at FF before repair (run r38). The later script has run only
+  on a made-up change of the same size, where 5 violations stayed after
+  repair; the loop that reroutes the untouched nets of such markers is not
+  written.
 - The sign-off's rtl check cannot judge release 1.2 (`stereo_tracker-eco1:rtl`
   in signoff/pending, a fault of the command): it fails on the synthesized
   netlist of release 1.2's RTL as on the change, and passes on the same RTL
