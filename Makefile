@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -225,6 +225,20 @@ eco1-layout: eco1-first-check
 	$(ECO1_STAGE) place
 	$(ECO1_STAGE) route
 	$(ECO1_STAGE) final
+	$(MAKE) --no-print-directory eco1-frozen-check
+
+# The [frozen] table of the change's sign-off lists the start gates that the netlist step
+# removes, the new registers and the added leaf drivers. make eco1-frozen writes it from
+# the change's own lists; eco1-layout fails when the committed table differs from them.
+ECO1_FROZEN = $(PYTHON_EXE) flow/eco1_frozen.py --changes $(ECO1_FLOW)/eco/eco1_changes.json \
+  --cells $(ECO1_FLOW)/results/eco1_cells.txt
+eco1-frozen:
+	$(ECO1_FROZEN) --out signoff/stereo_tracker_eco1.frozen.toml
+
+eco1-frozen-check:
+	$(ECO1_FROZEN) --out $(ECO1_FLOW)/eco1_frozen.toml
+	cmp $(ECO1_FLOW)/eco1_frozen.toml signoff/stereo_tracker_eco1.frozen.toml || \
+	  { echo "FAIL eco1-frozen-check: signoff/stereo_tracker_eco1.frozen.toml differs from the change's lists (make eco1-frozen)"; exit 1; }
 
 # the change's new cells (red, leaf drivers magenta) over the start block's cells and macros
 eco1-image:
