@@ -1012,20 +1012,26 @@ def main():
                 enable_points.append((centre(iterm.getInst()), net))
     taken = collections.Counter()
     rehung = 0
+    # Every new flop moves, not only those on the port net: the netlist step gives each
+    # the enable of a start register in its cone, and run r39's first placement left the
+    # crossing's new flops on one such net, which slewed 1,989 ps after routing.
+    left = set()
     for inst, _, _ in sorted(flops, key=lambda item: item[0].getName()):
         pin = inst.findITerm("SE")
-        if pin.getNet() != scan_port or not enable_points:
-            continue
+        if not enable_points:
+            break
         where = centre(inst)
         for point, net in sorted(enable_points, key=lambda item: (distance(item[0], where), item[1].getName())):
             if taken[net.getName()] < SCAN_ENABLE_LOADS:
+                if pin.getNet() is not None:
+                    left.add(pin.getNet().getName())
                 pin.disconnect()
                 pin.connect(net)
                 taken[net.getName()] += 1
                 rehung += 1
                 break
-    changed_nets |= set(taken)
-    say(f"{rehung} new scan enables moved from the scan_en port net to {len(taken)} nets of its tree")
+    changed_nets |= set(taken) | left
+    say(f"{rehung} new scan enables hung on {len(taken)} nets of the scan_en tree, at most {SCAN_ENABLE_LOADS} new loads each")
 
     # scan chains
     chains = [trace_chain(block, index) for index in range(CORE_CHAINS + 1)]

@@ -38,6 +38,16 @@ proc destroy_wires {names} {
 # guides from the global router, and the router runs again.
 proc route_changed {label} {
   set report $::env(REPORTS_DIR)/eco1_route_drc_$label.rpt
+  run_detailed $label $report
+  set violations [violations_in $report]
+  puts "eco1_route: $label detailed routing left $violations violations"
+  if {$violations} {
+    set violations [mend_markers $label $report]
+  }
+  return $violations
+}
+
+proc run_detailed {label report} {
   set log $::env(REPORTS_DIR)/eco1_route_$label.log
   set arguments [list -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -75,8 +85,51 @@ proc route_changed {label} {
     puts "eco1_route: $label attempt $attempt stopped on DRT-1231 at [join [lmap {all pin} $pins {set pin}] {, }]; wires of [destroy_wires $nets] nets of those cells destroyed"
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_$label$attempt.rpt
   }
+  puts "eco1_route: $label: [llength [lsort -unique $cleared]] nets routed again for pin access"
+}
+
+# nets named by the router's violation markers, supply nets left out
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Violations that the router leaves stand mostly between rerouted nets and the held wires
+# of untouched ones, which it cannot move (run r39: 311 after the first pass, 107 of them
+# against untouched nets). Every net that a marker names loses its wires, untouched ones
+# included, and is routed again alone, every other net held with its wires and without
+# guides; up to ECO1_MARKER_ROUNDS rounds.
+proc mend_markers {label report} {
   set violations [violations_in $report]
-  puts "eco1_route: $label detailed routing left $violations violations; [llength [lsort -unique $cleared]] nets routed again for pin access"
+  for {set round 1} {$violations && $round <= $::env(ECO1_MARKER_ROUNDS)} {incr round} {
+    set nets [marker_nets $report]
+    set untouched [llength [lmap name $nets {expr {[dict exists $::is_changed $name] ? [continue] : $name}}]]
+    lappend ::marker_nets {*}$nets
+    puts "eco1_route: $label round $round: $violations violations name [llength $nets] nets, $untouched of them untouched; wires of [destroy_wires $nets] destroyed"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_${label}_round$round.rpt
+    set keep {}
+    foreach name $nets {
+      dict set keep $name 1
+    }
+    puts "eco1_route: guides of [clear_guides $keep] other nets cleared"
+    set report $::env(REPORTS_DIR)/eco1_route_drc_${label}_round$round.rpt
+    run_detailed ${label}_round$round $report
+    set violations [violations_in $report]
+    puts "eco1_route: $label round $round left $violations violations"
+  }
+  puts "eco1_route: $label: [llength [lsort -unique $::marker_nets]] nets routed again for violation markers, \
+    [llength [lmap name [lsort -unique $::marker_nets] {expr {[dict exists $::is_changed $name] ? [continue] : $name}}]] of them untouched"
   return $violations
 }
 
@@ -111,6 +164,10 @@ if {$from_repaired} {
 }
 
 set ::pin_access_nets {}
+set ::marker_nets {}
+if {![info exists ::env(ECO1_MARKER_ROUNDS)]} {
+  set ::env(ECO1_MARKER_ROUNDS) 3
+}
 
 proc clear_guides {keep} {
   set cleared 0
@@ -133,20 +190,25 @@ proc clear_guides {keep} {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set changed [read_names $::env(RESULTS_DIR)/eco1_nets.txt]
 set access [read_names $::env(RESULTS_DIR)/eco1_access_nets.txt]
+set ::is_changed {}
 foreach name [concat $changed $access] {
-  dict set is_changed $name 1
+  dict set ::is_changed $name 1
 }
 if {!$from_routed} {
   puts "eco1_route: wires of [destroy_wires $changed] of [llength $changed] changed nets destroyed"
   puts "eco1_route: wires of [destroy_wires $access] untouched nets over the new cells destroyed"
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt -verbose
-  puts "eco1_route: guides of [clear_guides $is_changed] untouched nets cleared"
+  puts "eco1_route: guides of [clear_guides $::is_changed] untouched nets cleared"
 
   # detailed routing
   set violations [route_changed placed]
   write_db $::env(RESULTS_DIR)/eco1_routed.odb
 } else {
-  set violations 0
+  # taken up again after the first detailed routing: its markers are mended first
+  set violations [mend_markers placed $::env(REPORTS_DIR)/eco1_route_drc_placed.rpt]
+  if {$::marker_nets ne {}} {
+    write_db $::env(RESULTS_DIR)/eco1_routed.odb
+  }
 }
 
 # Extraction rewrites the encoding of every wire, and the detailed router then reads
@@ -162,7 +224,7 @@ proc extract {odb spef} {
 }
 
 # routed timing
-if {!$from_routed} {
+if {!$from_routed || $::marker_nets ne {}} {
   extract $::env(RESULTS_DIR)/eco1_routed.odb $::env(RESULTS_DIR)/eco1_routed.spef
 } else {
   foreach corner $::env(CORNERS) {

@@ -8,6 +8,7 @@ every file that it reads: the start database and netlists, and its scripts.
 import argparse
 import hashlib
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -56,8 +57,11 @@ def steps(start, synth, flow):
             "inputs": [],
             "scripts": ["flow/eco1_route.tcl", "flow/eco1_extract.tcl", "flow/eco.mk", "flow/config.mk", "flow/global_route.mk",
                         "flow/global_route_pre.tcl", "flow/route.mk"],
+            # OpenROAD reads a script as it runs it, so the step runs copies that an edit of
+            # the checkout cannot change under it
+            "copies": ["flow/eco1_route.tcl", "flow/eco1_extract.tcl"],
             "command": [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
-                        f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
+                        f"RUN_SCRIPT={flow / 'scripts' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
             "results": [results / "5_3_fillcell.odb", results / "5_1_grt.sdc"],
         },
         "final": {
@@ -115,8 +119,10 @@ def main():
     order = list(table)
     for later in order[order.index(step):]:
         key_path(flow, later).unlink(missing_ok=True)
-    for folder in ("eco", "results", "logs", "reports", "objects", "keys"):
+    for folder in ("eco", "results", "logs", "reports", "objects", "keys", "scripts"):
         (flow / folder).mkdir(parents=True, exist_ok=True)
+    for name in table[step].get("copies", []):
+        shutil.copyfile(PROJECT / name, flow / "scripts" / Path(name).name)
     print(f"eco1 {step}: running")
     begin = time.time()
     done = subprocess.run([str(part) for part in table[step]["command"]], cwd=PROJECT)
