@@ -1,18 +1,50 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::eco1_dir [expr {[info script] ne "" ? [file dirname [file normalize [info script]]] : $::env(FLOW_DIR)}]
-# ECO1_FROM_ROUTED=1 takes up again after the first detailed routing, and
-# ECO1_FROM_REPAIRED=1 after the routing of the repair
-set from_routed [env_var_equals ECO1_FROM_ROUTED 1]
-set from_repaired [env_var_equals ECO1_FROM_REPAIRED 1]
-load_design [expr {$from_repaired ? "eco1_repaired.odb" : $from_routed ? "eco1_routed.odb" : "eco1_place.odb"}] eco1_place.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+
+# The routing step of the change runs in phases, each an OpenROAD session of its own that
+# flow/eco1_stage.py starts in turn from the phase that the previous one names in
+# eco1_next.txt:
+#   guide    the changed nets and the untouched nets over the new cells lose their wires
+#            and get guides; every other net keeps its wires and loses its guides
+#   detail   detailed routing of the nets with guides, every other wire held
+#   repair   extraction, repair of the changed paths, legalization of the repair's cells
+#   finish   extraction and timing of the repaired change, fillers, 5_3_fillcell.odb
+# The detailed router keeps its own copy of the design between runs in one session, and
+# wires destroyed after a run stay in that copy: in run r39 a second run in the session,
+# after DRT-1231 or on the nets of its violation markers, left 335 violations standing
+# round after round, and the same rounds on the written database in a new session
+# ended at none. So a session that edits wires after detailed routing writes the
+# database and the next phase routes it in a new one.
+set phase $::env(ECO1_PHASE)
+set label [expr {[info exists ::env(ECO1_LABEL)] ? $::env(ECO1_LABEL) : "placed"}]
+set round [expr {[info exists ::env(ECO1_ROUND)] ? $::env(ECO1_ROUND) : 0}]
+set attempt [expr {[info exists ::env(ECO1_ATTEMPT)] ? $::env(ECO1_ATTEMPT) : 1}]
+set marker_rounds [expr {[info exists ::env(ECO1_MARKER_ROUNDS)] ? $::env(ECO1_MARKER_ROUNDS) : 3}]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+proc next_phase {args} {
+  set stream [open $::env(RESULTS_DIR)/eco1_next.txt w]
+  puts $stream [join $args " "]
+  close $stream
+}
 
 proc read_names {path} {
+  if {![file exists $path]} {
+    return {}
+  }
   set stream [open $path]
   set names [lsearch -all -inline -not [split [read $stream] \n] {}]
   close $stream
   return $names
+}
+
+proc add_names {path names} {
+  set stream [open $path a]
+  foreach name $names {
+    puts $stream $name
+  }
+  close $stream
 }
 
 proc destroy_wires {names} {
@@ -32,60 +64,25 @@ proc destroy_wires {names} {
   return $count
 }
 
-# Detailed routing of the changed nets, every other wire kept. The router can stop on a
-# pin that has no access point once the wires beside it stand (DRT-1231, which names the
-# pin only in the log). The nets of that pin's cell then lose their wires as well, get
-# guides from the global router, and the router runs again.
-proc route_changed {label} {
-  set report $::env(REPORTS_DIR)/eco1_route_drc_$label.rpt
-  run_detailed $label $report
-  set violations [violations_in $report]
-  puts "eco1_route: $label detailed routing left $violations violations"
-  if {$violations} {
-    set violations [mend_markers $label $report]
+proc clear_guides {keep} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $keep [$net getName]] && [llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
   }
-  return $violations
+  return $cleared
 }
 
-proc run_detailed {label report} {
-  set log $::env(REPORTS_DIR)/eco1_route_$label.log
-  set arguments [list -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
+proc violations_in {report} {
+  if {![file exists $report]} {
+    return 0
   }
-  set cleared {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeFileBegin $log
-    set stopped [catch {detailed_route {*}$arguments} message]
-    utl::teeFileEnd
-    if {!$stopped} {
-      break
-    }
-    set stream [open $log]
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {![llength $pins] || $attempt == 4} {
-      error "eco1_route: detailed routing stopped: $message"
-    }
-    set nets {}
-    foreach {all pin} $pins {
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco1_route: no cell for $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-    }
-    set nets [lsort -unique $nets]
-    lappend cleared {*}$nets
-    lappend ::pin_access_nets {*}$nets
-    puts "eco1_route: $label attempt $attempt stopped on DRT-1231 at [join [lmap {all pin} $pins {set pin}] {, }]; wires of [destroy_wires $nets] nets of those cells destroyed"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_$label$attempt.rpt
-  }
-  puts "eco1_route: $label: [llength [lsort -unique $cleared]] nets routed again for pin access"
+  set stream [open $report]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
 }
 
 # nets named by the router's violation markers, supply nets left out
@@ -105,130 +102,33 @@ proc marker_nets {report} {
   return [lsort -unique $nets]
 }
 
-# Violations that the router leaves stand mostly between rerouted nets and the held wires
-# of untouched ones, which it cannot move (run r39: 311 after the first pass, 107 of them
-# against untouched nets). Every net that a marker names loses its wires, untouched ones
-# included, and is routed again alone, every other net held with its wires and without
-# guides; up to ECO1_MARKER_ROUNDS rounds.
-proc mend_markers {label report} {
-  set violations [violations_in $report]
-  for {set round 1} {$violations && $round <= $::env(ECO1_MARKER_ROUNDS)} {incr round} {
-    set nets [marker_nets $report]
-    set untouched [llength [lmap name $nets {expr {[dict exists $::is_changed $name] ? [continue] : $name}}]]
-    lappend ::marker_nets {*}$nets
-    puts "eco1_route: $label round $round: $violations violations name [llength $nets] nets, $untouched of them untouched; wires of [destroy_wires $nets] destroyed"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_${label}_round$round.rpt
-    set keep {}
-    foreach name $nets {
-      dict set keep $name 1
-    }
-    puts "eco1_route: guides of [clear_guides $keep] other nets cleared"
-    set report $::env(REPORTS_DIR)/eco1_route_drc_${label}_round$round.rpt
-    run_detailed ${label}_round$round $report
-    set violations [violations_in $report]
-    puts "eco1_route: $label round $round left $violations violations"
+# The global router routes the nets that have no wires; the detailed router then routes
+# every net that has guides and takes the wires of the others as they stand.
+proc guide {names label} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_$label.rpt
+  set keep {}
+  foreach name $names {
+    dict set keep $name 1
   }
-  puts "eco1_route: $label: [llength [lsort -unique $::marker_nets]] nets routed again for violation markers, \
-    [llength [lmap name [lsort -unique $::marker_nets] {expr {[dict exists $::is_changed $name] ? [continue] : $name}}]] of them untouched"
-  return $violations
+  return [clear_guides $keep]
 }
 
-# Threshold swaps of start cells, within their footprints, follow in the flow's own ECO
-# stage (flow/eco.tcl with flow/eco.mk), which reads the filled database under the name
-# that the routing stage gives it. Its path queries crashed in this session once the
-# resizer had edited the netlist (an assertion in Path::prevArc).
-proc finish {violations} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-  file copy -force $::env(RESULTS_DIR)/eco1_place.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-  if {$violations} {
-    error "eco1_route: $violations routing violations left"
+proc changed_names {} {
+  set names {}
+  foreach name [concat [read_names $::env(RESULTS_DIR)/eco1_nets.txt] [read_names $::env(RESULTS_DIR)/eco1_access_nets.txt]] {
+    dict set names $name 1
   }
+  return $names
 }
 
-proc violations_in {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
-}
-
-if {$from_repaired} {
-  finish [violations_in $::env(REPORTS_DIR)/eco1_route_drc_repaired.rpt]
-  exit
-}
-
-set ::pin_access_nets {}
-set ::marker_nets {}
-if {![info exists ::env(ECO1_MARKER_ROUNDS)]} {
-  set ::env(ECO1_MARKER_ROUNDS) 3
-}
-
-proc clear_guides {keep} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $keep [$net getName]] && [llength [$net getGuides]]} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-# global routing
-# The global router routes the nets that have no wires, which are the changed nets once
-# their wires are destroyed; incremental global routing in a new session reroutes
-# nothing. The detailed router reroutes every net that has guides, and the stored
-# guides of the untouched nets would have it route the whole block again (run r18: 31.6
-# GB at 15% of its first pass), so the untouched nets lose their guides and keep their
-# wires, which the detailed router takes as they are.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set changed [read_names $::env(RESULTS_DIR)/eco1_nets.txt]
-set access [read_names $::env(RESULTS_DIR)/eco1_access_nets.txt]
-set ::is_changed {}
-foreach name [concat $changed $access] {
-  dict set ::is_changed $name 1
-}
-if {!$from_routed} {
-  puts "eco1_route: wires of [destroy_wires $changed] of [llength $changed] changed nets destroyed"
-  puts "eco1_route: wires of [destroy_wires $access] untouched nets over the new cells destroyed"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt -verbose
-  puts "eco1_route: guides of [clear_guides $::is_changed] untouched nets cleared"
-
-  # detailed routing
-  set violations [route_changed placed]
-  write_db $::env(RESULTS_DIR)/eco1_routed.odb
-} else {
-  # taken up again after the first detailed routing: its markers are mended first
-  set violations [mend_markers placed $::env(REPORTS_DIR)/eco1_route_drc_placed.rpt]
-  if {$::marker_nets ne {}} {
-    write_db $::env(RESULTS_DIR)/eco1_routed.odb
-  }
-}
-
-# Extraction rewrites the encoding of every wire, and the detailed router then reads
-# the untouched nets as broken (checkConnectivity, then a crash in its first pass), so
-# each extraction runs in a session of its own on the written database.
+# Extraction rewrites the encoding of every wire, so it runs in a session of its own on
+# the written database.
 proc extract {odb spef} {
   set ::env(ECO1_EXTRACT_ODB) $odb
   set ::env(ECO1_EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -threads 1 -exit $::eco1_dir/eco1_extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
-  }
-}
-
-# routed timing
-if {!$from_routed || $::marker_nets ne {}} {
-  extract $::env(RESULTS_DIR)/eco1_routed.odb $::env(RESULTS_DIR)/eco1_routed.spef
-} else {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco1_routed.spef
   }
 }
 
@@ -242,8 +142,102 @@ proc report_slack {label} {
     }
   }
 }
-report_slack routed
-report_check_types -max_slew -max_capacitance -violators
+
+if {$phase eq "guide"} {
+  load_design eco1_place.odb eco1_place.sdc
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  foreach name {eco1_pin_access_nets.txt eco1_marker_nets.txt} {
+    file delete -force $results/$name
+  }
+  set changed [read_names $results/eco1_nets.txt]
+  set access [read_names $results/eco1_access_nets.txt]
+  puts "eco1_route: wires of [destroy_wires $changed] of [llength $changed] changed nets destroyed"
+  puts "eco1_route: wires of [destroy_wires $access] untouched nets over the new cells destroyed"
+  puts "eco1_route: guides of [guide [concat $changed $access] placed] untouched nets cleared"
+  write_db $results/eco1_guided.odb
+  next_phase detail placed 0 1
+  exit
+}
+
+if {$phase eq "detail"} {
+  load_design eco1_guided.odb eco1_place.sdc
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set name [expr {$round ? "${label}_round$round" : $label}]
+  set report $reports/eco1_route_drc_$name.rpt
+  set log $reports/eco1_route_${name}_$attempt.log
+  set arguments [list -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  file delete -force $report
+  utl::teeFileBegin $log
+  set stopped [catch {detailed_route {*}$arguments} message]
+  utl::teeFileEnd
+  if {$stopped} {
+    # DRT-1231 names the pin without an access point only in the log: the nets of its
+    # cell lose their wires too, and the same routing runs again
+    set stream [open $log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {![llength $pins] || $attempt >= 4} {
+      error "eco1_route: detailed routing stopped: $message"
+    }
+    set nets {}
+    foreach {all pin} $pins {
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco1_route: no cell for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    add_names $results/eco1_pin_access_nets.txt $nets
+    puts "eco1_route: $name attempt $attempt stopped on DRT-1231 at [join [lmap {all pin} $pins {set pin}] {, }]; wires of [destroy_wires $nets] nets of those cells destroyed"
+    set keep {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getGuides]]} {
+        lappend keep [$net getName]
+      }
+    }
+    guide [concat $keep $nets] ${name}_$attempt
+    write_db $results/eco1_guided.odb
+    next_phase detail $label $round [expr {$attempt + 1}]
+    exit
+  }
+  set violations [violations_in $report]
+  puts "eco1_route: $name detailed routing left $violations violations"
+  if {$violations && $round < $marker_rounds} {
+    # Violations that the router leaves stand mostly between rerouted nets and the held
+    # wires of untouched ones, which it cannot move. Every net that a marker names loses
+    # its wires, untouched ones included, and is routed again alone in the next session.
+    set nets [marker_nets $report]
+    set changed [changed_names]
+    set untouched [llength [lmap net $nets {expr {[dict exists $changed $net] ? [continue] : $net}}]]
+    add_names $results/eco1_marker_nets.txt $nets
+    puts "eco1_route: $name: $violations violations name [llength $nets] nets, $untouched of them untouched; wires of [destroy_wires $nets] destroyed"
+    puts "eco1_route: guides of [guide $nets ${label}_round[expr {$round + 1}]] other nets cleared"
+    write_db $results/eco1_guided.odb
+    next_phase detail $label [expr {$round + 1}] 1
+    exit
+  }
+  write_db $results/[expr {$label eq "placed" ? "eco1_routed.odb" : "eco1_repaired.odb"}]
+  file copy -force $report $reports/eco1_route_drc_${label}_last.rpt
+  next_phase [expr {$label eq "placed" ? "repair" : "finish"}] $label 0 1
+  exit
+}
+
+if {$phase eq "repair"} {
+  load_design eco1_routed.odb eco1_place.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set changed [read_names $results/eco1_nets.txt]
+  extract $results/eco1_routed.odb $results/eco1_routed.spef
+  report_slack routed
+  report_check_types -max_slew -max_capacitance -violators
 
 # repair of the changed paths
 # The nets that the change left alone, and those only routed again for pin access, are
@@ -287,15 +281,23 @@ proc restore_start_sizes {before} {
   return $restored
 }
 
-set new_cells [read_names $::env(RESULTS_DIR)/eco1_cells.txt]
+set new_cells [read_names $results/eco1_cells.txt]
 set ::is_new {}
 foreach name $new_cells {
   dict set ::is_new $name 1
 }
 repair_design -slew_margin 30 -verbose
 puts "eco1_route: [restore_start_sizes $before] start cells sized back after design repair"
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200 -verbose
+# The margin allows for the new wires, which have no parasitics until they are routed.
+# A start cell sized back loses the repair that sizing gave its path (run r39: the
+# egress's sent flop, whose new loads took its path to feature_count from +17.5 ps at
+# repair to -51.5 ps once sized back and routed), so a second pass repairs those paths
+# with threshold swaps, buffers, split loads and clones alone.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_ROOM) -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 puts "eco1_route: [restore_start_sizes $before] start cells sized back after setup repair"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_ROOM) -repair_tns 100 -max_passes 200 -skip_buffer_removal \
+  -sequence $::env(ECO1_SETUP_MOVES) -verbose
+puts "eco1_route: [restore_start_sizes $before] start cells sized back after the second setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_passes 200 -verbose
 puts "eco1_route: [restore_start_sizes $before] start cells sized back after hold repair"
 foreach net [$block getNets] {
@@ -331,6 +333,7 @@ set repaired [lsort -unique $repaired]
 puts "eco1_route: repair added $added cells, resized $resized to another footprint and swapped $swapped_flavour to another threshold flavour, [llength $repaired] nets to route again"
 
 if {[llength $repaired]} {
+
   # only the repair's cells move in legalization
   set locked {}
   foreach inst [$block getInsts] {
@@ -346,17 +349,45 @@ if {[llength $repaired]} {
   }
   check_placement
   destroy_wires $repaired
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_repair.rpt -verbose
-  foreach name $repaired {
-    dict set is_repaired $name 1
-  }
-  puts "eco1_route: guides of [clear_guides $is_repaired] nets that keep their wires cleared"
-  set violations [route_changed repaired]
-  write_db $::env(RESULTS_DIR)/eco1_repaired.odb
-  extract $::env(RESULTS_DIR)/eco1_repaired.odb $::env(RESULTS_DIR)/eco1_repaired.spef
+  puts "eco1_route: guides of [guide $repaired repair] nets that keep their wires cleared"
+  write_db $results/eco1_guided.odb
+  next_phase detail repaired 0 1
+} else {
+  write_db $results/eco1_repaired.odb
+  file delete -force $reports/eco1_route_drc_repaired_last.rpt
+  next_phase finish repaired 0 1
 }
-report_slack repaired
+exit
+}
 
-report_check_types -max_slew -max_capacitance -violators
+# Threshold swaps of start cells, within their footprints, follow in the flow's own ECO
+# stage (flow/eco.tcl with flow/eco.mk), which reads the filled database under the name
+# that the routing stage gives it.
+if {$phase eq "finish"} {
+  load_design eco1_repaired.odb eco1_place.sdc
+  set_propagated_clock [all_clocks]
+  extract $results/eco1_repaired.odb $results/eco1_repaired.spef
+  report_slack repaired
+  report_check_types -max_slew -max_capacitance -violators
+  set violations [violations_in $reports/eco1_route_drc_repaired_last.rpt]
+  if {!$violations && [file exists $reports/eco1_route_drc_placed_last.rpt] && ![file exists $reports/eco1_route_drc_repaired_last.rpt]} {
+    set violations [violations_in $reports/eco1_route_drc_placed_last.rpt]
+  }
+  set access [lsort -unique [read_names $results/eco1_pin_access_nets.txt]]
+  set markers [lsort -unique [read_names $results/eco1_marker_nets.txt]]
+  set changed [changed_names]
+  puts "eco1_route: [llength $access] nets routed again for pin access (DRT-1231), [llength $markers] for violation markers, \
+    [llength [lmap net $markers {expr {[dict exists $changed $net] ? [continue] : $net}}]] of those untouched"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $results/5_3_fillcell.odb
+  file copy -force $results/eco1_place.sdc $results/5_1_grt.sdc
+  next_phase done
+  if {$violations} {
+    error "eco1_route: $violations routing violations left"
+  }
+  exit
+}
 
-finish $violations
+error "eco1_route: unknown phase $phase"

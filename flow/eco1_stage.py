@@ -60,8 +60,10 @@ def steps(start, synth, flow):
             # OpenROAD reads a script as it runs it, so the step runs copies that an edit of
             # the checkout cannot change under it
             "copies": ["flow/eco1_route.tcl", "flow/eco1_extract.tcl"],
+            # sessions in turn, each naming the next in results/eco1_next.txt (flow/eco1_route.tcl)
+            "phases": True,
             "command": [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
-                        f"RUN_SCRIPT={flow / 'scripts' / 'eco1_route.tcl'}", "RUN_LOG_NAME_STEM=5_eco1_route"],
+                        f"RUN_SCRIPT={flow / 'scripts' / 'eco1_route.tcl'}"],
             "results": [results / "5_3_fillcell.odb", results / "5_1_grt.sdc"],
         },
         "final": {
@@ -97,6 +99,33 @@ def step_key(step, table, flow):
     return digest.hexdigest()
 
 
+MAX_SESSIONS = 24
+
+
+def run_phases(command, flow):
+    """Run the routing step's sessions until one names no next phase."""
+    following = flow / "results" / "eco1_next.txt"
+    following.unlink(missing_ok=True)
+    phase, label, round_, attempt = "guide", "placed", "0", "1"
+    for session in range(1, MAX_SESSIONS + 1):
+        environment = dict(os.environ, ECO1_PHASE=phase, ECO1_LABEL=label, ECO1_ROUND=round_, ECO1_ATTEMPT=attempt)
+        stem = f"5_eco1_route_{session:02d}_{phase}" + (f"_{label}_{round_}_{attempt}" if phase == "detail" else "")
+        print(f"eco1 route: session {session}, {phase} {label} round {round_} attempt {attempt}", flush=True)
+        following.unlink(missing_ok=True)
+        done = subprocess.run([str(part) for part in command] + [f"RUN_LOG_NAME_STEM={stem}"], cwd=PROJECT, env=environment)
+        if done.returncode != 0:
+            return done.returncode
+        if not following.is_file():
+            print(f"eco1 route: session {session} ({phase}) named no next phase")
+            return 1
+        words = following.read_text().split()
+        if words[0] == "done":
+            return 0
+        phase, label, round_, attempt = words
+    print(f"eco1 route: more than {MAX_SESSIONS} sessions")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("step", choices=["netlist", "place", "route", "final"])
@@ -125,11 +154,14 @@ def main():
         shutil.copyfile(PROJECT / name, flow / "scripts" / Path(name).name)
     print(f"eco1 {step}: running")
     begin = time.time()
-    done = subprocess.run([str(part) for part in table[step]["command"]], cwd=PROJECT)
+    if table[step].get("phases"):
+        returncode = run_phases(table[step]["command"], flow)
+    else:
+        returncode = subprocess.run([str(part) for part in table[step]["command"]], cwd=PROJECT).returncode
     print(f"eco1 {step}: {time.time() - begin:.0f} s")
     log_summary(flow / "logs", begin)
-    if done.returncode != 0:
-        sys.exit(done.returncode)
+    if returncode != 0:
+        sys.exit(returncode)
     key_path(flow, step).write_text(key + "\n")
     for path in table[step]["results"]:
         digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
