@@ -4,8 +4,9 @@
 # +5.0 ps in the ECO and +0.3 ps at sign-off; 1.5 ps on run r31), rounded up
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_ROOM = 30
-# moves of the change's second setup repair, which sizes no start cell (flow/eco1_route.tcl)
-export ECO1_SETUP_MOVES = vt_swap,buffer,split,clone,swap
+# moves of the change's second setup repair, which sizes no start cell (flow/eco1_route.tcl);
+# pin swaps and clones would rewire start gates on held nets (ODB-0372 in run r39)
+export ECO1_SETUP_MOVES = vt_swap,buffer,split
 # port budgets of 50 and 125 ps less 6 ps: the 3 ps that the release aims inside them,
 # and 3 ps for the ECO reading late arrivals where the sign-off reads the middle of
 # early and late ones (5% derates on about 50 ps of offset)

@@ -102,11 +102,13 @@ def step_key(step, table, flow):
 MAX_SESSIONS = 24
 
 
-def run_phases(command, flow):
-    """Run the routing step's sessions until one names no next phase."""
+def run_phases(command, flow, resume=None):
+    """Run the routing step's sessions until one names no next phase. resume names a
+    later phase to start at on the databases that an earlier run left (a development
+    aid: a build runs every phase)."""
     following = flow / "results" / "eco1_next.txt"
     following.unlink(missing_ok=True)
-    phase, label, round_, attempt = "guide", "placed", "0", "1"
+    phase, label, round_, attempt = (resume or "guide placed 0 1").split()
     for session in range(1, MAX_SESSIONS + 1):
         environment = dict(os.environ, ECO1_PHASE=phase, ECO1_LABEL=label, ECO1_ROUND=round_, ECO1_ATTEMPT=attempt)
         stem = f"5_eco1_route_{session:02d}_{phase}" + (f"_{label}_{round_}_{attempt}" if phase == "detail" else "")
@@ -133,6 +135,7 @@ def main():
     parser.add_argument("--synth", default="build/eco1/synth/results", help="results of the changed netlist's synthesis")
     parser.add_argument("--flow", default="build/eco1/flow")
     parser.add_argument("--force", action="store_true")
+    parser.add_argument("--resume", help="route step only: 'PHASE LABEL ROUND ATTEMPT' to start at, for development")
     arguments = parser.parse_args()
     start = (PROJECT / arguments.start).resolve()
     synth = (PROJECT / arguments.synth).resolve()
@@ -155,14 +158,17 @@ def main():
     print(f"eco1 {step}: running")
     begin = time.time()
     if table[step].get("phases"):
-        returncode = run_phases(table[step]["command"], flow)
+        returncode = run_phases(table[step]["command"], flow, arguments.resume)
     else:
         returncode = subprocess.run([str(part) for part in table[step]["command"]], cwd=PROJECT).returncode
     print(f"eco1 {step}: {time.time() - begin:.0f} s")
     log_summary(flow / "logs", begin)
     if returncode != 0:
         sys.exit(returncode)
-    key_path(flow, step).write_text(key + "\n")
+    if arguments.resume:
+        print(f"eco1 {step}: resumed at {arguments.resume}, so no key is written and a build runs the step again")
+    else:
+        key_path(flow, step).write_text(key + "\n")
     for path in table[step]["results"]:
         digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
         print(f"  {Path(path).name} sha256 {digest[:20]}")
