@@ -593,7 +593,8 @@ that covers it; bench tests are those of the patched bench
        check's placement item. Run r38: 193,479 fillers and decaps removed,
        every start cell locked, the 2,560 new cells legalized with none of
        the start cells moved (largest displacement of a new cell 19.34 um).
-       Open: fillers placed again and the frozen check, which need a
+       Open: fillers placed again (run r39's routing step placed them on
+       its repaired database) and the frozen check, which needs the
        finished database of the change.
    * - E4
      - serious
@@ -611,7 +612,12 @@ that covers it; bench tests are those of the patched bench
        unchanged (373.77 ps on ``clk_core``, 234.58 ps on ``clk_ahb`` at
        SS), leaf slew at most 46.8 ps, 41 leaf drivers added; the step's
        skew items fail (nine leaf drivers 30.2 to 38.2 ps and 34 new flops
-       more than 30 ps from their neighbours). Open.
+       more than 30 ps from their neighbours). Run r39: leaf drivers stand
+       beside the parent's pin nearest their flops, 16 added, start flops
+       moved at most 11.8 ps, port registers' mean unchanged, new flops
+       within release 1.1's range of arrivals; 18 CRC flops 30 to 36.5 ps
+       after their neighbours, listed as over the tree's target. Open: the
+       sign-off's clocks check and check_layout on the finished change.
    * - E5
      - serious
      - A core reset restarts the drop and framing counts at 0, so the first

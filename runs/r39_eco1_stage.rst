@@ -78,4 +78,41 @@ second pass repairs without sizing (threshold swaps, buffers, split loads, clone
 The stage
 ---------
 
-(results follow when the stage has run)
+``make eco1-layout`` at commit 96a6a55 (8 threads, log of the ECO steps in the build):
+
+- netlist step 37 s; first check ``PASS equiv`` (6 of 6 items, 29 s) and ``OPEN rtl``
+  through its pending row (174 s);
+- placement 212 s (figures as in trial ``ptry2`` above: 0 start cells moved, 16 added
+  leaf drivers, 230 scan enables on 47 nets of the ``scan_en`` tree, chains 0 to 6
+  within 1.88%, 3,293 changed nets and 1,755 untouched nets over the new cells to be
+  routed again);
+- routing sessions: guide; detail (DRT-1231 at ``u_census_ring_l.captured_4[39]/D``
+  in the second iteration, the five nets of that cell lose their wires); detail again,
+  0 violations; repair, which stopped in its second setup pass on a pin swap at a held
+  net (``ODB-0372`` on ``_095141_/C``). 1,900 s in all.
+
+The second setup pass was limited to threshold swaps, buffers and split loads (commit
+d5f43d7) and the step was resumed at its repair phase on the routed database of that
+run (``flow/eco1_stage.py route --resume``, a development aid that writes no key, so
+a build runs every phase again). Extracted timing of the flow's own session::
+
+    eco1_route: routed   slow setup WNS    -58.5 ps  TNS     -204.0 ps
+    eco1_route: routed   slow hold  WNS    -44.9 ps  TNS     -217.5 ps
+    eco1_route: routed   fast hold  WNS    -41.0 ps  TNS     -615.4 ps
+    repair: 91 cells added, 7 resized to another footprint (new cells), 11 threshold
+            swaps; second setup pass 14 swaps, 31.2 ps at its estimate; hold pass 79
+            buffers, 5.0 ps at its estimate; 187 nets routed again, 0 violations
+    eco1_route: repaired slow setup WNS     31.6 ps  TNS        0.0 ps
+    eco1_route: repaired slow hold  WNS     18.3 ps  TNS        0.0 ps
+    eco1_route: repaired fast setup WNS    213.3 ps  TNS        0.0 ps
+    eco1_route: repaired fast hold  WNS      5.0 ps  TNS        0.0 ps
+    eco1_route: 5 nets routed again for pin access (DRT-1231), 0 for violation markers
+
+These are the flow's figures on its own extraction, not the sign-off's. The final step
+(``flow/eco1_stage.py final``) then ran the flow's post-route ECO stage: 48 threshold
+swaps of start cells, among them the clock gate ``u_disparity_engine.u_window_gate.u_icg``
+(ICGx3 SLVT to LVT, to bring a port register nearer its clock's mean), which the frozen
+clock tree may count as a change; its timing read setup +31.4 ps at SS and hold +18.3
+ps at SS and +5.8 ps at FF, port registers within 46.9 ps (``clk_core``) and 61.7 ps
+(``clk_ahb``) of their clocks' means. The final stage and GDS followed at landing; the sign-off of the change, its own checks, the frozen table, A1 on it and
+``make signoff`` of all three levels have not run.

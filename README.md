@@ -21,7 +21,7 @@ blue and red. runs/placed.png shows r36's placement, drawn by the script of
 drawn by the script of `make tree-image`: the 16 taps two levels below
 `clk_core`'s centre buffer (magenta) with lines to their loads (green).
 
-**Status: release 1.2 is in progress and not made. Release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending). Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run; release 1.2's come from runs r37 and r38 and from the function checks of commit 8dbbfcf.**
+**Status: release 1.2 is in progress and not made. Release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending). Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run; release 1.2's come from runs r37, r38 and r39 and from the function checks of commit 8dbbfcf.**
 
 **Release 1.2 work at this commit.** Release 1.2 adds a CRC-32 of each
 frame's result records, readable at 0x060 (`FRAME_CRC`) and 0x064
@@ -54,8 +54,17 @@ netlist (`make eco1-first-check`, which also runs the rtl check and reads it
 as OPEN through its pending row). Trials of the placement and routing steps on it (run r38) placed the
 change without moving a start cell and routed the 3,120 changed nets to no
 violation, and found 200 ps of setup lost from `res_tready` into the first
-RTL's CRC enables, which the RTL no longer has. Not done: a repaired and
-finished database of the change, its sign-off run and own checks, A1 on it,
+RTL's CRC enables, which the RTL no longer has. Run r39 mended the steps:
+added leaf drivers beside the parent's pin nearest their flops (16, start
+flops moved at most 11.8 ps), scan enables spread over the `scan_en` tree,
+routing in sessions of its own with the nets of the router's markers routed
+again, and a second setup repair without sizing. The stage's routing of the
+real change ended with no router violation, and after repair the flow's own
+extracted timing read setup +31.6 ps at SS and hold +18.3 ps at SS and +5.0
+ps at FF (run r39, its repair phase resumed once on the routed database
+after a mended move list). CI passed in a clean clone of commit 96a6a55 in
+25.6 minutes. Not done: the final stage of the change (started at
+landing), its sign-off run and own checks, the frozen table, A1 on it,
 `make signoff` of all three levels, and the release. The sign-off's rtl
 check fails on the synthesized netlist of release 1.2's RTL itself and is
 listed as a fault of the command in signoff/pending (run r37).
@@ -270,26 +279,27 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.2 is not made. The change has no repaired and finished database
-  yet: the first routed trial's repair step stopped on a start net without a
-  global route (RSZ-0074, run r38), so the change's sign-off run, its own
-  checks (check_floorplan, check_layout before and after, four-state reset,
-  scan shift), its frozen figures and per-layer wiring, its views, A1 on the
-  changed A0 and one uninterrupted `make signoff` of all three levels have
-  not run. The placement step's own skew item failed in that trial (two new
-  leaves 33.5 and 36.7 ps from the flops around them, ten new flops more than
-  30 ps from their neighbours), and it added 29 leaf drivers.
-- Routing of the real change: the stage's routing script of 4895338 left 311
-  violations after its second full pass (a census-ring flop's pin without
-  access point stopped the first, DRT-1231), with setup -60.6 ps at SS and
-  hold -48.0 ps at FF before repair (run r38). The later script has run only
-  on a made-up change of the same size, where 5 violations stayed after
-  repair; the loop that reroutes the untouched nets of such markers is not
-  written.
+- Release 1.2 is not made. The change has a routed and repaired database
+  (run r39: no router violation; flow's extracted timing setup +31.6 ps SS,
+  hold +18.3 ps SS and +5.0 ps FF), but its final stage was only started at
+  landing, so its sign-off run, its own checks (check_floorplan, check_layout
+  before and after, four-state reset, scan shift), the frozen table
+  (`make eco1-frozen`; signoff/stereo_tracker_eco1.frozen.toml is still a
+  placeholder) and frozen figures, per-layer wiring, views, A1 on the changed
+  A0 and one uninterrupted `make signoff` of all three levels have not run.
+  The repair phase of run r39 was resumed by hand once (`--resume`, which
+  writes no key), so no build has yet run the route step in one piece.
+- The placement step lists 18 CRC flops 30 to 36.5 ps after the flops
+  around them, over the tree's 30 ps target (the free-running leaves near
+  the egress stand far apart); the step fails only outside release 1.1's own
+  range of arrivals (run r39: new `clk_core` flops 341.2 to 429.6 ps within
+  318.1 to 452.5 ps). The routing step meets DRT-1231 on the same start pin
+  (`u_census_ring_l.captured_4[39]/D`) in every trial and routes the first
+  pass twice.
 - The sign-off's rtl check cannot judge release 1.2 (`stereo_tracker-eco1:rtl`
   in signoff/pending, a fault of the command): it fails on the synthesized
   netlist of release 1.2's RTL as on the change, and passes on the same RTL
-  with the CRC's record input tied to zero (run r37). The equivalence check
+  with the CRC's record input tied to zero (run r37; again with signoff 1.6d in run r39). The equivalence check
   and the gate-level simulation stand in; no own check was written for it.
   A1, made on release 1.2, will meet the same.
 - The ECO keeps no old `STATUS` select and clear gates by name, as the plan
