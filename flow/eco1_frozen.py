@@ -43,11 +43,9 @@ except = [
   # {len(flops)} new registers, sinks of the clock tree
 {quoted(flops, "  ")},
   # {len(clock_cells)} leaf drivers added beside existing ones at the same depth from the same parent
-{quoted(clock_cells, "  ")},
-  # fillers, removed before the new cells are legalized and placed again after repair
-  "FILLER_*"
+{quoted(clock_cells, "  ")}
 ]
-reason = "gates of the register file's read data and STATUS next state that the change copies and leaves without loads; the new registers of the frame CRC, the status crossing and the restart mark on existing leaves; leaf drivers that take new registers beyond release 1.1's leaf margins; fillers placed again around the new cells"
+reason = "gates of the register file's read data and STATUS next state that the change copies and leaves without loads; the new registers of the frame CRC, the status crossing and the restart mark on existing leaves; leaf drivers that take new registers beyond release 1.1's leaf margins"
 """
     with open(arguments.out, "w") as handle:
         handle.write(text)
