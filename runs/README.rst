@@ -50,7 +50,7 @@ r35 6499356 sign-off             +22.6 ps 0         +0.3 ps  0        0      38,
 r36 c5d04eb sign-off (release)   +20.0 ps 0         +4.0 ps  0        0      38,647     release 1.1: SIGNOFF PASS for A0 (30) and A1 (31) with release bars
 r37 044e839 ECO netlist (trial)                                                          release 1.2 cones copied into r36's A0: 33 changed, 182 new registers; equiv passes, rtl fails on the synthesis too
 r38 8dbbfcf ECO route (trial)    -200.1 ps -8,535 ps -44.1 ps 0       0                 change routed clean; res_tready into the CRC enables misses setup, CRC moved behind the registered take
-r39 d5f43d7 ECO route            +31.6 ps 0         +5.0 ps  0       0                 stage of the change: placement and routing mended, routed and repaired; final stage started at landing
+r39 dcbce82 sign-off (part)      +31.4 ps 0         +3.5 ps  0       0      87,932 die stage of the change finished; sign-off 27 pass, frozen fails on 2 clock buffer swaps, record missing
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -77,9 +77,10 @@ first RTL's change before any repair; the placement and routing scripts of
 that trial were those of ``flow/`` at a later commit, and r38 ran them on the
 netlist of run r37.
 
-Run r39's slack columns are the routing step's own extracted timing after repair
-(hold at FF); its repair phase was resumed by hand on the routed database of the
-stage run of 96a6a55 after the move list was mended in d5f43d7.
+Run r39's slack columns are the sign-off command's on the finished change (run without
+``--release``); its routing step's repair phase was resumed by hand on the routed
+database of the stage run of 96a6a55 after the move list was mended in d5f43d7, and
+the frozen table is that of dcbce82.
 
 Runs r17 and r18 used trial scripts that were not taken into the project, so
 they name no commit. Run r22 was lost with its machine during detailed routing and has no

@@ -114,5 +114,34 @@ swaps of start cells, among them the clock gate ``u_disparity_engine.u_window_ga
 (ICGx3 SLVT to LVT, to bring a port register nearer its clock's mean), which the frozen
 clock tree may count as a change; its timing read setup +31.4 ps at SS and hold +18.3
 ps at SS and +5.8 ps at FF, port registers within 46.9 ps (``clk_core``) and 61.7 ps
-(``clk_ahb``) of their clocks' means. The final stage and GDS followed at landing; the sign-off of the change, its own checks, the frozen table, A1 on it and
-``make signoff`` of all three levels have not run.
+(``clk_ahb``) of their clocks' means. The final stage and GDS followed (6_final.odb
+sha256 df449cf0...).
+
+Sign-off of the change (not signed off)
+---------------------------------------
+
+``make eco1-frozen`` wrote the frozen table from this run's lists, then ``signoff run
+signoff/stereo_tracker_eco1.toml -j 8`` (without ``--release``) on the finished change,
+in 1,608 s::
+
+    SIGNOFF FAIL stereo_tracker-eco1 (not signed off): 27 passed; failed: frozen, record;
+    open: rtl; not applicable: antenna, rebuilt, levels, faults
+    FAIL  frozen  5 of 7: clock_tree: macro_clock_buffer_19 and _20 BUFx4 LVT -> SLVT;
+                  listed: FILLER_* matches no change
+    ERROR record  runs/signoff.csv has no row for stereo_tracker-eco1
+    OPEN  rtl     538 registers and 510 macro inputs (its pending row, 'tool:')
+    figures: setup_slack_ns=0.031444 hold_slack_ns=0.003464 power_mw=128.27
+             wire_length_um=7.2032e+05 cell_area_um2=11202 die_area_um2=87932
+
+Passing: lock, size, placement, structure, parasitics, grid, electrical, slack,
+corners, equiv, crossings, design, macros, bench, coverage, constrained, exceptions,
+clocks, sdc, lvs, power, ir, routing, gatesim, mutants, drc, goals. Hold at sign-off is
++3.46 ps, just over the release's +3 ps bar, and power 128.27 mW against 128.4 mW.
+
+The two clock buffer swaps come from the flow's post-route ECO stage (they are LVT in
+the repaired database before it), which speeds macro clocks for hold at macro inputs:
+the final step must either keep that stage off the clock tree or list its swaps with
+their reason in the frozen table. The filler pattern was taken out of the table's
+generator (commit dcbce82). The own checks (check_floorplan, check_layout before and
+after, four-state reset, scan shift), per-layer wiring from the two GDS, views, A1 on
+the changed A0 and ``make signoff`` of all three levels have not run.

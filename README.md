@@ -63,8 +63,9 @@ real change ended with no router violation, and after repair the flow's own
 extracted timing read setup +31.6 ps at SS and hold +18.3 ps at SS and +5.0
 ps at FF (run r39, its repair phase resumed once on the routed database
 after a mended move list). CI passed in a clean clone of commit 96a6a55 in
-25.6 minutes. Not done: the final stage of the change (started at
-landing), its sign-off run and own checks, the frozen table, A1 on it,
+25.6 minutes. The sign-off command on the finished change passes 27 checks
+and fails frozen (two macro clock buffers swapped by the flow's post-route
+ECO stage) and record (run r39). Not done: its own checks, A1 on it,
 `make signoff` of all three levels, and the release. The sign-off's rtl
 check fails on the synthesized netlist of release 1.2's RTL itself and is
 listed as a fault of the command in signoff/pending (run r37).
@@ -279,13 +280,14 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.2 is not made. The change has a routed and repaired database
-  (run r39: no router violation; flow's extracted timing setup +31.6 ps SS,
-  hold +18.3 ps SS and +5.0 ps FF), but its final stage was only started at
-  landing, so its sign-off run, its own checks (check_floorplan, check_layout
+- Release 1.2 is not made. The change has a finished database (run r39).
+  The sign-off command on it (without `--release`): SIGNOFF FAIL, 27 checks
+  pass (setup +31.4 ps, hold +3.46 ps, power 128.27 mW); frozen fails on two
+  macro clock buffers that the flow's post-route ECO stage swapped to SLVT,
+  record has no row yet, rtl is OPEN through its pending row (538 registers
+  on the finished change). Not run: its own checks (check_floorplan, check_layout
   before and after, four-state reset, scan shift), the frozen table
-  (`make eco1-frozen`; signoff/stereo_tracker_eco1.frozen.toml is still a
-  placeholder) and frozen figures, per-layer wiring, views, A1 on the changed
+  check with `--release`, frozen figures, per-layer wiring, views, A1 on the changed
   A0 and one uninterrupted `make signoff` of all three levels have not run.
   The repair phase of run r39 was resumed by hand once (`--resume`, which
   writes no key), so no build has yet run the route step in one piece.
