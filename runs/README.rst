@@ -50,7 +50,7 @@ r35 6499356 sign-off             +22.6 ps 0         +0.3 ps  0        0      38,
 r36 c5d04eb sign-off (release)   +20.0 ps 0         +4.0 ps  0        0      38,647     release 1.1: SIGNOFF PASS for A0 (30) and A1 (31) with release bars
 r37 044e839 ECO netlist (trial)                                                          release 1.2 cones copied into r36's A0: 33 changed, 182 new registers; equiv passes, rtl fails on the synthesis too
 r38 8dbbfcf ECO route (trial)    -200.1 ps -8,535 ps -44.1 ps 0       0                 change routed clean; res_tready into the CRC enables misses setup, CRC moved behind the registered take
-r39 dcbce82 sign-off (part)      +31.4 ps 0         +3.5 ps  0       0      87,932 die stage of the change finished; sign-off 27 pass, frozen fails on 2 clock buffer swaps, record missing
+r39 dcbce82 sign-off (part)      +31.4 ps 0         +3.5 ps  0       0      stage of the change finished; sign-off 27 pass, frozen fails on 2 clock buffer swaps, record missing
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
