@@ -594,8 +594,11 @@ def main():
         if not all(results):
             changed.append(name)
     removed_flops = sorted(old_flops - {new_names[name] for name in new.flops()})
-    if removed_flops:
-        fail(f"{len(removed_flops)} registers of the start netlist are gone, first {removed_flops[0]}")
+    unnamed = [name for name in removed_flops if NUMBERED.match(name)]
+    if unnamed:
+        fail(f"{len(unnamed)} unnamed registers of the start netlist are gone, first {unnamed[0]}")
+    for name in removed_flops:
+        print(f"eco1_netlist: register {name} is gone")
 
     # every other end point must be unchanged: outputs, macro and clock gate inputs
     for bit in new.outputs:
@@ -828,9 +831,30 @@ def main():
         d.connect(net)
         changed_flops.append(inst.getName())
 
+    # registers that the change drops, whose fan-in goes with the unloaded gates below
+    removed = []
+    dropped_outputs = []
+    for own in removed_flops:
+        inst = find_inst(block, own)
+        if inst is None:
+            fail(f"no register {own} in the start database")
+        scan_in = inst.findITerm("SI").getNet() if inst.findITerm("SI") else None
+        if scan_in is None:
+            fail(f"{own} has no scan input")
+        output = inst.findITerm("QN").getNet()
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and iterm.isInputSignal():
+                changed_nets.add(net.getName())
+                if iterm.getMTerm().getName() == "D":
+                    old_d_nets.append(net)
+        if output is not None:
+            dropped_outputs.append((own, output.getName(), scan_in.getName()))
+        removed.append({"name": inst.getName(), "master": inst.getMaster().getName()})
+        odb.dbInst_destroy(inst)
+
     # start gates left without loads, never spares, ties, clock cells or kept instances
     keep = [re.compile(line.strip()) for line in open(args.keep) if line.strip() and not line.startswith("#")]
-    removed = []
     candidates = [net.getName() for net in old_d_nets]
     while candidates:
         next_round = []
@@ -863,6 +887,26 @@ def main():
                 changed_nets.add(input_net.getName())
                 next_round.append(input_net.getName())
         candidates = next_round
+
+    # a dropped register's chain neighbour takes its scan input; nothing else may still
+    # read its output once the unloaded gates are gone
+    for own, output_name, scan_in_name in dropped_outputs:
+        output = block.findNet(output_name)
+        scan_in = block.findNet(scan_in_name)
+        if output is None:
+            continue
+        for load in list(output.getITerms()):
+            pin = load.getMTerm().getName()
+            if not load.isInputSignal():
+                continue
+            if pin != "SI" and not load.getInst().getMaster().getName().startswith("BUF"):
+                fail(f"{load.getInst().getName()}/{pin} still reads the dropped register {own}")
+            load.disconnect()
+            load.connect(scan_in)
+            print(f"eco1_netlist: {load.getInst().getName()}/{pin} takes the scan input of the dropped register {own}")
+        changed_nets.discard(output_name)
+        changed_nets.add(scan_in_name)
+        odb.dbNet_destroy(output)
 
     changed_nets = sorted(name for name in changed_nets if block.findNet(name) is not None)
     print(f"eco1_netlist: {len(new_cells)} cells added ({len(new_flops)} registers, {len(tap_of_net)} port taps), "

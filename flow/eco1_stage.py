@@ -69,12 +69,13 @@ def steps(start, synth, flow):
         "final": {
             "previous": "route",
             "inputs": [],
-            "scripts": ["flow/eco.tcl", "flow/eco.mk", "flow/netlist_procs.tcl", "flow/final.mk",
+            "scripts": ["flow/eco1_final.tcl", "flow/eco.tcl", "flow/eco.mk", "flow/netlist_procs.tcl", "flow/final.mk",
                         "flow/final_report_pre.tcl", "flow/config.mk"],
-            # the flow's own post-route stage (threshold swaps), then the final stage and GDS
+            # the flow's own post-route stage (threshold swaps, none on the clock tree), then
+            # the final stage and GDS
             "command": ["sh", "-c", " ".join(f"'{part}'" for part in
                         [*orfs, "-f", str(PROJECT / "flow" / "eco.mk"), "run",
-                         f"RUN_SCRIPT={PROJECT / 'flow' / 'eco.tcl'}", "RUN_LOG_NAME_STEM=5_4_eco"])
+                         f"RUN_SCRIPT={PROJECT / 'flow' / 'eco1_final.tcl'}", "RUN_LOG_NAME_STEM=5_4_eco"])
                         + " && " + " ".join(f"'{part}'" for part in [*orfs, "do-final", "do-gds"])],
             "results": [results / "6_final.odb", results / "6_final.gds"],
         },
