@@ -59,12 +59,12 @@
     "data": [
       "build/eco1/src/tests/cases"
     ],
-    "seconds": 29,
+    "seconds": 31,
     "plusargs": [
       "+test=workload +case=build/eco1/src/tests/cases/workload",
       "+test=registers +case=build/eco1/src/tests/cases/framing",
       "+test=density +case=build/eco1/src/tests/cases/dense_rows +then=build/eco1/src/tests/cases/half_pixel",
-      "+test=reset_status +case=build/eco1/src/tests/cases/dropped",
+      "+test=reset_status +case=build/eco1/src/tests/cases/dropped +start_case=build/eco1/src/tests/cases/borders",
       "+test=backpressure +case=build/eco1/src/tests/cases/random_dots +gaps=20 +then=build/eco1/src/tests/cases/edges",
       "+test=reset_core +case=build/eco1/src/tests/cases/workload +stall=30",
       "+test=reset_ahb +case=build/eco1/src/tests/cases/calibration +stall=30",

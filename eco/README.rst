@@ -70,7 +70,20 @@ frame_crc_cases.patch   ``crc.hex`` of every case, made by ``make eco1-cases``
 frame_crc_bench.patch   the bench's CRC checks after every trailer and reset, and
                         the tests ``crc_holds``, ``crc_resets``, ``reset_status``
                         and ``frame_wrap``
+frame_start_keep.patch  ``pix_ingress`` keeps a waiting ``tuser`` beat through a
+                        core reset unless the register reset, synchronized into
+                        ``clk_core`` by a second ``reset_sync``, is also
+                        asserted, the specification and interface specification
+                        describe it, the ``reset_core`` test's reset at a frame
+                        start no longer offers the kept beat again, and the
+                        ``+start_case`` test (on ``borders`` in the
+                        ``reset_status`` run) resets the core while a frame
+                        start waits, after a late eye and after an abandon
 ======================= =========================================================
+
+Built with release 1.2's ``pix_ingress.sv`` and ``stereo_tracker.sv`` in place
+of the patched files, the ``reset_status`` run fails at the first record after
+the core reset that meets the right eye's waiting frame start.
 
 ``make eco1-sources`` writes the patched copy to ``build/eco1/src``,
 ``make eco1-synth`` synthesizes it into ``build/eco1/synth`` with A0's

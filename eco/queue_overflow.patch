@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index eaaa631..8b84e62 100644
+index 75b03be..e30754c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -148,7 +148,8 @@ read-only register changes nothing.
+@@ -149,7 +149,8 @@ read-only register changes nothing.
  Address Name              Access Reset         Contents
  ======= ================= ====== ============= ======================================
  0x000   ID                RO     0x5354_0100   block identifier
@@ -12,7 +12,7 @@ index eaaa631..8b84e62 100644
  0x008   LANES             RO     2             bits 2-0, disparity lanes of the build
                                                 (2, or 4 in the four-lane build)
  0x010   FAST_THRESHOLD    RW     20            bits 7-0
-@@ -180,9 +181,15 @@ core sends continuously, so a count reaches the register file within 40
+@@ -181,9 +182,15 @@ core sends continuously, so a count reaches the register file within 40
  ``clk_core`` cycles and 10 ``clk_ahb`` cycles of the event.
  
  ``STATUS.FRAMING_ERROR`` is set when a snapshot's ``FRAMING_ERRORS`` differs
@@ -31,7 +31,7 @@ index eaaa631..8b84e62 100644
  
  The average interval between candidates is ``ENGINE_BUSY`` /
  ``CANDIDATE_COUNT`` and the average lane time per candidate is ``LANE_BUSY``
-@@ -239,18 +246,23 @@ on answering, with the counters frozen at the last snapshot until the core
+@@ -240,11 +247,13 @@ on answering, with the counters frozen at the last snapshot until the core
  sends a new one. ``FRAME_CRC`` and ``CRC_FRAME`` are frozen in the same way,
  and the first snapshot after the reset returns them to zero.
  
@@ -48,8 +48,9 @@ index eaaa631..8b84e62 100644
 +errors counted in those cycles count in ``FRAMING_ERRORS`` without setting the
 +bit. No candidate can be dropped in those cycles.
  
- A register reset (``rst_ahb_n`` alone) returns the registers to their reset
- values and clears ``STATUS``. The core keeps its last calibration copy during
+ A beat with ``tuser`` that waits in an eye's port register when a core reset
+ is asserted is kept through the reset, and the eye stays held. After
+@@ -260,7 +269,10 @@ values and clears ``STATUS``. The core keeps its last calibration copy during
  the reset and receives the reset values after it, so firmware always reads
  the values that the core uses. ``FRAME_CRC`` and ``CRC_FRAME`` read zero
  until the first snapshot after the reset, which carries the core's last
@@ -61,7 +62,7 @@ index eaaa631..8b84e62 100644
  
  The register reset is asserted in the ``clk_ahb`` cycles from the second edge
  after the pin falls to the second edge after it rises. While no transfer is
-@@ -281,8 +293,12 @@ Calibration written while a frame runs    the frame finishes with the old values
+@@ -291,8 +303,12 @@ Calibration written while a frame runs    the frame finishes with the old values
                                            new ones apply from a later frame start
  A drop and a status read together         the read returns the last snapshot, and the drop
                                            shows within the snapshot delay
@@ -77,10 +78,10 @@ index eaaa631..8b84e62 100644
                                            candidates wait in the queue, and pixel input
                                            stalls once the search needs the census rows
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 2c037f9..e82115e 100644
+index 4631ba4..ff283f9 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -855,9 +855,9 @@ tied through a low tie cell in each group. The A1 stepping changes only V1 and
+@@ -864,9 +864,9 @@ tied through a low tie cell in each group. The A1 stepping changes only V1 and
  above, and each change uses at most 30 spare gates.
  
  The grid is supplemented where the two late changes need more spares than it
@@ -93,7 +94,7 @@ index 2c037f9..e82115e 100644
  Six are placed within 15 um of them after global placement, because
  legalization and repair move the register file's cells by several
  micrometres, and because a group whose nearest register is on ``clk_core``
-@@ -957,6 +957,32 @@ The status snapshot crosses back the same way, 258 bits from bit 0: the eight
+@@ -967,6 +967,32 @@ The status snapshot crosses back the same way, 258 bits from bit 0: the eight
  counters of the register map (208 bits), ``frame_crc`` (32), ``crc_frame``
  (16), ``crc_valid`` and ``status_restarted``.
  
@@ -162,7 +163,7 @@ index c5af65c..3704b1b 100644
    assign status_next = status_set | (status & ~status_clear);
  
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 2c7dd2c..ebb76c5 100644
+index 2b8c57e..f59f151 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -249,6 +249,17 @@ module stereo_tracker_tb;
@@ -183,7 +184,7 @@ index 2c7dd2c..ebb76c5 100644
    function automatic bit is_calibration(logic [11:0] address);
      return address >= REG_FAST_THRESHOLD && address <= REG_CENTER_Y && address[1:0] == 2'b00;
    endfunction
-@@ -504,6 +515,7 @@ module stereo_tracker_tb;
+@@ -507,6 +518,7 @@ module stereo_tracker_tb;
        ahb_reset_start_ns = $realtime;
        reset_register_image();
        forget_counters();
@@ -191,7 +192,7 @@ index 2c7dd2c..ebb76c5 100644
      end
      if (!ahb_in_reset && ahb_was_in_reset)
        ahb_reset_end_ns = $realtime;
-@@ -913,15 +925,55 @@ module stereo_tracker_tb;
+@@ -918,15 +930,55 @@ module stereo_tracker_tb;
      if (transfers[slot].error || in_reset)
        return;
      if (transfers[slot].write)
@@ -249,7 +250,7 @@ index 2c7dd2c..ebb76c5 100644
      end else if (is_calibration(address)) begin
        register_image[address[11:2]] = written_value(address, data);
        calibration_writes++;
-@@ -1031,13 +1083,6 @@ module stereo_tracker_tb;
+@@ -1036,13 +1088,6 @@ module stereo_tracker_tb;
          lanes = int'(value);
        return;
      end
@@ -263,7 +264,7 @@ index 2c7dd2c..ebb76c5 100644
      counter = int'((address - REG_FRAME_COUNT) >> 2);
      if ((counter == LATENCY_MAX || counter == FRAMING_ERRORS) && value[31:8] != 0)
        fail($sformatf("counter 0x%03h read 0x%08h, bits 31-8 must be zero", address, value));
-@@ -1051,6 +1096,16 @@ module stereo_tracker_tb;
+@@ -1056,6 +1101,16 @@ module stereo_tracker_tb;
                       && to_ns <= ahb_reset_end_ns + 2.0 * snapshot_delay_ns();
      if (near_core_reset && core_reset_start_ns - snapshot_delay_ns() < from_ns)
        from_ns = core_reset_start_ns - snapshot_delay_ns();
@@ -280,7 +281,7 @@ index 2c7dd2c..ebb76c5 100644
  
      // while the core reset acts, the registers hold the last snapshot taken before it
      if (to_ns >= core_reset_start_ns && (core_reset_end_ns < core_reset_start_ns || to_ns < core_reset_end_ns))
-@@ -1203,6 +1258,7 @@ module stereo_tracker_tb;
+@@ -1208,6 +1263,7 @@ module stereo_tracker_tb;
        if (left_beats[index][33])
          last_frame_start = index;
      framing_possible = counts[COUNT_FRAMING_ERRORS] != 0;
@@ -288,7 +289,7 @@ index 2c7dd2c..ebb76c5 100644
      $display("case %s: %0d beats per eye, %0d records, %0d frames of %0d rows, %0d candidates, %0d drops, %0d framing errors",
               case_folder, case_beats, record_total, counts[COUNT_FRAMES], counts[COUNT_FRAME_ROWS], counts[COUNT_CANDIDATES],
               counts[COUNT_DROPS], counts[COUNT_FRAMING_ERRORS]);
-@@ -1361,9 +1417,12 @@ module stereo_tracker_tb;
+@@ -1366,9 +1422,12 @@ module stereo_tracker_tb;
      if (final_counter[FRAMING_ERRORS] != (counts[COUNT_FRAMING_ERRORS] + extra_framing_errors) % 256)
        fail($sformatf("%s: FRAMING_ERRORS %0d, expected %0d", label, final_counter[FRAMING_ERRORS],
                       (counts[COUNT_FRAMING_ERRORS] + extra_framing_errors) % 256));
@@ -302,7 +303,7 @@ index 2c7dd2c..ebb76c5 100644
      if ((counts[COUNT_CANDIDATES] != 0) != (final_counter[LATENCY_MAX] != 0))
        fail($sformatf("%s: LATENCY_MAX %0d with %0d candidates", label, final_counter[LATENCY_MAX], counts[COUNT_CANDIDATES]));
      if (final_counter[LATENCY_MAX] > lane_cycles + LATENCY_BEYOND_LANES)
-@@ -2119,6 +2178,147 @@ module stereo_tracker_tb;
+@@ -2125,6 +2184,147 @@ module stereo_tracker_tb;
      sweep_in_traffic();
    endtask
  
@@ -450,7 +451,7 @@ index 2c7dd2c..ebb76c5 100644
    // calibration written while the last frame runs applies from the next frame start. A threshold of 255
    // leaves that frame without corners, so its trailer is known without the model.
    task automatic write_late_calibration();
-@@ -2370,8 +2570,8 @@ module stereo_tracker_tb;
+@@ -2376,8 +2576,8 @@ module stereo_tracker_tb;
      settle();
    endtask
  
@@ -461,7 +462,7 @@ index 2c7dd2c..ebb76c5 100644
    task automatic test_reset_status();
      string labels [3];
      int garbage [3];
-@@ -2389,11 +2589,12 @@ module stereo_tracker_tb;
+@@ -2395,11 +2595,12 @@ module stereo_tracker_tb;
                           transfers[1].read_data, garbage[step]));
        end
  
@@ -476,7 +477,7 @@ index 2c7dd2c..ebb76c5 100644
          ahb_read(REG_STATUS);
          ahb_run();
          ahb_end();
-@@ -2568,7 +2769,7 @@ module stereo_tracker_tb;
+@@ -2651,7 +2852,7 @@ module stereo_tracker_tb;
        if (extension == "crc_holds" || extension == "crc_resets" || extension == "frame_wrap")
          test_name = "plain";
        else if (extension == "reset_status")
@@ -485,7 +486,7 @@ index 2c7dd2c..ebb76c5 100644
        case (test_name)
          "plain": begin
            source_gaps = '{gap_percent, gap_percent};
-@@ -2579,6 +2780,7 @@ module stereo_tracker_tb;
+@@ -2662,6 +2863,7 @@ module stereo_tracker_tb;
          "workload":     test_workload();
          "registers":    test_registers();
          "density":      test_density();

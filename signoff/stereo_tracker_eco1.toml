@@ -78,7 +78,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ahb_n"]
-reason = "outside reset pins, each synchronized in its own domain"
+reason = "outside reset pins, each synchronized in its own domain, and rst_ahb_n also in clk_core for the pixel port registers"
 
 [[crossing]]
 scheme = "synchroniser"
