@@ -194,7 +194,7 @@ index aa958a9..05a8d91 100644
  
    row_align u_row_align (
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 2c7dd2c..2b8c57e 100644
+index 2c7dd2c..332ccef 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -387,6 +387,9 @@ module stereo_tracker_tb;
@@ -260,7 +260,42 @@ index 2c7dd2c..2b8c57e 100644
      core_reset_pin(1'b1);
      fork
        wait_pass("after a core reset at a frame start");
-@@ -2529,9 +2535,84 @@ module stereo_tracker_tb;
+@@ -2065,9 +2071,12 @@ module stereo_tracker_tb;
+     join
+     check_counters("after a core reset at a frame start");
+ 
+-    // a reset while a record waits at the port
++    // a reset while a record of the first frame waits at the port. The eyes stop before the second frame's
++    // starts until the reset acts, because a waiting frame start would be kept through the reset and then
++    // met by the rewound sources.
+     source_on = '{1'b0, 1'b0};
+     core_reset_idle();
++    beat_total = '{frame_beats, frame_beats};
+     begin_pass();
+     source_on = '{1'b1, 1'b1};
+     fork
+@@ -2075,10 +2084,17 @@ module stereo_tracker_tb;
+       begin
+         while (!held_pending && record_index < record_total)
+           @(posedge clk_core);
+-        if (!held_pending)
++        if (!held_pending) begin
+           fail("no record waited at the port, so the reset with a record waiting did not take place");
+-        else
+-          core_reset_mid_traffic(1'b0);
++          beat_total = '{case_beats, case_beats};
++        end else
++          fork
++            core_reset_mid_traffic(1'b0);
++            begin
++              wait (core_in_reset);
++              beat_total = '{case_beats, case_beats};
++            end
++          join
+       end
+     join
+     check_counters("after a core reset with a record waiting");
+@@ -2529,9 +2545,84 @@ module stereo_tracker_tb;
      trailers_generated = 1'b0;
    endtask
  
@@ -345,7 +380,7 @@ index 2c7dd2c..2b8c57e 100644
    bit extension_start = 1'b0;
    bit extension_done = 1'b0;
  
-@@ -2549,6 +2630,8 @@ module stereo_tracker_tb;
+@@ -2549,6 +2640,8 @@ module stereo_tracker_tb;
        endcase
      if (error_count == 0 && (extension == "frame_wrap" || $test$plusargs("frames=")))
        test_frame_wrap();
