@@ -74,8 +74,9 @@ frame_start_keep.patch  ``pix_ingress`` keeps a waiting ``tuser`` beat through a
                         core reset unless the register reset, synchronized into
                         ``clk_core`` by a second ``reset_sync``, is also
                         asserted, the specification and interface specification
-                        describe it, the ``reset_core`` test's reset at a frame
-                        start no longer offers the kept beat again, and the
+                        describe it, the ``reset_core`` test no longer offers a
+                        kept beat again after its resets at a frame start and
+                        with a record waiting, and the
                         ``+start_case`` test (on ``borders`` in the
                         ``reset_status`` run) resets the core while a frame
                         start waits, after a late eye and after an abandon
