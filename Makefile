@@ -191,7 +191,8 @@ A1_BENCH = BENCH_ROOT=$(A1_SRC) BENCH_DESIGN=designs/stereo_tracker_a1.json FOUR
 ECO1_SRC ?= build/eco1/src
 ECO1_SYNTH ?= build/eco1/synth
 ECO1_FLOW ?= build/eco1/flow
-ECO1_PATCHES = eco/frame_crc.patch eco/frame_crc_cases.patch eco/frame_crc_bench.patch eco/frame_start_keep.patch
+ECO1_PATCHES = eco/frame_crc.patch eco/frame_crc_cases.patch eco/frame_crc_bench.patch eco/frame_start_keep.patch \
+  eco/ahb_power_up.patch
 ECO1_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stereo_tracker_eco1.json"))["files"]))')
 PATCH = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s
 

@@ -80,11 +80,22 @@ frame_start_keep.patch  ``pix_ingress`` keeps a waiting ``tuser`` beat through a
                         ``+start_case`` test (on ``borders`` in the
                         ``reset_status`` run) resets the core while a frame
                         start waits, after a late eye and after an abandon
+ahb_power_up.patch      ``ahb_regs`` answers a transfer addressed during the
+                        register reset with ERROR at once instead of holding it,
+                        so its response flops leave any power-up state within
+                        two ``clk_ahb`` edges, the interface specification,
+                        specification and design review, the bench's register
+                        reset sweep with that response, and the four-state
+                        reset simulation with ``ahb_hready`` taken from
+                        ``ahb_hreadyout`` and the AHB outputs checked through
+                        the power-up reset
 ======================= =========================================================
 
-Built with release 1.2's ``pix_ingress.sv`` and ``stereo_tracker.sv`` in place
-of the patched files, the ``reset_status`` run fails at the first record after
+Built without the RTL of ``frame_start_keep.patch``, the ``reset_status`` run
+fails at the first record after
 the core reset that meets the right eye's waiting frame start.
+Built without the RTL of ``ahb_power_up.patch``, the four-state reset fails on
+``ahb_hreadyout`` and ``ahb_hresp`` through the power-up reset.
 
 ``make eco1-sources`` writes the patched copy to ``build/eco1/src``,
 ``make eco1-synth`` synthesizes it into ``build/eco1/synth`` with A0's

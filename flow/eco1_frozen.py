@@ -38,14 +38,14 @@ def main():
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  # {len(removed)} start gates that the change leaves without loads, removed
+  # {len(removed)} start gates that the change leaves without loads and start registers that it drops, removed
 {quoted(removed, "  ")},
   # {len(flops)} new registers, sinks of the clock tree
 {quoted(flops, "  ")},
   # {len(clock_cells)} leaf drivers added beside existing ones at the same depth from the same parent
 {quoted(clock_cells, "  ")}
 ]
-reason = "gates of the register file's read data and STATUS next state that the change copies and leaves without loads; the new registers of the frame CRC, the status crossing and the restart mark on existing leaves; leaf drivers that take new registers beyond release 1.1's leaf margins"
+reason = "gates of the register file's read data, STATUS and response next state that the change copies and leaves without loads, and the register file's hold of a transfer addressed during its reset, which the change drops; the new registers of the frame CRC, the status crossing, the restart mark and the register reset taken into clk_core, on existing leaves; leaf drivers that take new registers beyond release 1.1's leaf margins"
 """
     with open(arguments.out, "w") as handle:
         handle.write(text)
