@@ -83,12 +83,14 @@ the same frame after any other.
 
 A framing error is counted for each beat of either eye that is accepted and
 discarded outside a frame, and once for each abandoned frame, so two eyes
-that discard in the same cycle add two. Framing errors count in
+that discard in the same cycle add two. The pair that abandons a frame
+counts once, whatever its beats. Framing errors count in
 ``FRAMING_ERRORS`` and set ``STATUS.FRAMING_ERROR``.
 
-Before the first beat of a row the block may hold both eyes while the
-stereo search still needs the census rows that the row would overwrite. It
-never holds a row for the candidate queue, which drops candidates instead.
+The block may hold both eyes before the second beat of a row (the first is
+taken into the port register) while the stereo search still needs the census
+rows that the row would overwrite. It never holds a row for the candidate
+queue, which drops candidates instead.
 
 Result stream
 -------------
@@ -153,7 +155,8 @@ Address Name              Access Reset         Contents
                                                (2, or 4 in the four-lane build)
 0x010   FAST_THRESHOLD    RW     20            bits 7-0
 0x014   MATCH_DISTANCE    RW     12            bits 6-0
-0x018   FRAME_ROWS        RW     800           bits 9-0, a write is clamped to 16..800
+0x018   FRAME_ROWS        RW     800           bits 9-0; a write's bits 9-0 are
+                                               clamped to 16..800
 0x01C   FOCAL             RW     500           bits 15-0, pixels
 0x020   BASELINE          RW     1024          bits 15-0, 1/16 mm
 0x024   CENTER_X          RW     512           bits 9-0, pixels
@@ -164,8 +167,9 @@ Address Name              Access Reset         Contents
 0x04C   LATENCY_MAX       RO     0             bits 7-0, the longest time in cycles
                                                from a candidate's dequeue to its result
 0x050   LANE_BUSY         RO     0             cycles in which the lanes evaluated a step
-0x054   ENGINE_BUSY       RO     0             cycles in which work in the engine kept it
-                                               from taking a candidate
+0x054   ENGINE_BUSY       RO     0             cycles from each dequeue until the engine
+                                               can take the next candidate, whether or
+                                               not one waits
 0x058   FEATURE_COUNT     RO     0             feature records sent
 0x05C   FRAMING_ERRORS    RO     0             bits 7-0, wrapping
 ======= ================= ====== ============= ======================================
@@ -202,7 +206,9 @@ are low, the counters, frame number and track IDs restart from zero, and the
 feature table is cleared. After the reset the pixel ports stay not ready until
 a calibration copy has arrived from the register file. The register file goes
 on answering, with the counters frozen at the last snapshot until the core
-sends a new one.
+sends a new one. The core reset is asserted in the ``clk_core`` cycles from
+the second edge after the pin falls to the second edge after it rises, and
+``pix_l_tready``, ``pix_r_tready`` and ``res_tvalid`` are low in those cycles.
 
 A register reset (``rst_ahb_n`` alone) returns the registers to their reset
 values and clears ``STATUS``. The core keeps its last calibration copy during

@@ -1,9 +1,9 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index aecf8f0..4839031 100644
+index 46a3155..44d97e4 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -168,16 +168,21 @@ Address Name              Access Reset         Contents
-                                                from taking a candidate
+@@ -172,16 +172,21 @@ Address Name              Access Reset         Contents
+                                                not one waits
  0x058   FEATURE_COUNT     RO     0             feature records sent
  0x05C   FRAMING_ERRORS    RO     0             bits 7-0, wrapping
 +0x060   FRAME_CRC         RO     0             CRC-32 of the records of the last
@@ -27,7 +27,7 @@ index aecf8f0..4839031 100644
  
  The average interval between candidates is ``ENGINE_BUSY`` /
  ``CANDIDATE_COUNT`` and the average lane time per candidate is ``LANE_BUSY``
-@@ -190,6 +195,35 @@ Writes to the registers 0x010 to 0x028 reach the core within 40 ``clk_core``
+@@ -194,6 +199,35 @@ Writes to the registers 0x010 to 0x028 reach the core within 40 ``clk_core``
  cycles and 10 ``clk_ahb`` cycles, and the core takes them at the next frame
  start, so a frame is always processed with one set of values.
  
@@ -63,13 +63,18 @@ index aecf8f0..4839031 100644
  Resets
  ------
  
-@@ -202,12 +236,21 @@ are low, the counters, frame number and track IDs restart from zero, and the
+@@ -206,14 +240,24 @@ are low, the counters, frame number and track IDs restart from zero, and the
  feature table is cleared. After the reset the pixel ports stay not ready until
  a calibration copy has arrived from the register file. The register file goes
  on answering, with the counters frozen at the last snapshot until the core
--sends a new one.
+-sends a new one. The core reset is asserted in the ``clk_core`` cycles from
+-the second edge after the pin falls to the second edge after it rises, and
+-``pix_l_tready``, ``pix_r_tready`` and ``res_tvalid`` are low in those cycles.
 +sends a new one. ``FRAME_CRC`` and ``CRC_FRAME`` are frozen in the same way,
-+and the first snapshot after the reset returns them to zero.
++and the first snapshot after the reset returns them to zero. The core reset is
++asserted in the ``clk_core`` cycles from the second edge after the pin falls
++to the second edge after it rises, and ``pix_l_tready``, ``pix_r_tready`` and
++``res_tvalid`` are low in those cycles.
 +
 +That snapshot only becomes the reference for ``STATUS.FRAMING_ERROR``, so a
 +core reset that clears a nonzero ``FRAMING_ERRORS`` leaves the bit as it
@@ -87,7 +92,7 @@ index aecf8f0..4839031 100644
  
  The register reset is asserted in the ``clk_ahb`` cycles from the second edge
  after the pin falls to the second edge after it rises. While no transfer is
-@@ -255,4 +298,12 @@ A wrong ``tlast`` on one eye              the frame is abandoned and sends its t
+@@ -261,4 +305,12 @@ A wrong ``tlast`` on one eye              the frame is abandoned and sends its t
  A register transfer and a register reset  performed when addressed before the reset is
                                            asserted, refused with ERROR when addressed while
                                            it is asserted, performed when addressed after it
