@@ -117,6 +117,8 @@ CASES = $(BENCH_ROOT)/tests/cases
 FOUR_LANES_RUNS = "+test=workload +case=$(CASES)/workload" \
   "+test=plain +case=$(CASES)/ties +then=$(CASES)/edges" \
   "+test=backpressure +case=$(CASES)/random_dots +gaps=20"
+# runs of a later release's tests, which the base bench does not have
+FOUR_LANES_MORE ?=
 DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 
 bench-four-lanes:
@@ -128,7 +130,7 @@ bench-four-lanes:
 	  $(BENCH_ROOT)/tb/models/*.sv $(filter-out %rtl/stereo_tracker.sv,$(DESIGN_FILES)) $(FOUR_LANES)/stereo_tracker.sv \
 	  $(BENCH_ROOT)/tb/stereo_tracker_tb.sv > $(FOUR_LANES)/build.log 2>&1 || { tail -20 $(FOUR_LANES)/build.log; exit 1; }
 	status=0; index=0; \
-	for run in $(FOUR_LANES_RUNS); do \
+	for run in $(FOUR_LANES_RUNS) $(FOUR_LANES_MORE); do \
 	  index=$$((index + 1)); \
 	  $(FOUR_LANES)/obj/bench $$run +period_ns=1.0 > $(FOUR_LANES)/run$$index.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FOUR_LANES)/run$$index.log | tail -1); \
@@ -182,9 +184,11 @@ ci:
 	  test $$placed_status -eq 0 && test $$function_status -eq 0
 
 ECO1_BENCH = BENCH_ROOT=$(ECO1_SRC) BENCH_DESIGN=designs/stereo_tracker_eco1.json FOUR_LANES=build/eco1/four_lanes \
-  ASSERTIONS=build/eco1/bench_assertions
+  ASSERTIONS=build/eco1/bench_assertions FOUR_LANES_MORE='$(call START_RESETS,$(ECO1_SRC))'
 A1_BENCH = BENCH_ROOT=$(A1_SRC) BENCH_DESIGN=designs/stereo_tracker_a1.json FOUR_LANES=build/a1/four_lanes \
-  ASSERTIONS=build/a1/bench_assertions
+  ASSERTIONS=build/a1/bench_assertions FOUR_LANES_MORE='$(call START_RESETS,$(A1_SRC))'
+# core resets while a frame start waits, at four lanes too
+START_RESETS = "+test=reset_status +case=$(1)/tests/cases/dropped +start_case=$(1)/tests/cases/borders"
 
 # Release 1.2: the frame CRC as a change of the finished A0. Its sources are the frozen
 # files with the patches of eco/ applied in order, and A1 applies its own on top.
