@@ -458,6 +458,26 @@ def register_names(old, new):
             fail(f"{len(flops)} unnamed registers on {clock} in the new netlist, {len(partners)} in the old")
         for name, partner in zip(flops, partners):
             names[("new", name)] = partner
+
+    # synthesis names a register after its RTL name and the kind of flop it maps, so a
+    # register whose reset changes kind (a synchronous reset that keeps a value, say)
+    # keeps its RTL name under another suffix
+    def stem(name):
+        return name.split("$", 1)[0]
+
+    old_left = defaultdict(list)
+    new_left = defaultdict(list)
+    for name in sorted(set(old_flops) - set(new_flops)):
+        if not NUMBERED.match(name):
+            old_left[stem(name)].append(name)
+    for name in sorted(set(new_flops) - set(old_flops)):
+        if not NUMBERED.match(name):
+            new_left[stem(name)].append(name)
+    for key, flops in new_left.items():
+        partners = old_left.get(key, [])
+        if len(flops) == 1 and len(partners) == 1:
+            names[("new", flops[0])] = partners[0]
+            print(f"eco1_netlist: register {flops[0]} is {partners[0]} of the start netlist")
     return names, old_named
 
 
@@ -781,14 +801,33 @@ def main():
                     queue.append(b)
         return None
 
-    # new registers take the scan enable of the start register nearest in their cone, and
-    # placement may move them to a nearer one
+    def nearest_start_load(bit):
+        """The first start register met going forward from a bit, for a register whose
+        cone holds none (a synchronizer's first stage on a port)."""
+        queue = [bit]
+        seen = set(queue)
+        while queue:
+            current = queue.pop(0)
+            for name, pin in sorted(new.loads.get(current, [])):
+                master, pins = new.cells[name]
+                if FLOP.match(master):
+                    inst = find_inst(block, new_names[name])
+                    if inst is not None and inst.findITerm("SE") is not None and inst.findITerm("SE").getNet():
+                        return inst
+                for p, b in sorted(pins.items()):
+                    if directions(master, p) == "output" and b not in seen:
+                        seen.add(b)
+                        queue.append(b)
+        return None
+
+    # new registers take the scan enable of the start register nearest in their cone, or
+    # after them, and placement may move them to a nearer one
     new_flops = []
     for name in added:
         own = new_names[name]
         pins = new.cells[name][1]
         flop_inst[own].findITerm("D").connect(build(pins["D"]))
-        neighbour = nearest_start_register(pins["D"])
+        neighbour = nearest_start_register(pins["D"]) or nearest_start_load(pins["QN"])
         if neighbour is None:
             fail(f"no start register in the cone of {own}")
         enable = neighbour.findITerm("SE").getNet() if neighbour.findITerm("SE") else None
