@@ -21,13 +21,25 @@ blue and red. runs/placed.png shows r36's placement, drawn by the script of
 drawn by the script of `make tree-image`: the 16 taps two levels below
 `clk_core`'s centre buffer (magenta) with lines to their loads (green).
 
-**Status: release 1.2 is in progress and not made. Release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending). Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run; release 1.2's come from runs r37, r38 and r39 and from the function checks of commit 8dbbfcf.**
+**Status: release 1.2 is in progress and not made. Release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending). Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run; release 1.2's come from runs r37 to r40 (runs/r40_release_1_2_resets.rst) and from the function checks of commit bf1460b.**
 
 **Release 1.2 work at this commit.** Release 1.2 adds a CRC-32 of each
 frame's result records, readable at 0x060 (`FRAME_CRC`) and 0x064
 (`CRC_FRAME`), and a mark on the first status snapshot after a core reset,
 which `STATUS.FRAMING_ERROR` and A1's overflow bit use (integration notes,
-section Release 1.2). It is made as an engineering change of release 1.1's
+section Release 1.2). It also mends two reset faults of release 1.1, which
+A0 keeps: a core reset kept no frame-start beat that waited in a pixel port
+register, so the eyes could stay a camera frame apart after it
+(`eco/frame_start_keep.patch`: the beat is kept, and a reset during which
+`rst_ahb_n` is also low, as at power-up, empties the ports), and the register
+port could power up with `ahb_hreadyout` low through the reset on a
+single-slave layer (`eco/ahb_power_up.patch`: a transfer addressed during the
+register reset gets the two-cycle ERROR at once). Run r40 ran the function
+checks of both patched copies (release 1.2 and A1, each: model 26 of 26,
+four-state reset 18 of 18, four-lane bench, assertion bench 45 of 45, and the
+sign-off's lock, design, bench 16 of 16, coverage 99.458% and 99.109%,
+mutants 29 of 30 and 18 of 20), rebuilt A0 on a new machine (own checks and
+figures equal to run r36's) and made the change again on it. It is made as an engineering change of release 1.1's
 finished A0, `stereo_tracker-eco1`, and A1 is made again on the changed A0.
 Release 1.1's RTL, bench, cases and flow scripts are unchanged, so make
 still builds `stereo_tracker`; release 1.2's RTL, specification, model,
@@ -280,21 +292,34 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.2 is not made. The change has a finished database (run r39).
-  The sign-off command on it (without `--release`): SIGNOFF FAIL, 27 checks
-  pass (setup +31.4 ps, hold +3.46 ps, power 128.27 mW); frozen fails on two
-  macro clock buffers that the flow's post-route ECO stage swapped to SLVT,
-  record has no row yet, rtl is OPEN through its pending row (538 registers
-  on the finished change). Not run: its own checks (check_floorplan, check_layout
-  before and after, four-state reset, scan shift), the frozen table
-  check with `--release`, frozen figures, per-layer wiring, views, A1 on the changed
-  A0 and one uninterrupted `make signoff` of all three levels have not run.
-  The repair phase of run r39 was resumed by hand once (`--resume`, which
-  writes no key), so no build has yet run the route step in one piece.
-- The placement step lists 18 CRC flops 30 to 36.5 ps after the flops
+- Release 1.2 is not made. Run r40 rebuilt A0 on a new machine (SIGNOFF PASS
+  stereo_tracker, 30 checks, figures equal to run r36's; own checks pass) and
+  made the change with the reset mends on it: netlist, equiv PASS, placement
+  and routing to 0 violations, but after repair one CRC input read -8.2 ps at
+  SS once routed, and the flow's threshold swaps then made none. The final
+  step now runs a setup pass first (commit 99bb268); its run, the change's
+  sign-off (run r39's frozen failure on two macro clock buffers is met by
+  keeping those swaps off the clock tree, not yet judged), the change's own
+  checks, views, A1 on the changed A0 and one uninterrupted `make signoff` of
+  all three levels have not run to an end. Run r39 (the CRC change alone)
+  had passed 27 checks of its sign-off.
+- The A1 stepping's function checks now run in CI and its own checks
+  (check_floorplan, four-state reset, scan shift) in `make signoff`; the own
+  checks have not yet run on an A1 database. CI of commit 7e8e2df passed in
+  a clean clone with an empty HOME and a wiped environment, but took 110
+  minutes at `CI_THREADS=4 FUNCTION_JOBS=3` on a machine shared with an
+  8-thread routing run and a 4-job sign-off run, against the aim of 20
+  minutes (within the 180-minute limit); its time on an idle machine was not
+  measured.
+- The core resets' new test runs one seed; its second case (a reset after an
+  abandon) has not been seen failing on its own, since the run stops at the
+  error limit in the first case. A camera that offers again a frame-start
+  beat that the block took before a core reset now gets an abandoned frame of
+  one beat (interface specification, Pixel streams and Resets).
+- The placement step lists 22 CRC flops up to 36.2 ps after the flops
   around them, over the tree's 30 ps target (the free-running leaves near
   the egress stand far apart); the step fails only outside release 1.1's own
-  range of arrivals (run r39: new `clk_core` flops 341.2 to 429.6 ps within
+  range of arrivals (run r40: new `clk_core` flops 341.2 to 429.8 ps within
   318.1 to 452.5 ps). The routing step meets DRT-1231 on the same start pin
   (`u_census_ring_l.captured_4[39]/D`) in every trial and routes the first
   pass twice.
@@ -428,8 +453,10 @@ floorplan and scan check (without the items that need a legal placement) and
 the scan shift simulation through every chain. The goals wait for the whole
 run, which has the routed block's die area. It runs the model's self-checks,
 the four-state reset, the four-lane bench, the assertion bench and the sign-off
-command's function checks of release 1.2's patched copy as well
-(`make eco1-sources`, `signoff/stereo_tracker_eco1.toml`).
+command's function checks of release 1.2's patched copy and of the A1
+stepping's copy as well (`make eco1-sources`, `signoff/stereo_tracker_eco1.toml`,
+`make a1-sources`, `signoff/stereo_tracker_a1.toml`); both four-lane benches
+add the core resets while a frame start waits.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`,
@@ -453,7 +480,10 @@ For the A1 stepping: `make a1-sources` (the patched copy in build/a1/src),
 `make a1-synth`, `make a1-layout` (the spare-cell ECO on the A0 database),
 `make a1-timing` (its timing alone; A1_TIMING_ODB, A1_SETUP_MARGIN,
 A1_HOLD_MARGIN and A1_CLOCK_SLEW set the database and margins),
-`make views-a1` (the A1 views in build/a1/views) and
+`make views-a1` (the A1 views in build/a1/views), `make test-model-a1`,
+`make reset-x-a1`, `make function-a1`, `make own-checks-a1` (check_floorplan
+of the A1 database, the four-state reset of the A1 sources and the scan shift
+of the A1 database) and
 `make compare-base-layers` (the two GDS below V1). `make a1-layout` maps and
 routes again, up to `A1_ROUTE_ATTEMPTS` times (4), while its route check finds
 new markers, each time leaving out the spare cells within 2 um of them.
@@ -485,8 +515,11 @@ four-state and scan shift on the routed netlist) and then
 `signoff run signoff/stereo_tracker.toml` with every check. A1 follows on
 A0's routed database: the patched RTL's netlist (`make a1-synth`), the
 spare-cell ECO with its route check (`make a1-layout`), its views (`make
-views-a1`), the comparison below V1 (`make compare-base-layers`) and
-`signoff run signoff/stereo_tracker_a1.toml`. Run r25 ran the target in one
+views-a1`), the comparison below V1 (`make compare-base-layers`), its own
+checks (`make own-checks-a1`) and `signoff run signoff/stereo_tracker_a1.toml`.
+Release 1.2's change runs between the two (`make eco1-layout`, `make
+views-eco1`, `make own-checks-eco1` and its sign-off), and A1 is made on the
+changed A0. Run r25 ran the target in one
 piece from a clean clone; its A0 part passed, and its A1 part stopped in the
 ECO on a trapped spare pad, which the A1 parts of a later commit, run by hand
 on r25's database, mended (runs/r25_make_signoff_clean_clone.rst).
