@@ -273,21 +273,26 @@ reset-x-eco1: eco1-sources
 views-eco1:
 	$(MAKE) --no-print-directory write-views BUILD=$(ECO1_FLOW) VIEWS=build/eco1/views VIEWS_RUN=$(ECO1_FLOW)
 
-# the own checks on the changed database; check_layout gives its figures after the change
+# the own checks on a later level's database: $(1) the report folder, $(2) the database,
+# $(3) the four-state reset of its sources, $(4) check_layout's build folder or nothing
+define level_own_checks
+	mkdir -p $(1)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(2) ROUTED=$(2) > $(1)/check-floorplan.log 2>&1 || status=1; \
+	tail -n 30 $(1)/check-floorplan.log; \
+	$(if $(4),$(MAKE) --no-print-directory check-layout BUILD=$(4) > $(1)/check-layout.log 2>&1 || status=1; \
+	tail -n 20 $(1)/check-layout.log;) \
+	$(MAKE) --no-print-directory $(3) > $(1)/reset-x.log 2>&1 || status=1; \
+	tail -n 20 $(1)/reset-x.log; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(2) > $(1)/scan-shift.log 2>&1 || status=1; \
+	tail -n 15 $(1)/scan-shift.log; \
+	exit $$status
+endef
+
+# the changed database's; check_layout gives its figures after the change
 ECO1_OWN_OUT ?= build/own-eco1
 own-checks-eco1:
-	mkdir -p $(ECO1_OWN_OUT)
-	status=0; \
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO1_FLOW)/results/6_final.odb ROUTED=$(ECO1_FLOW)/results/6_final.odb \
-	  > $(ECO1_OWN_OUT)/check-floorplan.log 2>&1 || status=1; \
-	tail -n 30 $(ECO1_OWN_OUT)/check-floorplan.log; \
-	$(MAKE) --no-print-directory check-layout BUILD=$(ECO1_FLOW) > $(ECO1_OWN_OUT)/check-layout.log 2>&1 || status=1; \
-	tail -n 20 $(ECO1_OWN_OUT)/check-layout.log; \
-	$(MAKE) --no-print-directory reset-x-eco1 > $(ECO1_OWN_OUT)/reset-x.log 2>&1 || status=1; \
-	tail -n 20 $(ECO1_OWN_OUT)/reset-x.log; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO1_FLOW)/results/6_final.odb > $(ECO1_OWN_OUT)/scan-shift.log 2>&1 || status=1; \
-	tail -n 15 $(ECO1_OWN_OUT)/scan-shift.log; \
-	exit $$status
+	$(call level_own_checks,$(ECO1_OWN_OUT),$(ECO1_FLOW)/results/6_final.odb,reset-x-eco1,$(ECO1_FLOW))
 
 # A1 stepping: the frozen sources with the patches of eco/ applied in order
 A1_SRC ?= build/a1/src
@@ -327,19 +332,10 @@ a1-cases:
 reset-x-a1: a1-sources
 	$(PYTHON_EXE) tests/reset_x.py --design designs/stereo_tracker_a1.json --sources $(A1_SRC) --build build/a1/reset_x
 
-# the own checks on the A1 database: its metal change rewires spare scan flops on the chains
+# the A1 database's, whose metal change rewires spare scan flops on the chains
 A1_OWN_OUT ?= build/own-a1
 own-checks-a1:
-	mkdir -p $(A1_OWN_OUT)
-	status=0; \
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(A1_FLOW)/results/6_final.odb ROUTED=$(A1_FLOW)/results/6_final.odb \
-	  > $(A1_OWN_OUT)/check-floorplan.log 2>&1 || status=1; \
-	tail -n 30 $(A1_OWN_OUT)/check-floorplan.log; \
-	$(MAKE) --no-print-directory reset-x-a1 > $(A1_OWN_OUT)/reset-x.log 2>&1 || status=1; \
-	tail -n 20 $(A1_OWN_OUT)/reset-x.log; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(A1_FLOW)/results/6_final.odb > $(A1_OWN_OUT)/scan-shift.log 2>&1 || status=1; \
-	tail -n 15 $(A1_OWN_OUT)/scan-shift.log; \
-	exit $$status
+	$(call level_own_checks,$(A1_OWN_OUT),$(A1_FLOW)/results/6_final.odb,reset-x-a1,)
 
 a1-synth: a1-sources
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(subst $(ECO1_SRC)/,$(A1_SRC)/,$(ECO1_FILES)))" flow/stage.py synth --build $(A1_FLOW)
