@@ -100,3 +100,24 @@ stage's first timing report: in a separate session three single SLVT swaps on th
 path read setup +13.0, +22.6 and +31.8 ps with the worst hold unchanged at +2.5 ps.
 The pass's first version took the first path group's worst path rather than the
 worst path (``find_timing_paths`` without ``-sort_by_slack``) and made no swap.
+
+The final step with the pass (commit 99bb268 with the path sort, run from the routed
+database of this run)::
+
+    eco1: setup eco1_cell_1185 XNOR2x2_ASAP7_75t_L to XNOR2x2_ASAP7_75t_SL
+    eco1: setup eco1_cell_1174 XNOR2x2_ASAP7_75t_L to XNOR2x2_ASAP7_75t_SL
+    eco1: setup eco1_cell_1173 XNOR2x2_ASAP7_75t_L to XNOR2x2_ASAP7_75t_SL
+    eco: setup    slow setup WNS     10.6 ps  TNS        0.0 ps
+    eco: 52 cells swapped to RVT for hold
+    eco: repaired slow setup WNS     10.6 ps  TNS        0.0 ps
+    eco: repaired slow hold  WNS     19.0 ps  TNS        0.0 ps
+    eco: repaired fast hold  WNS      6.0 ps  TNS        0.0 ps
+
+Every clock-cell swap of the flow's stage was refused and logged (``eco1: clock cell
+... kept``), among them the two macro clock buffers of run r39. The final stage and GDS
+followed (6_final.gds sha256 32ddbbd7...). ``make eco1-frozen-check`` passes against
+the committed table.
+
+Not run in this run: the four-state reset of release 1.2's sources after bf1460b
+(unchanged since, 18 of 18 there), views of the change, per-layer wiring, A1 on the
+changed A0 and ``make signoff`` of all three levels.
