@@ -295,14 +295,21 @@ Open, each with its figure in signoff/pending where a check judges it:
 - Release 1.2 is not made. Run r40 rebuilt A0 on a new machine (SIGNOFF PASS
   stereo_tracker, 30 checks, figures equal to run r36's; own checks pass) and
   made the change with the reset mends on it: netlist, equiv PASS, placement
-  and routing to 0 violations, but after repair one CRC input read -8.2 ps at
-  SS once routed, and the flow's threshold swaps then made none. The final
-  step now runs a setup pass first (commit 99bb268); its run, the change's
-  sign-off (run r39's frozen failure on two macro clock buffers is met by
-  keeping those swaps off the clock tree, not yet judged), the change's own
-  checks, views, A1 on the changed A0 and one uninterrupted `make signoff` of
-  all three levels have not run to an end. Run r39 (the CRC change alone)
-  had passed 27 checks of its sign-off.
+  and routing to 0 violations; after repair one CRC input read -8.2 ps at SS
+  once routed, and the flow's threshold swaps then made none. The final step
+  now runs a setup pass first (commit 99bb268) and keeps the flow's swaps off
+  the clock tree: setup +10.6 ps at SS and hold +6.0 ps at FF in the flow's
+  own extraction, frozen table check passing. The change's sign-off (run r40, without `--release`, with `--record`) passed lock, size, placement, structure, design, grid, equiv, bench, parasitics, electrical, slack, corners, crossings, macros, frozen, coverage, lvs, exceptions, constrained, clocks and sdc; its other checks had not ended when this was written. Views of the
+  change, A1 on the changed A0 and one uninterrupted `make signoff` of all
+  three levels have not run.
+- The own checks on the changed database (run r40): check_layout 10 passed
+  and 4 open by their pending rows (`clk_core` 295.0 to 431.6 ps and 136.6
+  ps of skew, `clk_ahb` 101.9 ps, macro lead -30.2 to 26.8 ps, 2,039 hold
+  buffers), scan shift 10 of 10, and check_floorplan 22 of 23: its
+  placed-utilization item, meant for a placed database, adds the tree and
+  hold buffers again to the routed one (47.06% against 46 +- 1). The own-checks
+  recipe of release 1.2 and A1 gives it the routed database as the placed one;
+  not mended.
 - The A1 stepping's function checks now run in CI and its own checks
   (check_floorplan, four-state reset, scan shift) in `make signoff`; the own
   checks have not yet run on an A1 database. CI of commit 7e8e2df passed in
