@@ -299,7 +299,7 @@ Open, each with its figure in signoff/pending where a check judges it:
   once routed, and the flow's threshold swaps then made none. The final step
   now runs a setup pass first (commit 99bb268) and keeps the flow's swaps off
   the clock tree: setup +10.6 ps at SS and hold +6.0 ps at FF in the flow's
-  own extraction, frozen table check passing. The change's sign-off (run r40, without `--release`, with `--record`) passed lock, size, placement, structure, design, grid, equiv, bench, parasitics, electrical, slack, corners, crossings, macros, frozen, coverage, lvs, exceptions, constrained, clocks and sdc; its other checks had not ended when this was written. Views of the
+  own extraction, frozen table check passing. The change's sign-off (run r40, without `--release`, with `--record`) passed lock, size, placement, structure, design, grid, equiv, bench, parasitics, electrical, slack, corners, crossings, macros, frozen, coverage, lvs, exceptions, constrained, clocks, sdc and power; ir, routing, drc, gatesim, mutants, rtl, goals and record had not ended when this was written, and runs/signoff.csv has no row for it. Views of the
   change, A1 on the changed A0 and one uninterrupted `make signoff` of all
   three levels have not run.
 - The own checks on the changed database (run r40): check_layout 10 passed
