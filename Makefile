@@ -82,7 +82,7 @@ early:
 # ROUTED adds the items of the routed block, GLOBAL=1 leaves out those of a legal placement
 check-floorplan:
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py --placed $(PLACED) \
-	  $(if $(ROUTED),--routed $(ROUTED)) $(if $(GLOBAL),--global)
+	  $(if $(ROUTED),--routed $(ROUTED)) $(if $(GLOBAL),--global) $(if $(FINISHED),--finished)
 
 # PENDING names the list of open items, whose check_layout rows print as OPEN
 PENDING ?= signoff/pending
@@ -274,11 +274,12 @@ views-eco1:
 	$(MAKE) --no-print-directory write-views BUILD=$(ECO1_FLOW) VIEWS=build/eco1/views VIEWS_RUN=$(ECO1_FLOW)
 
 # the own checks on a later level's database: $(1) the report folder, $(2) the database,
+# which the floorplan check reads as finished (its utilization is the routed item's),
 # $(3) the four-state reset of its sources, $(4) check_layout's build folder or nothing
 define level_own_checks
 	mkdir -p $(1)
 	status=0; \
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(2) ROUTED=$(2) > $(1)/check-floorplan.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(2) ROUTED=$(2) FINISHED=1 > $(1)/check-floorplan.log 2>&1 || status=1; \
 	tail -n 30 $(1)/check-floorplan.log; \
 	$(if $(4),$(MAKE) --no-print-directory check-layout BUILD=$(4) > $(1)/check-layout.log 2>&1 || status=1; \
 	tail -n 20 $(1)/check-layout.log;) \

@@ -640,21 +640,33 @@ ROUTED_CHECKS = [
 # no row there (keep-out rows), so they are judged on the legal placement only.
 LEGAL_ONLY = {"keep-out cells"}
 
+# The placed item adds the tree and hold buffers still to come. A later level (a change
+# on the finished block) has them already, so its utilization is the routed item's.
+PLACEMENT_ONLY = {"utilization placed"}
+
 
 def main():
     parser = argparse.ArgumentParser(prog="check_floorplan.py")
     parser.add_argument("--placed", default="build/flow/results/3_place.odb")
     parser.add_argument("--global", dest="global_placement", action="store_true", help="the placed database is not legalized yet")
     parser.add_argument("--routed", help="the routed database, whose items run only when it is given")
+    parser.add_argument("--finished", action="store_true",
+                        help="the placed database is a later level's finished one, which already holds its tree and hold buffers")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     design = Design(parser.parse_args(sys.argv[1:]))
+    if design.arguments.finished and not design.arguments.routed:
+        parser.error("--finished needs --routed, whose item judges the utilization")
 
     passed = failed = 0
     for name, check in CHECKS + (ROUTED_CHECKS if design.arguments.routed else []):
         if design.arguments.global_placement and name in LEGAL_ONLY:
             print(f"NOTE {name}: not judged before legalization", flush=True)
+            continue
+        if design.arguments.finished and name in PLACEMENT_ONLY:
+            print(f"NOTE {name}: not judged on a finished database, whose tree and hold buffers are in it;"
+                  " utilization routed judges it", flush=True)
             continue
         try:
             good, text = check(design)
