@@ -22,8 +22,10 @@ proc replace_cell {instance master} {
 # report: the worst path's cells go to SLVT, the latest first and one a pass, while the
 # worst hold stays at the flow's margin or where it was.
 proc setup_swaps {} {
-  # the release's setup aim at SS
-  set setup_margin 10
+  # The release's setup aim at SS is +10 ps. Later readings of paths that the stage does
+  # not touch differ by up to 0.7 ps (run r41: +10.6 ps here, +9.87 ps in the A1 timing
+  # step on A1's own extraction), so the pass aims 5 ps above it.
+  set setup_margin 15
   set setup_swaps 0
   while {[worst max] < $setup_margin} {
     set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
