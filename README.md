@@ -21,68 +21,64 @@ blue and red. runs/placed.png shows r36's placement, drawn by the script of
 drawn by the script of `make tree-image`: the 16 taps two levels below
 `clk_core`'s centre buffer (magenta) with lines to their loads (green).
 
-**Status: release 1.2 is in progress and not made. Release 1.1 (git tag 1.1) is commit c5d04eb with the layouts of run r36: one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ended in SIGNOFF PASS stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with check_floorplan, the four-state reset and the scan shift passing on its database. The plan's clock-tree targets stay missed (check_layout, signoff/pending). Release 1.0 (git tag 1.0) stands on the databases of runs r24 and r27. The figures in this README come from run r36 unless a row or sentence names another run; release 1.2's come from runs r37 to r40 (runs/r40_release_1_2_resets.rst) and from the function checks of commit bf1460b.**
+**Status.** Release 1.1 (git tag 1.1, commit c5d04eb, run r36)
+is the signed-off release: one uninterrupted `make signoff SIGNOFF_ARGS=--release`
+from a clean clone with an empty build folder ended in SIGNOFF PASS
+stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with
+check_floorplan, the four-state reset and the scan shift passing on its database.
+Release 1.2 is made and checked level by level but not signed off and not tagged;
+its figures come from runs r40 and r41 (runs/r41_release_1_2_signoff_a1.rst; the
+change's layout from the flow of commit ac5ef5d) and from the function checks of
+commit bf1460b. Release 1.0 (git tag 1.0) stands on
+the databases of runs r24 and r27. Other figures in this README come from run r36
+unless a row or sentence names another run. The plan's clock-tree targets stay
+missed at every level (check_layout, signoff/pending).
 
-**Release 1.2 work at this commit.** Release 1.2 adds a CRC-32 of each
-frame's result records, readable at 0x060 (`FRAME_CRC`) and 0x064
-(`CRC_FRAME`), and a mark on the first status snapshot after a core reset,
-which `STATUS.FRAMING_ERROR` and A1's overflow bit use (integration notes,
-section Release 1.2). It also mends two reset faults of release 1.1, which
-A0 keeps: a core reset kept no frame-start beat that waited in a pixel port
-register, so the eyes could stay a camera frame apart after it
+**Release 1.2.** It adds a CRC-32 of each frame's result records, readable at
+0x060 (`FRAME_CRC`) and 0x064 (`CRC_FRAME`), and a mark on the first status
+snapshot after a core reset, which `STATUS.FRAMING_ERROR` and A1's overflow bit
+use (integration notes, section Release 1.2). It also mends two reset faults
+that release 1.1's A0 keeps: a core reset lost a frame-start beat that waited in
+a pixel port register, so the eyes could stay a camera frame apart after it
 (`eco/frame_start_keep.patch`: the beat is kept, and a reset during which
 `rst_ahb_n` is also low, as at power-up, empties the ports), and the register
 port could power up with `ahb_hreadyout` low through the reset on a
 single-slave layer (`eco/ahb_power_up.patch`: a transfer addressed during the
-register reset gets the two-cycle ERROR at once). Run r40 ran the function
-checks of both patched copies (release 1.2 and A1, each: model 26 of 26,
-four-state reset 18 of 18, four-lane bench, assertion bench 45 of 45, and the
-sign-off's lock, design, bench 16 of 16, coverage 99.458% and 99.109%,
-mutants 29 of 30 and 18 of 20), rebuilt A0 on a new machine (own checks and
-figures equal to run r36's) and made the change again on it. It is made as an engineering change of release 1.1's
-finished A0, `stereo_tracker-eco1`, and A1 is made again on the changed A0.
-Release 1.1's RTL, bench, cases and flow scripts are unchanged, so make
-still builds `stereo_tracker`; release 1.2's RTL, specification, model,
-cases and bench are the patches `eco/frame_crc.patch`,
-`eco/frame_crc_cases.patch` and `eco/frame_crc_bench.patch`, which `make
-eco1-sources` applies to a copy, and A1's patches apply on top of them.
-Done and passing: the patched copy's function checks in the sign-off
-configuration `signoff/stereo_tracker_eco1.toml` (bench 12 runs, coverage
-99.46% of lines and 99.11% of branches, mutants 29 of 30 and 18 of 20; with
-the draw of `--seed 2` 30 of 30 and 17 of 20), the model's self-checks with
-the CRC (check value 0xCBF43926, every frame of every case against zlib),
-the four-state reset, the four-lane bench and the assertion bench (45 runs)
-of the patched copy, and A1's function checks on release 1.2's copy with A1's
-patches on top (bench 12 runs, coverage 99.46% and 99.11%, mutants 29 of 30
-and 18 of 20). CI passed in a clean clone of commit 0119c64 with an empty
-HOME and a wiped environment in 25.8 minutes at `CI_THREADS=4
-FUNCTION_JOBS=3`, beside a routing trial, with the release 1.2 parts
-included; the later commits change the layout steps of the change, the
-Makefile's ECO targets and documents, none of which CI runs. The ECO's netlist step (`flow/eco1_netlist.py`, run r37)
-copies the cones of the 33 changed and 230 new registers into r36's finished
-database (2,560 cells added, 385 removed, no spare, tie cell or register
-among them) and the sign-off's equivalence check passes on that first patched
-netlist (`make eco1-first-check`, which also runs the rtl check and reads it
-as OPEN through its pending row). Trials of the placement and routing steps on it (run r38) placed the
-change without moving a start cell and routed the 3,120 changed nets to no
-violation, and found 200 ps of setup lost from `res_tready` into the first
-RTL's CRC enables, which the RTL no longer has. Run r39 mended the steps:
-added leaf drivers beside the parent's pin nearest their flops (16, start
-flops moved at most 11.8 ps), scan enables spread over the `scan_en` tree,
-routing in sessions of its own with the nets of the router's markers routed
-again, and a second setup repair without sizing. The stage's routing of the
-real change ended with no router violation, and after repair the flow's own
-extracted timing read setup +31.6 ps at SS and hold +18.3 ps at SS and +5.0
-ps at FF (run r39, its repair phase resumed once on the routed database
-after a mended move list). CI passed in a clean clone of commit 96a6a55 in
-25.6 minutes. The sign-off command on the finished change passes 27 checks
-and fails frozen (two macro clock buffers swapped by the flow's post-route
-ECO stage) and record (run r39). Not done: its own checks, A1 on it,
-`make signoff` of all three levels, and the release. The sign-off's rtl
-check fails on the synthesized netlist of release 1.2's RTL itself and is
-listed as a fault of the command in signoff/pending (run r37).
+register reset gets the two-cycle ERROR at once). Release 1.1's RTL, bench,
+cases and flow are unchanged, and make still builds `stereo_tracker` from them.
+Release 1.2's specification, model, RTL, cases and bench are the patches
+`eco/frame_crc.patch`, `eco/frame_crc_cases.patch`, `eco/frame_crc_bench.patch`,
+`eco/frame_start_keep.patch` and `eco/ahb_power_up.patch`, which `make
+eco1-sources` applies to a copy; A1's patches apply on top of them. The change is
+made as an engineering change of the finished A0 (`stereo_tracker-eco1`, `make
+eco1-layout`), and A1 is made on the changed A0, which is the database that
+tapes out.
 
-**Release 1.1 work at this commit.** The testbench and the bench cases are
+| Level (run r41 unless named) | Sign-off command | Own checks |
+|---|---|---|
+| `stereo_tracker` (A0, run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
+| `stereo_tracker-eco1` (release 1.2) | SIGNOFF OPEN, 28 passed, rtl open by its `tool:` row: setup +16.1 ps at SS, hold +3.68 ps at FF, 128.29 mW (estimate), drop 1.27%, frozen: 2,807 cells added, 396 removed, 82 resized, 0 moved, 5,844 nets routed again | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
+| `stereo_tracker-a1` (A1 on release 1.2) | not run in full; the layout checks of a partial run (`--only`) in the run record | route check passed at the second attempt; A1 timing 22 of 22 (setup +15.44 ps at SS, hold +3.68 ps at FF); check_floorplan 22 of 22, four-state reset 18 of 18; scan shift and layer comparison in the run record |
+
+The function checks of both patched copies (commit bf1460b, release 1.2 and A1
+alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3 of 3 and
+the start-reset run, assertion bench 45 of 45, and the sign-off command's bench
+16 of 16, coverage 99.458% of lines and 99.109% of branches, mutants 29 of 30 and
+18 of 20.
+
+Not signed off, because: the sign-off command's rtl check cannot judge release
+1.2's netlist (the `tool:` row `stereo_tracker-eco1:rtl` in signoff/pending;
+retried with signoff 1.6d in run r41, the same 538 registers and 510 macro
+inputs), so the change's run ends in SIGNOFF OPEN and would fail with the
+release bars, which allow nothing open; A1 carries the same RTL and will meet
+the same. The A1 sign-off command has not run in full on this A1. Not run: one
+uninterrupted `make signoff SIGNOFF_ARGS=--release` of all three levels from a
+clean clone; the levels ran one by one in the working build folder, A0 in run
+r40 and the other two in run r41. Such a run takes about seven hours on this
+machine (A0 to GDS 2 hours, the change's routing 2 hours, three sign-off runs of
+about an hour each), longer than a working session here.
+
+**Release 1.1 work.** The testbench and the bench cases are
 locked beside the limits, and the die area is held to 86,200 to 90,000 um2.
 Global routing and everything before it repeat byte for byte at a pinned
 thread count (run r29), after the clock-tree hooks stopped ordering registers
@@ -292,32 +288,24 @@ writes the A1 views.
 
 Open, each with its figure in signoff/pending where a check judges it:
 
-- Release 1.2 is not made. Run r40 rebuilt A0 on a new machine (SIGNOFF PASS
-  stereo_tracker, 30 checks, figures equal to run r36's; own checks pass) and
-  made the change with the reset mends on it: netlist, equiv PASS, placement
-  and routing to 0 violations; after repair one CRC input read -8.2 ps at SS
-  once routed, and the flow's threshold swaps then made none. The final step
-  now runs a setup pass first (commit 99bb268) and keeps the flow's swaps off
-  the clock tree: setup +10.6 ps at SS and hold +6.0 ps at FF in the flow's
-  own extraction, frozen table check passing. The change's sign-off (run r40, without `--release`, with `--record`) passed lock, size, placement, structure, design, grid, equiv, bench, parasitics, electrical, slack, corners, crossings, macros, frozen, coverage, lvs, exceptions, constrained, clocks, sdc and power; ir, routing, drc, gatesim, mutants, rtl, goals and record had not ended when this was written, and runs/signoff.csv has no row for it. Views of the
-  change, A1 on the changed A0 and one uninterrupted `make signoff` of all
-  three levels have not run.
-- The own checks on the changed database (run r40): check_layout 10 passed
-  and 4 open by their pending rows (`clk_core` 295.0 to 431.6 ps and 136.6
-  ps of skew, `clk_ahb` 101.9 ps, macro lead -30.2 to 26.8 ps, 2,039 hold
-  buffers), scan shift 10 of 10, and check_floorplan 22 of 23: its
-  placed-utilization item, meant for a placed database, adds the tree and
-  hold buffers again to the routed one (47.06% against 46 +- 1). The own-checks
-  recipe of release 1.2 and A1 gives it the routed database as the placed one;
-  not mended.
-- The A1 stepping's function checks now run in CI and its own checks
-  (check_floorplan, four-state reset, scan shift) in `make signoff`; the own
-  checks have not yet run on an A1 database. CI of commit 7e8e2df passed in
-  a clean clone with an empty HOME and a wiped environment, but took 110
-  minutes at `CI_THREADS=4 FUNCTION_JOBS=3` on a machine shared with an
-  8-thread routing run and a 4-job sign-off run, against the aim of 20
-  minutes (within the 180-minute limit); its time on an idle machine was not
-  measured.
+- Release 1.2 is not signed off and not tagged (status above): the change
+  ends in SIGNOFF OPEN on the rtl check's `tool:` row, the A1 sign-off
+  command has not run in full on the A1 of run r41, and no uninterrupted
+  `make signoff SIGNOFF_ARGS=--release` of all three levels has run (about
+  seven hours on this machine).
+- The change's setup margin rests on the final step's setup pass (4 SLVT
+  swaps, aimed at +15 ps since run r41): the sign-off read +16.1 ps at SS,
+  and hold at FF is +3.68 ps at both later levels, 0.68 ps above the aim.
+  Power is 128.29 mW against release 1.0's 128.4 mW (estimate, typical-only
+  fakeram views).
+- A1 needs two route attempts on the changed A0 (a corner-spacing marker on
+  M2 between `spare_4_5_low` and a net of the change; runs r40 and r41), so
+  spare group `spare_4_5` goes unused.
+- CI of commit 7e8e2df passed in a clean clone with an empty HOME and a
+  wiped environment, but took 110 minutes at `CI_THREADS=4 FUNCTION_JOBS=3`
+  on a machine shared with a routing run and a sign-off run, against the aim
+  of 20 minutes (within the 180-minute limit); its time on an idle machine
+  was not measured. The later commits were not CI-run.
 - The core resets' new test runs one seed; its second case (a reset after an
   abandon) has not been seen failing on its own, since the run stops at the
   error limit in the first case. A camera that offers again a frame-start
