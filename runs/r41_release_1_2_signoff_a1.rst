@@ -102,3 +102,21 @@ the group ``spare_4_5``, passed its route check. The A1 timing step passed 22 of
 items: setup +15.44 ps at SS (``u_result_egress.sent`` to
 ``u_result_crc.candidate[15]``), hold +3.68 ps at FF and +17.79 ps at SS, clock slew
 43.45 ps at TT, ``clk_core`` port registers within 44.69 ps of their mean at SS.
+
+A1's own checks (run one by one, as for the change): check_floorplan 22 of 22 with the
+NOTE for the placed item, four-state reset of the A1 sources 18 of 18, scan shift of the
+A1 database 10 of 10 (every chain), ``make compare-base-layers`` 20 layers below V1
+identical. ``make views-a1`` wrote the views; its SDC check had not ended when this
+record was written.
+
+A part of the A1 sign-off (``--only size,structure,placement,frozen,equiv,parasitics,
+electrical,slack,corners,clocks,lvs,grid,crossings``, -j 6) passed size, structure,
+placement, crossings, grid, lvs, electrical, parasitics, slack (setup +15.4 ps at SS,
+hold +3.7 ps at FF) and corners, and failed frozen: the M1 exception list of
+``signoff/stereo_tracker_a1.toml`` still named the nets of an earlier mapping
+(``a1_read_status_low``, ``a1_status_word_upper_next``) and lacked ``a1_read_status``,
+whose new VIA12 make a1-layout lists in ``a1_new_vias.txt``. With the list set to that
+file's 21 nets, ``--only frozen`` passed 9 of 9. Equiv and clocks had not ended when
+this record was written. Not run on this A1: the whole sign-off command (lock, design,
+bench, coverage, mutants, gatesim, rtl, macros, routing, power, ir, drc, sdc,
+constrained, exceptions, goals, record).

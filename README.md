@@ -58,7 +58,7 @@ tapes out.
 |---|---|---|
 | `stereo_tracker` (A0, run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
 | `stereo_tracker-eco1` (release 1.2) | SIGNOFF OPEN, 28 passed, rtl open by its `tool:` row: setup +16.1 ps at SS, hold +3.68 ps at FF, 128.29 mW (estimate), drop 1.27%, frozen: 2,807 cells added, 396 removed, 82 resized, 0 moved, 5,844 nets routed again | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-a1` (A1 on release 1.2) | not run in full; the layout checks of a partial run (`--only`) in the run record | route check passed at the second attempt; A1 timing 22 of 22 (setup +15.44 ps at SS, hold +3.68 ps at FF); check_floorplan 22 of 22, four-state reset 18 of 18; scan shift and layer comparison in the run record |
+| `stereo_tracker-a1` (A1 on release 1.2) | not run in full; a partial run passed size, structure, placement, crossings, grid, lvs, electrical, parasitics, slack (setup +15.4 ps at SS, hold +3.7 ps at FF), corners and, with the exception list of run r41's mapping, frozen | route check passed at the second attempt; A1 timing 22 of 22 (setup +15.44 ps at SS, hold +3.68 ps at FF); check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10, 20 layers below V1 identical to the change |
 
 The function checks of both patched copies (commit bf1460b, release 1.2 and A1
 alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3 of 3 and
