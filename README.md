@@ -301,6 +301,10 @@ Open, each with its figure in signoff/pending where a check judges it:
 - A1 needs two route attempts on the changed A0 (a corner-spacing marker on
   M2 between `spare_4_5_low` and a net of the change; runs r40 and r41), so
   spare group `spare_4_5` goes unused.
+- A1's frozen M1 exceptions in `signoff/stereo_tracker_a1.toml` are copied
+  by hand from the list of new VIA12s that `make a1-layout` writes
+  (build/a1/flow/eco/a1_new_vias.txt, run r41); a rebuild that maps a change
+  onto other spares fails frozen until the list is copied again.
 - CI of commit 7e8e2df passed in a clean clone with an empty HOME and a
   wiped environment, but took 110 minutes at `CI_THREADS=4 FUNCTION_JOBS=3`
   on a machine shared with a routing run and a sign-off run, against the aim
