@@ -106,8 +106,7 @@ items: setup +15.44 ps at SS (``u_result_egress.sent`` to
 A1's own checks (run one by one, as for the change): check_floorplan 22 of 22 with the
 NOTE for the placed item, four-state reset of the A1 sources 18 of 18, scan shift of the
 A1 database 10 of 10 (every chain), ``make compare-base-layers`` 20 layers below V1
-identical. ``make views-a1`` wrote the views; its SDC check had not ended when this
-record was written.
+identical. ``make views-a1`` wrote the views (stand-alone SDC: 4 of 4 cases equal).
 
 A part of the A1 sign-off (``--only size,structure,placement,frozen,equiv,parasitics,
 electrical,slack,corners,clocks,lvs,grid,crossings``, -j 6) passed size, structure,
@@ -116,7 +115,13 @@ hold +3.7 ps at FF) and corners, and failed frozen: the M1 exception list of
 ``signoff/stereo_tracker_a1.toml`` still named the nets of an earlier mapping
 (``a1_read_status_low``, ``a1_status_word_upper_next``) and lacked ``a1_read_status``,
 whose new VIA12 make a1-layout lists in ``a1_new_vias.txt``. With the list set to that
-file's 21 nets, ``--only frozen`` passed 9 of 9. Equiv and clocks had not ended when
-this record was written. Not run on this A1: the whole sign-off command (lock, design,
+file's 21 nets, ``--only frozen`` passed 9 of 9. Clocks passed 16 of 16. Equiv ended in
+ERROR, 5 of 6 items: 31 of 14,324 registers' next states undecided, all in the frame
+CRC (``u_result_crc.candidate[0..31]``, points.txt in the check's folder). The change's
+own sign-off proved the same cones against release 1.2's synthesized netlist (equiv 6
+of 6); A1's reference is A1's own synthesis, whose CRC logic may be built differently
+from the cones copied into the change. That cause was not checked, and the proof was not
+run again with more time (the configuration's patience) or on an idle machine (this run
+shared the machine with the views, own checks and another sign-off run). Not run on this A1: the whole sign-off command (lock, design,
 bench, coverage, mutants, gatesim, rtl, macros, routing, power, ir, drc, sdc,
 constrained, exceptions, goals, record).

@@ -58,7 +58,7 @@ tapes out.
 |---|---|---|
 | `stereo_tracker` (A0, run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
 | `stereo_tracker-eco1` (release 1.2) | SIGNOFF OPEN, 28 passed, rtl open by its `tool:` row: setup +16.1 ps at SS, hold +3.68 ps at FF, 128.29 mW (estimate), drop 1.27%, frozen: 2,807 cells added, 396 removed, 82 resized, 0 moved, 5,844 nets routed again | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-a1` (A1 on release 1.2) | not run in full; a partial run passed size, structure, placement, crossings, grid, lvs, electrical, parasitics, slack (setup +15.4 ps at SS, hold +3.7 ps at FF), corners and, with the exception list of run r41's mapping, frozen | route check passed at the second attempt; A1 timing 22 of 22 (setup +15.44 ps at SS, hold +3.68 ps at FF); check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10, 20 layers below V1 identical to the change |
+| `stereo_tracker-a1` (A1 on release 1.2) | not run in full; a partial run passed size, structure, placement, crossings, grid, lvs, electrical, parasitics, slack (setup +15.4 ps at SS, hold +3.7 ps at FF), corners, clocks and, with the exception list of run r41's mapping, frozen, and ended equiv in ERROR: the next states of the 31 frame CRC candidate registers were undecided | route check passed at the second attempt; A1 timing 22 of 22 (setup +15.44 ps at SS, hold +3.68 ps at FF); check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10, 20 layers below V1 identical to the change |
 
 The function checks of both patched copies (commit bf1460b, release 1.2 and A1
 alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3 of 3 and
@@ -301,6 +301,9 @@ Open, each with its figure in signoff/pending where a check judges it:
 - A1 needs two route attempts on the changed A0 (a corner-spacing marker on
   M2 between `spare_4_5_low` and a net of the change; runs r40 and r41), so
   spare group `spare_4_5` goes unused.
+- A1's equivalence check (run r41, partial sign-off run) left the next
+  states of the 31 frame CRC candidate registers undecided, which fails it;
+  the change's own run proved them. Not run again with more time or alone.
 - A1's frozen M1 exceptions in `signoff/stereo_tracker_a1.toml` are copied
   by hand from the list of new VIA12s that `make a1-layout` writes
   (build/a1/flow/eco/a1_new_vias.txt, run r41); a rebuild that maps a change
