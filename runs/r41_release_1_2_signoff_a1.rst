@@ -120,8 +120,8 @@ ERROR, 5 of 6 items: 31 of 14,324 registers' next states undecided, all in the f
 CRC (``u_result_crc.candidate[0..31]``, points.txt in the check's folder). The change's
 own sign-off proved the same cones against release 1.2's synthesized netlist (equiv 6
 of 6); A1's reference is A1's own synthesis, whose CRC logic may be built differently
-from the cones copied into the change. That cause was not checked, and the proof was not
-run again with more time (the configuration's patience) or on an idle machine (this run
-shared the machine with the views, own checks and another sign-off run). Not run on this A1: the whole sign-off command (lock, design,
+from the cones copied into the change. That cause was not checked. ``--only equiv`` run again
+alone on the idle machine at -j 8 gave the same ERROR (31 undecided, 340 s), so load was
+not the cause; it was not run with more time (the configuration's patience). Not run on this A1: the whole sign-off command (lock, design,
 bench, coverage, mutants, gatesim, rtl, macros, routing, power, ir, drc, sdc,
 constrained, exceptions, goals, record).

@@ -303,7 +303,8 @@ Open, each with its figure in signoff/pending where a check judges it:
   spare group `spare_4_5` goes unused.
 - A1's equivalence check (run r41, partial sign-off run) left the next
   states of the 31 frame CRC candidate registers undecided, which fails it;
-  the change's own run proved them. Not run again with more time or alone.
+  the change's own run proved them. Run again alone on an idle machine,
+  it ended the same; not run with more time.
 - A1's frozen M1 exceptions in `signoff/stereo_tracker_a1.toml` are copied
   by hand from the list of new VIA12s that `make a1-layout` writes
   (build/a1/flow/eco/a1_new_vias.txt, run r41); a rebuild that maps a change
