@@ -59,7 +59,8 @@ Patch                   Contents
 ======================= =========================================================
 frame_crc.patch         ``result_crc`` (the CRC as 32 parity trees, folding the
                         port's record into a candidate every cycle and taking it
-                        a cycle later on the egress's registered take), the
+                        a cycle later on the egress's registered take, in a
+                        module that keeps its own hierarchy in synthesis), the
                         status crossing widened to 258 bits with the CRC, its
                         frame number, a valid bit and the restart mark,
                         ``FRAME_CRC`` and ``CRC_FRAME`` in ``ahb_regs``,
@@ -70,16 +71,19 @@ frame_crc_cases.patch   ``crc.hex`` of every case, made by ``make eco1-cases``
 frame_crc_bench.patch   the bench's CRC checks after every trailer and reset, and
                         the tests ``crc_holds``, ``crc_resets``, ``reset_status``
                         and ``frame_wrap``
-frame_start_keep.patch  ``pix_ingress`` keeps a waiting ``tuser`` beat through a
-                        core reset unless the register reset, synchronized into
-                        ``clk_core`` by a second ``reset_sync``, is also
-                        asserted, the specification and interface specification
-                        describe it, the ``reset_core`` test no longer offers a
-                        kept beat again after its resets at a frame start and
-                        with a record waiting, and the
+frame_start_keep.patch  ``pix_ingress`` accepts a beat with ``tuser`` only when
+                        ``row_align`` opens the frame start (both eyes' frame
+                        starts waiting, port registers empty, calibration valid,
+                        no trailer pending), so a waiting frame start stays at
+                        the port and no reset loses it; inside a frame a
+                        waiting ``tuser`` beat abandons the frame; the
+                        specification and interface specification describe
+                        it, the ``reset_core`` test no longer rewinds the right
+                        eye after its reset at a frame start, and the
                         ``+start_case`` test (on ``borders`` in the
                         ``reset_status`` run) resets the core while a frame
-                        start waits, after a late eye and after an abandon
+                        start waits, after a late eye and after an abandon, and
+                        resets both domains while it waits after a late eye
 ahb_power_up.patch      ``ahb_regs`` answers a transfer addressed during the
                         register reset with ERROR at once instead of holding it,
                         so its response flops leave any power-up state within
@@ -92,8 +96,12 @@ ahb_power_up.patch      ``ahb_regs`` answers a transfer addressed during the
 ======================= =========================================================
 
 Built without the RTL of ``frame_start_keep.patch``, the ``reset_status`` run
-fails at the first record after
-the core reset that meets the right eye's waiting frame start.
+fails at the first record after the core reset that meets the right eye's
+waiting frame start. Built with the RTL of an earlier form of the patch, in
+which ``pix_ingress`` accepted the beat and kept it through a core reset unless
+the register reset, synchronized into ``clk_core``, was also asserted, the run
+passes those two steps and fails at the first record after the register reset
+and core reset that meet the right eye's waiting frame start.
 Built without the RTL of ``ahb_power_up.patch``, the four-state reset fails on
 ``ahb_hreadyout`` and ``ahb_hresp`` through the power-up reset.
 

@@ -17,10 +17,10 @@ index 8e2f13e..e287442 100644
         cycle of a register reset and in the cycles around it, during a frame.
         The design as it stood failed it.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 75b03be..e7d0bbe 100644
+index 85732f0..a20e9a1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -265,15 +265,12 @@ captured CRC and frame number again, as it carries the counts.
+@@ -274,15 +274,12 @@ captured CRC and frame number again, as it carries the counts.
  The register reset is asserted in the ``clk_ahb`` cycles from the second edge
  after the pin falls to the second edge after it rises. While no transfer is
  addressed to the block, ``ahb_hreadyout`` stays high and ``ahb_hresp`` OKAY
@@ -43,20 +43,22 @@ index 75b03be..e7d0bbe 100644
  No port accepts a transfer while the logic behind it is in reset.
  
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4631ba4..1103bb5 100644
+index 7c4a05f..bb5d2dc 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -639,9 +639,10 @@ Each reset is synchronized in its own domain by ``reset_sync`` and acts
- synchronously, because ASAP7 scan flops have no asynchronous reset.
- ``rst_ahb_n`` is also synchronized into ``clk_core``, for the pixel port
- registers alone. A reset of one domain alone leaves the other running.
--``ahb_regs`` marks a transfer addressed during its reset in a flop that the reset does not clear, holds the
+@@ -638,10 +638,11 @@ early and late ones (run r33: 52.1 ps against 48.3 ps).
+ 
+ Each reset is synchronized in its own domain by ``reset_sync`` and acts
+ synchronously, because ASAP7 scan flops have no asynchronous reset. A reset of
+-one domain alone leaves the other running. ``ahb_regs`` marks a transfer
+-addressed during its reset in a flop that the reset does not clear, holds the
 -data phase until the reset ends and then answers ERROR, as the interface
 -specification gives in its section Resets. Calibration moves from ``clk_ahb``
-+``ahb_regs`` answers a transfer addressed during its reset with ERROR at once,
-+as the interface specification gives in its section Resets. Its two response
-+flops take no reset, and from any power-up state they return to ready and OKAY
-+by the second ``clk_ahb`` edge while no transfer is addressed. Calibration moves from ``clk_ahb``
++one domain alone leaves the other running. ``ahb_regs`` answers a transfer
++addressed during its reset with ERROR at once, as the interface specification
++gives in its section Resets. Its two response flops take no reset, and from any
++power-up state they return to ready and OKAY by the second ``clk_ahb`` edge
++while no transfer is addressed. Calibration moves from ``clk_ahb``
  to ``clk_core``, and status snapshots move back, through ``cdc_handshake``, a
  four-phase request and acknowledge through ``sync_2ff`` that qualifies held
  data and captures only on a rising request. Both channels cycle continuously,
@@ -219,7 +221,7 @@ index 93c3375..a19886c 100644
        end
      end
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 332ccef..34b8251 100644
+index d28f923..c0c37e8 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -1836,6 +1836,7 @@ module stereo_tracker_tb;

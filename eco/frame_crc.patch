@@ -551,7 +551,10 @@ new file mode 100644
 index 0000000..93e41fb
 --- /dev/null
 +++ b/rtl/result_crc.sv
-@@ -0,0 +1,102 @@
+@@ -0,0 +1,105 @@
++// The module keeps its own hierarchy in synthesis, so that each synthesis of the block builds the same 32 parity
++// trees from it, whatever changes elsewhere, and a later stepping's resynthesis meets the trees of its layout.
++(* keep_hierarchy *)
 +module result_crc (
 +  input  logic         clk,
 +  input  logic         reset,

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 1f7f1b5..2c2748f 100644
+index a20e9a1..c124bc1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -151,7 +151,8 @@ read-only register changes nothing.
+@@ -153,7 +153,8 @@ read-only register changes nothing.
  Address Name              Access Reset         Contents
  ======= ================= ====== ============= ======================================
  0x000   ID                RO     0x5354_0100   block identifier
@@ -12,7 +12,7 @@ index 1f7f1b5..2c2748f 100644
  0x008   LANES             RO     2             bits 2-0, disparity lanes of the build
                                                 (2, or 4 in the four-lane build)
  0x010   FAST_THRESHOLD    RW     20            bits 7-0
-@@ -185,9 +186,15 @@ core sends continuously, so a count reaches the register file within 40
+@@ -187,9 +188,15 @@ core sends continuously, so a count reaches the register file within 40
  ``clk_core`` cycles and 10 ``clk_ahb`` cycles of the event.
  
  ``STATUS.FRAMING_ERROR`` is set when a snapshot's ``FRAMING_ERRORS`` differs
@@ -31,7 +31,7 @@ index 1f7f1b5..2c2748f 100644
  
  The average interval between candidates is ``ENGINE_BUSY`` /
  ``CANDIDATE_COUNT`` and the average lane time per candidate is ``LANE_BUSY``
-@@ -247,11 +254,13 @@ asserted in the ``clk_core`` cycles from the second edge after the pin falls
+@@ -249,11 +256,13 @@ asserted in the ``clk_core`` cycles from the second edge after the pin falls
  to the second edge after it rises, and ``pix_l_tready``, ``pix_r_tready`` and
  ``res_tvalid`` are low in those cycles.
  
@@ -48,9 +48,9 @@ index 1f7f1b5..2c2748f 100644
 +errors counted in those cycles count in ``FRAMING_ERRORS`` without setting the
 +bit. No candidate can be dropped in those cycles.
  
- A beat with ``tuser`` that waits in an eye's port register when a core reset
- is asserted is kept through the reset, and the eye stays held. After
-@@ -267,7 +276,10 @@ values and clears ``STATUS``. The core keeps its last calibration copy during
+ A beat with ``tuser`` that waits for its frame start has not been accepted,
+ so no reset of either domain, or of both, loses it. It stays at the port, and
+@@ -269,7 +278,10 @@ values and clears ``STATUS``. The core keeps its last calibration copy during
  the reset and receives the reset values after it, so firmware always reads
  the values that the core uses. ``FRAME_CRC`` and ``CRC_FRAME`` read zero
  until the first snapshot after the reset, which carries the core's last
@@ -62,7 +62,7 @@ index 1f7f1b5..2c2748f 100644
  
  The register reset is asserted in the ``clk_ahb`` cycles from the second edge
  after the pin falls to the second edge after it rises. While no transfer is
-@@ -295,8 +307,12 @@ Calibration written while a frame runs    the frame finishes with the old values
+@@ -297,8 +309,12 @@ Calibration written while a frame runs    the frame finishes with the old values
                                            new ones apply from a later frame start
  A drop and a status read together         the read returns the last snapshot, and the drop
                                            shows within the snapshot delay
@@ -78,7 +78,7 @@ index 1f7f1b5..2c2748f 100644
                                            candidates wait in the queue, and pixel input
                                            stalls once the search needs the census rows
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1103bb5..d235c7a 100644
+index bb5d2dc..0225036 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -865,9 +865,9 @@ tied through a low tie cell in each group. The A1 stepping changes only V1 and
@@ -94,7 +94,7 @@ index 1103bb5..d235c7a 100644
  Six are placed within 15 um of them after global placement, because
  legalization and repair move the register file's cells by several
  micrometres, and because a group whose nearest register is on ``clk_core``
-@@ -968,6 +968,32 @@ The status snapshot crosses back the same way, 258 bits from bit 0: the eight
+@@ -967,6 +967,32 @@ The status snapshot crosses back the same way, 258 bits from bit 0: the eight
  counters of the register map (208 bits), ``frame_crc`` (32), ``crc_frame``
  (16), ``crc_valid`` and ``status_restarted``.
  
@@ -163,7 +163,7 @@ index c79794c..811b018 100644
    assign status_next = status_set | (status & ~status_clear);
  
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 34b8251..2834e1f 100644
+index c0c37e8..f47508a 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -249,6 +249,17 @@ module stereo_tracker_tb;
@@ -303,7 +303,7 @@ index 34b8251..2834e1f 100644
      if ((counts[COUNT_CANDIDATES] != 0) != (final_counter[LATENCY_MAX] != 0))
        fail($sformatf("%s: LATENCY_MAX %0d with %0d candidates", label, final_counter[LATENCY_MAX], counts[COUNT_CANDIDATES]));
      if (final_counter[LATENCY_MAX] > lane_cycles + LATENCY_BEYOND_LANES)
-@@ -2138,6 +2197,147 @@ module stereo_tracker_tb;
+@@ -2128,6 +2187,147 @@ module stereo_tracker_tb;
      sweep_in_traffic();
    endtask
  
@@ -451,7 +451,7 @@ index 34b8251..2834e1f 100644
    // calibration written while the last frame runs applies from the next frame start. A threshold of 255
    // leaves that frame without corners, so its trailer is known without the model.
    task automatic write_late_calibration();
-@@ -2389,8 +2589,8 @@ module stereo_tracker_tb;
+@@ -2379,8 +2579,8 @@ module stereo_tracker_tb;
      settle();
    endtask
  
@@ -462,7 +462,7 @@ index 34b8251..2834e1f 100644
    task automatic test_reset_status();
      string labels [3];
      int garbage [3];
-@@ -2408,11 +2608,12 @@ module stereo_tracker_tb;
+@@ -2398,11 +2598,12 @@ module stereo_tracker_tb;
                           transfers[1].read_data, garbage[step]));
        end
  
@@ -477,7 +477,7 @@ index 34b8251..2834e1f 100644
          ahb_read(REG_STATUS);
          ahb_run();
          ahb_end();
-@@ -2664,7 +2865,7 @@ module stereo_tracker_tb;
+@@ -2695,7 +2896,7 @@ module stereo_tracker_tb;
        if (extension == "crc_holds" || extension == "crc_resets" || extension == "frame_wrap")
          test_name = "plain";
        else if (extension == "reset_status")
@@ -486,7 +486,7 @@ index 34b8251..2834e1f 100644
        case (test_name)
          "plain": begin
            source_gaps = '{gap_percent, gap_percent};
-@@ -2675,6 +2876,7 @@ module stereo_tracker_tb;
+@@ -2706,6 +2907,7 @@ module stereo_tracker_tb;
          "workload":     test_workload();
          "registers":    test_registers();
          "density":      test_density();

@@ -5,7 +5,8 @@ Run by openroad -python. Both netlists come from the same synthesis script, so
 registers keep their RTL names in both. A register whose next state or clock
 differs between the two, and every register of the new netlist alone, gets the
 new netlist's fan-in cone, copied into the start database down to registers,
-ports, macros and clock gates. Start gates left without loads are then removed.
+ports, macros and clock gates. A clock gate whose enable differs gets the new
+enable cone in the same way. Start gates left without loads are then removed.
 """
 
 import argparse
@@ -28,6 +29,7 @@ TIE = re.compile(r"^TIE(HI|LO)")
 CONSTANT = re.compile(r"^(\d+)'([hbd])([0-9a-fA-Fxz]+)$")
 NUMBERED = re.compile(r"^_\d+_$")
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
+GATE_ENABLE = "ENA"
 TAP_BUFFER = "BUFx2_ASAP7_75t_L"
 
 
@@ -620,7 +622,9 @@ def main():
     for name in removed_flops:
         print(f"eco1_netlist: register {name} is gone")
 
-    # every other end point must be unchanged: outputs, macro and clock gate inputs
+    # every other end point must be unchanged: outputs, macro inputs, and clock gate inputs
+    # other than the enable, whose new cone is copied like a register's
+    changed_gates = []
     for bit in new.outputs:
         if bit not in old.driver and bit not in old.loads:
             fail(f"output {bit} is new")
@@ -636,6 +640,9 @@ def main():
             if directions(master, pin) == "output":
                 continue
             if not same(old.cells[name][1][pin], bit, f"{name}/{pin}"):
+                if master.startswith("ICG") and pin == GATE_ENABLE:
+                    changed_gates.append(name)
+                    continue
                 fail(f"the input {pin} of {name} changed, which this change does not handle")
     # end points whose structure differs and whose values agree are proved by ABC; a
     # register that is not proved takes the new cone, any other end point fails
@@ -645,6 +652,9 @@ def main():
             restructured.append(label)
             continue
         register = label.rsplit("/", 1)[0]
+        if label.endswith("/" + GATE_ENABLE) and new.cells.get(register, ("",))[0].startswith("ICG"):
+            changed_gates.append(register)
+            continue
         partner = [name for name in new.flops() if new_names[name] == register and name not in changed]
         if label.endswith(("/D", "/CLK")) and partner:
             changed.extend(partner)
@@ -653,9 +663,12 @@ def main():
     changed = [name for name in new.flops() if name in set(changed)]
     print(f"eco1_netlist: {len(pending)} end points differ in structure with equal values on 4,096 vectors, "
           f"{len(restructured)} proved unchanged by ABC")
-    print(f"eco1_netlist: {len(changed)} registers changed, {len(added)} new")
+    changed_gates = sorted(set(changed_gates))
+    print(f"eco1_netlist: {len(changed)} registers changed, {len(added)} new, {len(changed_gates)} clock gate enables changed")
     for name in changed:
         print(f"eco1_netlist: changed {name}")
+    for name in changed_gates:
+        print(f"eco1_netlist: changed enable of {name}")
 
     # the new cones in the start database
     new_cells = []
@@ -870,6 +883,33 @@ def main():
         d.connect(net)
         changed_flops.append(inst.getName())
 
+    # clock gates whose enable changed take the new enable cone, and the old one goes with
+    # the unloaded gates below. Placement clones a gate (NAME_clone_N) onto the same enable
+    # net, and every clone takes the new cone with it.
+    gate_clones = []
+    for name in changed_gates:
+        inst = find_inst(block, name)
+        if inst is None:
+            fail(f"no clock gate {name} in the start database")
+        old_net = inst.findITerm(GATE_ENABLE).getNet()
+        if old_net is None:
+            fail(f"clock gate {name} has no enable net")
+        own = inst.getName().replace("\\", "")
+        clone = re.compile(re.escape(own) + r"_clone_\d+$")
+        gates = [iterm.getInst() for iterm in old_net.getITerms()
+                 if iterm.getMTerm().getName() == GATE_ENABLE and iterm.getInst().getMaster().getName().startswith("ICG")
+                 and (iterm.getInst().getId() == inst.getId() or clone.match(iterm.getInst().getName().replace("\\", "")))]
+        net = build(new.cells[name][1][GATE_ENABLE])
+        old_d_nets.append(old_net)
+        changed_nets.add(old_net.getName())
+        for gate in gates:
+            enable = gate.findITerm(GATE_ENABLE)
+            enable.disconnect()
+            enable.connect(net)
+            if gate.getId() != inst.getId():
+                gate_clones.append(gate.getName())
+        print(f"eco1_netlist: {name} and {len(gates) - 1} clones take the new enable")
+
     # registers that the change drops, whose fan-in goes with the unloaded gates below
     removed = []
     dropped_outputs = []
@@ -949,7 +989,7 @@ def main():
 
     changed_nets = sorted(name for name in changed_nets if block.findNet(name) is not None)
     print(f"eco1_netlist: {len(new_cells)} cells added ({len(new_flops)} registers, {len(tap_of_net)} port taps), "
-          f"{len(removed)} removed, {len(changed_flops)} registers take new logic, {len(changed_nets)} start nets changed")
+          f"{len(removed)} removed, {len(changed_flops)} registers and {len(changed_gates)} clock gate enables take new logic, {len(changed_nets)} start nets changed")
     kinds = defaultdict(int)
     for item in removed:
         kinds[re.sub(r"x\w+$", "", item["master"])] += 1
@@ -958,6 +998,7 @@ def main():
     odb.write_db(db, args.out)
     with open(args.changes, "w") as handle:
         json.dump({"new_cells": new_cells, "new_flops": new_flops, "changed_flops": changed_flops,
+                   "changed_gates": [find_inst(block, name).getName() for name in changed_gates] + gate_clones,
                    "removed_cells": [item["name"] for item in removed],
                    "removed_masters": {item["name"]: item["master"] for item in removed}, "tap_buffers": sorted(f"eco1_tap_{n + 1}" for n in range(len(tap_of_net))),
                    "new_nets": new_nets, "changed_nets": changed_nets}, handle, indent=1)

@@ -722,6 +722,11 @@ def main():
             running = not (gate is not None and gate.getInst().getMaster().getName().startswith("ICG") and not tied_open(gate.getInst()))
             free = [net for net in leaves if not any(iterm.getInst().getId() in port_ids for iterm in register_pins(net))
                     and (not running or buffered_only(net))]
+            # A gated clock whose every leaf drives port registers (a pixel port's control
+            # gate) has no parent without them either, so its new flops join those leaves,
+            # and the port registers' check below bounds how far they move.
+            if not running and not free:
+                free = list(leaves)
             families[key] = {"domain": domain, "leaves": leaves, "free": free, "running": running}
             for net in leaves:
                 pins = register_pins(net)
