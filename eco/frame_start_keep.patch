@@ -262,7 +262,7 @@ index aa958a9..39fad81 100644
      .cal_fast_threshold  (cal_fast_threshold),
      .cal_match_distance  (cal_match_distance),
 diff --git a/tb/stereo_tracker_tb.sv b/tb/stereo_tracker_tb.sv
-index 2c7dd2c..d28f923 100644
+index 2c7dd2c..fa52f9c 100644
 --- a/tb/stereo_tracker_tb.sv
 +++ b/tb/stereo_tracker_tb.sv
 @@ -387,6 +387,9 @@ module stereo_tracker_tb;
@@ -328,7 +328,7 @@ index 2c7dd2c..d28f923 100644
      core_reset_pin(1'b1);
      fork
        wait_pass("after a core reset at a frame start");
-@@ -2529,9 +2535,125 @@ module stereo_tracker_tb;
+@@ -2529,9 +2535,128 @@ module stereo_tracker_tb;
      trailers_generated = 1'b0;
    endtask
  
@@ -361,9 +361,9 @@ index 2c7dd2c..d28f923 100644
 +  // 10 cycles inside it; the calibration, which the register reset returned to its reset values, is written again
 +  task automatic resets_before_case();
 +    int cycles;
-+    bit core_seen;
-+    bit ahb_seen;
++    bit together;
 +    cycles = 2 + int'(draw(3, 9));
++    together = 1'b0;
 +    fork
 +      begin
 +        ahb_reset_pin(1'b0);
@@ -376,11 +376,14 @@ index 2c7dd2c..d28f923 100644
 +        core_reset_pin(1'b0);
 +        wait_core(cycles - 1);
 +        core_reset_pin(1'b1);
-+        core_seen = core_in_reset;
-+        ahb_seen = ahb_in_reset;
++        while (core_in_reset) begin
++          together |= ahb_in_reset;
++          @(posedge clk_core);
++        end
 +      end
 +    join
-+    if (!core_seen || !ahb_seen)
++    // both resets act in at least one clk_core cycle
++    if (!together)
 +      fail("the register reset and core reset of the frame start test were not seen together");
 +    while (core_in_reset || ahb_in_reset)
 +      @(posedge clk_core);
@@ -454,7 +457,7 @@ index 2c7dd2c..d28f923 100644
    bit extension_start = 1'b0;
    bit extension_done = 1'b0;
  
-@@ -2549,6 +2671,8 @@ module stereo_tracker_tb;
+@@ -2549,6 +2674,8 @@ module stereo_tracker_tb;
        endcase
      if (error_count == 0 && (extension == "frame_wrap" || $test$plusargs("frames=")))
        test_frame_wrap();

@@ -40,8 +40,10 @@ snapshot after a core reset, which `STATUS.FRAMING_ERROR` and A1's overflow bit
 use (integration notes, section Release 1.2). It also mends two reset faults
 that release 1.1's A0 keeps: a core reset lost a frame-start beat that waited in
 a pixel port register, so the eyes could stay a camera frame apart after it
-(`eco/frame_start_keep.patch`: the beat is kept, and a reset during which
-`rst_ahb_n` is also low, as at power-up, empties the ports), and the register
+(`eco/frame_start_keep.patch`: a beat with `tuser` is not accepted until both
+eyes' frame starts can be taken in one cycle, so it waits at the port where no
+reset of either domain loses it, and the core reset empties the port registers
+as before), and the register
 port could power up with `ahb_hreadyout` low through the reset on a
 single-slave layer (`eco/ahb_power_up.patch`: a transfer addressed during the
 register reset gets the two-cycle ERROR at once). Release 1.1's RTL, bench,
@@ -376,7 +378,9 @@ fill near row ends (columns 1008 and above) with figures read from the RTL,
 not measured; the frame after an abandoned one tracks against the abandoned
 frame's features (as specified); the track ID counter wraps after 65,536 new
 IDs; track matching is first-come in record order, not a best pairing; the
-register port's hold and ERROR continuation rely on a compliant interconnect;
+register port of release 1.1 holds a transfer addressed during the register
+reset until the reset ends, which relies on a compliant interconnect (release
+1.2 answers it with ERROR at once);
 check_layout measures each macro's lead against the mean of all core flops,
 not of the flops that launch into it (the clock trace gives both). The
 views' shift-mode SDC holds `scan_en` at 1, and OpenSTA then passes no clock
