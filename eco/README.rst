@@ -110,9 +110,12 @@ Built without the RTL of ``ahb_power_up.patch``, the four-state reset fails on
 script, and ``designs/stereo_tracker_eco1.json`` with
 ``signoff/stereo_tracker_eco1.toml`` signs it off. The change itself is the
 stage of ``flow/eco1_stage.py`` (``make eco1-layout``): ``flow/eco1_netlist.py``
-copies the fan-in cones of the registers whose next state changed and of the
-new ones from the changed netlist into the finished A0 database and removes
-the start gates left without loads, the sign-off's equivalence and RTL
+copies the fan-in cones of the registers whose next state changed, of the
+new ones and of the clock gates whose enable changed (with the gates' placement
+clones) from the changed netlist into the finished A0 database and removes
+the start gates left without loads (a new register of ``result_crc``, which
+keeps its hierarchy, is named with ``.`` in place of the hierarchy's ``/``, as
+the flat registers are), the sign-off's equivalence and RTL
 checks run on that first patched netlist, and ``flow/eco1_place.py`` and
 ``flow/eco1_route.tcl`` place, clock, stitch and route the new cells with
 every start cell held.

@@ -739,7 +739,10 @@ def main():
     # new registers first, so that cones can reach them
     for name in added:
         own = new_names[name]
-        inst = new_inst(SCAN_FLOP, own)
+        # A register of a module that keeps its hierarchy (result_crc) is named with '.' in
+        # place of the hierarchy's '/', as the flat registers are: the parasitics reader
+        # found no instance for a name with '/' and escaped brackets (run r42).
+        inst = new_inst(SCAN_FLOP, own.replace("/", "."))
         flop_inst[own] = inst
         qn = new.cells[name][1]["QN"]
         net = new_net()
