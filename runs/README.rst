@@ -53,6 +53,7 @@ r38 8dbbfcf ECO route (trial)    -200.1 ps -8,535 ps -44.1 ps 0       0         
 r39 dcbce82 sign-off (part)      +31.4 ps 0         +3.5 ps  0       0      stage of the change finished; sign-off 27 pass, frozen fails on 2 clock buffer swaps, record missing
 r40 2c1220b ECO route (stage)    -8.2 ps  -8.2 ps   +2.5 ps  0        0                 A0 rebuilt: SIGNOFF PASS as r36; reset mends routed clean, one CRC input misses: setup pass first
 r41 ac5ef5d sign-off (change)    +16.1 ps 0         +3.7 ps  0        0      38,601     change: SIGNOFF OPEN (28 pass, rtl tool row); setup pass aimed at +15 ps; A1 laid out (2 attempts), not signed off
+r42 a66280f final (change)       +34.0 ps 0         +7.3 ps  0        0                 frame start held at the port; change made again, enable cone fixed by the setup pass; sign-off not ended at landing
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -87,6 +88,9 @@ the frozen table is that of dcbce82.
 Run r40's slack columns are the routing step's own extracted timing after repair, on
 A0 rebuilt from commit 0628509's flow; its final step read setup +10.6 ps, and the
 sign-off of the change did not run to an end in it.
+
+Run r42's slack columns are the change's final step in the flow's extraction
+(setup at SS, hold at FF), with the flow of commit e7fac84.
 
 Run r41's slack columns are the sign-off command's on the change (without
 ``--release``), on run r40's build folder with the final step of commit ac5ef5d;

@@ -26,10 +26,11 @@ is the signed-off release: one uninterrupted `make signoff SIGNOFF_ARGS=--releas
 from a clean clone with an empty build folder ended in SIGNOFF PASS
 stereo_tracker (30 checks) and SIGNOFF PASS stereo_tracker-a1 (31 checks), with
 check_floorplan, the four-state reset and the scan shift passing on its database.
-Release 1.2 is made and checked level by level but not signed off and not tagged;
-its figures come from runs r40 and r41 (runs/r41_release_1_2_signoff_a1.rst; the
-change's layout from the flow of commit ac5ef5d) and from the function checks of
-commit bf1460b. Release 1.0 (git tag 1.0) stands on
+Release 1.2 is made and checked level by level but not signed off and not tagged.
+Its sources changed after run r41 (the frame start held at the pixel port), so
+its change was made again in run r42 (runs/r42_release_1_2_frame_start.rst,
+flow of commit e7fac84, frozen table of a66280f); the function checks and CI
+figures below come from commit 74c7555. Release 1.0 (git tag 1.0) stands on
 the databases of runs r24 and r27. Other figures in this README come from run r36
 unless a row or sentence names another run. The plan's clock-tree targets stay
 missed at every level (check_layout, signoff/pending).
@@ -56,27 +57,28 @@ made as an engineering change of the finished A0 (`stereo_tracker-eco1`, `make
 eco1-layout`), and A1 is made on the changed A0, which is the database that
 tapes out.
 
-| Level (run r41 unless named) | Sign-off command | Own checks |
+| Level (run r42 unless named) | Sign-off command | Own checks |
 |---|---|---|
 | `stereo_tracker` (A0, run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-eco1` (release 1.2) | SIGNOFF OPEN, 28 passed, rtl open by its `tool:` row: setup +16.1 ps at SS, hold +3.68 ps at FF, 128.29 mW (estimate), drop 1.27%, frozen: 2,807 cells added, 396 removed, 82 resized, 0 moved, 5,844 nets routed again | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-a1` (A1 on release 1.2) | not run in full; a partial run passed size, structure, placement, crossings, grid, lvs, electrical, parasitics, slack (setup +15.4 ps at SS, hold +3.7 ps at FF), corners, clocks and, with the exception list of run r41's mapping, frozen, and ended equiv in ERROR: the next states of the 31 frame CRC candidate registers were undecided | route check passed at the second attempt; A1 timing 22 of 22 (setup +15.44 ps at SS, hold +3.68 ps at FF); check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10, 20 layers below V1 identical to the change |
+| `stereo_tracker-eco1` (release 1.2) | not ended at landing (run r42): lock, size, structure, placement, design, crossings, grid, equiv, frozen, coverage, bench, lvs, parasitics, electrical, corners, slack, macros, exceptions, constrained, clocks, sdc and power had passed, the rest was still running; rtl will meet its `tool:` row (first check: 583 registers, 509 macro inputs). The final step read setup +34.0 ps at SS and hold +7.3 ps at FF in the flow's extraction | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 9 passed, 4 open and 1 failed (spare clocks: spare_5_5 on clk_ahb now has a clk_core register nearest), four-state reset 18 of 18, scan shift 10 of 10 |
+| `stereo_tracker-a1` (A1 on release 1.2) | not run on an A1 of the current sources; run r41's A1 (earlier sources) ended equiv in ERROR on 31 CRC registers | `make a1-layout` on run r42's change reached its third route attempt at landing (attempts 1 and 2: end-of-line markers on M3 beside `spare_regs_1` cells); no A1 own check on it |
 
-The function checks of both patched copies (commit bf1460b, release 1.2 and A1
-alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3 of 3 and
-the start-reset run, assertion bench 45 of 45, and the sign-off command's bench
-16 of 16, coverage 99.458% of lines and 99.109% of branches, mutants 29 of 30 and
-18 of 20.
+The function checks of both patched copies (commit 74c7555, in CI and in run
+r42, release 1.2 and A1 alike): model 26 of 26, four-state reset 18 of 18,
+four-lane bench 3 of 3 and the start-reset run, assertion bench 45 of 45, and
+the sign-off command's bench 16 of 16, coverage 99.458% (A1 99.459%) of lines
+and 99.109% of branches, mutants 29 of 30 and 18 of 20.
 
 Not signed off, because: the sign-off command's rtl check cannot judge release
 1.2's netlist (the `tool:` row `stereo_tracker-eco1:rtl` in signoff/pending;
-retried with signoff 1.6d in run r41, the same 538 registers and 510 macro
-inputs), so the change's run ends in SIGNOFF OPEN and would fail with the
+retried with signoff 1.6d in runs r41 and r42, 583 registers and 509 macro
+inputs on run r42's first patched netlist), so the change's run ends in SIGNOFF OPEN and would fail with the
 release bars, which allow nothing open; A1 carries the same RTL and will meet
-the same. The A1 sign-off command has not run in full on this A1. Not run: one
+the same. The A1 sign-off command has not run in full on an A1 of the current
+sources. Not run: one
 uninterrupted `make signoff SIGNOFF_ARGS=--release` of all three levels from a
 clean clone; the levels ran one by one in the working build folder, A0 in run
-r40 and the other two in run r41. Such a run takes about seven hours on this
+r40 and the other two in run r42. Such a run takes about seven hours on this
 machine (A0 to GDS 2 hours, the change's routing 2 hours, three sign-off runs of
 about an hour each), longer than a working session here.
 
@@ -292,35 +294,42 @@ Open, each with its figure in signoff/pending where a check judges it:
 
 - Release 1.2 is not signed off and not tagged (status above): the change
   ends in SIGNOFF OPEN on the rtl check's `tool:` row, the A1 sign-off
-  command has not run in full on the A1 of run r41, and no uninterrupted
+  command has not run in full on an A1 of the current sources, and no uninterrupted
   `make signoff SIGNOFF_ARGS=--release` of all three levels has run (about
   seven hours on this machine).
-- The change's setup margin rests on the final step's setup pass (4 SLVT
-  swaps, aimed at +15 ps since run r41): the sign-off read +16.1 ps at SS,
-  and hold at FF is +3.68 ps at both later levels, 0.68 ps above the aim.
-  Power is 128.29 mW against release 1.0's 128.4 mW (estimate, typical-only
-  fakeram views).
+- The change's setup margin rests on the final step's setup pass: in run
+  r42 the copied enable cone of `row_align`'s control gate read -56.8 ps at
+  SS after routing and repair (an A0 register's QN reached across about 300
+  ps of wire through three x0.67 repeaters; A0's own cone met +101.7 ps),
+  and five SLVT swaps brought it to +39.7 ps. The ECO netlist step does not
+  tap the nearest buffered copy of an A0 signal, as the A1 step does.
+  Power was 128.29 mW in run r41 against release 1.0's 128.4 mW (estimate,
+  typical-only fakeram views).
 - A1 needs two route attempts on the changed A0 (a corner-spacing marker on
   M2 between `spare_4_5_low` and a net of the change; runs r40 and r41), so
   spare group `spare_4_5` goes unused.
 - A1's equivalence check (run r41, partial sign-off run) left the next
   states of the 31 frame CRC candidate registers undecided, which fails it;
-  the change's own run proved them. Run again alone on an idle machine,
-  it ended the same; not run with more time.
+  the change's own run proved them. `result_crc` now keeps its own hierarchy
+  in synthesis, and the release 1.2 and A1 syntheses of run r42 give the same
+  module line for line; A1's equivalence check has not yet run on it.
 - A1's frozen M1 exceptions in `signoff/stereo_tracker_a1.toml` are copied
   by hand from the list of new VIA12s that `make a1-layout` writes
   (build/a1/flow/eco/a1_new_vias.txt, run r41); a rebuild that maps a change
   onto other spares fails frozen until the list is copied again.
-- CI of commit 7e8e2df passed in a clean clone with an empty HOME and a
-  wiped environment, but took 110 minutes at `CI_THREADS=4 FUNCTION_JOBS=3`
-  on a machine shared with a routing run and a sign-off run, against the aim
-  of 20 minutes (within the 180-minute limit); its time on an idle machine
-  was not measured. The later commits were not CI-run.
-- The core resets' new test runs one seed; its second case (a reset after an
-  abandon) has not been seen failing on its own, since the run stops at the
-  error limit in the first case. A camera that offers again a frame-start
-  beat that the block took before a core reset now gets an abandoned frame of
-  one beat (interface specification, Pixel streams and Resets).
+- CI of commit 74c7555 passed in a clean clone with an empty HOME and a
+  wiped environment, but took 121.5 minutes at `CI_THREADS=4 FUNCTION_JOBS=3`
+  on a machine shared with a routing run, against the aim of 20 minutes
+  (within the 180-minute limit); its time on an idle machine was not
+  measured. The later commits change the ECO netlist step, the frozen
+  table and documents, and were not CI-run.
+- The frame-start test runs one seed in each bench run; its second step (a
+  core reset after an abandon) has not been seen failing on its own, since
+  release 1.1's RTL stops at the error limit in the first step. A camera
+  that does not hold a beat with `tuser` until it is taken (AXI4-Stream asks
+  it to) can let one eye's frame start be taken while the other's is
+  withdrawn; the block then keeps that beat in its port register as release
+  1.1 did.
 - The placement step lists 22 CRC flops up to 36.2 ps after the flops
   around them, over the tree's 30 ps target (the free-running leaves near
   the egress stand far apart); the step fails only outside release 1.1's own
