@@ -305,7 +305,13 @@ Open, each with its figure in signoff/pending where a check judges it:
   tap the nearest buffered copy of an A0 signal, as the A1 step does.
   Power was 128.29 mW in run r41 against release 1.0's 128.4 mW (estimate,
   typical-only fakeram views).
-- A1 needs two route attempts on the changed A0 (a corner-spacing marker on
+- check_layout's spare clocks item fails on run r42's change: spare group
+  `spare_5_5`, on `clk_ahb` beside the register file, now has a `clk_core`
+  register as its nearest (it passed on run r41's change). It is listed as a
+  miss and has no pending row; which new register lies nearer was not looked up.
+- A1 on run r42's change failed its route check at the first two attempts
+  (end-of-line markers on M3 at `a1_drops_seen` beside `spare_regs_1` cells);
+  earlier, A1 needed two route attempts on the changed A0 (a corner-spacing marker on
   M2 between `spare_4_5_low` and a net of the change; runs r40 and r41), so
   spare group `spare_4_5` goes unused.
 - A1's equivalence check (run r41, partial sign-off run) left the next
