@@ -127,5 +127,9 @@ grid, equiv, frozen, coverage, bench, lvs, parasitics, electrical, corners,
 slack, macros, exceptions, constrained, clocks, sdc and power, and the rest
 was still running. ``make a1-layout`` on the change failed its route check at
 attempts 1 and 2 (end-of-line keep-out markers on M3 at ``a1_drops_seen``
-beside ``spare_regs_1`` cells, then one marker) and was in its third attempt
-at landing.
+beside ``spare_regs_1`` cells, then one marker) and passed it at the third.
+``signoff run signoff/stereo_tracker_a1.toml --only equiv`` on that A1
+database (6_final.odb, written before the GDS and timing steps ended): PASS, 6
+of 6 items in 87 s; run r41's A1 had left the 31 CRC candidate registers
+undecided. The A1 timing step and the rest of A1's sign-off had not ended at
+landing.

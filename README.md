@@ -61,7 +61,7 @@ tapes out.
 |---|---|---|
 | `stereo_tracker` (A0, run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
 | `stereo_tracker-eco1` (release 1.2) | not ended at landing (run r42): lock, size, structure, placement, design, crossings, grid, equiv, frozen, coverage, bench, lvs, parasitics, electrical, corners, slack, macros, exceptions, constrained, clocks, sdc and power had passed, the rest was still running; rtl will meet its `tool:` row (first check: 583 registers, 509 macro inputs). The final step read setup +34.0 ps at SS and hold +7.3 ps at FF in the flow's extraction | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 9 passed, 4 open and 1 failed (spare clocks: spare_5_5 on clk_ahb now has a clk_core register nearest), four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-a1` (A1 on release 1.2) | not run on an A1 of the current sources; run r41's A1 (earlier sources) ended equiv in ERROR on 31 CRC registers | `make a1-layout` on run r42's change reached its third route attempt at landing (attempts 1 and 2: end-of-line markers on M3 beside `spare_regs_1` cells); no A1 own check on it |
+| `stereo_tracker-a1` (A1 on release 1.2) | not run in full on an A1 of the current sources; `--only equiv` passed 6 of 6 on run r42's A1 database (run r41's A1 had ended equiv in ERROR on 31 CRC registers) | `make a1-layout` on run r42's change: route check passed at the third attempt (attempts 1 and 2: end-of-line markers on M3 beside `spare_regs_1` cells); its timing step and the own checks had not ended at landing |
 
 The function checks of both patched copies (commit 74c7555, in CI and in run
 r42, release 1.2 and A1 alike): model 26 of 26, four-state reset 18 of 18,
@@ -309,16 +309,18 @@ Open, each with its figure in signoff/pending where a check judges it:
   `spare_5_5`, on `clk_ahb` beside the register file, now has a `clk_core`
   register as its nearest (it passed on run r41's change). It is listed as a
   miss and has no pending row; which new register lies nearer was not looked up.
-- A1 on run r42's change failed its route check at the first two attempts
+- A1 on run r42's change passed its route check only at the third attempt
   (end-of-line markers on M3 at `a1_drops_seen` beside `spare_regs_1` cells);
   earlier, A1 needed two route attempts on the changed A0 (a corner-spacing marker on
   M2 between `spare_4_5_low` and a net of the change; runs r40 and r41), so
   spare group `spare_4_5` goes unused.
 - A1's equivalence check (run r41, partial sign-off run) left the next
-  states of the 31 frame CRC candidate registers undecided, which fails it;
-  the change's own run proved them. `result_crc` now keeps its own hierarchy
-  in synthesis, and the release 1.2 and A1 syntheses of run r42 give the same
-  module line for line; A1's equivalence check has not yet run on it.
+  states of the 31 frame CRC candidate registers undecided. `result_crc` now
+  keeps its own hierarchy in synthesis, the release 1.2 and A1 syntheses of
+  run r42 give the same module line for line, and the A1 sign-off's equiv
+  check alone (`--only equiv`) passed 6 of 6 on run r42's A1 database (third
+  route attempt, before its timing step had ended). The rest of A1's
+  sign-off has not run on it.
 - A1's frozen M1 exceptions in `signoff/stereo_tracker_a1.toml` are copied
   by hand from the list of new VIA12s that `make a1-layout` writes
   (build/a1/flow/eco/a1_new_vias.txt, run r41); a rebuild that maps a change
