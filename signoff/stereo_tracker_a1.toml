@@ -17,12 +17,13 @@ layers = ["M1"]
 # The queue overflow change puts one new VIA12 on the output pin of each spare gate
 # that it uses, with its M1 part inside the pin, so M1 as drawn stays that of A0.
 # make a1-layout lists them in build/a1/flow/eco/a1_new_vias.txt, one net each; this
-# list is that of run r41's A1 layout.
-except = ["a1_drops0", "a1_drops1", "a1_drops2", "a1_drops3", "a1_drops4", "a1_drops_differ0",
-          "a1_drops_differ03", "a1_drops_differ1", "a1_drops_differ2", "a1_drops_differ3",
-          "a1_drops_differ4", "a1_drops_same", "a1_drops_same01", "a1_drops_same23",
-          "a1_drops_seen", "a1_overflow_d", "a1_overflow_kept", "a1_overflow_next_n",
-          "a1_read_data1", "a1_read_data1_n", "a1_read_status"]
+# list is that of run r42's A1 layout.
+except = ["a1_drops0", "a1_drops1", "a1_drops2", "a1_drops3", "a1_drops4",
+          "a1_drops_differ0", "a1_drops_differ03", "a1_drops_differ1", "a1_drops_differ2",
+          "a1_drops_differ3", "a1_drops_differ4", "a1_drops_same", "a1_drops_same01",
+          "a1_drops_same23", "a1_drops_seen", "a1_old_read_data1_n", "a1_overflow_d",
+          "a1_overflow_kept", "a1_overflow_next_n", "a1_read_data1", "a1_read_status_low",
+          "a1_read_status_n", "a1_status_word_upper"]
 reason = "new VIA12s on the output pins of the spare gates of the queue overflow change, each inside its pin on M1"
 
 [[macro]]
