@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 function-a1 test-model-a1 reset-x-a1 own-checks-a1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: ci-base ci-eco1 ci-a1 eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 function-a1 test-model-a1 reset-x-a1 own-checks-a1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -53,8 +53,8 @@ clean-flow:
 CI_OUT ?= build/ci
 PLACED ?= $(BUILD)/results/3_place.odb
 SCAN_DATABASE ?= $(PLACED)
-CI_THREADS ?= 8
-FUNCTION_JOBS ?= 6
+CI_THREADS ?= 4
+FUNCTION_JOBS ?= 4
 
 test-model:
 	$(PYTHON_EXE) model/test_model.py
@@ -150,38 +150,52 @@ bench-assertions:
 	$(PYTHON_EXE) tests/bench_assertions.py --build $(ASSERTIONS) --jobs $(ASSERTION_JOBS) --design $(BENCH_DESIGN) \
 	  --sources $(BENCH_ROOT) --four-lanes $(FOUR_LANES_RUNS)
 
-# the test command: function checks beside the flow through global placement, spares and
-# scan stitch, then the placed checks on that database
+# the test command: three chains side by side, one for each source (release 1.1, release
+# 1.2's patched copy, A1's patched copy), each with its model, four-state reset, four-lane and
+# assertion benches and the sign-off's function checks; release 1.1's runs the flow through
+# global placement, spares and scan stitch beside its function checks, then the placed checks
 CI_PLACED = $(BUILD)/results/3_3_place_gp.odb
 
 ci:
 	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-eco1 > $(CI_OUT)/ci-eco1.log 2>&1 & eco1_job=$$!; \
+	  $(MAKE) --no-print-directory ci-a1 > $(CI_OUT)/ci-a1.log 2>&1 & a1_job=$$!; \
+	  $(MAKE) --no-print-directory ci-base; base_status=$$?; \
+	  wait $$eco1_job; eco1_status=$$?; wait $$a1_job; a1_status=$$?; \
+	  echo "== release 1.2 chain (status $$eco1_status)"; cat $(CI_OUT)/ci-eco1.log; \
+	  echo "== A1 chain (status $$a1_status)"; cat $(CI_OUT)/ci-a1.log; \
+	  echo "ci: release 1.1 chain status $$base_status, release 1.2 $$eco1_status, A1 $$a1_status"; \
+	  test $$base_status -eq 0 && test $$eco1_status -eq 0 && test $$a1_status -eq 0
+
+ci-base:
 	$(MAKE) test-model
 	$(MAKE) reset-x
 	$(MAKE) bench-four-lanes
 	$(MAKE) bench-assertions
-	$(MAKE) eco1-sources
-	$(MAKE) test-model-eco1
-	$(MAKE) reset-x-eco1
-	$(MAKE) bench-four-lanes $(ECO1_BENCH)
-	$(MAKE) bench-assertions $(ECO1_BENCH)
 	$(MAKE) function > $(CI_OUT)/function.log 2>&1 & function_job=$$!; \
 	  $(MAKE) global-place NUM_CORES=$(CI_THREADS); place_status=$$?; \
 	  wait $$function_job; function_status=$$?; \
 	  cat $(CI_OUT)/function.log; \
 	  test $$place_status -eq 0 && test $$function_status -eq 0
+	$(MAKE) early PLACED=$(CI_PLACED)
+	$(MAKE) check-floorplan PLACED=$(CI_PLACED) GLOBAL=1
+	$(MAKE) scan-shift PLACED=$(CI_PLACED)
+
+ci-eco1:
+	$(MAKE) eco1-sources
+	$(MAKE) test-model-eco1
+	$(MAKE) reset-x-eco1
+	$(MAKE) bench-four-lanes $(ECO1_BENCH)
+	$(MAKE) bench-assertions $(ECO1_BENCH)
+	$(MAKE) function-eco1
+
+ci-a1:
 	$(MAKE) a1-sources
 	$(MAKE) test-model-a1
 	$(MAKE) reset-x-a1
 	$(MAKE) bench-four-lanes $(A1_BENCH)
 	$(MAKE) bench-assertions $(A1_BENCH)
-	{ $(MAKE) function-eco1 > $(CI_OUT)/function-eco1.log 2>&1; eco1_status=$$?; \
-	  $(MAKE) function-a1 > $(CI_OUT)/function-a1.log 2>&1 && test $$eco1_status -eq 0; } & function_job=$$!; \
-	  { $(MAKE) early PLACED=$(CI_PLACED) && $(MAKE) check-floorplan PLACED=$(CI_PLACED) GLOBAL=1 && \
-	    $(MAKE) scan-shift PLACED=$(CI_PLACED); }; placed_status=$$?; \
-	  wait $$function_job; function_status=$$?; \
-	  cat $(CI_OUT)/function-eco1.log $(CI_OUT)/function-a1.log; \
-	  test $$placed_status -eq 0 && test $$function_status -eq 0
+	$(MAKE) function-a1
 
 ECO1_BENCH = BENCH_ROOT=$(ECO1_SRC) BENCH_DESIGN=designs/stereo_tracker_eco1.json FOUR_LANES=build/eco1/four_lanes \
   ASSERTIONS=build/eco1/bench_assertions FOUR_LANES_MORE='$(call START_RESETS,$(ECO1_SRC))'
