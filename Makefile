@@ -181,21 +181,21 @@ ci-base:
 	$(MAKE) check-floorplan PLACED=$(CI_PLACED) GLOBAL=1
 	$(MAKE) scan-shift PLACED=$(CI_PLACED)
 
+# one patched source's chain: $(1) the level (eco1, a1), $(2) the name of its bench settings
+define level_ci
+	$(MAKE) $(1)-sources
+	$(MAKE) test-model-$(1)
+	$(MAKE) reset-x-$(1)
+	$(MAKE) bench-four-lanes $($(2))
+	$(MAKE) bench-assertions $($(2))
+	$(MAKE) function-$(1)
+endef
+
 ci-eco1:
-	$(MAKE) eco1-sources
-	$(MAKE) test-model-eco1
-	$(MAKE) reset-x-eco1
-	$(MAKE) bench-four-lanes $(ECO1_BENCH)
-	$(MAKE) bench-assertions $(ECO1_BENCH)
-	$(MAKE) function-eco1
+	$(call level_ci,eco1,ECO1_BENCH)
 
 ci-a1:
-	$(MAKE) a1-sources
-	$(MAKE) test-model-a1
-	$(MAKE) reset-x-a1
-	$(MAKE) bench-four-lanes $(A1_BENCH)
-	$(MAKE) bench-assertions $(A1_BENCH)
-	$(MAKE) function-a1
+	$(call level_ci,a1,A1_BENCH)
 
 ECO1_BENCH = BENCH_ROOT=$(ECO1_SRC) BENCH_DESIGN=designs/stereo_tracker_eco1.json FOUR_LANES=build/eco1/four_lanes \
   ASSERTIONS=build/eco1/bench_assertions FOUR_LANES_MORE='$(call START_RESETS,$(ECO1_SRC))'

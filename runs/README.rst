@@ -54,6 +54,7 @@ r39 dcbce82 sign-off (part)      +31.4 ps 0         +3.5 ps  0       0      stag
 r40 2c1220b ECO route (stage)    -8.2 ps  -8.2 ps   +2.5 ps  0        0                 A0 rebuilt: SIGNOFF PASS as r36; reset mends routed clean, one CRC input misses: setup pass first
 r41 ac5ef5d sign-off (change)    +16.1 ps 0         +3.7 ps  0        0      38,601     change: SIGNOFF OPEN (28 pass, rtl tool row); setup pass aimed at +15 ps; A1 laid out (2 attempts), not signed off
 r42 a66280f final (change)       +34.0 ps 0         +7.3 ps  0        0                 frame start held at the port; change made again, enable cone fixed by the setup pass; sign-off not ended at landing
+r43 d1299b1 sign-off (change+A1) +34.0 ps 0         +3.7 ps  0        0                 change SIGNOFF OPEN (28 pass, rtl tool row); A1 SIGNOFF FAIL on rtl alone (29 pass), tool row added after; A1 own checks pass
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -62,8 +63,8 @@ Area is the design area with the macros (27,387 um2 of it), as the flow
 reports it.
 
 runs/signoff.csv holds the sign-off command's figures of run r35 for
-``stereo_tracker`` and of the A1 layout on run r24 for ``stereo_tracker-a1``, written by its
-``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r36's
+``stereo_tracker`` and of run r43 for ``stereo_tracker-eco1`` and ``stereo_tracker-a1``
+(release 1.2's change and A1 on it), written by its ``--record`` option, and runs/ir_vdd.png and runs/ir_vss.png are r36's
 static drop maps (``make ir-map``). runs/routed.png is the flow's final
 routing picture of run r36 (release 1.1) scaled to 900 pixels with
 ImageMagick, runs/placed.png is r36's placement drawn by the script of
@@ -91,6 +92,9 @@ sign-off of the change did not run to an end in it.
 
 Run r42's slack columns are the change's final step in the flow's extraction
 (setup at SS, hold at FF), with the flow of commit e7fac84.
+
+Run r43's slack columns are the sign-off command's on run r42's change (A1 read
++33.7 ps and +3.83 ps); no layout stage ran in r43.
 
 Run r41's slack columns are the sign-off command's on the change (without
 ``--release``), on run r40's build folder with the final step of commit ac5ef5d;
