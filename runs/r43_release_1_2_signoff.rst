@@ -80,6 +80,14 @@ that row: not ended at this commit.
 The worst hold at FF, +3.71 ps at sign-off, is 3.6 ps under the flow's own
 extraction after the final step (+7.3 ps, run r42).
 
+The register port's test: release 1.2's copy (build/eco1/src) with the
+``rtl/ahb_regs.sv`` part of ``eco/ahb_power_up.patch`` reversed (the hold flop
+back), simulated by ``tests/reset_x.py`` with that copy's RTL and bench:
+16 passed, 2 failed (``power-up ahb_hreadyout`` unknown at 10 of 407 checks
+and ``ahb_hresp`` at 11 of 407, first at 5.37 ns). A first try of this probe
+passed 18 of 18 because the design file still named the mended RTL; the
+second named the reversed copy's files.
+
 check_layout's spare clocks item on the change (failed in run r42): the
 registers nearest ``spare_5_5``'s centre, read from the change's database,
 are ``u_result_crc.crc_frame[3]`` and ``[4]`` (``clk_core``, new in the

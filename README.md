@@ -78,17 +78,23 @@ The function checks of both patched copies, in CI and in run r42 (release
 1.2 and A1 alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3
 of 3 and the start-reset run, assertion bench 45 of 45, and the sign-off
 command's bench 16 of 16, coverage 99.458% (A1 99.459%) of lines and 99.109%
-of branches, mutants 29 of 30 and 18 of 20. Each reset fault has a bench test
-that fails on release 1.1's RTL: the `+start_case` steps of the `reset_status`
-run for the frame start, and the four-state reset with `ahb_hready` driven
-from `ahb_hreadyout` for the register port.
+of branches, mutants 29 of 30 and 18 of 20. Each reset fault has a test that
+fails without its mend: the `+start_case` steps of the `reset_status` run for
+the frame start (release 1.1's RTL fails its first step, the earlier mend's
+RTL its third; run r42), and the four-state reset, with `ahb_hready` driven
+from `ahb_hreadyout` and the AHB outputs judged through the reset, for the
+register port (release 1.2's copy with `ahb_regs`' mend reversed fails 2 of
+18: `ahb_hreadyout` and `ahb_hresp` unknown from 5.37 ns of power-up; run
+r43).
 
 Release 1.2 is not signed off, because the sign-off command's rtl check
 cannot judge its netlist: the `tool:` row `stereo_tracker-eco1:rtl` in
 signoff/pending (retried with signoff 1.6d in runs r41, r42 and r43; 583
 registers and 509 macro inputs on run r42's first patched netlist). The
 change's run therefore ends in SIGNOFF OPEN and would fail with the release
-bars, which allow nothing open. A1 carries the same RTL: its run ended in SIGNOFF FAIL on the rtl check alone, which failed as on the change; the row `stereo_tracker-a1:rtl` was written after it, and A1's sign-off has not run in full with that row. The equivalence check and the
+bars, which allow nothing open. A1 carries the same RTL: its run ended in
+SIGNOFF FAIL on the rtl check alone, which failed as on the change; the row
+`stereo_tracker-a1:rtl` was written after it. The equivalence check and the
 gate-level simulation stand in; no own check was written for it. Also not
 run: one uninterrupted `make signoff SIGNOFF_ARGS=--release` of all three
 levels from a clean clone; the levels ran one by one in the working build
