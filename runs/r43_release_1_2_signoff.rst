@@ -75,7 +75,10 @@ The rtl check fails A1 as it fails the change: the engine's ``front_slot`` and
 same units as in every run since r37. A row ``stereo_tracker-a1:rtl`` was
 written into signoff/pending after the run, with the same reason as the
 change's row; ``signoff run signoff/stereo_tracker_a1.toml --only rtl`` with
-that row: not ended at this commit.
+that row (``-j 1``, 553 s for the check): OPEN, 4 of 6 items passed, the
+registers and macros items failing as in the full run and open by the row;
+verdict SIGNOFF PARTIAL, as ``--only`` gives. The full A1 run was not repeated
+with the row at this point.
 
 The worst hold at FF, +3.71 ps at sign-off, is 3.6 ps under the flow's own
 extraction after the final step (+7.3 ps, run r42).
