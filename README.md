@@ -160,9 +160,13 @@ swaps. The design review rows (doc/design_review.rst, R1 to R11, L1 to L9, S1
 to S5, T1 to T5, C1 to C5 of the clock-tree revision and E1 to E8 of release
 1.2) each name their test or run. Release 1.1 is signed off at both levels
 (status above); runs/signoff.csv holds the figures that the record checks
-hold within 2%. CI (`.ci/run`, which calls `make ci`) passed on commit
-f33a389 in 110.6 minutes, with the function checks of release 1.1, release
-1.2 and A1.
+hold within 2%. CI (`.ci/run`, which calls `make ci`) passed in a clean
+clone of commit cb38af2 with an empty HOME and a wiped environment in 45.9
+minutes at its defaults, its three chains side by side, beside an A1
+sign-off run at 4 threads (run r43); the chains ran one after another
+before, and CI of f33a389 passed in 110.6 minutes. The commits after
+cb38af2 write the two patched copies' chains from one definition and change
+documents.
 
 The clock tree is built in the flow's pre-tree hook (specification, section
 Clocks and resets): `clk_core`'s pin stands in the first right-eye ring
@@ -225,9 +229,10 @@ Open, each with its figure in signoff/pending where a check judges it:
   are copied by hand from the list of new VIA12s that `make a1-layout` writes
   (build/a1/flow/eco/a1_new_vias.txt, run r42); a layout that maps a change
   onto other spares fails frozen until the list is copied again.
-- CI takes 110.6 minutes (commit f33a389) against the aim of 20 (within the
-  180-minute limit): it runs the function checks of three sources
-  (release 1.1, release 1.2, A1), each with mutants, one after another.
+- CI took 45.9 minutes (commit cb38af2, run r43) against the aim of 20
+  (within the 180-minute limit): each of its three chains runs the
+  sign-off's function checks with mutants (12 to 20 minutes each) after its
+  own benches, and the longest chain sets the time.
 - The frame-start test runs one seed in each bench run; its second step (a
   core reset after an abandon) has not been seen failing on its own, since
   release 1.1's RTL stops at the error limit in the first step. A camera
