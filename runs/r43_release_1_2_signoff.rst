@@ -91,6 +91,17 @@ and ``ahb_hresp`` at 11 of 407, first at 5.37 ns). A first try of this probe
 passed 18 of 18 because the design file still named the mended RTL; the
 second named the reversed copy's files.
 
+The frame-start test at more seeds: the release 1.2 bench built by hand with
+Verilator from build/eco1/src at two lanes and at four (latency 155 and 93
+cycles), ``+test=reset_status +case=.../dropped +start_case=.../borders`` with
+``+seed=2`` to ``+seed=13``: BENCH PASS at all 24 runs, each with its three
+frame-start steps (core resets of 2 to 10 cycles as drawn).
+
+CI: ``.ci/run`` in a clean clone of commit cb38af2 (the three chains side by
+side), empty HOME, wiped environment, defaults (4 flow threads, 4 function
+jobs), beside the A1 sign-off run at 4 threads: passed in 45.9 minutes; all
+three chains ended with status 0.
+
 check_layout's spare clocks item on the change (failed in run r42): the
 registers nearest ``spare_5_5``'s centre, read from the change's database,
 are ``u_result_crc.crc_frame[3]`` and ``[4]`` (``clk_core``, new in the

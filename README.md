@@ -233,9 +233,12 @@ Open, each with its figure in signoff/pending where a check judges it:
   (within the 180-minute limit): each of its three chains runs the
   sign-off's function checks with mutants (12 to 20 minutes each) after its
   own benches, and the longest chain sets the time.
-- The frame-start test runs one seed in each bench run; its second step (a
-  core reset after an abandon) has not been seen failing on its own, since
-  release 1.1's RTL stops at the error limit in the first step. A camera
+- The frame-start test runs one seed in each bench run (seeds 2 to 13 of
+  the `reset_status` run with `+start_case`, run by hand on release 1.2's
+  copy in run r43 at two and at four lanes, passed all three steps, with
+  core resets of 2 to 10 cycles); its second step (a core reset after an
+  abandon) has not been seen failing on its own, since release 1.1's RTL
+  stops at the error limit in the first step. A camera
   that does not hold a beat with `tuser` until it is taken (AXI4-Stream asks
   it to) can let one eye's frame start be taken while the other's is
   withdrawn; the block then keeps that beat in its port register, and a core
