@@ -54,7 +54,7 @@ r39 dcbce82 sign-off (part)      +31.4 ps 0         +3.5 ps  0       0      stag
 r40 2c1220b ECO route (stage)    -8.2 ps  -8.2 ps   +2.5 ps  0        0                 A0 rebuilt: SIGNOFF PASS as r36; reset mends routed clean, one CRC input misses: setup pass first
 r41 ac5ef5d sign-off (change)    +16.1 ps 0         +3.7 ps  0        0      38,601     change: SIGNOFF OPEN (28 pass, rtl tool row); setup pass aimed at +15 ps; A1 laid out (2 attempts), not signed off
 r42 a66280f final (change)       +34.0 ps 0         +7.3 ps  0        0                 frame start held at the port; change made again, enable cone fixed by the setup pass; sign-off not ended at landing
-r43 d1299b1 sign-off (change+A1) +34.0 ps 0         +3.7 ps  0        0                 change SIGNOFF OPEN (28 pass, rtl tool row); A1 SIGNOFF FAIL on rtl alone (29 pass), tool row added after; A1 own checks pass
+r43 d1299b1 sign-off (change+A1) +34.0 ps 0         +3.7 ps  0        0                 change SIGNOFF OPEN (28 pass, rtl tool row); A1 SIGNOFF FAIL on rtl alone (29 pass), then OPEN with its tool row; A1 own checks pass
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.

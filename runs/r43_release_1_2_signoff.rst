@@ -77,8 +77,12 @@ written into signoff/pending after the run, with the same reason as the
 change's row; ``signoff run signoff/stereo_tracker_a1.toml --only rtl`` with
 that row (``-j 1``, 553 s for the check): OPEN, 4 of 6 items passed, the
 registers and macros items failing as in the full run and open by the row;
-verdict SIGNOFF PARTIAL, as ``--only`` gives. The full A1 run was not repeated
-with the row at this point.
+verdict SIGNOFF PARTIAL, as ``--only`` gives. The whole A1 run was then
+repeated with the row (``-j 4 --record``, from 04:00 UTC beside CI, 163.5
+minutes): **SIGNOFF OPEN stereo_tracker-a1**, 29 passed; open: rtl (400
+registers, 509 macro inputs); not applicable: antenna, rebuilt, levels,
+record. Its 23 recorded figures equal the first run's (runs/signoff.csv
+unchanged).
 
 The worst hold at FF, +3.71 ps at sign-off, is 3.6 ps under the flow's own
 extraction after the final step (+7.3 ps, run r42).

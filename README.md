@@ -72,7 +72,7 @@ runs/r43_release_1_2_signoff.rst record them.
 |---|---|---|
 | `stereo_tracker` (A0 of release 1.1, rebuilt in run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
 | `stereo_tracker-eco1` (release 1.2's change) | SIGNOFF OPEN, 28 checks passed, rtl open on its `tool:` row (397 registers, 509 macro inputs): setup +34.0 ps at SS, hold +3.71 ps at FF, clk_core port registers within 44.54 ps at SS, clock slew 50.79 ps at TT, frozen 7 of 7, routing 0 violations, DRC deck passed, 128.29 mW and IR drop 1.27% VDD, 0.98% VSS (estimates) | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 9 passed, 4 open and 1 failed (spare clocks, below), four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-a1` (A1 on release 1.2) | SIGNOFF FAIL on the rtl check alone, 29 checks passed (rtl fails as on the change: 400 registers, 509 macro inputs; its `tool:` row was written after the run): setup +33.7 ps at SS, hold +3.83 ps at FF, clk_core port registers within 44.54 ps at SS, clock slew 50.86 ps at TT, frozen 9 of 9, routing 0 violations, DRC deck passed, 128.29 mW (estimate) | check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10; `make a1-layout`: route check passed at the third of four attempts, its timing step 22 of 22; the GDS below V1 identical to the change's (20 layers); views written and their stand-alone SDC equal to the constraints (4 of 4) |
+| `stereo_tracker-a1` (A1 on release 1.2) | SIGNOFF OPEN, 29 checks passed, rtl open on its `tool:` row (400 registers, 509 macro inputs): setup +33.7 ps at SS, hold +3.83 ps at FF, clk_core port registers within 44.54 ps at SS, clock slew 50.86 ps at TT, frozen 9 of 9, routing 0 violations, DRC deck passed, 128.29 mW (estimate); a first run before the row ended in SIGNOFF FAIL on rtl alone | check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10; `make a1-layout`: route check passed at the third of four attempts, its timing step 22 of 22; the GDS below V1 identical to the change's (20 layers); views written and their stand-alone SDC equal to the constraints (4 of 4) |
 
 The function checks of both patched copies, in CI and in run r42 (release
 1.2 and A1 alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3
@@ -92,9 +92,9 @@ cannot judge its netlist: the `tool:` row `stereo_tracker-eco1:rtl` in
 signoff/pending (retried with signoff 1.6d in runs r41, r42 and r43; 583
 registers and 509 macro inputs on run r42's first patched netlist). The
 change's run therefore ends in SIGNOFF OPEN and would fail with the release
-bars, which allow nothing open. A1 carries the same RTL: its run ended in
-SIGNOFF FAIL on the rtl check alone, which failed as on the change; the row
-`stereo_tracker-a1:rtl` was written after it. The equivalence check and the
+bars, which allow nothing open. A1 carries the same RTL, and its rtl check
+fails the same way (`stereo_tracker-a1:rtl`), so A1 ends in SIGNOFF OPEN
+too. The equivalence check and the
 gate-level simulation stand in; no own check was written for it. Also not
 run: one uninterrupted `make signoff SIGNOFF_ARGS=--release` of all three
 levels from a clean clone; the levels ran one by one in the working build
