@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci-base ci-eco1 ci-a1 eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 function-a1 test-model-a1 reset-x-a1 own-checks-a1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: ci-base ci-eco1 ci-a1 lockstep-eco1 lockstep-a1 eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 function-a1 test-model-a1 reset-x-a1 own-checks-a1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -189,6 +189,7 @@ define level_ci
 	$(MAKE) bench-four-lanes $($(2))
 	$(MAKE) bench-assertions $($(2))
 	$(MAKE) function-$(1)
+	$(MAKE) lockstep-$(1)
 endef
 
 ci-eco1:
@@ -287,9 +288,21 @@ reset-x-eco1: eco1-sources
 views-eco1:
 	$(MAKE) --no-print-directory write-views BUILD=$(ECO1_FLOW) VIEWS=build/eco1/views VIEWS_RUN=$(ECO1_FLOW)
 
+# The RTL and a netlist of it in one simulation, every output compared at every clock edge.
+# It stands in for the sign-off's rtl check, which cannot judge release 1.2 (signoff/pending).
+LOCKSTEP_SEED ?= 1
+LOCKSTEP = openroad -python -no_init -exit tests/rtl_lockstep.py --seed $(LOCKSTEP_SEED)
+
+lockstep-eco1: eco1-synth
+	$(LOCKSTEP) --design designs/stereo_tracker_eco1.json --odb $(ECO1_SYNTH)/results/1_synth.odb --build build/eco1/lockstep
+
+lockstep-a1: a1-synth
+	$(LOCKSTEP) --design designs/stereo_tracker_a1.json --odb $(A1_FLOW)/results/1_synth.odb --build build/a1/lockstep
+
 # the own checks on a later level's database: $(1) the report folder, $(2) the database,
 # which the floorplan check reads as finished (its utilization is the routed item's),
-# $(3) the four-state reset of its sources, $(4) check_layout's build folder or nothing
+# $(3) the four-state reset of its sources, $(4) check_layout's build folder or nothing,
+# $(5) the design file whose RTL the lockstep simulation runs beside the database's netlist
 define level_own_checks
 	mkdir -p $(1)
 	status=0; \
@@ -299,6 +312,8 @@ define level_own_checks
 	tail -n 20 $(1)/check-layout.log;) \
 	$(MAKE) --no-print-directory $(3) > $(1)/reset-x.log 2>&1 || status=1; \
 	tail -n 20 $(1)/reset-x.log; \
+	$(LOCKSTEP) --design $(5) --odb $(2) --build $(1)/lockstep > $(1)/lockstep.log 2>&1 || status=1; \
+	tail -n 8 $(1)/lockstep.log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(2) > $(1)/scan-shift.log 2>&1 || status=1; \
 	tail -n 15 $(1)/scan-shift.log; \
 	exit $$status
@@ -307,7 +322,7 @@ endef
 # the changed database's; check_layout gives its figures after the change
 ECO1_OWN_OUT ?= build/own-eco1
 own-checks-eco1:
-	$(call level_own_checks,$(ECO1_OWN_OUT),$(ECO1_FLOW)/results/6_final.odb,reset-x-eco1,$(ECO1_FLOW))
+	$(call level_own_checks,$(ECO1_OWN_OUT),$(ECO1_FLOW)/results/6_final.odb,reset-x-eco1,$(ECO1_FLOW),designs/stereo_tracker_eco1.json)
 
 # A1 stepping: the frozen sources with the patches of eco/ applied in order
 A1_SRC ?= build/a1/src
@@ -350,7 +365,7 @@ reset-x-a1: a1-sources
 # the A1 database's, whose metal change rewires spare scan flops on the chains
 A1_OWN_OUT ?= build/own-a1
 own-checks-a1:
-	$(call level_own_checks,$(A1_OWN_OUT),$(A1_FLOW)/results/6_final.odb,reset-x-a1,)
+	$(call level_own_checks,$(A1_OWN_OUT),$(A1_FLOW)/results/6_final.odb,reset-x-a1,,designs/stereo_tracker_a1.json)
 
 a1-synth: a1-sources
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(subst $(ECO1_SRC)/,$(A1_SRC)/,$(ECO1_FILES)))" flow/stage.py synth --build $(A1_FLOW)

@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import itertools
+import os
 import re
 import sys
 from pathlib import Path
@@ -14,8 +15,25 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
 
 
+LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+VT_FLAVOURS = ("LVT", "RVT", "SLVT")
+
+
 class LibertyError(Exception):
     pass
+
+
+def kit_libraries():
+    """The kit's typical Liberty files of every group and flavour."""
+    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
+    libraries = []
+    for group in LIBRARY_GROUPS:
+        for flavour in VT_FLAVOURS:
+            found = sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{flavour}_TT_nldm_*.lib*"))
+            if not found:
+                raise LibertyError(f"no {group} {flavour} typical library under {platform}")
+            libraries.append(found[0])
+    return libraries
 
 
 # liberty groups

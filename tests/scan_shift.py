@@ -1,6 +1,5 @@
 #!/usr/bin/env -S openroad -python -no_init -exit
 import argparse
-import os
 import shutil
 import subprocess
 import sys
@@ -19,24 +18,10 @@ MARGIN = 256
 REPEATER_DEPTH = 16
 TIME_LIMIT_S = 1200
 MACROS = ("fakeram_256x64", "fakeram_256x128")
-LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
-VT_FLAVOURS = ("LVT", "RVT", "SLVT")
 
 
 class Missing(Exception):
     pass
-
-
-def kit_libraries():
-    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
-    libraries = []
-    for group in LIBRARY_GROUPS:
-        for flavour in VT_FLAVOURS:
-            found = sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{flavour}_TT_nldm_*.lib*"))
-            if not found:
-                raise Missing(f"no {group} {flavour} typical library under {platform}")
-            libraries.append(found[0])
-    return libraries
 
 
 # chain trace in the database
@@ -215,7 +200,7 @@ def main():
         design = Design(tech)
         design.readDb(str(database))
         block = design.getBlock()
-        libraries = kit_libraries()
+        libraries = cell_models.kit_libraries()
 
         # a net named like an instance makes the netlist illegal Verilog, so it is reported,
         # then renamed in memory only, so that the chains can still be simulated
