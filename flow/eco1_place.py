@@ -69,6 +69,16 @@ CLOCK_PULL = 6.0
 # new scan enable loads on one net of the scan_en tree
 SCAN_ENABLE_LOADS = 8
 
+# A spare group takes the clock of the register nearest its middle (flow/spare_clocks.tcl),
+# so a new register of the other clock must stay farther from that middle than the group's
+# nearest register of its own clock, by SPARE_MARGIN_UM. Run r42 put two new clk_core
+# registers 1.67 um from the middle of the clk_ahb group spare_5_5, whose nearest clk_ahb
+# register stood 2.14 um away. A register inside is pushed out from the middle and
+# legalized again alone, at most SPARE_TRIES times.
+SPARE_GROUP = re.compile(r"^(spare_[a-z0-9]+_\d+)_")
+SPARE_MARGIN_UM = 1.0
+SPARE_TRIES = 4
+
 # layers of other nets' wiring that a new cell's pins need clear, and vias from them
 ACCESS_LAYERS = ("M1", "M2")
 
@@ -522,6 +532,52 @@ def parent_drives_ports(parent, port_ids):
     return False
 
 
+def spare_groups(block, new_ids):
+    """Each spare group with the middle of its cells, its flops' clock and the distance
+    from that middle to the nearest start register of that clock (outside the groups)."""
+    members = collections.defaultdict(list)
+    for inst in block.getInsts():
+        match = SPARE_GROUP.match(inst.getName())
+        if match:
+            members[match.group(1)].append(inst)
+    spares = {inst.getId() for insts in members.values() for inst in insts}
+    registers = collections.defaultdict(list)
+    for inst in block.getInsts():
+        if is_register(inst) and inst.getId() not in spares and inst.getId() not in new_ids:
+            root = clock_root(inst.findITerm("CLK").getNet()) if inst.findITerm("CLK").getNet() else None
+            if root:
+                registers[root].append(centre(inst))
+    groups = []
+    for name, insts in sorted(members.items()):
+        boxes = [inst.getBBox() for inst in insts]
+        middle = ((min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2,
+                  (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2)
+        roots = {clock_root(inst.findITerm("CLK").getNet()) for inst in insts
+                 if is_register(inst) and inst.findITerm("CLK").getNet() is not None}
+        if len(roots) != 1 or None in roots:
+            fail(f"spare group {name} has flops on {sorted(str(root) for root in roots)}")
+        root = roots.pop()
+        if not registers[root]:
+            fail(f"no start register on {root} for spare group {name}")
+        reach = min(math.hypot(x - middle[0], y - middle[1]) for x, y in registers[root])
+        groups.append((name, middle, root, reach))
+    if not groups:
+        fail("no spare group found")
+    return groups
+
+
+def spare_intruders(groups, registers, margin):
+    """New registers on another clock than a spare group's within its reach plus the margin."""
+    found = []
+    for inst, domain in registers:
+        x, y = centre(inst)
+        for name, middle, root, reach in groups:
+            gap = math.hypot(x - middle[0], y - middle[1])
+            if root != domain and gap <= reach + margin:
+                found.append((inst, name, middle, reach, gap))
+    return found
+
+
 def legalize(session, movable, reach):
     """Detailed placement of the movable cells alone: every other placed cell is locked
     for the while and gets its own status back."""
@@ -689,6 +745,44 @@ def main():
     report.append(f"  start cells moved: {len(moved)}" + (f" ({', '.join(moved[:20])})" if moved else ""))
     if moved:
         failures.append(f"{len(moved)} start cells moved in legalization")
+
+    # spare groups keep the clock of their nearest register
+    new_registers = [(inst, domain) for inst, _, domain in flops]
+    new_register_ids = {inst.getId() for inst, _ in new_registers}
+    extra = [inst.getName() for inst in new_insts if is_register(inst) and inst.getId() not in new_register_ids]
+    if extra:
+        fail(f"new registers that are not new flops of the change: {', '.join(extra[:10])}")
+    groups = spare_groups(block, new_ids)
+    pushed = []
+    for attempt in range(SPARE_TRIES + 1):
+        intruders = spare_intruders(groups, new_registers, SPARE_MARGIN_UM * dbu)
+        if not intruders or attempt == SPARE_TRIES:
+            break
+        for inst, name, middle, reach, gap in intruders:
+            x, y = centre(inst)
+            dx, dy = (x - middle[0], y - middle[1]) if gap > 0 else (1.0, 0.0)
+            length = math.hypot(dx, dy)
+            target = reach + (SPARE_MARGIN_UM * (attempt + 2)) * dbu
+            box = inst.getBBox()
+            inst.setLocation(int(middle[0] + dx / length * target - (box.xMax() - box.xMin()) / 2),
+                             int(middle[1] + dy / length * target - (box.yMax() - box.yMin()) / 2))
+            pushed.append(f"{inst.getName()} from {name} ({gap / dbu:.2f} um, its own clock's register at {reach / dbu:.2f} um)")
+        legalize(session, {inst.getId() for inst, *_ in intruders}, REACH_UM)
+    moved_again = sorted(inst.getName() for inst in block.getInsts()
+                         if inst.getId() in start_status and tuple(inst.getLocation()) != start_status[inst.getId()][1])
+    if len(moved_again) > len(moved):
+        failures.append(f"{len(moved_again) - len(moved)} start cells moved in legalization off the spare groups")
+    closest = min(((math.hypot(centre(inst)[0] - middle[0], centre(inst)[1] - middle[1]) - reach) / dbu, inst.getName(), name)
+                  for inst, domain in new_registers for name, middle, root, reach in groups if root != domain)
+    report.append("")
+    report.append(f"spare groups: {len(groups)}; new registers kept over {SPARE_MARGIN_UM:g} um beyond the nearest register of "
+                  f"each other clock's group, {len(pushed)} pushes")
+    report += [f"  pushed {text}" for text in pushed]
+    report.append(f"  least room {closest[0]:.2f} um ({closest[1]} at {closest[2]})")
+    say(f"spare groups: {len(pushed)} pushes of new registers, least room {closest[0]:.2f} um ({closest[1]} at {closest[2]})")
+    if intruders:
+        failures.append(f"{len(intruders)} new registers nearer than {SPARE_MARGIN_UM:g} um beyond the nearest register of another "
+                        f"clock's spare group: " + ", ".join(f"{inst.getName()} at {name}" for inst, name, *_ in intruders[:10]))
 
     # local density
     density_after = Bins(block, round(DENSITY_BIN_UM * dbu), round(DENSITY_BIN_UM * dbu))
