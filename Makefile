@@ -4,7 +4,7 @@ export NUM_CORES ?= 8
 # the ORFS flow, which the project's checks read from the environment too
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci-base ci-eco1 ci-a1 lockstep-eco1 lockstep-a1 eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 function-a1 test-model-a1 reset-x-a1 own-checks-a1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
+.PHONY: ci-base ci-eco1 ci-a1 a1-frozen a1-frozen-check lockstep-eco1 lockstep-a1 eco1-frozen eco1-frozen-check eco1-image eco1-cases function-eco1 test-model-eco1 eco1-sources eco1-synth eco1-netlist eco1-first-check eco1-layout reset-x-eco1 views-eco1 own-checks-eco1 function-a1 test-model-a1 reset-x-a1 own-checks-a1 a1-sources a1-cases a1-synth a1-layout a1-timing views-a1 compare-base-layers synth floorplan global-place place cts grt route eco final image clean-flow tree-image ci test-model function early check-floorplan check-layout clock-trace scan-shift reset-x mutant-proofs bench-four-lanes bench-assertions views write-views check-views-sdc sources check-sources own-checks signoff ir-map ir-placed power-groups
 
 synth:
 	flow/stage.py synth --build $(BUILD)
@@ -407,6 +407,19 @@ a1-layout:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(A1_ORFS_DIRS) NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)' do-final do-gds
 	$(MAKE) --no-print-directory a1-timing
+	$(MAKE) --no-print-directory a1-frozen-check
+
+# The [frozen] table of A1's sign-off lists the nets with a new VIA12, which depend on the
+# spares that the layout uses. make a1-frozen writes it from the layout's list, and
+# a1-layout fails when the committed table differs from it.
+A1_FROZEN = $(PYTHON_EXE) flow/a1_frozen.py --vias $(A1_ECO)/a1_new_vias.txt
+a1-frozen:
+	$(A1_FROZEN) --out signoff/stereo_tracker_a1.frozen.toml
+
+a1-frozen-check:
+	$(A1_FROZEN) --out $(A1_FLOW)/a1_frozen.toml
+	cmp $(A1_FLOW)/a1_frozen.toml signoff/stereo_tracker_a1.frozen.toml || \
+	  { echo "FAIL a1-frozen-check: signoff/stereo_tracker_a1.frozen.toml differs from the A1 layout's list (make a1-frozen)"; exit 1; }
 
 # A1 timing from its own extraction, each mode and corner in a session of its own. The
 # margins stand over the sign-off's bars (hold 0, clock slew 60 ps at TT), because

@@ -1,4 +1,4 @@
-include = ["signoff/stereo_tracker.limits.toml", "signoff/stereo_tracker.sources.toml"]
+include = ["signoff/stereo_tracker.limits.toml", "signoff/stereo_tracker.sources.toml", "signoff/stereo_tracker_a1.frozen.toml"]
 name = "stereo_tracker-a1"
 design = "designs/stereo_tracker_a1.json"
 patience = 4
@@ -8,23 +8,6 @@ patience = 4
 synth = "build/a1/flow/results/1_2_yosys.v"
 odb = "build/a1/flow/results/6_final.odb"
 gds = "build/a1/flow/results/6_final.gds"
-
-# the metal stepping of the changed A0 database of release 1.2
-[frozen]
-start = "build/eco1/flow/results/6_final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1"]
-# The queue overflow change puts one new VIA12 on the output pin of each spare gate
-# that it uses, with its M1 part inside the pin, so M1 as drawn stays that of A0.
-# make a1-layout lists them in build/a1/flow/eco/a1_new_vias.txt, one net each; this
-# list is that of run r42's A1 layout.
-except = ["a1_drops0", "a1_drops1", "a1_drops2", "a1_drops3", "a1_drops4",
-          "a1_drops_differ0", "a1_drops_differ03", "a1_drops_differ1", "a1_drops_differ2",
-          "a1_drops_differ3", "a1_drops_differ4", "a1_drops_same", "a1_drops_same01",
-          "a1_drops_same23", "a1_drops_seen", "a1_old_read_data1_n", "a1_overflow_d",
-          "a1_overflow_kept", "a1_overflow_next_n", "a1_read_data1", "a1_read_status_low",
-          "a1_read_status_n", "a1_status_word_upper"]
-reason = "new VIA12s on the output pins of the spare gates of the queue overflow change, each inside its pin on M1"
 
 [[macro]]
 name = "fakeram_256x64"
