@@ -55,6 +55,7 @@ r40 2c1220b ECO route (stage)    -8.2 ps  -8.2 ps   +2.5 ps  0        0         
 r41 ac5ef5d sign-off (change)    +16.1 ps 0         +3.7 ps  0        0      38,601     change: SIGNOFF OPEN (28 pass, rtl tool row); setup pass aimed at +15 ps; A1 laid out (2 attempts), not signed off
 r42 a66280f final (change)       +34.0 ps 0         +7.3 ps  0        0                 frame start held at the port; change made again, enable cone fixed by the setup pass; sign-off not ended at landing
 r43 d1299b1 sign-off (change+A1) +34.0 ps 0         +3.7 ps  0        0                 change SIGNOFF OPEN (28 pass, rtl tool row); A1 SIGNOFF FAIL on rtl alone (29 pass), then OPEN with its tool row; A1 own checks pass
+r44 f101ca8 final (change, part) +36.9 ps 0         +3.9 ps  0        0                 new registers kept off the other clock's spare groups: spare clocks pass; lockstep own check passes; A1 not laid out
 === ======= ==================== ======== ========= ======== ======== ====== ========== =============================================================
 
 r05 is the record of the project's own checks on damaged inp uts.
@@ -95,6 +96,10 @@ Run r42's slack columns are the change's final step in the flow's extraction
 
 Run r43's slack columns are the sign-off command's on run r42's change (A1 read
 +33.7 ps and +3.83 ps); no layout stage ran in r43.
+
+Run r44's slack columns are the sign-off command's slack check (``--only
+frozen,routing,slack,clocks``) on the change laid out again with the placement step
+of f101ca8, on A0 rebuilt from an empty build folder.
 
 Run r41's slack columns are the sign-off command's on the change (without
 ``--release``), on run r40's build folder with the final step of commit ac5ef5d;

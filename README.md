@@ -63,16 +63,20 @@ engineering change of the finished A0 (`stereo_tracker-eco1`, `make
 eco1-layout`), and A1 is made on the changed A0, which is the database that
 tapes out.
 
-Figures of release 1.2 come from run r42 (the layouts: the change with the
-flow of commit e7fac84, A1 on it) and run r43 (their sign-off and own checks,
-commit d1299b1); runs/r42_release_1_2_frame_start.rst and
-runs/r43_release_1_2_signoff.rst record them.
+The change was laid out again in run r44 (commit f101ca8's placement step,
+which keeps new registers off the other clock's spare groups, on A0 rebuilt
+from an empty build folder) and judged by its own checks and a part of the
+sign-off command; A1 has not been laid out on it. The whole sign-off runs and
+A1's figures are those of run r43 on run r42's layouts (the change with the
+flow of commit e7fac84, A1 on it, judged at commit d1299b1).
+runs/r44_release_1_2_spare_clocks.rst, runs/r42_release_1_2_frame_start.rst
+and runs/r43_release_1_2_signoff.rst record them.
 
 | Level | Sign-off command | Own checks |
 |---|---|---|
 | `stereo_tracker` (A0 of release 1.1, rebuilt in run r40) | SIGNOFF PASS, 30 checks: setup +20.0 ps at SS, hold +3.95 ps at FF, 127.95 mW | check_floorplan 23 of 23, check_layout 10 passed and 4 open, four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-eco1` (release 1.2's change) | SIGNOFF OPEN, 28 checks passed, rtl open on its `tool:` row (397 registers, 509 macro inputs): setup +34.0 ps at SS, hold +3.71 ps at FF, clk_core port registers within 44.54 ps at SS, clock slew 50.79 ps at TT, frozen 7 of 7, routing 0 violations, DRC deck passed, 128.29 mW and IR drop 1.27% VDD, 0.98% VSS (estimates) | check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 9 passed, 4 open and 1 failed (spare clocks, below), four-state reset 18 of 18, scan shift 10 of 10 |
-| `stereo_tracker-a1` (A1 on release 1.2) | SIGNOFF OPEN, 29 checks passed, rtl open on its `tool:` row (400 registers, 509 macro inputs): setup +33.7 ps at SS, hold +3.83 ps at FF, clk_core port registers within 44.54 ps at SS, clock slew 50.86 ps at TT, frozen 9 of 9, routing 0 violations, DRC deck passed, 128.29 mW (estimate); a first run before the row ended in SIGNOFF FAIL on rtl alone | check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10; `make a1-layout`: route check passed at the third of four attempts, its timing step 22 of 22; the GDS below V1 identical to the change's (20 layers); views written and their stand-alone SDC equal to the constraints (4 of 4) |
+| `stereo_tracker-eco1` (release 1.2's change) | run r44's layout, `--only frozen,routing,slack,clocks`: SIGNOFF PARTIAL, 4 checks passed: setup +36.9 ps at SS, hold +3.90 ps at FF, clk_core port registers within 44.99 ps at SS, clock slew 47.13 ps at TT, frozen 7 of 7, routing 0 violations (estimates where paths touch the macros). Run r42's layout (run r43): SIGNOFF OPEN, 28 checks passed, rtl open on its `tool:` row (397 registers, 509 macro inputs), DRC deck passed, 128.29 mW and IR drop 1.27% VDD, 0.98% VSS (estimates) | run r44: check_floorplan 22 of 22 (placed utilization left out on the finished database), check_layout 10 passed and 4 open (spare clocks passed), four-state reset 18 of 18, lockstep passed, scan shift 10 of 10 |
+| `stereo_tracker-a1` (A1 on run r42's change; not yet laid out on run r44's) | SIGNOFF OPEN, 29 checks passed, rtl open on its `tool:` row (400 registers, 509 macro inputs): setup +33.7 ps at SS, hold +3.83 ps at FF, clk_core port registers within 44.54 ps at SS, clock slew 50.86 ps at TT, frozen 9 of 9, routing 0 violations, DRC deck passed, 128.29 mW (estimate); a first run before the row ended in SIGNOFF FAIL on rtl alone | check_floorplan 22 of 22, four-state reset 18 of 18, scan shift 10 of 10; `make a1-layout`: route check passed at the third of four attempts, its timing step 22 of 22; the GDS below V1 identical to the change's (20 layers); views written and their stand-alone SDC equal to the constraints (4 of 4) |
 
 The function checks of both patched copies, in CI and in run r42 (release
 1.2 and A1 alike): model 26 of 26, four-state reset 18 of 18, four-lane bench 3
@@ -94,8 +98,22 @@ registers and 509 macro inputs on run r42's first patched netlist). The
 change's run therefore ends in SIGNOFF OPEN and would fail with the release
 bars, which allow nothing open. A1 carries the same RTL, and its rtl check
 fails the same way (`stereo_tracker-a1:rtl`), so A1 ends in SIGNOFF OPEN
-too. The equivalence check and the
-gate-level simulation stand in; no own check was written for it. Also not
+too. The own lockstep check
+stands in (`tests/rtl_lockstep.py`, in `make own-checks-eco1` and
+`own-checks-a1` on the finished databases and in CI on the synthesized
+netlists): the RTL and the netlist run side by side in one Verilator
+simulation from different random power-up states, with pixel streams,
+back-pressure, AHB reads of every register and resets alone and together,
+and every output is compared at every clock edge after reset (`scan_out`
+not compared, and `res_tdata` only with `res_tvalid` until the first record).
+It passed on release 1.2's synthesized netlist (seeds 1 and 2), on A1's
+(seed 1) and on run r44's routed change (seed 1, 2,000,000 `clk_core`
+cycles, 1,400 records, 480,049 register reads), and failed on a netlist with
+one XNOR2 of the CRC's parity trees flipped and on one with a gate before
+`u_feature_tracker.state[3]` flipped (`tests/faults/gate_flip.py`). The
+rtl check itself was retried in run r44 on the synthesized netlist and failed
+as before (400 registers, 510 macro inputs, 46 RTL registers without
+partner). Also not
 run: one uninterrupted `make signoff SIGNOFF_ARGS=--release` of all three
 levels from a clean clone; the levels ran one by one in the working build
 folder, A0 in run r40, the change and A1 in runs r42 and r43. Such a run takes
@@ -205,19 +223,15 @@ Open, each with its figure in signoff/pending where a check judges it:
 - Release 1.2 is not signed off and not tagged: the rtl check's `tool:` row,
   and no uninterrupted `make signoff SIGNOFF_ARGS=--release` of all three
   levels (status above).
-- check_layout's spare clocks item fails on the change (run r42): spare group
-  `spare_5_5`, on `clk_ahb` 0.9 um from the register file, now has a
-  `clk_core` register nearest: `u_result_crc.crc_frame[3]` and `[4]`, new
-  registers of the change, 1.67 um from the group's centre, against 2.14 um
-  for the nearest `clk_ahb` register (`u_ahb_regs.center_x[1]`). It passed on
-  run r41's change. The change's placement step does not keep new registers
-  of one clock away from spare groups of the other; it has no pending row, so
-  `make signoff` ends with a failure in the change's own checks.
+- A1 has not been laid out on run r44's change, so A1's layout, its own
+  checks and its sign-off are those of run r42's change, whose check_layout
+  failed its spare clocks item (mended in run r44's placement).
 - The change's setup margin rests on the final step's setup pass: in run r42
   the copied enable cone of `row_align`'s control gate read -56.8 ps at SS
   after routing and repair (an A0 register's QN reached across about 300 ps
   of wire through three x0.67 repeaters; A0's own cone met +101.7 ps), and
-  five SLVT swaps brought it to +39.7 ps. The ECO netlist step does not tap
+  five SLVT swaps brought it to +39.7 ps (run r44: -48.4 ps after repair,
+  five swaps, +36.9 ps at sign-off). The ECO netlist step does not tap
   the nearest buffered copy of an A0 signal, as the A1 step does.
 - A1 robustness: `make a1-layout` passed its route check at the third of its
   four attempts on run r42's change (end-of-line markers on M3 at
@@ -225,14 +239,16 @@ Open, each with its figure in signoff/pending where a check judges it:
   release run r36. Each attempt leaves spares out, so a database with more
   such markers could exhaust the attempts. The overflow bit takes all 30
   spare gates that a change may use, which leaves no spare gate for a hold
-  fix in A1. A1's frozen M1 exceptions in `signoff/stereo_tracker_a1.toml`
-  are copied by hand from the list of new VIA12s that `make a1-layout` writes
-  (build/a1/flow/eco/a1_new_vias.txt, run r42); a layout that maps a change
-  onto other spares fails frozen until the list is copied again.
+  fix in A1. A1's frozen M1 exceptions
+  (`signoff/stereo_tracker_a1.frozen.toml`, written by `make a1-frozen` from
+  the layout's list of new VIA12s, which `make a1-layout` compares with the
+  committed table) hold run r42's 23 nets until the next A1 layout.
 - CI took 45.9 minutes (commit cb38af2, run r43) against the aim of 20
   (within the 180-minute limit): each of its three chains runs the
   sign-off's function checks with mutants (12 to 20 minutes each) after its
-  own benches, and the longest chain sets the time.
+  own benches, and the longest chain sets the time. The patched chains now
+  also synthesize their copy and run the lockstep check (about 4 and 5
+  minutes here); CI with them has not been timed.
 - The frame-start test runs one seed in each bench run (seeds 2 to 13 of
   the `reset_status` run with `+start_case`, run by hand on release 1.2's
   copy in run r43 at two and at four lanes, passed all three steps, with
@@ -415,7 +431,10 @@ changed registers' cones copied into the finished A0, `flow/eco1_netlist.py`),
 patched netlist), `make eco1-layout` (placement, routing of the changed nets,
 repair, fill and the final stage, each step redone by `flow/eco1_stage.py`
 when its inputs' content changes), `make views-eco1`, `make own-checks-eco1`
-and `make reset-x-eco1`.
+(floorplan, layout, four-state reset, lockstep and scan shift) and `make
+reset-x-eco1`. `make lockstep-eco1` and `make lockstep-a1` run the lockstep
+check on the synthesized netlists, and `make a1-frozen` writes A1's
+[frozen] table from the A1 layout's new VIA12s.
 `make tree-image` draws one level of the routed clock tree (`TREE_LEVEL`, a
 pattern of its drivers' names; by default the taps two levels below
 clk_core's centre buffer) into build/flow/tree_level.png.
